@@ -3,9 +3,9 @@
 .. Unit boundaries and integration notes
 .. ============================================================================
 
-===============================
+================================
 Gadolinite-RSC integration notes
-===============================
+================================
 
 1 Hierarchy
 ===========

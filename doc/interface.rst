@@ -3,9 +3,9 @@
 .. Behaviour at the ports and registers
 .. ============================================================================
 
-=====================================
+======================================
 Gadolinite-RSC interface specification
-=====================================
+======================================
 
 1 Overview
 ==========
@@ -27,32 +27,32 @@ unsigned. "Core cycle" means one period of ``clk_i``.
 
 The 58 signal pins are listed in the following table.
 
-==================  =====  =====  ============  ==================================================
-Pin                 Dir    Edge   Clock         Function
-==================  =====  =====  ============  ==================================================
-clk_i               in     N      clk_core      core clock, 105 MHz (40 ns in scan shift)
-rst_n_i             in     S      async         chip reset, active low
-vid_clk_i           in     W      clk_video     video clock, 50 MHz, from the front-end FPGA
-vid_data_i[15:0]    in     W      clk_video     video word
-vid_valid_i         in     W      clk_video     word valid
-vid_hdr_i           in     W      clk_video     word is a header word
-vid_pause_o         out    W      clk_video_out pause request to the FPGA
-vid_clk_o           out    W      clk_video_out vid_clk_i returned with vid_pause_o
-rd_clk_o            out    E      clk_readout   readout clock, clk_i divided by two
-rd_data_o[15:0]     out    E      clk_readout   two mosaic cells
-rd_valid_o          out    E      clk_readout   transfer valid
-rd_sof_o            out    E      clk_readout   first transfer of a frame
-rd_stale_o          out    E      clk_readout   the tile that holds both cells is stale
-rd_ready_i          in     E      clk_readout   receiver ready
-spi_sclk_i          in     S      clk_spi       SPI clock, at most 10 MHz, runs only inside a frame
-spi_cs_n_i          in     S      clk_spi       SPI chip select, active low
-spi_mosi_i          in     S      clk_spi       SPI data in
-spi_miso_o          out    S      clk_spi       SPI data out
-test_mode_i         in     S      static        scan test mode
-scan_en_i           in     S      clk_core      scan shift enable
-scan_in_i[3:0]      in     S      clk_core      scan chain inputs
-scan_out_o[3:0]     out    S      clk_core      scan chain outputs
-==================  =====  =====  ============  ==================================================
+==================  =====  =====  =============  ==================================================
+Pin                 Dir    Edge   Clock          Function
+==================  =====  =====  =============  ==================================================
+clk_i               in     N      clk_core       core clock, 105 MHz (40 ns in scan shift)
+rst_n_i             in     S      async          chip reset, active low
+vid_clk_i           in     W      clk_video      video clock, 50 MHz, from the front-end FPGA
+vid_data_i[15:0]    in     W      clk_video      video word
+vid_valid_i         in     W      clk_video      word valid
+vid_hdr_i           in     W      clk_video      word is a header word
+vid_pause_o         out    W      clk_video_out  pause request to the FPGA
+vid_clk_o           out    W      clk_video_out  vid_clk_i returned with vid_pause_o
+rd_clk_o            out    E      clk_readout    readout clock, clk_i divided by two
+rd_data_o[15:0]     out    E      clk_readout    two mosaic cells
+rd_valid_o          out    E      clk_readout    transfer valid
+rd_sof_o            out    E      clk_readout    first transfer of a frame
+rd_stale_o          out    E      clk_readout    the tile that holds both cells is stale
+rd_ready_i          in     E      clk_readout    receiver ready
+spi_sclk_i          in     S      clk_spi        SPI clock, at most 10 MHz, runs only inside a frame
+spi_cs_n_i          in     S      clk_spi        SPI chip select, active low
+spi_mosi_i          in     S      clk_spi        SPI data in
+spi_miso_o          out    S      clk_spi        SPI data out
+test_mode_i         in     S      static         scan test mode
+scan_en_i           in     S      clk_core       scan shift enable
+scan_in_i[3:0]      in     S      clk_core       scan chain inputs
+scan_out_o[3:0]     out    S      clk_core       scan chain outputs
+==================  =====  =====  =============  ==================================================
 
 In functional use ``test_mode_i`` and ``scan_en_i`` must be held low, and
 ``scan_out_o`` is low.
