@@ -1,0 +1,17 @@
+// ============================================================================
+// gad_pad_in.sv
+// Input pad cell wrapper
+// ============================================================================
+
+module gad_pad_in (
+  input  logic pad,
+  output logic core
+);
+
+  (* keep *)
+  sg13g2_IOPadIn u_cell (
+    .pad (pad),
+    .p2c (core)
+  );
+
+endmodule
