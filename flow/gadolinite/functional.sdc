@@ -1,0 +1,101 @@
+# ============================================================================
+# functional.sdc
+# Clocks, ports and crossings of the func and bist modes
+# ============================================================================
+
+set sdc_dir [file dirname [info script]]
+
+# ----------------------------------------------------------------------------
+# Clocks
+# ----------------------------------------------------------------------------
+
+create_clock -name clk_video -period 20.0  [get_ports vid_clk_i]
+create_clock -name clk_spi   -period 100.0 [get_ports spi_sclk_i]
+
+# Forwarded clocks, defined on the output ports so that they include the
+# divider or input pad and the output pad.
+create_generated_clock -name clk_readout -source [get_ports clk_i] -divide_by 2 \
+    [get_ports rd_clk_o]
+create_generated_clock -name clk_video_out -source [get_ports vid_clk_i] -divide_by 1 \
+    [get_ports vid_clk_o]
+
+source [file join $sdc_dir common.sdc]
+
+# ----------------------------------------------------------------------------
+# Port budgets
+# ----------------------------------------------------------------------------
+
+# Every port has a pad cell, so budgets count from the clock's edge at the
+# package pin, and each on-chip clock latency is part of the chip's share.
+
+# Video port, against vid_clk_i
+set video_inputs [get_ports {vid_data_i[*] vid_valid_i vid_hdr_i}]
+set_input_delay -clock clk_video -max 13.0 $video_inputs
+set_input_delay -clock clk_video -min 2.0  $video_inputs
+
+# Pause, against the returned vid_clk_o
+set_output_delay -clock clk_video_out -max 13.0 [get_ports vid_pause_o]
+set_output_delay -clock clk_video_out -min 0.0  [get_ports vid_pause_o]
+
+# Readout port, against the forwarded rd_clk_o
+set readout_outputs [get_ports {rd_data_o[*] rd_valid_o rd_sof_o rd_stale_o}]
+set_output_delay -clock clk_readout -max 9.0 $readout_outputs
+set_output_delay -clock clk_readout -min 0.0 $readout_outputs
+set_input_delay  -clock clk_readout -max 8.5 [get_ports rd_ready_i]
+set_input_delay  -clock clk_readout -min 0.0 [get_ports rd_ready_i]
+
+# SPI, against the rising sclk edge. MISO is launched on the falling edge.
+set spi_inputs [get_ports {spi_mosi_i spi_cs_n_i}]
+set_input_delay  -clock clk_spi -max 40.0 $spi_inputs
+set_input_delay  -clock clk_spi -min 0.0  $spi_inputs
+set_output_delay -clock clk_spi -max 40.0 [get_ports spi_miso_o]
+set_output_delay -clock clk_spi -min 0.0  [get_ports spi_miso_o]
+
+# ----------------------------------------------------------------------------
+# Scan ports
+# ----------------------------------------------------------------------------
+
+# Scan outputs carry chain data only in shift. Here they carry the last flop
+# of each chain, and a bound of one core period keeps that path timed
+# without a board budget.
+set_max_delay 9.5 -to [get_ports {scan_out_o[*]}]
+
+# ----------------------------------------------------------------------------
+# Chip reset
+# ----------------------------------------------------------------------------
+
+# rst_n_i is asynchronous. Its release is synchronized in each domain, and
+# the SPI clock is stopped while it rises, so only the spread of its arrival
+# is bounded, well inside the 100 ns minimum pulse.
+set_max_delay -ignore_clock_latency 10.0 -from [get_ports rst_n_i]
+# Asynchronous pin: removal against a clock edge has no meaning here.
+set_false_path -hold -from [get_ports rst_n_i]
+
+# ----------------------------------------------------------------------------
+# Clock domain crossings
+# ----------------------------------------------------------------------------
+
+# Core and video are asynchronous. Between them pass the FIFO Gray pointers,
+# synchronized levels and the FIFO words, which are read only after their
+# pointer has crossed. The bound of one core period keeps the skew between
+# pointer bits under either period.
+set_max_delay -ignore_clock_latency 9.5 -from [get_clocks clk_video] -to [get_clocks clk_core]
+set_max_delay -ignore_clock_latency 9.5 -from [get_clocks clk_core] -to [get_clocks clk_video]
+# Synchronized crossings: hold against an unrelated edge has no meaning.
+set_false_path -hold -from [get_clocks clk_video] -to [get_clocks clk_core]
+set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_video]
+
+# SPI and core are asynchronous. Requests and replies are toggles, each with
+# a bundle held steady until the toggle has been synchronized, and the soft
+# reset bits are synchronized levels. Bounded to one core period so that a
+# bundle settles before its toggle can be seen.
+set_max_delay -ignore_clock_latency 9.5 -from [get_clocks clk_spi] -to [get_clocks clk_core]
+set_max_delay -ignore_clock_latency 9.5 -from [get_clocks clk_core] -to [get_clocks clk_spi]
+# Synchronized crossings: hold against an unrelated edge has no meaning.
+set_false_path -hold -from [get_clocks clk_spi] -to [get_clocks clk_core]
+set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_spi]
+
+# The video soft reset bit is a level synchronized in the video domain.
+set_max_delay -ignore_clock_latency 9.5 -from [get_clocks clk_spi] -to [get_clocks clk_video]
+# Synchronized crossing: hold against an unrelated edge has no meaning.
+set_false_path -hold -from [get_clocks clk_spi] -to [get_clocks clk_video]

@@ -1,0 +1,105 @@
+# ============================================================================
+# gadolinite.toml
+# Sign-off configuration of the chip level
+# ============================================================================
+
+include = "signoff/gadolinite.limits.toml"
+design  = "design.json"
+
+[files]
+synth = "build/flow/results/ihp-sg13g2/gadolinite/base/1_2_yosys.v"
+odb   = "build/flow/results/ihp-sg13g2/gadolinite/base/6_final.odb"
+gds   = "build/flow/results/ihp-sg13g2/gadolinite/base/6_final.gds"
+
+# ----------------------------------------------------------------------------
+# Corners
+# ----------------------------------------------------------------------------
+
+# The kit's corners, with the pad cells' Liberty of the same conditions
+
+[[corner]]
+name      = "slow_1p08V_125C"
+role      = "slow"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib"]
+
+[[corner]]
+name      = "typ_1p20V_25C"
+role      = "typical"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib"]
+
+[[corner]]
+name      = "fast_1p32V_m40C"
+role      = "fast"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
+
+# ----------------------------------------------------------------------------
+# Memories
+# ----------------------------------------------------------------------------
+
+[[macro]]
+name = "RM_IHPSG13_1P_1024x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_1024x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_1024x32_c2_bm_bist"
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["flow/gadolinite/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["flow/gadolinite/shift.sdc"]
+
+[[mode]]
+name = "bist"
+sdc  = ["flow/gadolinite/bist.sdc"]
+
+# ----------------------------------------------------------------------------
+# Timing
+# ----------------------------------------------------------------------------
+
+# Shift runs every pin against clk_i, with a quarter of the 40 ns period
+# outside the chip.
+[[timing.port]]
+name      = ["*"]
+modes     = ["shift"]
+input_ns  = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+
+[[timing.macro_pin]]
+name   = ["u_pad_*_o.u_cell/pad", "g_*_o*.u_pad.u_cell/pad"]
+reason = "output pads drive the 10 pF board load, above their Liberty limit of about 2 pF and inside their tables"
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en_i = 0 }
+ports  = ["scan_in_i*", "scan_out_o*"]
+stage  = "layout"
+reason = "scan flops and chains are inserted in the physical flow; the RTL ties the scan outputs low"
+
+# ----------------------------------------------------------------------------
+# Crossings
+# ----------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n_i"]
+modes  = ["func", "bist"]
+reason = "chip reset: asserted asynchronously, released through a two-stage synchronizer in each domain"
+
+# ----------------------------------------------------------------------------
+# Power
+# ----------------------------------------------------------------------------
+
+[power]
+workload = "test=workload"
