@@ -1,0 +1,180 @@
+.. ============================================================================
+.. clocking.rst
+.. Clocks, modes, resets and timing constraints
+.. ============================================================================
+
+=====================================
+Gadolinite-RSC clocks and constraints
+=====================================
+
+1 Clocks
+========
+
+Three clocks enter the chip and two are forwarded. Each is defined on a port,
+so every clock latency inside the chip, the input pad included, is part of the
+chip's timing. The clocks are listed in the following table.
+
+=============  ===========  ===========  ==========  ==============================================
+Clock          Port         func, bist   shift       Source
+=============  ===========  ===========  ==========  ==============================================
+clk_core       clk_i        9.523 ns     40.0 ns     pad
+clk_video      vid_clk_i    20.0 ns      not used    pad, through the test clock multiplexer
+clk_spi        spi_sclk_i   100.0 ns     not used    pad, through the test clock multiplexer
+clk_readout    rd_clk_o     19.046 ns    not used    clk_core divided by two in the readout unit
+clk_video_out  vid_clk_o    20.0 ns      not used    vid_clk_i, from its input pad straight to the output pad
+=============  ===========  ===========  ==========  ==============================================
+
+``gad_clock_reset`` holds two ``gad_clock_mux`` instances, which pass the pad
+clocks to the video and SPI domains in functional use and ``clk_core`` when
+``test_mode_i`` is 1. The returned video clock is taken ahead of its
+multiplexer, so ``vid_clk_o`` follows ``vid_clk_i`` in every mode. The divider
+of ``rd_clk_o`` drives only its pad, and the readout logic runs on ``clk_core``
+with an enable, so no register is clocked by a divided clock.
+
+Every clock has a setup uncertainty of 0.3 ns and a hold uncertainty of
+0.05 ns. Cell and net delays are derated by 5% early and late. The memories and
+pads have slow, typical and fast views, so no cell takes the 10% derate of a
+typical-only view.
+
+2 Modes
+=======
+
+The chip is signed off in three modes, set by case analysis as given in the
+following table.
+
+=====  ===========  =========  ===============================  ================================
+Mode   test_mode_i  scan_en_i  Memory BIST enables              Clocks defined
+=====  ===========  =========  ===============================  ================================
+func   0            0          0                                all five
+shift  1            1          free                             clk_core only
+bist   0            0          1                                all five
+=====  ===========  =========  ===============================  ================================
+
+The BIST enables are the ``A_BIST_EN`` pins of the ten memories and the
+``B_BIST_EN`` pin of the age plane. In ``shift`` every flip-flop is clocked by
+``clk_core``, and ``vid_clk_i`` and ``spi_sclk_i`` reach no flip-flop, so they
+are timed as data. The tester drives and samples every pin against ``clk_i`` in
+this mode, with a quarter of the shift period outside the chip.
+
+3 Resets
+========
+
+3.1 Reset outputs
+-----------------
+
+``gad_clock_reset`` builds every reset from ``rst_n_i`` and the two soft-reset
+bits of RESET_CTRL, which are levels in the SPI domain. Each synchronizer is a
+``gad_sync`` of two stages, cleared by ``rst_n_i``. The outputs are given in
+the following table. In test mode each reset output is ``rst_n_i`` itself.
+
+===============  ======  ==================================================================
+Output           Domain  Functional source
+===============  ======  ==================================================================
+rst_por_n        core    ``rst_n_i``, released through a synchronizer
+rst_core_n       core    ``rst_n_i`` or the synchronized core soft reset, through a synchronizer
+rst_video_n      video   ``rst_n_i`` or the synchronized video soft reset, through a synchronizer
+rst_spi_n        SPI     ``rst_n_i``, not synchronized, because sclk is stopped outside frames
+fifo_wr_rst_n    video   ``rst_video_n``, or the core reset state synchronized to video
+fifo_rd_rst_n    core    ``rst_core_n``, or the video reset state synchronized to core
+mem_disable      core    the synchronized core soft reset, or ``rst_core_n`` low
+===============  ======  ==================================================================
+
+3.2 Sequences
+-------------
+
+After ``rst_n_i`` rises, ``rst_por_n`` and ``rst_core_n`` are released at the
+second rising edge of ``clk_core``, and ``rst_video_n`` at the second rising
+edge of the video clock. ``fifo_rd_rst_n`` is released three core edges after
+``rst_video_n``, and ``fifo_wr_rst_n`` three video edges after ``rst_core_n``.
+
+A soft reset is synchronized for assertion as well as release, so running logic
+never sees a reset in the middle of a cycle. The core sequence is given in the
+following table, in rising edges of ``clk_core`` after RESET_CTRL.core_reset
+is set (asserted column) or cleared (released column). The video sequence is the same in video edges, without
+``mem_disable``.
+
+==============  ===========  ===========
+Signal          Asserted     Released
+==============  ===========  ===========
+mem_disable     2            4
+rst_core_n      4            4
+fifo_rd_rst_n   4            5
+==============  ===========  ===========
+
+``mem_disable`` therefore rises two core cycles before ``rst_core_n`` falls and
+falls with its release. A unit that gates its memory enable directly, or
+through one register, has the memory disabled on the edge at which the reset
+clears its registers. The write end of the ingress FIFO enters reset within
+three video cycles of ``rst_core_n``, well inside the 200 ns minimum length of a
+soft reset, and leaves it after the read end, so both ends restart empty.
+
+3.3 Test mode
+-------------
+
+In test mode the synchronizers, the soft-reset bits and the chip-select term of
+the SPI frame reset are bypassed, and every flip-flop is reset by ``rst_n_i``
+directly. Shifting through the synchronizer and RESET_CTRL flip-flops therefore
+never resets a domain. ``rst_n_i`` must be held high while shifting.
+
+4 Port budgets
+==============
+
+Every port has a pad cell, so each budget counts from the clock's edge at the
+package pin. The chip's share of a period is what the board leaves, and covers
+the input pad of the clock, the clock tree, the data pads and the wiring. The
+budgets are given in the following table, with the chip's share at the slow
+corner.
+
+===========================================  =============  ===========  ============  ====================================
+Ports                                        Clock          Input delay  Output delay  Chip's share
+===========================================  =============  ===========  ============  ====================================
+vid_data_i, vid_valid_i, vid_hdr_i           clk_video      2.0 to 13.0                7.0 ns, plus the video clock latency
+vid_pause_o                                  clk_video_out               0.0 to 13.0   7.0 ns after vid_clk_o at the pin
+rd_data_o, rd_valid_o, rd_sof_o, rd_stale_o  clk_readout                 0.0 to 9.0    10.05 ns after rd_clk_o at the pin
+rd_ready_i                                   clk_readout    0.0 to 8.5                 3.6 ns after rd_clk_o's own 5.1 ns
+spi_mosi_i, spi_cs_n_i                       clk_spi        0.0 to 40.0                60 ns to the next rising edge
+spi_miso_o                                   clk_spi                     0.0 to 40.0   10 ns after the falling edge
+every signal port in shift                   clk_core       0.0 to 10.0  0.0 to 10.0   30 ns
+===========================================  =============  ===========  ============  ====================================
+
+Hold at the video inputs needs the latency of the video clock to its capture
+registers, input pad and multiplexer included, to stay below 2.0 ns plus the
+delay of the data pad, so those registers sit next to the west pads.
+
+The readout data and ``rd_clk_o`` leave on the same ``clk_core`` edge through
+matching paths, so hold at those pins needs the data to lag the clock. The
+physical flow adds that delay ahead of the data pads, where setup has several
+nanoseconds to spare.
+
+Every input is driven by ``sg13g2_buf_4`` and every output carries 10 pF. The
+outputs use ``sg13g2_IOPadOut16mA``, which takes about 4.2 ns into 10 pF at the
+slow corner. The 4 mA pad takes 8.6 ns, which would leave the readout data
+almost no time, and the 30 mA pad gains only 0.2 ns for twice the switching
+current. The board load exceeds the pads' Liberty limit of about 2 pF but lies
+inside their tables, so their outside pins are listed as such in the sign-off
+configuration.
+
+5 Timing exceptions
+===================
+
+The constraints hold no multicycle path and no false path inside one clock.
+Every exception is listed in the following table with its reason and the check
+that covers it.
+
+==================================================  ==========  ==============================================  ==========================
+Exception                                           Modes       Reason                                          Covered by
+==================================================  ==========  ==============================================  ==========================
+case analysis on test_mode_i and scan_en_i          all         selects the mode (section 2)                    the modes themselves
+case analysis on the memories' BIST enables         func, bist  selects functional or BIST memory pins          the modes themselves
+max delay 10.0 ns from rst_n_i, hold cut            func, bist  asynchronous reset, released by synchronizers   sign-off crossings (reset)
+max delay 9.5 ns, clk_core and clk_video, hold cut  func, bist  Gray pointers, synchronized levels, FIFO words  sign-off crossings, bench
+max delay 9.5 ns, clk_core and clk_spi, hold cut    func, bist  toggles with held bundles, soft-reset levels    sign-off crossings, bench
+max delay 9.5 ns, clk_spi to clk_video, hold cut    func, bist  synchronized video soft-reset level             sign-off crossings
+max delay 9.5 ns to scan_out_o                      func, bist  chain outputs, unused outside shift             timing
+==================================================  ==========  ==============================================  ==========================
+
+Each crossing bound is one core period and ignores clock latency. It keeps the
+skew between the bits of a Gray pointer below the shorter period of the two
+domains, and lets a held bundle settle before its toggle can be seen on the
+other side. Hold between unrelated clocks has no meaning and is cut, while
+setup keeps the bound. No clock groups are used.
