@@ -54,7 +54,8 @@ The BIST enables are the ``A_BIST_EN`` pins of the ten memories and the
 ``B_BIST_EN`` pin of the age plane. In ``shift`` every flip-flop is clocked by
 ``clk_core``, and ``vid_clk_i`` and ``spi_sclk_i`` reach no flip-flop, so they
 are timed as data. The tester drives and samples every pin against ``clk_i`` in
-this mode, with a quarter of the shift period outside the chip.
+this mode, with a quarter of the shift period outside the chip. Outside shift
+the scan pins have no outside budget and are held to one core period.
 
 3 Resets
 ========
@@ -134,6 +135,7 @@ rd_data_o, rd_valid_o, rd_sof_o, rd_stale_o  clk_readout                 0.0 to 
 rd_ready_i                                   clk_readout    0.0 to 8.5                 3.6 ns after rd_clk_o's own 5.1 ns
 spi_mosi_i, spi_cs_n_i                       clk_spi        0.0 to 40.0                60 ns to the next rising edge
 spi_miso_o                                   clk_spi                     0.0 to 40.0   10 ns after the falling edge
+scan_in_i, scan_out_o (func, bist)           clk_core       0.0 to 0.0   0.0 to 0.0    one core period
 every signal port in shift                   clk_core       0.0 to 10.0  0.0 to 10.0   30 ns
 ===========================================  =============  ===========  ============  ====================================
 
@@ -170,7 +172,6 @@ max delay 10.0 ns from rst_n_i, hold cut            func, bist  asynchronous res
 max delay 9.5 ns, clk_core and clk_video, hold cut  func, bist  Gray pointers, synchronized levels, FIFO words  sign-off crossings, bench
 max delay 9.5 ns, clk_core and clk_spi, hold cut    func, bist  toggles with held bundles, soft-reset levels    sign-off crossings, bench
 max delay 9.5 ns, clk_spi to clk_video, hold cut    func, bist  synchronized video soft-reset level             sign-off crossings
-max delay 9.5 ns to scan_out_o                      func, bist  chain outputs, unused outside shift             timing
 ==================================================  ==========  ==============================================  ==========================
 
 Each crossing bound is one core period and ignores clock latency. It keeps the

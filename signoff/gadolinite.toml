@@ -73,6 +73,14 @@ modes     = ["shift"]
 input_ns  = [0.0, 10.0]
 output_ns = [0.0, 10.0]
 
+# Outside shift the scan pins are held to one core cycle, with nothing added
+# on the board.
+[[timing.port]]
+name      = ["scan_in_i", "scan_out_o"]
+modes     = ["func", "bist"]
+input_ns  = [0.0, 0.0]
+output_ns = [0.0, 0.0]
+
 [[timing.macro_pin]]
 name   = ["u_pad_*_o.u_cell/pad", "g_*_o*.u_pad.u_cell/pad"]
 reason = "output pads drive the 10 pF board load, above their Liberty limit of about 2 pF and inside their tables"

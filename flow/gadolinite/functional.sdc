@@ -55,10 +55,12 @@ set_output_delay -clock clk_spi -min 0.0  [get_ports spi_miso_o]
 # Scan ports
 # ----------------------------------------------------------------------------
 
-# Scan outputs carry chain data only in shift. Here they carry the last flop
-# of each chain, and a bound of one core period keeps that path timed
-# without a board budget.
-set_max_delay 9.5 -to [get_ports {scan_out_o[*]}]
+# The tester uses the chains only in shift. Here the scan pins are held to
+# one core cycle to or from the pin, with nothing added outside.
+set_input_delay  -clock clk_core -max 0.0 [get_ports {scan_in_i[*]}]
+set_input_delay  -clock clk_core -min 0.0 [get_ports {scan_in_i[*]}]
+set_output_delay -clock clk_core -max 0.0 [get_ports {scan_out_o[*]}]
+set_output_delay -clock clk_core -min 0.0 [get_ports {scan_out_o[*]}]
 
 # ----------------------------------------------------------------------------
 # Chip reset
