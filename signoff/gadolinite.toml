@@ -6,10 +6,13 @@
 include = "signoff/gadolinite.limits.toml"
 design  = "design.json"
 
+[vars]
+results = "build/flow/results/ihp-sg13g2/gadolinite/base"
+
 [files]
-synth = "build/flow/results/ihp-sg13g2/gadolinite/base/1_2_yosys.v"
-odb   = "build/flow/results/ihp-sg13g2/gadolinite/base/6_final.odb"
-gds   = "build/flow/results/ihp-sg13g2/gadolinite/base/6_final.gds"
+synth = "$results/1_2_yosys.v"
+odb   = "$results/6_final.odb"
+gds   = "$results/6_final.gds"
 
 # ----------------------------------------------------------------------------
 # Corners
@@ -99,11 +102,45 @@ reason = "scan flops and chains are inserted in the physical flow; the RTL ties 
 # Crossings
 # ----------------------------------------------------------------------------
 
+# The SPI domain takes rst_n_i unsynchronized. Listed ahead of the chip
+# reset entry so that it takes these flops.
+[[crossing]]
+scheme = "other"
+from   = ["rst_n_i"]
+to     = ["u_spi.*", "req_toggle", "req_write", "req_address", "req_data", "soft_core_reset", "soft_video_reset", "spi_miso"]
+modes  = ["func", "bist"]
+reason = "spi_sclk_i runs only inside a frame, and no frame is sent while rst_n_i is low or rising, so the release meets no clock edge"
+
 [[crossing]]
 scheme = "reset"
 from   = ["rst_n_i"]
 modes  = ["func", "bist"]
 reason = "chip reset: asserted asynchronously, released through a two-stage synchronizer in each domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["soft_core_reset", "soft_video_reset"]
+reason = "RESET_CTRL bits, levels synchronized for assertion and release in the core and video domains"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_clock_reset.core_run", "u_clock_reset.u_video_reset_sync.stage2"]
+reason = "reset state of each domain, synchronized into the other to reset the far end of the ingress FIFO"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["req_toggle", "rsp_toggle"]
+reason = "request and reply toggles between the SPI and core domains"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["req_write", "req_address", "req_data"]
+reason = "request bundle, held from one request toggle to the next and captured in the core when the synchronized toggle changes"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["rsp_data", "rsp_in_reset", "rsp_write_dropped"]
+reason = "reply bundle, held until the next request and loaded into the SPI shift register only when the synchronized reply toggle matches"
 
 # ----------------------------------------------------------------------------
 # Power
