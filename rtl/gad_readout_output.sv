@@ -1,0 +1,62 @@
+// ============================================================================
+// gad_readout_output.sv
+// Output and ready registers at the east pads
+// ============================================================================
+
+module gad_readout_output (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        launch,
+
+  // Head entry of the output FIFO, two transfers
+  input  logic        head_ready,
+  input  logic [31:0] head_data,
+  input  logic        head_sof,
+  input  logic        head_stale,
+  output logic        pop,
+
+  // Pad side
+  output logic [15:0] rd_data,
+  output logic        rd_valid,
+  output logic        rd_sof,
+  output logic        rd_stale,
+  input  logic        rd_ready
+);
+
+  // Every register here changes only on the core edge that raises rd_clk_o.
+  // rd_ready_i is sampled on that edge and decides the transfer at the next
+  // one, so the input has the whole rd_clk_o cycle.
+  logic ready;
+  logic second;
+  logic advance;
+  logic load;
+
+  assign advance = launch & (~rd_valid | ready);
+  assign load    = advance & head_ready;
+  assign pop     = load & second;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ready    <= 1'b0;
+      second   <= 1'b0;
+      rd_data  <= '0;
+      rd_valid <= 1'b0;
+      rd_sof   <= 1'b0;
+      rd_stale <= 1'b0;
+    end else begin
+      if (launch) begin
+        ready <= rd_ready;
+      end
+      if (advance) begin
+        rd_valid <= head_ready;
+      end
+      if (load) begin
+        second   <= ~second;
+        rd_data  <= second ? head_data[31:16] : head_data[15:0];
+        rd_sof   <= head_sof & ~second;
+        rd_stale <= head_stale;
+      end
+    end
+  end
+
+endmodule
