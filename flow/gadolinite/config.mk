@@ -91,8 +91,8 @@ export MAX_ROUTING_LAYER    = Metal5
 export PLACE_DENSITY        = 0.62
 export DONT_BUFFER_PORTS    = 1
 
-# Timing-driven placement rebuilds the netlist around the scan flops, which
-# the stitching after global placement relies on being stable.
+# Timing-driven global placement is left off: on this platform the flow
+# runs with scan flops only without it.
 export GPL_TIMING_DRIVEN    = 0
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(GAD_BLOCK_DIR)/scan_stitch.tcl
