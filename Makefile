@@ -1,0 +1,158 @@
+# ============================================================================
+# Makefile
+# Build, check and hand-off targets of gadolinite
+# ============================================================================
+
+SHELL        := /bin/bash
+.SHELLFLAGS  := -eu -o pipefail -c
+PYTHON       ?= python3
+
+.PHONY: FORCE
+FORCE:
+
+# ============================================================================
+# Physical flow: synthesis to detailed placement
+# ============================================================================
+
+# Each stage reruns when the content of its inputs changes. A stage's hash
+# file is rewritten only when that content differs, and the next stage's
+# hash takes in this one, so a change reaches every later stage.
+
+FLOW_BUILD     ?= build/flow
+FLOW_CORES     ?= 8
+FLOW_CONFIG    := flow/gadolinite/config.mk
+FLOW_SDC       ?= flow/gadolinite/func.sdc
+FLOW_RTL       ?= $(shell $(PYTHON) flow/lib/design_files.py .)
+
+FLOW_STAMPS     = $(FLOW_BUILD)/stamps
+FLOW_REPORTS    = $(FLOW_BUILD)/reports
+FLOW_RESULTS    = $(FLOW_BUILD)/results/ihp-sg13g2/gadolinite/base
+FLOW_LOGS       = $(FLOW_BUILD)/logs/ihp-sg13g2/gadolinite/base
+FLOW_ORFS_REPORTS = $(FLOW_BUILD)/reports/ihp-sg13g2/gadolinite/base
+
+FLOW_OPENROAD  := $(shell command -v openroad)
+FLOW_YOSYS     := $(shell command -v yosys)
+FLOW_TOOLS      = openroad=$(shell $(FLOW_OPENROAD) -version 2>/dev/null | tr -cs 'A-Za-z0-9.+' _) \
+                  yosys=$(shell $(FLOW_YOSYS) -V 2>/dev/null | tr -cs 'A-Za-z0-9.+' _)
+
+# Yosys's ABC hangs with a long TMPDIR.
+FLOW_ORFS = TMPDIR=/tmp $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(abspath $(FLOW_CONFIG)) \
+  WORK_HOME=$(abspath $(FLOW_BUILD)) \
+  NUM_CORES=$(FLOW_CORES) \
+  OPENROAD_EXE=$(FLOW_OPENROAD) \
+  YOSYS_EXE=$(FLOW_YOSYS) \
+  VERILOG_FILES="$(abspath $(FLOW_RTL))" \
+  SDC_FILE=$(abspath $(FLOW_SDC))
+
+FLOW_LIBS = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+            $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib \
+            $(wildcard $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_*P_1024x*_c2_bm_bist_slow_1p08V_125C.lib)
+
+# Stage inputs
+FLOW_synth_INPUTS     = $(FLOW_TOOLS) $(FLOW_RTL) $(FLOW_SDC) $(FLOW_CONFIG) \
+                        flow/lib/design_files.py
+FLOW_floorplan_INPUTS = $(FLOW_STAMPS)/synth.hash \
+                        flow/lib/util.tcl \
+                        flow/gadolinite/floorplan.tcl \
+                        flow/gadolinite/pads.tcl \
+                        flow/gadolinite/pads.csv \
+                        flow/gadolinite/scan_replace.tcl \
+                        flow/gadolinite/macros.tcl \
+                        flow/gadolinite/pdn.tcl
+FLOW_global_INPUTS    = $(FLOW_STAMPS)/floorplan.hash \
+                        flow/gadolinite/scan_stitch.tcl
+FLOW_detailed_INPUTS  = $(FLOW_STAMPS)/global.hash \
+                        flow/gadolinite/place.tcl
+
+.PHONY: synth floorplan place-global place flow-ci flow-check flow-images flow-timing \
+        flow-clean check-floorplan test-check-floorplan
+
+synth:        $(FLOW_STAMPS)/synth.done
+floorplan:    $(FLOW_STAMPS)/floorplan.done
+place-global: $(FLOW_STAMPS)/global.done
+place:        $(FLOW_STAMPS)/detailed.done
+	$(MAKE) --no-print-directory flow-check FLOW_CHECK_ODB=3_place.odb FLOW_CHECK_STAGE=detailed
+	$(MAKE) --no-print-directory flow-timing flow-images FLOW_IMAGE_ODB=3_place.odb
+
+# Continuous integration: through global placement, then the checks of
+# constraints, macros and supplies, and a picture of the placement.
+flow-ci: $(FLOW_STAMPS)/global.done
+	$(MAKE) --no-print-directory flow-check FLOW_CHECK_ODB=3_3_place_gp.odb FLOW_CHECK_STAGE=global
+	$(MAKE) --no-print-directory flow-images FLOW_IMAGE_ODB=3_3_place_gp.odb
+
+$(FLOW_STAMPS)/%.hash: FORCE
+	@$(PYTHON) flow/lib/stamp.py $@ $(FLOW_$*_INPUTS)
+
+$(FLOW_STAMPS)/floorplan.hash: $(FLOW_STAMPS)/synth.hash
+$(FLOW_STAMPS)/global.hash:    $(FLOW_STAMPS)/floorplan.hash
+$(FLOW_STAMPS)/detailed.hash:  $(FLOW_STAMPS)/global.hash
+
+$(FLOW_STAMPS)/synth.done: $(FLOW_STAMPS)/synth.hash
+	@test -f $(FLOW_SDC) || { echo "constraints $(FLOW_SDC) are missing"; exit 1; }
+	$(FLOW_ORFS) do-yosys-canonicalize do-yosys do-1_synth
+	mkdir -p $(FLOW_REPORTS)
+	$(PYTHON) flow/lib/cell_count.py $(FLOW_ORFS_REPORTS)/synth_stat.txt $(FLOW_LIBS) \
+	  > $(FLOW_REPORTS)/1_cell_count.txt
+	cat $(FLOW_REPORTS)/1_cell_count.txt
+	touch $@
+
+$(FLOW_STAMPS)/floorplan.done: $(FLOW_STAMPS)/floorplan.hash $(FLOW_STAMPS)/synth.done
+	$(FLOW_ORFS) do-floorplan
+	touch $@
+
+$(FLOW_STAMPS)/global.done: $(FLOW_STAMPS)/global.hash $(FLOW_STAMPS)/floorplan.done
+	$(FLOW_ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	touch $@
+
+$(FLOW_STAMPS)/detailed.done: $(FLOW_STAMPS)/detailed.hash $(FLOW_STAMPS)/global.done
+	$(FLOW_ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+	$(FLOW_ORFS) elapsed | tee $(FLOW_REPORTS)/3_run_times.txt
+	touch $@
+
+FLOW_CHECK_ODB   ?= 3_place.odb
+FLOW_CHECK_STAGE ?= detailed
+flow-check:
+	$(FLOW_ORFS) run RUN_SCRIPT=$(abspath flow/lib/check_flow.tcl) \
+	  RUN_LOG_NAME_STEM=check_$(basename $(FLOW_CHECK_ODB)) \
+	  GAD_CHECK_ODB=$(FLOW_CHECK_ODB) GAD_CHECK_STAGE=$(FLOW_CHECK_STAGE) \
+	  GAD_SDC_FILE=$(abspath $(FLOW_SDC))
+
+flow-timing:
+	mkdir -p $(FLOW_REPORTS)
+	$(FLOW_ORFS) run RUN_SCRIPT=$(abspath flow/lib/report_timing.tcl) \
+	  RUN_LOG_NAME_STEM=timing_3_place GAD_TIMING_ODB=3_place.odb \
+	  GAD_SDC_FILE=$(abspath $(FLOW_SDC)) \
+	  GAD_TIMING_REPORT=$(abspath $(FLOW_REPORTS))/3_timing.rpt > /dev/null
+	head -3 $(FLOW_REPORTS)/3_timing.rpt
+
+FLOW_IMAGE_ODB ?= 3_place.odb
+flow-images:
+	mkdir -p $(FLOW_REPORTS)
+	$(FLOW_ORFS) run RUN_SCRIPT=$(abspath flow/lib/layout_image.tcl) \
+	  RUN_LOG_NAME_STEM=image_$(basename $(FLOW_IMAGE_ODB)) GAD_IMAGE_ODB=$(FLOW_IMAGE_ODB) \
+	  GAD_IMAGE_BASE=$(abspath $(FLOW_REPORTS))/$(basename $(FLOW_IMAGE_ODB)) > /dev/null
+	ls $(FLOW_REPORTS)/$(basename $(FLOW_IMAGE_ODB))_*.png
+
+# Floorplan and scan targets on the placed design
+check-floorplan:
+	$(FLOW_OPENROAD) -no_init -no_splash -exit -python signoff/check_floorplan.py \
+	  --odb $(FLOW_RESULTS)/3_place.odb --config $(FLOW_CONFIG) \
+	  --pads flow/gadolinite/pads.csv
+
+# The check must fail on a floorplan setting that breaks a target.
+test-check-floorplan:
+	@for case in tests/cases/floorplan_*.mk; do \
+	  if $(FLOW_OPENROAD) -no_init -no_splash -exit -python signoff/check_floorplan.py \
+	      --odb $(FLOW_RESULTS)/3_place.odb --config $(FLOW_CONFIG) --override $$case \
+	      --pads flow/gadolinite/pads.csv \
+	      > $(FLOW_BUILD)/$$(basename $$case .mk).log 2>&1; then \
+	    echo "FAIL  $$case passed the floorplan check"; exit 1; \
+	  else \
+	    echo "PASS  $$case fails the floorplan check:"; \
+	    grep '^FAIL' $(FLOW_BUILD)/$$(basename $$case .mk).log | sed 's/^/      /'; \
+	  fi; \
+	done
+
+flow-clean:
+	rm -rf $(FLOW_BUILD)
