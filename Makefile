@@ -135,22 +135,26 @@ flow-images:
 	ls $(FLOW_REPORTS)/$(basename $(FLOW_IMAGE_ODB))_*.png
 
 # Floorplan and scan targets on the placed design
-check-floorplan:
-	$(FLOW_OPENROAD) -no_init -no_splash -exit -python signoff/check_floorplan.py \
-	  --odb $(FLOW_RESULTS)/3_place.odb --config $(FLOW_CONFIG) \
-	  --pads flow/gadolinite/pads.csv
+FLOW_FLOORPLAN_CHECK = $(FLOW_OPENROAD) -no_init -no_splash -exit -python signoff/check_floorplan.py \
+  --odb $(FLOW_RESULTS)/3_place.odb --config $(FLOW_CONFIG) --pads flow/gadolinite/pads.csv
 
-# The check must fail on a floorplan setting that breaks a target.
-test-check-floorplan:
+check-floorplan: $(FLOW_STAMPS)/detailed.done
+	$(FLOW_FLOORPLAN_CHECK)
+
+# Each case under tests/cases overrides one setting against a target and
+# names the check that must then fail, where it passes without the case.
+test-check-floorplan: $(FLOW_STAMPS)/detailed.done
+	@$(FLOW_FLOORPLAN_CHECK) > $(FLOW_BUILD)/check_floorplan.log 2>&1 || true
 	@for case in tests/cases/floorplan_*.mk; do \
-	  if $(FLOW_OPENROAD) -no_init -no_splash -exit -python signoff/check_floorplan.py \
-	      --odb $(FLOW_RESULTS)/3_place.odb --config $(FLOW_CONFIG) --override $$case \
-	      --pads flow/gadolinite/pads.csv \
-	      > $(FLOW_BUILD)/$$(basename $$case .mk).log 2>&1; then \
-	    echo "FAIL  $$case passed the floorplan check"; exit 1; \
+	  check=$$(sed -n 's/^# expect: *//p' $$case); \
+	  log=$(FLOW_BUILD)/$$(basename $$case .mk).log; \
+	  $(FLOW_FLOORPLAN_CHECK) --override $$case > $$log 2>&1 && status=0 || status=$$?; \
+	  if ! grep -q "^PASS  $$check " $(FLOW_BUILD)/check_floorplan.log; then \
+	    echo "FAIL  $$case: $$check does not pass without the case"; exit 1; \
+	  elif [ $$status -ne 1 ] || ! grep -q "^FAIL  $$check " $$log; then \
+	    echo "FAIL  $$case: $$check did not fail"; exit 1; \
 	  else \
-	    echo "PASS  $$case fails the floorplan check:"; \
-	    grep '^FAIL' $(FLOW_BUILD)/$$(basename $$case .mk).log | sed 's/^/      /'; \
+	    echo "PASS  $$case: $$(grep "^FAIL  $$check " $$log)"; \
 	  fi; \
 	done
 
