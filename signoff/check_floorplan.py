@@ -161,9 +161,13 @@ def check_keepouts(block, settings):
             zones.append((inst.getName(), (x1 - halo_dbu, y1 - halo_dbu,
                                            x2 + halo_dbu, y2 + halo_dbu)))
     intruders = []
+    unplaced = 0
     for inst in block.getInsts():
         master = inst.getMaster()
         if not master.isCore() or PHYSICAL_ONLY.match(master.getName()):
+            continue
+        if not inst.isPlaced():
+            unplaced += 1
             continue
         cell = box(inst.getBBox())
         for name, zone in zones:
@@ -177,10 +181,11 @@ def check_keepouts(block, settings):
             if overlaps(extent, zone):
                 rows.append(f"row {row.getName()} within the halo of {name}")
                 break
-    passed = not intruders and not rows and min(halo) >= HALO_UM
+    passed = not intruders and not rows and not unplaced and min(halo) >= HALO_UM
     verdict("macro_keepouts", passed,
             f"halo setting {' '.join(f'{h:g}' for h in halo)} um, {len(intruders)} cells "
-            f"and {len(rows)} rows inside a {HALO_UM:g} um halo", intruders + rows)
+            f"and {len(rows)} rows inside a {HALO_UM:g} um halo, {unplaced} cells unplaced",
+            intruders + rows)
 
 
 def check_orientation(block):
