@@ -160,3 +160,65 @@ test-check-floorplan: $(FLOW_STAMPS)/detailed.done
 
 flow-clean:
 	rm -rf $(FLOW_BUILD)
+
+# ============================================================================
+# Protocol models
+# ============================================================================
+
+# Murphi models in formal/, checked with rumur outside CI. A run passes only
+# when its verifier finishes within MODEL_LIMIT seconds and reports no error.
+
+MODEL_THREADS    ?= 4
+MODEL_LIMIT      ?= 300
+MODEL_RUMUR      ?= rumur
+MODEL_RUMUR_FLAGS = --threads $(MODEL_THREADS) --pack-state off --deadlock-detection stuttering
+MODEL_CC          = cc -O2 -mcx16
+MODEL_BANK        = build/bank/formal
+
+.PHONY: model model-bank-pipeline model-bank-pipeline-reads model-bank-pipeline-plan model-clean
+
+model: model-bank-pipeline model-bank-pipeline-reads model-bank-pipeline-plan
+
+$(MODEL_BANK):
+	mkdir -p $@
+
+$(MODEL_BANK)/bank_pipeline.m: formal/bank_pipeline.m | $(MODEL_BANK)
+	cp $< $@
+
+# Second size of the bank model: two readout reads and no clear
+$(MODEL_BANK)/bank_pipeline_reads.m: formal/bank_pipeline.m | $(MODEL_BANK)
+	sed -e 's/^  READS: .*/  READS:        2;/' -e 's/^  CLEARS: .*/  CLEARS:       0;/' $< > $@
+
+$(MODEL_BANK)/bank_pipeline_plan.m: formal/bank_pipeline_plan.m | $(MODEL_BANK)
+	cp $< $@
+
+# Symmetry reduction renames words in a trace, so the failing model runs without it.
+$(MODEL_BANK)/bank_pipeline_plan.c: MODEL_RUMUR_FLAGS += --symmetry-reduction off
+
+$(MODEL_BANK)/%.c: $(MODEL_BANK)/%.m
+	@command -v $(MODEL_RUMUR) > /dev/null || { echo "FAIL  $(MODEL_RUMUR) not found"; exit 1; }
+	$(MODEL_RUMUR) $(MODEL_RUMUR_FLAGS) --output $@ $<
+
+$(MODEL_BANK)/%: $(MODEL_BANK)/%.c
+	$(MODEL_CC) -o $@ $< -lpthread
+
+define MODEL_PASS
+timeout $(MODEL_LIMIT) $< > $<.log 2>&1 || { tail -40 $<.log; echo "FAIL  $(notdir $<)"; exit 1; }
+grep -q "No error found" $<.log
+@echo "PASS  $(notdir $<): $$(grep -E 'states, .* rules fired' $<.log | tr -s ' \t' ' ')"
+endef
+
+model-bank-pipeline: $(MODEL_BANK)/bank_pipeline
+	$(MODEL_PASS)
+
+model-bank-pipeline-reads: $(MODEL_BANK)/bank_pipeline_reads
+	$(MODEL_PASS)
+
+# The original read-skip rule must fail, by merging a stale word.
+model-bank-pipeline-plan: $(MODEL_BANK)/bank_pipeline_plan
+	! timeout $(MODEL_LIMIT) $< > $<.log 2>&1
+	grep -q "cell merged out of order" $<.log
+	@echo "PASS  $(notdir $<): counterexample found as expected"
+
+model-clean:
+	rm -rf $(MODEL_BANK)
