@@ -7,13 +7,27 @@
     "rtl/gad_bist_collar_2p.sv",
     "rtl/gad_sram_2p_1024x32.sv",
     "rtl/gad_age_plane.sv",
+    "rtl/gad_bank_merge.sv",
+    "rtl/gad_bank_queue.sv",
+    "rtl/gad_bist_collar.sv",
+    "rtl/gad_sram_1p_1024x64.sv",
+    "rtl/gad_bank.sv",
     "rtl/gad_bist.sv",
     "rtl/gad_clock_mux.sv",
     "rtl/gad_sync.sv",
     "rtl/gad_clock_reset.sv",
+    "rtl/gad_distribution.sv",
+    "rtl/gad_ingress_fifo.sv",
+    "rtl/gad_ingress.sv",
     "rtl/gad_pad_in.sv",
     "rtl/gad_pad_out.sv",
     "rtl/gad_pad_supply.sv",
+    "rtl/gad_projection_credits.sv",
+    "rtl/gad_projection_header.sv",
+    "rtl/gad_projection_sites.sv",
+    "rtl/gad_projection_stepper.sv",
+    "rtl/gad_sram_1p_1024x32.sv",
+    "rtl/gad_projection.sv",
     "rtl/gad_readout_address.sv",
     "rtl/gad_readout_divider.sv",
     "rtl/gad_readout_fifo.sv",
@@ -23,13 +37,6 @@
     "rtl/gad_readout.sv",
     "rtl/gad_registers.sv",
     "rtl/gad_spi.sv",
-    "rtl/gad_ingress.sv",
-    "rtl/gad_sram_1p_1024x32.sv",
-    "rtl/gad_bist_collar.sv",
-    "rtl/gad_projection.sv",
-    "rtl/gad_distribution.sv",
-    "rtl/gad_sram_1p_1024x64.sv",
-    "rtl/gad_bank.sv",
     "rtl/gadolinite.sv"
   ],
   "inc": [],

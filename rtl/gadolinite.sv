@@ -287,6 +287,7 @@ module gadolinite (
   logic [15:0] word_data;
   logic        word_hdr;
   logic        word_ready;
+  logic        word_flush;
   logic        fifo_empty;
   logic        overflow;
   logic        input_enable;
@@ -307,6 +308,7 @@ module gadolinite (
     .word_data     (word_data),
     .word_hdr      (word_hdr),
     .word_ready    (word_ready),
+    .word_flush    (word_flush),
     .fifo_empty    (fifo_empty),
     .overflow      (overflow),
     .input_enable  (input_enable),
@@ -348,6 +350,7 @@ module gadolinite (
     .word_data     (word_data),
     .word_hdr      (word_hdr),
     .word_ready    (word_ready),
+    .word_flush    (word_flush),
     .hold          (hold),
     .idle          (projection_idle),
     .framing_error (framing_error),
@@ -402,8 +405,8 @@ module gadolinite (
   logic [7:0][63:0] ret_data;
 
   gad_bank u_bank0 (
-    .clk_core       (clk_core),
-    .rst_core_n     (rst_core_n),
+    .clk            (clk_core),
+    .rst_n          (rst_core_n),
     .mem_disable    (mem_disable),
     .upd_valid      (bank_upd_valid[0]),
     .upd_entry      (bank_upd_entry[0]),
@@ -411,10 +414,10 @@ module gadolinite (
     .rd_request     (rd_request[0]),
     .rd_address     (rd_address),
     .chain_position (2'd0),
-    .ret_valid_in   (1'b0),
-    .ret_data_in    (64'd0),
-    .ret_valid      (ret_valid[0]),
-    .ret_data       (ret_data[0]),
+    .ret_in_valid   (1'b0),
+    .ret_in_data    (64'd0),
+    .ret_out_valid  (ret_valid[0]),
+    .ret_out_data   (ret_data[0]),
     .clear_start    (clear_start),
     .clear_busy     (bank_clear_busy[0]),
     .idle           (bank_idle[0]),
@@ -423,8 +426,8 @@ module gadolinite (
   );
 
   gad_bank u_bank3 (
-    .clk_core       (clk_core),
-    .rst_core_n     (rst_core_n),
+    .clk            (clk_core),
+    .rst_n          (rst_core_n),
     .mem_disable    (mem_disable),
     .upd_valid      (bank_upd_valid[3]),
     .upd_entry      (bank_upd_entry[3]),
@@ -432,10 +435,10 @@ module gadolinite (
     .rd_request     (rd_request[3]),
     .rd_address     (rd_address),
     .chain_position (2'd1),
-    .ret_valid_in   (ret_valid[0]),
-    .ret_data_in    (ret_data[0]),
-    .ret_valid      (ret_valid[3]),
-    .ret_data       (ret_data[3]),
+    .ret_in_valid   (ret_valid[0]),
+    .ret_in_data    (ret_data[0]),
+    .ret_out_valid  (ret_valid[3]),
+    .ret_out_data   (ret_data[3]),
     .clear_start    (clear_start),
     .clear_busy     (bank_clear_busy[3]),
     .idle           (bank_idle[3]),
@@ -444,8 +447,8 @@ module gadolinite (
   );
 
   gad_bank u_bank1 (
-    .clk_core       (clk_core),
-    .rst_core_n     (rst_core_n),
+    .clk            (clk_core),
+    .rst_n          (rst_core_n),
     .mem_disable    (mem_disable),
     .upd_valid      (bank_upd_valid[1]),
     .upd_entry      (bank_upd_entry[1]),
@@ -453,10 +456,10 @@ module gadolinite (
     .rd_request     (rd_request[1]),
     .rd_address     (rd_address),
     .chain_position (2'd2),
-    .ret_valid_in   (ret_valid[3]),
-    .ret_data_in    (ret_data[3]),
-    .ret_valid      (ret_valid[1]),
-    .ret_data       (ret_data[1]),
+    .ret_in_valid   (ret_valid[3]),
+    .ret_in_data    (ret_data[3]),
+    .ret_out_valid  (ret_valid[1]),
+    .ret_out_data   (ret_data[1]),
     .clear_start    (clear_start),
     .clear_busy     (bank_clear_busy[1]),
     .idle           (bank_idle[1]),
@@ -465,8 +468,8 @@ module gadolinite (
   );
 
   gad_bank u_bank2 (
-    .clk_core       (clk_core),
-    .rst_core_n     (rst_core_n),
+    .clk            (clk_core),
+    .rst_n          (rst_core_n),
     .mem_disable    (mem_disable),
     .upd_valid      (bank_upd_valid[2]),
     .upd_entry      (bank_upd_entry[2]),
@@ -474,10 +477,10 @@ module gadolinite (
     .rd_request     (rd_request[2]),
     .rd_address     (rd_address),
     .chain_position (2'd3),
-    .ret_valid_in   (ret_valid[1]),
-    .ret_data_in    (ret_data[1]),
-    .ret_valid      (ret_valid[2]),
-    .ret_data       (ret_data[2]),
+    .ret_in_valid   (ret_valid[1]),
+    .ret_in_data    (ret_data[1]),
+    .ret_out_valid  (ret_valid[2]),
+    .ret_out_data   (ret_data[2]),
     .clear_start    (clear_start),
     .clear_busy     (bank_clear_busy[2]),
     .idle           (bank_idle[2]),
@@ -486,8 +489,8 @@ module gadolinite (
   );
 
   gad_bank u_bank5 (
-    .clk_core       (clk_core),
-    .rst_core_n     (rst_core_n),
+    .clk            (clk_core),
+    .rst_n          (rst_core_n),
     .mem_disable    (mem_disable),
     .upd_valid      (bank_upd_valid[5]),
     .upd_entry      (bank_upd_entry[5]),
@@ -495,10 +498,10 @@ module gadolinite (
     .rd_request     (rd_request[5]),
     .rd_address     (rd_address),
     .chain_position (2'd0),
-    .ret_valid_in   (1'b0),
-    .ret_data_in    (64'd0),
-    .ret_valid      (ret_valid[5]),
-    .ret_data       (ret_data[5]),
+    .ret_in_valid   (1'b0),
+    .ret_in_data    (64'd0),
+    .ret_out_valid  (ret_valid[5]),
+    .ret_out_data   (ret_data[5]),
     .clear_start    (clear_start),
     .clear_busy     (bank_clear_busy[5]),
     .idle           (bank_idle[5]),
@@ -507,8 +510,8 @@ module gadolinite (
   );
 
   gad_bank u_bank6 (
-    .clk_core       (clk_core),
-    .rst_core_n     (rst_core_n),
+    .clk            (clk_core),
+    .rst_n          (rst_core_n),
     .mem_disable    (mem_disable),
     .upd_valid      (bank_upd_valid[6]),
     .upd_entry      (bank_upd_entry[6]),
@@ -516,10 +519,10 @@ module gadolinite (
     .rd_request     (rd_request[6]),
     .rd_address     (rd_address),
     .chain_position (2'd1),
-    .ret_valid_in   (ret_valid[5]),
-    .ret_data_in    (ret_data[5]),
-    .ret_valid      (ret_valid[6]),
-    .ret_data       (ret_data[6]),
+    .ret_in_valid   (ret_valid[5]),
+    .ret_in_data    (ret_data[5]),
+    .ret_out_valid  (ret_valid[6]),
+    .ret_out_data   (ret_data[6]),
     .clear_start    (clear_start),
     .clear_busy     (bank_clear_busy[6]),
     .idle           (bank_idle[6]),
@@ -528,8 +531,8 @@ module gadolinite (
   );
 
   gad_bank u_bank4 (
-    .clk_core       (clk_core),
-    .rst_core_n     (rst_core_n),
+    .clk            (clk_core),
+    .rst_n          (rst_core_n),
     .mem_disable    (mem_disable),
     .upd_valid      (bank_upd_valid[4]),
     .upd_entry      (bank_upd_entry[4]),
@@ -537,10 +540,10 @@ module gadolinite (
     .rd_request     (rd_request[4]),
     .rd_address     (rd_address),
     .chain_position (2'd2),
-    .ret_valid_in   (ret_valid[6]),
-    .ret_data_in    (ret_data[6]),
-    .ret_valid      (ret_valid[4]),
-    .ret_data       (ret_data[4]),
+    .ret_in_valid   (ret_valid[6]),
+    .ret_in_data    (ret_data[6]),
+    .ret_out_valid  (ret_valid[4]),
+    .ret_out_data   (ret_data[4]),
     .clear_start    (clear_start),
     .clear_busy     (bank_clear_busy[4]),
     .idle           (bank_idle[4]),
@@ -549,8 +552,8 @@ module gadolinite (
   );
 
   gad_bank u_bank7 (
-    .clk_core       (clk_core),
-    .rst_core_n     (rst_core_n),
+    .clk            (clk_core),
+    .rst_n          (rst_core_n),
     .mem_disable    (mem_disable),
     .upd_valid      (bank_upd_valid[7]),
     .upd_entry      (bank_upd_entry[7]),
@@ -558,10 +561,10 @@ module gadolinite (
     .rd_request     (rd_request[7]),
     .rd_address     (rd_address),
     .chain_position (2'd3),
-    .ret_valid_in   (ret_valid[4]),
-    .ret_data_in    (ret_data[4]),
-    .ret_valid      (ret_valid[7]),
-    .ret_data       (ret_data[7]),
+    .ret_in_valid   (ret_valid[4]),
+    .ret_in_data    (ret_data[4]),
+    .ret_out_valid  (ret_valid[7]),
+    .ret_out_data   (ret_data[7]),
     .clear_start    (clear_start),
     .clear_busy     (bank_clear_busy[7]),
     .idle           (bank_idle[7]),
