@@ -222,3 +222,57 @@ model-bank-pipeline-plan: $(MODEL_BANK)/bank_pipeline_plan
 
 model-clean:
 	rm -rf $(MODEL_BANK)
+
+# Ingress protocol model. Each of the three variants must fail: a pause
+# threshold one word higher, crossing pointers cleared together with the
+# binary ones and read without the write end's running flag, and no flush of
+# the framing state when only the video domain is reset.
+MODEL_INGRESS = build/front/formal
+
+.PHONY: model-ingress model-ingress-threshold model-ingress-pointer model-ingress-flush
+
+model: model-ingress model-ingress-threshold model-ingress-pointer model-ingress-flush
+
+$(MODEL_INGRESS):
+	mkdir -p $@
+
+$(MODEL_INGRESS)/ingress.m: formal/ingress.m | $(MODEL_INGRESS)
+	cp $< $@
+
+$(MODEL_INGRESS)/ingress_threshold.m: formal/ingress.m | $(MODEL_INGRESS)
+	sed -e 's/^  THRESHOLD : 1;/  THRESHOLD : 2;/' $< > $@
+
+$(MODEL_INGRESS)/ingress_pointer.m: formal/ingress.m | $(MODEL_INGRESS)
+	sed -e 's/^  write_pointer := 0;$$/  write_pointer := 0; write_gray := 0;/' \
+	    -e 's/ & write_alive_sync.stage2 & / \& /' $< > $@
+
+$(MODEL_INGRESS)/ingress_flush.m: formal/ingress.m | $(MODEL_INGRESS)
+	sed -e '/reaches the projection as a flush/{n;s/.*/  if core_reset.stage2 then flush_projection(); else fresh := true; undefine previous_sweep; end;/}' $< > $@
+
+$(MODEL_INGRESS)/%.c: $(MODEL_INGRESS)/%.m
+	@command -v $(MODEL_RUMUR) > /dev/null || { echo "FAIL  $(MODEL_RUMUR) not found"; exit 1; }
+	$(MODEL_RUMUR) $(MODEL_RUMUR_FLAGS) --output $@ $<
+
+$(MODEL_INGRESS)/%: $(MODEL_INGRESS)/%.c
+	$(MODEL_CC) -o $@ $< -lpthread
+
+model-ingress: $(MODEL_INGRESS)/ingress
+	$(MODEL_PASS)
+
+model-ingress-threshold: $(MODEL_INGRESS)/ingress_threshold
+	! timeout $(MODEL_LIMIT) $< > $<.log 2>&1
+	grep -q "accepted word dropped" $<.log
+	@echo "PASS  $(notdir $<): counterexample found as expected"
+
+model-ingress-pointer: $(MODEL_INGRESS)/ingress_pointer
+	! timeout $(MODEL_LIMIT) $< > $<.log 2>&1
+	grep -q "word read that was never written since the last reset" $<.log
+	@echo "PASS  $(notdir $<): counterexample found as expected"
+
+model-ingress-flush: $(MODEL_INGRESS)/ingress_flush
+	! timeout $(MODEL_LIMIT) $< > $<.log 2>&1
+	grep -q "header words\|attributed to the wrong header\|data word lost inside a sweep" $<.log
+	@echo "PASS  $(notdir $<): counterexample found as expected"
+
+model-clean-ingress:
+	rm -rf $(MODEL_INGRESS)

@@ -289,6 +289,8 @@ begin
   for i : slot_t do
     undefine storage[i];
   end;
+
+  -- A reset of either domain reaches the projection as a flush
   flush_projection();
 end;
 
