@@ -142,6 +142,26 @@ scheme = "qualified"
 from   = ["rsp_data", "rsp_in_reset", "rsp_write_dropped"]
 reason = "reply bundle, held until the next request and loaded into the SPI shift register only when the synchronized reply toggle matches"
 
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_ingress.u_fifo.u_write_pointer_sync.async_in", "u_ingress.u_fifo.read_gray"]
+reason = "ingress FIFO pointers, Gray-coded, each synchronized into the other end's domain"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ingress.u_fifo.storage"]
+reason = "ingress FIFO words, read in the core only at a slot that the synchronized write pointer shows as written"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["input_enable", "hold", "u_ingress.overflow_toggle"]
+reason = "pause controls from the registers into the video domain, and the overflow toggle back to the core"
+
+[[crossing]]
+scheme = "reset"
+from   = ["u_ingress.overflow_running", "u_ingress.u_fifo.read_alive"]
+reason = "running flags of the ingress FIFO ends and of the overflow toggle, synchronized into the other domain, so that each side sees a reset of the other before its pointer or toggle is cleared"
+
 # ----------------------------------------------------------------------------
 # Power
 # ----------------------------------------------------------------------------
