@@ -72,10 +72,16 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=registers",
       "+test=resets",
-      "+test=readout",
-      "+test=bist"
+      "+test=reset_min",
+      "+test=readout_ready",
+      "+test=registers",
+      "+test=bist",
+      "+test=forwarding",
+      "+test=rate",
+      "+test=framing",
+      "+test=age",
+      "+test=clear"
     ]
   },
   "spec": "doc/specification.rst",
