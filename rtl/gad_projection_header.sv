@@ -1,0 +1,207 @@
+// ============================================================================
+// gad_projection_header.sv
+// Header engine: sine lookup, steps and start position
+// ============================================================================
+
+module gad_projection_header (
+  input  logic               clk_core,
+  input  logic               rst_core_n,
+
+  // Header word 0 and the site it names
+  input  logic               start,
+  input  logic [11:0]        azimuth,
+  input  logic [11:0]        north,
+  input  logic [15:0]        origin_x,
+  input  logic [15:0]        origin_y,
+  input  logic [15:0]        scale,
+  input  logic               mode,
+  input  logic [7:0]         weight,
+  output logic [9:0]         sine_address,
+
+  // Header word 1
+  input  logic               range_load,
+  input  logic [15:0]        start_range,
+
+  // Sine table word, captured at the macro two cycles after start
+  input  logic [31:0]        sine_data,
+
+  // Result, held until the first data word takes it
+  input  logic               abort,
+  input  logic               take,
+  output logic               ready,
+  output logic signed [35:0] start_x,
+  output logic signed [35:0] start_y,
+  output logic signed [16:0] step_x,
+  output logic signed [16:0] step_y,
+  output logic               sweep_mode,
+  output logic [7:0]         sweep_weight
+);
+
+  // ==========================================================================
+  // Stage 0: corrected azimuth and site fields
+  // ==========================================================================
+
+  logic [11:0] corrected;
+  logic [1:0]  quadrant;
+  logic [15:0] origin_x_q;
+  logic [15:0] origin_y_q;
+  logic [15:0] scale_q;
+
+  assign corrected    = azimuth + north;
+  assign sine_address = corrected[9:0];
+
+  always_ff @(posedge clk_core) begin
+    if (start) begin
+      quadrant     <= corrected[11:10];
+      origin_x_q   <= origin_x;
+      origin_y_q   <= origin_y;
+      scale_q      <= scale;
+      sweep_mode   <= mode;
+      sweep_weight <= weight;
+    end
+  end
+
+  // ==========================================================================
+  // Stage control
+  // ==========================================================================
+
+  // Stages 1 and 2 are the SRAM read and capture. One multiplier forms the
+  // x product in stage 3, the y product in stage 4, and the start offsets
+  // in stages 5 and 6. Stage 5 waits for header word 1.
+  logic [6:1]  stage;
+  logic        range_valid;
+  logic        advance_five;
+  logic [15:0] start_range_q;
+
+  assign advance_five = stage[5] & range_valid;
+
+  always_ff @(posedge clk_core or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      stage       <= '0;
+      range_valid <= 1'b0;
+      ready       <= 1'b0;
+    end else if (abort || take) begin
+      stage       <= '0;
+      range_valid <= 1'b0;
+      ready       <= 1'b0;
+    end else begin
+      stage[1]    <= start;
+      stage[2]    <= stage[1];
+      stage[3]    <= stage[2];
+      stage[4]    <= stage[3];
+      stage[5]    <= stage[4] | (stage[5] & !range_valid);
+      stage[6]    <= advance_five;
+      range_valid <= range_valid | range_load;
+      ready       <= ready | stage[6];
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (range_load) begin
+      start_range_q <= start_range;
+    end
+  end
+
+  // ==========================================================================
+  // Multiplier
+  // ==========================================================================
+
+  // Quadrants 1 and 3 swap sine and cosine. Sine is negative in quadrants 2
+  // and 3, and step_y, from minus cosine, is negative in quadrants 0 and 3.
+  logic [15:0]        table_sine;
+  logic [15:0]        table_cosine;
+  logic [15:0]        magnitude_x;
+  logic [15:0]        magnitude_y;
+  logic [15:0]        magnitude_y_q;
+  logic signed [16:0] factor;
+  logic signed [16:0] factor_common;
+  logic signed [32:0] multiply;
+
+  assign table_sine   = sine_data[31:16];
+  assign table_cosine = sine_data[15:0];
+  assign magnitude_x  = quadrant[0] ? table_cosine : table_sine;
+  assign magnitude_y  = quadrant[0] ? table_sine : table_cosine;
+
+  always_comb begin
+    factor        = step_y;
+    factor_common = $signed({1'b0, start_range_q});
+    if (stage[3]) begin
+      factor        = $signed({1'b0, magnitude_x});
+      factor_common = $signed({1'b0, scale_q});
+    end else if (stage[4]) begin
+      factor        = $signed({1'b0, magnitude_y_q});
+      factor_common = $signed({1'b0, scale_q});
+    end else if (stage[5]) begin
+      factor = step_x;
+    end
+  end
+
+  assign multiply = factor * factor_common;
+
+  // ==========================================================================
+  // Stages 3 to 5: products and steps
+  // ==========================================================================
+
+  // A negative step is minus the ceiling of the magnitude product, which is
+  // the floor of the negative product that the arithmetic shift defines.
+  logic [31:0]        product;
+  logic               negative_x;
+  logic               negative_y;
+  logic               negative;
+  logic [16:0]        ceiling;
+  logic signed [16:0] step;
+
+  assign negative = stage[4] ? negative_x : negative_y;
+  assign ceiling  = 17'((33'(product) + 33'h0ffff) >> 16);
+  assign step     = negative ? -$signed(ceiling) : $signed({1'b0, product[31:16]});
+
+  always_ff @(posedge clk_core) begin
+    if (stage[3]) begin
+      magnitude_y_q <= magnitude_y;
+      negative_x    <= quadrant[1];
+      negative_y    <= !(quadrant[1] ^ quadrant[0]);
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (stage[3] || stage[4]) begin
+      product <= multiply[31:0];
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (stage[4]) begin
+      step_x <= step;
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (stage[5]) begin
+      step_y <= step;
+    end
+  end
+
+  // ==========================================================================
+  // Stages 5 and 6: start position
+  // ==========================================================================
+
+  // origin * 256 + start_range * step
+  logic [15:0]        origin;
+  logic signed [35:0] position;
+
+  assign origin   = stage[6] ? origin_y_q : origin_x_q;
+  assign position = 36'($signed({origin, 8'd0})) + 36'(multiply);
+
+  always_ff @(posedge clk_core) begin
+    if (advance_five) begin
+      start_x <= position;
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (stage[6]) begin
+      start_y <= position;
+    end
+  end
+
+endmodule
