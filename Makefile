@@ -43,15 +43,15 @@ FLOW_ORFS = TMPDIR=/tmp $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   OPENROAD_EXE=$(FLOW_OPENROAD) \
   YOSYS_EXE=$(FLOW_YOSYS) \
   VERILOG_FILES="$(abspath $(FLOW_RTL))" \
-  SDC_FILE=$(abspath $(FLOW_SDC))
+  GAD_SDC_FILE=$(abspath $(FLOW_SDC))
 
 FLOW_LIBS = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
             $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib \
             $(wildcard $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_*P_1024x*_c2_bm_bist_slow_1p08V_125C.lib)
 
 # Stage inputs
-FLOW_synth_INPUTS     = $(FLOW_TOOLS) $(FLOW_RTL) $(FLOW_SDC) $(FLOW_CONFIG) \
-                        flow/lib/design_files.py
+FLOW_synth_INPUTS     = $(FLOW_TOOLS) $(FLOW_RTL) $(FLOW_SDC) $(wildcard $(dir $(FLOW_SDC))*.sdc) \
+                        $(FLOW_CONFIG) flow/lib/design_files.py flow/lib/mode.sdc
 FLOW_floorplan_INPUTS = $(FLOW_STAMPS)/synth.hash \
                         flow/lib/util.tcl \
                         flow/gadolinite/floorplan.tcl \
@@ -72,14 +72,14 @@ synth:        $(FLOW_STAMPS)/synth.done
 floorplan:    $(FLOW_STAMPS)/floorplan.done
 place-global: $(FLOW_STAMPS)/global.done
 place:        $(FLOW_STAMPS)/detailed.done
-	$(MAKE) --no-print-directory flow-check FLOW_CHECK_ODB=3_place.odb FLOW_CHECK_STAGE=detailed
 	$(MAKE) --no-print-directory flow-timing flow-images FLOW_IMAGE_ODB=3_place.odb
+	$(MAKE) --no-print-directory flow-check FLOW_CHECK_ODB=3_place.odb FLOW_CHECK_STAGE=detailed
 
 # Continuous integration: through global placement, then the checks of
 # constraints, macros and supplies, and a picture of the placement.
 flow-ci: $(FLOW_STAMPS)/global.done
-	$(MAKE) --no-print-directory flow-check FLOW_CHECK_ODB=3_3_place_gp.odb FLOW_CHECK_STAGE=global
 	$(MAKE) --no-print-directory flow-images FLOW_IMAGE_ODB=3_3_place_gp.odb
+	$(MAKE) --no-print-directory flow-check FLOW_CHECK_ODB=3_3_place_gp.odb FLOW_CHECK_STAGE=global
 
 $(FLOW_STAMPS)/%.hash: FORCE
 	@$(PYTHON) flow/lib/stamp.py $@ $(FLOW_$*_INPUTS)
@@ -116,13 +116,11 @@ flow-check:
 	$(FLOW_ORFS) run RUN_SCRIPT=$(abspath flow/lib/check_flow.tcl) \
 	  RUN_LOG_NAME_STEM=check_$(basename $(FLOW_CHECK_ODB)) \
 	  GAD_CHECK_ODB=$(FLOW_CHECK_ODB) GAD_CHECK_STAGE=$(FLOW_CHECK_STAGE) \
-	  GAD_SDC_FILE=$(abspath $(FLOW_SDC))
 
 flow-timing:
 	mkdir -p $(FLOW_REPORTS)
 	$(FLOW_ORFS) run RUN_SCRIPT=$(abspath flow/lib/report_timing.tcl) \
 	  RUN_LOG_NAME_STEM=timing_3_place GAD_TIMING_ODB=3_place.odb \
-	  GAD_SDC_FILE=$(abspath $(FLOW_SDC)) \
 	  GAD_TIMING_REPORT=$(abspath $(FLOW_REPORTS))/3_timing.rpt > /dev/null
 	head -3 $(FLOW_REPORTS)/3_timing.rpt
 

@@ -42,7 +42,8 @@ override export DONT_USE_CELLS = sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_sighold sg13
 
 GAD_RTL_FILES          ?= $(shell python3 $(GAD_ROOT)/flow/lib/design_files.py $(GAD_ROOT))
 export VERILOG_FILES   ?= $(GAD_RTL_FILES)
-export SDC_FILE        ?= $(GAD_BLOCK_DIR)/func.sdc
+export GAD_SDC_FILE    ?= $(GAD_BLOCK_DIR)/func.sdc
+export SDC_FILE         = $(GAD_LIB_DIR)/mode.sdc
 
 export SYNTH_HDL_FRONTEND   = slang
 export SYNTH_HIERARCHICAL   = 0
