@@ -148,8 +148,8 @@ so a lone header word 1 seen first after a reset makes a run of one.
 -----------------
 
 The header engine holds one header at a time and keeps its result until the
-first data word takes it. It uses one multiplier of 17 by 17 bits and one
-adder of 36 bits for both axes, in the cycles given in the following table. Cycle 0 is the
+first data word takes it. It uses one multiply-add of 17 by 17 bits plus a
+36-bit addend for both axes, in the cycles given in the following table. Cycle 0 is the
 cycle in which word 0 is popped.
 
 =====  ==============================================================================
@@ -384,17 +384,19 @@ The model found three faults in the plan, all fixed in the design.
 ===========
 
 Each unit was read with Yosys (read_slang) and synthesized alone to the
-SG13G2 cells of the slow corner, counted without buffers and ties as in the
-plan. The counts are given in the following table.
+SG13G2 cells of the slow corner, with the flow's Kogge-Stone adder map, and
+counted without buffers and ties as in the plan. The counts are given in the
+following table.
 
 ==================  ============  ======  ===========
 Unit                Plan          Cells   Flip-flops
 ==================  ============  ======  ===========
-gad_ingress         1,200         873     351
-gad_projection      5,500         5,654   1,134
+gad_ingress         1,200         866     351
+gad_projection      5,500         5,753   1,134
 gad_distribution    800           516     256
 ==================  ============  ======  ===========
 
 The projection count excludes the sine table macro and includes its BIST
 collar. The header engine uses one shared multiplier, which keeps it near the
-plan.
+plan. Its longest path is the multiply-add of stages 3 to 6, about 7.9 ns
+after buffering at the slow corner, without wires or uncertainty.

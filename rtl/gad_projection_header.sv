@@ -115,7 +115,6 @@ module gad_projection_header (
   logic [15:0]        magnitude_y_q;
   logic signed [16:0] factor;
   logic signed [16:0] factor_common;
-  logic signed [32:0] multiply;
 
   assign table_sine   = sine_data[31:16];
   assign table_cosine = sine_data[15:0];
@@ -136,7 +135,13 @@ module gad_projection_header (
     end
   end
 
-  assign multiply = factor * factor_common;
+  // The origin is added inside the multiplier, origin * 256 + start_range *
+  // step, and is 0 for the products of stages 3 and 4.
+  logic [15:0]        origin;
+  logic signed [35:0] position;
+
+  assign origin   = (stage[3] | stage[4]) ? 16'd0 : (stage[6] ? origin_y_q : origin_x_q);
+  assign position = 36'($signed({origin, 8'd0})) + 36'(factor) * 36'(factor_common);
 
   // ==========================================================================
   // Stages 3 to 5: products and steps
@@ -165,7 +170,7 @@ module gad_projection_header (
 
   always_ff @(posedge clk_core) begin
     if (stage[3] || stage[4]) begin
-      product <= multiply[31:0];
+      product <= position[31:0];
     end
   end
 
@@ -184,13 +189,6 @@ module gad_projection_header (
   // ==========================================================================
   // Stages 5 and 6: start position
   // ==========================================================================
-
-  // origin * 256 + start_range * step
-  logic [15:0]        origin;
-  logic signed [35:0] position;
-
-  assign origin   = stage[6] ? origin_y_q : origin_x_q;
-  assign position = 36'($signed({origin, 8'd0})) + 36'(multiply);
 
   always_ff @(posedge clk_core) begin
     if (advance_five) begin
