@@ -165,7 +165,7 @@ begin
 
   forward := false;
   issue := false;
-  if queue_count > 0 & !clear_busy & !clear_start then
+  if queue_count > 0 & !clear_busy then
     head := queue[0];
     if stage_d.valid then
       forward := forward | stage_d.entry.word = head.word;
