@@ -9,6 +9,7 @@ module gad_bank #(
   input  logic        clk,
   input  logic        rst_n,
   input  logic        mem_disable,
+  input  logic        scan_enable,
   input  logic [1:0]  chain_position,
 
   // Updates from the distribution hop, credits back
@@ -54,13 +55,14 @@ module gad_bank #(
     .DEPTH (QUEUE_DEPTH),
     .WIDTH (30)
   ) u_queue (
-    .clk        (clk),
-    .rst_n      (rst_n),
-    .push       (upd_valid),
-    .push_entry (upd_entry),
-    .pop        (pop),
-    .head_valid (head_valid),
-    .head_entry (head_entry)
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .scan_enable (scan_enable),
+    .push        (upd_valid),
+    .push_entry  (upd_entry),
+    .pop         (pop),
+    .head_valid  (head_valid),
+    .head_entry  (head_entry)
   );
 
   assign head_word = head_entry[29:20];
@@ -327,7 +329,7 @@ module gad_bank #(
   // ==========================================================================
 
   // A clear invalidates it, so no update after the clear merges into a word
-  // written before it.
+  // written before it. The words load through a clock gate on W.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       recent_valid <= 1'b0;
@@ -341,13 +343,20 @@ module gad_bank #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (w_valid) begin
-      recent_word <= w_word;
-      recent_data <= w_data;
-      older_word  <= recent_word;
-      older_data  <= recent_data;
-    end
+  logic history_clk;
+
+  gad_clock_gate u_history_gate (
+    .clk         (clk),
+    .enable      (w_valid),
+    .test_enable (scan_enable),
+    .gated_clk   (history_clk)
+  );
+
+  always_ff @(posedge history_clk) begin
+    recent_word <= w_word;
+    recent_data <= w_data;
+    older_word  <= recent_word;
+    older_data  <= recent_data;
   end
 
   // ==========================================================================

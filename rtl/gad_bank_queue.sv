@@ -9,6 +9,7 @@ module gad_bank_queue #(
 ) (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_enable,
   input  logic             push,
   input  logic [WIDTH-1:0] push_entry,
   input  logic             pop,
@@ -21,10 +22,10 @@ module gad_bank_queue #(
 
   localparam logic [POINTER_WIDTH-1:0] LAST = POINTER_WIDTH'(DEPTH - 1);
 
-  logic [WIDTH-1:0]         entries [DEPTH];
-  logic [POINTER_WIDTH-1:0] head;
-  logic [POINTER_WIDTH-1:0] tail;
-  logic [COUNT_WIDTH-1:0]   count;
+  logic [DEPTH-1:0][WIDTH-1:0] entries;
+  logic [POINTER_WIDTH-1:0]    head;
+  logic [POINTER_WIDTH-1:0]    tail;
+  logic [COUNT_WIDTH-1:0]      count;
 
   // Pointers and fill count
   always_ff @(posedge clk or negedge rst_n) begin
@@ -47,10 +48,20 @@ module gad_bank_queue #(
     end
   end
 
-  // Storage
-  always_ff @(posedge clk) begin
-    if (push) begin
-      entries[tail] <= push_entry;
+  // Storage. Each entry loads through its own clock gate instead of a
+  // multiplexer on every bit, which roughly halves the queue.
+  for (genvar index = 0; index < DEPTH; index++) begin : g_entry
+    logic entry_clk;
+
+    gad_clock_gate u_clock_gate (
+      .clk         (clk),
+      .enable      (push && (tail == POINTER_WIDTH'(index))),
+      .test_enable (scan_enable),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entries[index] <= push_entry;
     end
   end
 
