@@ -1,0 +1,295 @@
+.. ============================================================================
+.. bank.rst
+.. Raster bank: pipeline, ports, protocol model
+.. ============================================================================
+
+=============================
+Gadolinite-RSC raster bank
+=============================
+
+1 Raster bank
+=============
+
+1.1 Design
+----------
+
+Each of the eight banks holds one single-port SRAM of 1024 words of 64 bits,
+a queue of QUEUE_DEPTH update entries and a four-stage read-merge-write
+pipeline. A word holds eight cells, and the byte lane of an entry selects cell
+``8 lane + 7`` down to ``8 lane``. The queue is written from the distribution
+hop and pops its head into the pipeline. A credit pulse leaves the bank in the
+cycle of every pop.
+
+The stages of an update that enters R in cycle ``t`` are given in the
+following table.
+
+=====  =======  =====================================================================
+Cycle  Stage    Action
+=====  =======  =====================================================================
+t      R        pop, credit pulse; the address drives the SRAM when the update reads
+t+1    D        SRAM output captured in registers at the macro pins; source for M chosen
+t+2    M        one cell merged into the source word
+t+3    W        merged word written with the bit mask of its lane; history updated
+=====  =======  =====================================================================
+
+The D registers have no logic in front of them, because the SRAM clock to
+output is 7.35 ns at the slow corner. They load in every cycle, and the merge,
+the return chain and the BIST collar all read them.
+
+1.2 Port priority and forwarding
+--------------------------------
+
+The SRAM port takes one operation a cycle, in this order of priority: the
+write of the update in W, a reserved readout read, a clear write, a read for
+the queue head. The head pops in cycle ``t`` when the queue is not empty, no
+clear runs, no readout read is reserved for cycle ``t + 3``, and either the
+head skips its read or the port is free in cycle ``t``.
+
+The head skips its read only when an update to the same word entered R in one
+of the three previous cycles, which is when that word is in D, M or W. In M it
+takes the word from the youngest older update to the same word in W or in the
+history of the last two written words, and from the D registers only when
+there is none. The choice is made in D and registered. A run of updates to one
+word merges one cell a cycle. Updates to different words share the port
+between reads and writes, in bursts of three reads and three writes, and merge
+one cell every two cycles.
+
+The merge is exact integer arithmetic. Maximum keeps the larger of cell and
+sample. Blend gives ``c + trunc((v - c) w / 256)``, computed as the upper byte
+of ``256 c + (v - c) w``, plus 255 when ``v < c``.
+
+1.3 Readout reads
+-----------------
+
+An announcement on ``rd_request`` and ``rd_address`` is registered in the
+cycle it arrives (cycle ``a``) and travels down a seven-stage shift register.
+Its timing for chain position ``p`` is given in the following table.
+
+============  ===================================================================
+Cycle         Event
+============  ===================================================================
+a             announcement registered
+a + 1 + p     no head pops, because its write would land in the reserved slot
+a + 4 + p     readout read on the SRAM port
+a + 6 + p     word in the D registers
+a + 7 + p     word on ``ret_out_data`` of this bank
+a + 10        word on ``ret_out_data`` of the last bank of the chain
+============  ===================================================================
+
+In every other cycle a bank passes ``ret_in`` to ``ret_out`` through its
+register. A read returns the SRAM contents of its cycle and does not see updates
+in flight. No merge write ever takes a reserved slot, so the read is never
+moved. Announcements may arrive in consecutive cycles.
+
+1.4 Clear
+---------
+
+The register sequencer holds the projection and the readout, waits until the
+banks and the projection are idle, and pulses ``clear_start`` for one cycle.
+The bank then invalidates its history, sets ``clear_busy`` in the next cycle
+and writes zeros with a full mask to addresses 0 to 1023, one word in every
+cycle that the port has free. ``clear_busy`` falls after the write of address
+1023, 1024 cycles after the pulse when no readout read intrudes. ``idle`` is 1
+when the queue and the D, M and W stages are empty. It does not cover a clear
+or announced readout reads.
+
+1.5 BIST collar
+---------------
+
+``gad_bist_collar`` serves the banks and the sine table, with the parameter
+DATA_WIDTH. It registers the BIST bus once and drives the macro's BIST pins
+from that register: A_BIST_EN from the enable bit, A_BIST_WEN, A_BIST_REN and
+A_BIST_ADDR from their fields, and every bit of A_BIST_DIN from the
+background. The wrapper ties A_BIST_BM to all ones and A_BIST_CLK to the core
+clock.
+
+The macro allows no access in the cycle before and the cycle after A_BIST_EN
+changes. The collar compares the incoming enable bit, its register and a
+delayed copy, and lets a BIST access through only while all three are 1. While
+any of them is 1 it raises ``bist_block``, which holds the functional memory
+enable low. A check read at register cycle ``s`` is compared in cycle ``s + 2``
+against the background, using the captured word that the owner of the macro
+passes in. ``bist_fail`` is sticky and is cleared at a BIST start, the cycle
+in which the registered enable bit rises. ``mem_disable`` holds both memory
+enables low.
+
+1.6 Ports
+---------
+
+The ports of ``gad_bank`` are listed in the following table. ``scan_enable``
+is added to the unit boundary of the integration notes, for the clock gates of
+the queue and the history, and must be the chip's scan enable.
+
+===================  =====  =====  ====================================================
+Port                 Dir    Width  Function
+===================  =====  =====  ====================================================
+clk                  in     1      core clock
+rst_n                in     1      core reset, active low
+mem_disable          in     1      forces both SRAM memory enables low
+scan_enable          in     1      test enable of the clock gates
+chain_position       in     2      position on the return chain, 0 at the far end
+upd_valid            in     1      update from the distribution hop
+upd_entry            in     30     update entry (integration notes, section 3.2)
+credit               out    1      one pulse a pop, a function of registers only
+rd_request           in     1      readout announcement
+rd_address           in     10     word address of the announced read
+ret_in_valid         in     1      return chain from the previous bank
+ret_in_data          in     64     return chain data from the previous bank
+ret_out_valid        out    1      return chain to the next bank
+ret_out_data         out    64     return chain data to the next bank
+clear_start          in     1      one-cycle clear pulse
+clear_busy           out    1      clear running, from the cycle after the pulse
+idle                 out    1      queue and pipeline empty
+bist_bus             in     17     BIST broadcast bus (integration notes, section 3.7)
+bist_fail            out    1      sticky BIST fail flag
+===================  =====  =====  ====================================================
+
+The queue depth is the parameter QUEUE_DEPTH, 8 by default and legal from 4 to
+12. It must equal the credit count that the projection loads.
+
+1.7 Size and timing
+-------------------
+
+The flow's synthesis of one bank alone gives the counts in the following
+table. Logic cells exclude buffers and ties, as the chip's cell target does.
+
+=============  ======  =============  =======  ===========
+QUEUE_DEPTH    Flops   Combinational  Buffers  Logic cells
+=============  ======  =============  =======  ===========
+4              661     2,146          160      2,807
+8              784     2,289          171      3,073
+12             906     2,521          198      3,427
+=============  ======  =============  =======  ===========
+
+At depth 8 the bank is about 770 cells above its planned 2,300. The merge takes
+about 940 cells, most of them in the 9 x 8 bit product, and the queue about
+750. The queue and history registers load through nine clock gates, which
+saves about 770 cells against enable multiplexers.
+
+On the synthesized netlist at the slow corner, with ideal clocks and no wires,
+the merge stage reaches the W registers 6.0 ns after the clock edge, against
+its budget of 6 ns of logic. The SRAM output reaches the D registers at
+7.27 ns, the SRAM inputs settle by 2.4 ns and ``credit`` leaves at 2.5 ns.
+
+2 Bank pipeline protocol model
+==============================
+
+2.1 Model
+---------
+
+A Murphi model checks the bank pipeline cycle by cycle with rumur: the
+projection's credit counter, the update and credit hop registers, the queue,
+the port priority, the reserved readout slots, the R, D, M and W stages, the
+history and the clear. The projection, the readout and the register sequencer
+choose their inputs freely in every cycle within the protocol. The bank
+follows the RTL. The merge uses maximum and a blend of weight 3/4, which do
+not commute, so any reordering of updates to one cell changes its value.
+
+The model is small enough to check exhaustively: two words of two cells, cell
+values 0 to 3, samples 0 and 3. Words and cells are symmetric. Readout reads
+carry no address, because no merge uses the word they return, and the model
+holds the SRAM output undefined after every cycle without a merge read, so a
+merge that used a stale word would stop the check. Chain position 0 gives the
+shortest notice of a reserved slot, and a larger position only delays both
+taps of the announcement register.
+
+The checks are given in the following table.
+
+====================================  ======================================================================
+Check                                 Form
+====================================  ======================================================================
+in-order merge                        every merged cell equals the in-order merge of the updates issued so far
+drained mosaic                        once drained, the SRAM equals the in-order merge
+reserved slots                        no merge write in a cycle reserved for a readout read
+forwarding                            an update that skipped its read finds its word in W or the history
+credits                               credits at the projection + hop registers + queue entries = depth
+queue                                 no push into a full queue
+clear                                 at ``clear_start`` no update, credit, pipeline stage or read is in flight
+progress                              no state other than the drained end state stutters
+====================================  ======================================================================
+
+Every cell after a clear starts from 0 in the reference, so the in-order check
+also finds an update that restores a cleared cell.
+
+2.2 Results
+-----------
+
+``make model`` runs the checks in the following table, each limited to five
+minutes. The verifiers are compiled with ``-O2 -mcx16`` and run on four
+threads.
+
+=============================  ======  =======  =====  ======  ============  =========  ======
+Run                            Depth   Updates  Reads  Clears  States        Rules      Time
+=============================  ======  =======  =====  ======  ============  =========  ======
+bank pipeline                  4       5        1      1       24,495,011    72.4 M     125 s
+bank pipeline, two reads       4       5        2      0       19,960,423    60.5 M     116 s
+original read-skip rule        4       4        0      0       260,678       0.39 M     1 s
+=============================  ======  =======  =====  ======  ============  =========  ======
+
+The first two pass, and the third stops at its counterexample. Five updates and one clear, or two reads without a clear,
+is the largest size that stays near two minutes. Sequences of six or more
+updates to one bank and a clear with two reads are left out.
+
+2.3 Counterexamples
+-------------------
+
+The plan let an update skip its read whenever its word was anywhere in R, D,
+M, W or the history. The model finds the four-update sequence in the
+following table, with the cycles counted from the first update's R.
+
+=====  ==============================================================================
+Cycle  Event
+=====  ==============================================================================
+0      A1 (blend toward 3) enters R and reads word A
+1      B1 enters R and reads word B
+2      B2 enters R without a read, B1 being in D
+3      A1 writes word A, which enters the history
+4      A2 (blend toward 0) enters R without a read, because A is in the history; B1 writes
+5      B2 writes; the history now holds B2 and B1
+6      A2 in M finds no copy of A and merges into the D registers, which hold word B
+=====  ==============================================================================
+
+The cell ends at 0 instead of 1. The five-word sequence X, A, B, C, D followed
+by A eight cycles after the first A fails the same way, because the reads and
+writes of B, C and D push A out of the history before the second A reaches M.
+The window of three cycles closes this: a write from an update that entered R
+one to three cycles earlier lands at ``t``, ``t + 1`` or ``t + 2``, and so is
+in W or the two-word history in cycle ``t + 2``.
+
+Further counterexamples, each found by changing one rule of the model, are
+given in the following table.
+
+===============================================  ========================================================
+Change                                           Result
+===============================================  ========================================================
+sequencer trusts idle in the cycle hold rises    clear starts with an update in the hop register
+history not invalidated by a clear               an update after the clear restores a cell of the old word
+history of one word                              an update without a read finds no copy (depth 3 and up)
+read also skipped for the newest history word    an update without a read finds no copy
+reserved slot not checked at the pop             a merge write lands in a reserved read slot
+credit on push instead of pop                    credit conservation fails
+===============================================  ========================================================
+
+2.4 Decisions
+-------------
+
+The model settled the points in the following table, which the plan left
+open.
+
+==============================================  ======================================================================
+Point                                           Decision
+==============================================  ======================================================================
+read-skip window                                three cycles, counted from R; a longer window loses the older write
+idle before a clear                             only idle seen while hold was already high counts
+history at a clear                              invalidated by ``clear_start``; clear writes do not enter it
+pop condition                                   slot ``t + 3`` free, and port free in ``t`` unless the read is skipped
+credit timing                                   pulse in the pop cycle from registers only, for a credit loop of four
+model depth                                     at least 3; depth 2 misses the one-word history failure
+==============================================  ======================================================================
+
+A window of two cycles is also safe. The head then waits one cycle when the
+same word is in W and reads after that write, which costs a cycle in runs at
+distance three. An update that reads never finds a newer copy in W or the
+history, because a write that lands after its read would have made it skip
+the read. The lookup for such updates is kept, and returns the same word as
+the D registers.
