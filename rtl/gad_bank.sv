@@ -77,7 +77,7 @@ module gad_bank #(
   // ==========================================================================
 
   // Stage k holds the announcement that arrived k cycles ago. Its read takes
-  // port cycle 4 + p, and a merge issued in cycle 1 + p would write there.
+  // port cycle a + 4 + p, where a merge popped in cycle a + 1 + p would write.
   logic [7:1]      announce_valid;
   logic [9:0]      announce_address [1:7];
   logic            read_slot;
