@@ -98,7 +98,7 @@ export GPL_TIMING_DRIVEN    = 0
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(GAD_BLOCK_DIR)/scan_stitch.tcl
 export GAD_SCAN_CHAINS      = 4
-export POST_DETAIL_PLACE_TCL = $(GAD_BLOCK_DIR)/place.tcl
+export POST_RESIZE_TCL      = $(GAD_BLOCK_DIR)/place.tcl
 
 # ============================================================================
 # Clock tree

@@ -1,7 +1,13 @@
 # ============================================================================
 # place.tcl
-# Supply connections after detailed placement
+# Setup repair and supply connections after placement
 # ============================================================================
 
-# Buffers from timing repair come without supply connections.
+# The stock placement step only mends slew and capacitance, with the
+# smallest buffers. Setup is repaired here, before legalization, so that
+# the placed slack is judged on a sized netlist.
+estimate_parasitics -placement
+repair_timing_helper -setup
+
+# Buffers from the repairs come without supply connections.
 global_connect
