@@ -63,7 +63,8 @@ FLOW_floorplan_INPUTS = $(FLOW_STAMPS)/synth.hash \
 FLOW_global_INPUTS    = $(FLOW_STAMPS)/floorplan.hash \
                         flow/gadolinite/scan_stitch.tcl
 FLOW_detailed_INPUTS  = $(FLOW_STAMPS)/global.hash \
-                        flow/gadolinite/place.tcl
+                        flow/gadolinite/place.tcl \
+                        flow/gadolinite/place_detail.tcl
 
 .PHONY: synth floorplan place-global place flow-ci flow-check flow-images flow-timing \
         flow-clean check-floorplan test-check-floorplan

@@ -99,6 +99,7 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(GAD_BLOCK_DIR)/scan_stitch.tcl
 export GAD_SCAN_CHAINS      = 4
 export POST_RESIZE_TCL      = $(GAD_BLOCK_DIR)/place.tcl
+export POST_DETAIL_PLACE_TCL = $(GAD_BLOCK_DIR)/place_detail.tcl
 
 # ============================================================================
 # Clock tree
