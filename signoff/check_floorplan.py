@@ -51,6 +51,8 @@ PORT_EDGE = [
 
 SUPPLY_PADS = {"vdd": 5, "vss": 5, "iovdd": 4, "iovss": 4}
 
+SOUTH_STRIP_UNITS = r"(u_spi|u_bist|u_clock_reset)\."
+
 PHYSICAL_ONLY = re.compile(r"sg13g2_(fill|decap)_|bondpad_|sg13g2_(Corner|Filler)")
 SPARE = re.compile(r"^spare_")
 
@@ -201,6 +203,25 @@ def check_orientation(block):
     problems += [f"{name} is not in the plan" for name in others]
     verdict("macro_orientation", not problems,
             f"{len(ORIENTATION)} macros, {len(problems)} differ from the plan", problems)
+
+
+def check_south_strip(block):
+    row4 = [block.findInst(f"u_bank{index}.u_sram.u_macro") for index in (5, 6, 7)]
+    if None in row4:
+        verdict("south_strip", False, "row 4 banks are missing")
+        return
+    top = min(inst.getBBox().yMin() for inst in row4)
+    units = re.compile(SOUTH_STRIP_UNITS)
+    outside = []
+    count = 0
+    for inst in block.getInsts():
+        if inst.getMaster().isSequential() and units.match(inst.getName()):
+            count += 1
+            if inst.getBBox().yMax() > top:
+                outside.append(f"{inst.getName()} lies above row 4")
+    verdict("south_strip", count > 0 and not outside,
+            f"{count} storage cells of SPI, BIST, clocks and resets, "
+            f"{len(outside)} above row 4", outside)
 
 
 def expected_edge(pad, kind):
@@ -431,6 +452,7 @@ def main():
         ("utilization", lambda: check_utilization(block, settings)),
         ("macro_keepouts", lambda: check_keepouts(block, settings)),
         ("macro_orientation", lambda: check_orientation(block)),
+        ("south_strip", lambda: check_south_strip(block)),
         ("pad_sides", lambda: check_pads(block, arguments.pads)),
         ("layers", lambda: check_layers(block, settings)),
         ("scan_chains", lambda: check_chains(block)),

@@ -186,7 +186,71 @@ foreach row [list \
   }
 }
 
+# ----------------------------------------------------------------------------
+# South strip
+# ----------------------------------------------------------------------------
+
+# SPI, BIST and the clock and reset block go beneath row 4, next to their
+# pads. Flat synthesis keeps the unit names on storage cells only, so each
+# unit's logic is the cells whose loads all lie in the unit, grown backwards
+# from its storage cells.
+set members [dict create]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isSequential] && \
+      [regexp {^(u_spi|u_bist|u_clock_reset)\.} [$inst getName]]} {
+    dict set members [$inst getName] $inst
+  }
+}
+set seeds [dict size $members]
+set pending [dict values $members]
+while {[llength $pending] > 0} {
+  set inst [lindex $pending end]
+  set pending [lrange $pending 0 end-1]
+  foreach input [$inst getITerms] {
+    if {![$input isInputSignal] || [$input getNet] == "NULL"} {
+      continue
+    }
+    foreach driver [[$input getNet] getITerms] {
+      set cell [$driver getInst]
+      set master [$cell getMaster]
+      if {![$driver isOutputSignal] || [$master isSequential] || \
+          [$master getType] != "CORE" || [dict exists $members [$cell getName]]} {
+        continue
+      }
+      set inside 1
+      foreach output [$cell getITerms] {
+        if {![$output isOutputSignal] || [$output getNet] == "NULL"} {
+          continue
+        }
+        foreach load [[$output getNet] getITerms] {
+          if {[$load isInputSignal] && ![dict exists $members [[$load getInst] getName]]} {
+            set inside 0
+          }
+        }
+      }
+      if {$inside} {
+        dict set members [$cell getName] $cell
+        lappend pending $cell
+      }
+    }
+  }
+}
+
+# An inclusive region: the units stay in the strip, and repair buffers and
+# other cells may still use it.
+set strip_top [expr {[[[gad_find_inst [format $bank 5]] getBBox] yMin] - \
+                     [ord::microns_to_dbu $halo_y]}]
+set core [$block getCoreArea]
+set region [odb::dbRegion_create $block south_strip]
+odb::dbBox_create $region [$core xMin] [$core yMin] [$core xMax] $strip_top
+$region setRegionType INCLUSIVE
+set group [odb::dbGroup_create $region south_strip]
+dict for {name inst} $members {
+  $group addInst $inst
+}
+
 set report [open $::env(REPORTS_DIR)/2_macro_rows.rpt w]
+puts $report [format "south_strip      %6d cells, %d of them storage" [dict size $members] $seeds]
 puts $report [format "corridor_um      %9.2f" $corridor]
 puts $report [format "strip_um         %9.2f" $strip]
 puts $report [format "row4_gap_um      %9.2f" $row4_gap]
