@@ -3,3 +3,4 @@ place_01,2026-12-22,69bab79,place,-5.632,-1569.311,-0.181,,,,"first full-size ru
 place_02,2026-12-22,69bab79,place,-5.572,-551.120,-0.185,,,880307,"bank RTL as in 1cb0dad; 37377 logic cells; one setup repair; clk_core register WNS -3.08"
 place_03,2026-12-22,fc47d23,place,-5.589,-170.300,-0.174,,,,"second setup repair after legalization, without the rebuffer chain removal; clk_core register WNS -0.88"
 place_04,2026-12-22,fc47d23,place,-5.589,-161.867,-0.174,,,882421,"second repair and chain removal; clk_core register WNS -0.85; worst WNS is rd_data_o against clk_readout"
+place_05,2026-12-22,74bf273,place,-5.580,-100.693,-0.187,,,883934,"SPI, BIST and clock and reset block held in the south strip; clk_core register WNS -0.09; worst WNS is rd_data_o against clk_readout, rd_ready_i -1.02"
