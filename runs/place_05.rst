@@ -4,9 +4,9 @@
    SPI, BIST and resets held in the south strip
    ============================================================================
 
-================================================
+=================================================
 place_05: SPI, BIST and resets in the south strip
-================================================
+=================================================
 
 1 Cause
 =======
