@@ -18,6 +18,7 @@ FORCE:
 # file is rewritten only when that content differs, and the next stage's
 # hash takes in this one, so a change reaches every later stage.
 
+FLOW_HOME      ?= /opt/orfs/flow
 FLOW_BUILD     ?= build/flow
 FLOW_CORES     ?= 8
 FLOW_CONFIG    := flow/gadolinite/config.mk
@@ -108,7 +109,7 @@ $(FLOW_STAMPS)/global.done: $(FLOW_STAMPS)/global.hash $(FLOW_STAMPS)/floorplan.
 
 $(FLOW_STAMPS)/detailed.done: $(FLOW_STAMPS)/detailed.hash $(FLOW_STAMPS)/global.done
 	$(FLOW_ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
-	$(FLOW_ORFS) elapsed | tee $(FLOW_REPORTS)/3_run_times.txt
+	$(FLOW_ORFS) elapsed | grep -v '^No elapsed' | tee $(FLOW_REPORTS)/3_run_times.txt
 	touch $@
 
 FLOW_CHECK_ODB   ?= 3_place.odb

@@ -14,6 +14,7 @@ export GAD_LIB_DIR      = $(GAD_ROOT)/flow/lib
 # Libraries and macros
 # ============================================================================
 
+export PDK_ROOT        ?= /opt/pdk
 GAD_SRAM_DIR            = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 GAD_SRAMS               = RM_IHPSG13_1P_1024x64_c2_bm_bist \
                           RM_IHPSG13_1P_1024x32_c2_bm_bist \
