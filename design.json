@@ -1,13 +1,13 @@
 {
   "top": "gadolinite",
   "files": [
-    "rtl/gad_clock_gate.sv",
     "rtl/gad_age_epoch.sv",
     "rtl/gad_age_scrubber.sv",
     "rtl/gad_bist_collar_2p.sv",
     "rtl/gad_sram_2p_1024x32.sv",
     "rtl/gad_age_plane.sv",
     "rtl/gad_bank_merge.sv",
+    "rtl/gad_clock_gate.sv",
     "rtl/gad_bank_queue.sv",
     "rtl/gad_bist_collar.sv",
     "rtl/gad_sram_1p_1024x64.sv",
