@@ -102,6 +102,15 @@ reason = "scan flops and chains are inserted in the physical flow; the RTL ties 
 # Crossings
 # ----------------------------------------------------------------------------
 
+# Outside shift a scan output shows the last flop of its chain, of whatever
+# domain, and nothing samples it.
+[[crossing]]
+scheme = "other"
+from   = ["*"]
+to     = ["scan_out_o"]
+modes  = ["func", "bist"]
+reason = "scan outputs are sampled by the tester only in shift, where every chain runs on clk_core"
+
 # The SPI domain takes rst_n_i unsynchronized. Listed ahead of the chip
 # reset entry so that it takes these flops.
 [[crossing]]
@@ -124,7 +133,7 @@ reason = "RESET_CTRL bits, levels synchronized for assertion and release in the 
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_clock_reset.core_run", "u_clock_reset.u_video_reset_sync.stage2"]
+from   = ["u_clock_reset.u_core_reset_sync.sync_out", "u_clock_reset.u_video_reset_sync.sync_out"]
 reason = "reset state of each domain, synchronized into the other to reset the far end of the ingress FIFO"
 
 [[crossing]]
