@@ -179,3 +179,28 @@ skew between the bits of a Gray pointer below the shorter period of the two
 domains, and lets a held bundle settle before its toggle can be seen on the
 other side. Hold between unrelated clocks has no meaning and is cut, while
 setup keeps the bound. No clock groups are used.
+
+6 Clock domain crossings
+========================
+
+Every signal that passes between the core, video and SPI domains, and every
+use of ``rst_n_i``, is listed in the following table with its structure. The
+sign-off crossing check holds the final netlist to these structures. Gray
+coding, the stability of held bundles and the order of resets are checked by
+the bench.
+
+=============================  ===========  ===========  ====================================================
+Crossing                       From         To           Structure
+=============================  ===========  ===========  ====================================================
+chip reset release             rst_n_i      core, video  two-stage reset synchronizers
+chip reset of the SPI domain   rst_n_i      SPI          none, sclk is stopped outside frames
+soft resets                    SPI          core, video  two-stage synchronizers, then the reset synchronizer
+reset state for the FIFO ends  core, video  video, core  two-stage synchronizers
+FIFO pointers                  video, core  core, video  Gray code, two-stage synchronizers
+FIFO words                     video        core         read behind the synchronized write pointer
+pause controls                 core         video        two-stage synchronizers
+overflow                       video        core         toggle, two-stage synchronizer
+requests                       SPI          core         toggle with a held bundle
+replies                        core         SPI          toggle with a held bundle
+scan outputs outside shift     any          scan_out_o   none, sampled only in shift
+=============================  ===========  ===========  ====================================================
