@@ -276,3 +276,45 @@ model-ingress-flush: $(MODEL_INGRESS)/ingress_flush
 
 model-clean-ingress:
 	rm -rf $(MODEL_INGRESS)
+
+# ============================================================================
+# Continuous integration
+# ============================================================================
+
+# Every step runs even when an earlier one fails, so that one landing shows
+# every miss. The last line counts the steps.
+
+CI_CORES  ?= 8
+CI_PLACED  = $(FLOW_RESULTS)/3_place.odb
+CI_STEPS   = ci-signoff ci-flow ci-floorplan ci-floorplan-test ci-early
+
+.PHONY: ci $(CI_STEPS)
+
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  echo "==== $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then \
+	    passed=$$((passed + 1)); echo "==== $$step PASS"; \
+	  else \
+	    failed=$$((failed + 1)); echo "==== $$step FAIL"; \
+	  fi; \
+	done; \
+	echo "ci: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+ci-signoff:
+	signoff run signoff/gadolinite.toml -j $(CI_CORES) --only lock,design,bench --out build/signoff/ci
+
+ci-flow:
+	$(MAKE) --no-print-directory flow-ci FLOW_CORES=$(CI_CORES)
+
+ci-floorplan:
+	$(MAKE) --no-print-directory check-floorplan FLOW_CORES=$(CI_CORES)
+
+ci-floorplan-test:
+	$(MAKE) --no-print-directory test-check-floorplan FLOW_CORES=$(CI_CORES)
+
+ci-early:
+	test -f $(CI_PLACED)
+	signoff run signoff/gadolinite.toml -j $(CI_CORES) --early $(CI_PLACED) --out build/signoff/early
