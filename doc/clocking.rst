@@ -74,7 +74,7 @@ Output           Domain  Functional source
 rst_por_n        core    ``rst_n_i``, released through a synchronizer
 rst_core_n       core    ``rst_n_i`` or the synchronized core soft reset, through a synchronizer
 rst_video_n      video   ``rst_n_i`` or the synchronized video soft reset, through a synchronizer
-rst_spi_n        SPI     ``rst_n_i``, not synchronized, because sclk is stopped outside frames
+rst_spi_n        SPI     ``rst_n_i``, not synchronized, so it must not rise during a frame
 fifo_wr_rst_n    video   ``rst_video_n``, or the core reset state synchronized to video
 fifo_rd_rst_n    core    ``rst_core_n``, or the video reset state synchronized to core
 mem_disable      core    the synchronized core soft reset, or ``rst_core_n`` low

@@ -7,8 +7,9 @@
 # Mode
 # ----------------------------------------------------------------------------
 
-# Functional use holds both test inputs low (interface specification, signal
-# pins), which selects the pad clocks at the test clock multiplexers.
+# Functional use holds both test inputs low (Gadolinite-RSC interface
+# specification, section 2.1), which selects the pad clocks at the test clock
+# multiplexers.
 set_case_analysis 0 [get_ports test_mode_i]
 set_case_analysis 0 [get_ports scan_en_i]
 
