@@ -159,8 +159,9 @@ configuration.
 5 Timing exceptions
 ===================
 
-The constraints hold no multicycle path and no false path inside one clock.
-Every exception is listed in the following table with its reason and the check
+The constraints hold no false path inside one clock. The only multicycle paths
+are the readout port's, between clk_core and the clk_readout that is derived
+from it. Every exception is listed in the following table with its reason and the check
 that covers it.
 
 ==================================================  ==========  ==============================================  ==========================
@@ -172,6 +173,10 @@ max delay 10.0 ns from rst_n_i, hold cut            func, bist  asynchronous res
 max delay 9.5 ns, clk_core and clk_video, hold cut  func, bist  Gray pointers, synchronized levels, FIFO words  sign-off crossings, bench
 max delay 9.5 ns, clk_core and clk_spi, hold cut    func, bist  toggles with held bundles, soft-reset levels    sign-off crossings, bench
 max delay 9.5 ns, clk_spi to clk_video, hold cut    func, bist  synchronized video soft-reset level             sign-off crossings
+multicycle 2, clk_core to the readout outputs       func, bist  output registers load only on the rd_clk_o      bench assertion on the
+                                                                rising edge                                     readout pins
+multicycle 2, rd_ready_i to clk_core                func, bist  ready register loads only on the rd_clk_o       bench ``readout_ready``
+                                                                rising edge
 ==================================================  ==========  ==============================================  ==========================
 
 Each crossing bound is one core period and ignores clock latency. It keeps the

@@ -63,6 +63,27 @@ set_output_delay -clock clk_core -max 0.0 [get_ports {scan_out_o[*]}]
 set_output_delay -clock clk_core -min 0.0 [get_ports {scan_out_o[*]}]
 
 # ----------------------------------------------------------------------------
+# Readout phase
+# ----------------------------------------------------------------------------
+
+# The readout output registers load only on the clk_core edge that raises
+# rd_clk_o, so their data is captured at the next rising edge of rd_clk_o,
+# two core cycles later. The bench asserts that rd_data_o, rd_valid_o,
+# rd_sof_o and rd_stale_o never change on a core edge where rd_clk_o falls.
+set_multicycle_path -setup 2 -start -from [get_clocks clk_core] -to $readout_outputs
+# Hold stays on the launch edge itself.
+set_multicycle_path -hold 1 -start -from [get_clocks clk_core] -to $readout_outputs
+
+# The ready register at the pad loads only on the clk_core edge that raises
+# rd_clk_o, one rd_clk_o cycle after the edge that rd_ready_i is timed
+# against. The bench's ready runs change rd_ready_i right after each rising
+# edge of rd_clk_o, so a register that also loaded on the falling edge would
+# take the new value one transfer early and fail them.
+set_multicycle_path -setup 2 -end -from [get_ports rd_ready_i] -to [get_clocks clk_core]
+# Hold stays on the capture edge one core cycle after launch.
+set_multicycle_path -hold 1 -end -from [get_ports rd_ready_i] -to [get_clocks clk_core]
+
+# ----------------------------------------------------------------------------
 # Chip reset
 # ----------------------------------------------------------------------------
 

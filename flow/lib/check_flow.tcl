@@ -42,13 +42,25 @@ foreach line [lrange $warnings 0 19] {
 sta::redirect_string_begin
 check_setup -verbose -unconstrained_endpoints
 set text [sta::redirect_string_end]
-set unconstrained 0
-regexp {There (?:are|is) ([0-9]+) unconstrained endpoint} $text match unconstrained
-verdict unconstrained [expr {$unconstrained == 0}] "$unconstrained unconstrained endpoints"
-if {$unconstrained > 0} {
-  foreach line [lrange [split [string trim $text] "\n"] 0 20] {
-    puts "      $line"
+# A forwarded clock's own output port carries the clock, not data, so it
+# has no output delay and is not counted.
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend clock_ports [get_full_name $source]
   }
+}
+set endpoints {}
+foreach line [lrange [split [string trim $text] "\n"] 1 end] {
+  set name [string trim $line]
+  if {$name ne "" && [lsearch -exact $clock_ports $name] < 0} {
+    lappend endpoints $name
+  }
+}
+verdict unconstrained [expr {[llength $endpoints] == 0}] \
+  "[llength $endpoints] unconstrained endpoints, forwarded clock ports aside"
+foreach name [lrange $endpoints 0 19] {
+  puts "      $name"
 }
 
 # ----------------------------------------------------------------------------
