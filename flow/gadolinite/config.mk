@@ -62,9 +62,10 @@ export SYNTH_INSBUF         = 0
 # ============================================================================
 
 # Core sizing: standard-cell area without fill, decap and spares, plus the
-# macro area, over the core area.
+# macro area, over the core area. The cell area is the one measured after
+# detailed placement at queue depth 4 (run place_06).
 export GAD_UTILIZATION      = 53
-export GAD_CELL_AREA_UM2    = 860000
+export GAD_CELL_AREA_UM2    = 792000
 
 # Each side from core edge to die edge: core ring 16.5, pad cell 180,
 # bond pad 70, seal ring offset 70.
