@@ -5,4 +5,4 @@ place_03,2026-12-22,fc47d23,place,-5.589,-170.300,-0.174,,,,"second setup repair
 place_04,2026-12-22,fc47d23,place,-5.589,-161.867,-0.174,,,882421,"second repair and chain removal; clk_core register WNS -0.85; worst WNS is rd_data_o against clk_readout"
 place_05,2026-12-22,74bf273,place,-5.580,-100.693,-0.187,,,883934,"SPI, BIST and clock and reset block held in the south strip; clk_core register WNS -0.09; worst WNS is rd_data_o against clk_readout, rd_ready_i -1.02"
 place_06,2026-12-22,ce1f169,place,-0.217,-3.428,-0.435,,,,"queue depth 4: 34956 logic cells; readout outputs and rd_ready_i as two-cycle paths; utilization 51.9%"
-place_07,2026-12-22,ce1f169,place,-0.192,-4.013,-0.444,,,,"core sized from the measured cell area (792000 um2): utilization 53.0%, die 3180 um; every floorplan check passes"
+place_07,2026-12-22,2881346,place,-0.192,-4.013,-0.444,,,,"core sized from the measured cell area (792000 um2): utilization 53.0%, die 3180 um; every floorplan check passes"

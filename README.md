@@ -21,8 +21,10 @@ done yet.
 
 ## Targets against measured results
 
-The figures come from the runs named, at commit `ce1f169` or later as the
-run record says. Runs are listed in `runs/runs.csv`.
+The figures come from the runs named. Run place_06 is the RTL and
+constraints of commit `ce1f169`, and place_07 adds the core size of commit
+`2881346`. Every run is listed in `runs/runs.csv`, and the bench figures come
+from the bench of commit `3ce7529` on that RTL.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
@@ -34,7 +36,8 @@ run record says. Runs are listed in `runs/runs.csv`.
 | Scan chains | four of equal length | 4 x 1,807 flops, spare flops not yet added | place_07 |
 | Floorplan and scan rules (own check) | all pass | 10 of 10 | place_07 |
 | Constraints (`signoff --early`) | no failure | lock 2/2, sdc 31/31, constrained 26/26, exceptions 3/3 | place_06 |
-| Throughput, bench_accepted_pct | 100 | not measured on the RTL yet | none |
+| Throughput, bench_accepted_pct | 100 | 95.1 (bench run workload fails) | bench `3ce7529` |
+| Bench runs on the RTL | 11 of 11 pass | 1 of 11 (age) | bench `3ce7529` |
 | Hold, clock tree, routing, IR drop, DRC, LVS, antennas | clean | not run | none |
 
 ## What is closed and what is open
@@ -57,6 +60,19 @@ Open (also in `signoff/pending` and `tb/pending`):
 - Clock tree, routing, spare groups, decap, fill, seal ring, GDS, the full
   sign-off run, the scan shift and four-state simulations and the hand-off
   views.
+- Mutants and coverage are not in CI yet, because they start once the bench
+  passes.
+
+Known weaknesses:
+
+- The bench takes about 20 minutes to compile, because Verilator inlines its
+  SPI and check tasks at every call. Its runs take about 18 seconds together.
+- The placer leaves the west strip nearly empty and draws the projection into
+  corridor B beside the sine table (place_06, place_07).
+- Hold is not repaired before the clock tree: -0.44 ns at the slow corner with
+  ideal clocks, mostly at SRAM data pins (place_07).
+- The queue depth is set in two places, the bank's and the projection's
+  parameter defaults, which must agree.
 
 ## Running
 
