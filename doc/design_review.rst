@@ -28,7 +28,7 @@ Id      Severity  Failing case                                                Fi
 DR-01   serious   A same-word update one or two cycles behind a read finds    Write exactly three cycles after the read. M takes the      bank pipeline model; bench ``forwarding``
                   no copy at M and merges into stale data.                    youngest older copy from W or a two-word history.
 DR-02   serious   A six-cycle credit loop limits depth 4 to 0.67 updates a    One registered hop each way, so the loop is at most four    bank pipeline model (credit invariant);
-                  cycle, and rays into far banks pause the port.              cycles and any depth from 4 to 12 holds the rate.           bench ``credits``
+                  cycle, and rays into far banks pause the port.              cycles and any depth from 4 to 12 holds the rate.           bench ``rate``
 DR-03   serious   The header engine cannot run ahead of a sweep, so short     Header latency of at most eight cycles, and a stated        bench ``workload`` (accepted_pct 100),
                   sweeps back up and the FIFO pauses.                         minimum of 40 data words a sweep for full rate.             bench ``framing`` (8-word sweeps)
 DR-04   serious   A reset of one domain leaves the FIFO pointers apart and    Both FIFO ends reset when either domain resets, pause       ingress model; bench ``resets``
@@ -42,9 +42,9 @@ DR-07   serious   An SPI read has half an sclk cycle to cross into the core   48
 DR-08   serious   The cell budget leaves out spares, hold repair and the      The 32,000 counts synthesized logic cells. SRAM clock       first synthesis count in the run records;
                   tree, and SRAM input hold needs 0.7 ns a net.               pins are clocked about 0.7 ns early.                        hold at both corners in the first full pass
 DR-09   serious   rd_ready_i has 3.6 ns, not 10.5 ns, to its register.        rd_ready_i registered at the pad; ready gates only local    sign-off timing of rd_ready_i in func;
-                                                                              registers.                                                  bench ``ready``
+                                                                              registers.                                                  bench ``readout_ready``
 DR-10   serious   A 3.1 mm die cannot hold the core and the pad ring.         The die is derived from the core, about 3.2 mm.             floorplan script's check; CI floorplan check
-DR-11   minor     A readout read held behind a same-word run reorders the     Readout announces reads a fixed time ahead, and the bank    bank pipeline model; bench ``ready``
+DR-11   minor     A readout read held behind a same-word run reorders the     Readout announces reads a fixed time ahead, and the bank    bank pipeline model; bench ``readout_ready``
                   return chain.                                               keeps the slot free.
 DR-12   minor     Age taken modulo 256 is one too high across the epoch       Add 255 when the epoch is below the stamp.                  bench ``age``
                   wrap.
@@ -55,13 +55,13 @@ DR-14   minor     The SRAM read margin and input pad delays were stated too   Bu
 SR-1    serious   A revisit of word A eight cycles later finds A in the       Skip the read only when the same word entered R in the      bank pipeline model; bench ``forwarding``
                   history at R but gone at M, and merges with the D           previous three cycles, which are always in W or the
                   register, which never read A.                               history at M.
-SR-2    serious   Soft resets asserted asynchronously into running logic      Soft-reset assertion synchronized in each domain; SRAMs     bench ``reset_timing``
+SR-2    serious   Soft resets asserted asynchronously into running logic      Soft-reset assertion synchronized in each domain; SRAMs     bench ``reset_min``
                   lose credits, corrupt the sine table and cut a runt on      disabled one cycle before a core reset; the rd_clk_o
                   rd_clk_o.                                                   divider reset only by rst_n_i.
 SR-3    serious   After a reset, header word 1 of a sweep whose word 0 was    A sweep starts only on a run of exactly two header words;   ingress model; bench ``framing``
                   lost is taken as word 0, and the sweep is painted with      any other run is discarded and flagged.
                   another site's settings.
-SR-4    serious   With ready falling, the output register has already         Ready sampled at one rd_clk_o edge permits the transfer     bench ``ready``
+SR-4    serious   With ready falling, the output register has already         Ready sampled at one rd_clk_o edge permits the transfer     bench ``readout_ready``
                   advanced, and announced reads overrun a two-entry buffer.   at the next; reads are announced only against reserved
                                                                               output FIFO space.
 SR-5    serious   A clear leaves old words in the forwarding history, races   Clear holds the projection and readout, drains queues,      bank pipeline model; bench ``clear``
