@@ -67,7 +67,7 @@ rst_por_n           core       rst_n_i only
 rst_spi_n           SPI        rst_n_i only (not synchronized: the SPI clock runs only in frames)
 fifo_wr_rst_n       video      rst_video_n, or rst_core_n seen in the video domain
 fifo_rd_rst_n       core       rst_core_n, or rst_video_n seen in the core domain
-mem_disable         core       one cycle ahead of a core soft reset, until the reset ends
+mem_disable         core       two cycles ahead of a core soft reset, until the reset ends
 ==================  =========  ============================================================
 
 Units that hold an SRAM force its memory enable low while ``mem_disable`` is 1.
@@ -80,7 +80,9 @@ Units that hold an SRAM force its memory enable low while ``mem_disable`` is 1.
 
 The FIFO head is offered on ``word_valid``, ``word_data[15:0]`` and
 ``word_hdr``, and popped in a cycle where ``word_ready`` is 1. The ingress also
-gives ``fifo_empty`` and a one-cycle ``overflow`` pulse in the core domain. It
+gives ``fifo_empty``, a one-cycle ``overflow`` pulse in the core domain, and
+``word_flush``, which clears the projection's framing state when the video end
+alone was reset. It
 takes ``input_enable`` and ``hold`` from the registers, both in the core domain,
 and synchronizes them into the video domain to drive the pause.
 
@@ -110,7 +112,8 @@ A stamp is ``stamp_valid`` and ``stamp_tile[11:0]`` = ``{ty, tx}``. The
 projection stops issuing updates and stamps while ``hold`` is 1, and reports
 ``idle`` when it holds no word, no update is waiting and every credit is home.
 Site table writes arrive as ``cfg_write``, ``cfg_addr[6:0]`` and
-``cfg_data[31:0]``. Sine table accesses arrive as ``sine_request``,
+``cfg_data[31:0]``, and reads return on ``cfg_rdata[31:0]`` two cycles after
+the address, valid while no word is offered. Sine table accesses arrive as ``sine_request``,
 ``sine_write``, ``sine_addr[9:0]`` and ``sine_wdata[31:0]``, and are answered by
 ``sine_ack`` with ``sine_rdata[31:0]``.
 
@@ -125,6 +128,9 @@ end). Its word then enters the chain, which is one register per bank, so every
 word reaches the readout in cycle ``a + 10`` whatever the bank. No merge write
 ever uses a reserved port cycle.
 
+The bank's clock gates take the chip's scan enable on ``scan_enable`` as
+their test enable.
+
 The return chains are ordered as follows: corridor A is bank 0, bank 3, bank 1,
 bank 2; corridor B is bank 5, bank 6, bank 4, bank 7. Each link is
 ``ret_valid`` and ``ret_data[63:0]``.
@@ -135,7 +141,9 @@ bank 2; corridor B is bank 5, bank 6, bank 4, bank 7. Each link is
 The readout requests a stamp word with ``age_request`` and
 ``age_word[9:0]`` (tile index bits 11:2). The age plane answers in order with
 ``age_valid``, ``age_stamps[31:0]`` and ``age_epoch[7:0]`` after a variable
-delay, because a read is held while port A writes the same word. Stamp
+delay, because a read is held while port A writes the same word. The stale
+compare is in the readout, which takes ``stale_limit``. The rd_clk_o divider is
+in the readout too, reset by ``rst_por_n``. Stamp
 ``tile[1:0]`` is in bits ``8 tile[1:0] + 7`` down to ``8 tile[1:0]``.
 
 3.5 Registers to the units
