@@ -236,23 +236,6 @@ module gadolinite_tb;
     if (check_outputs && $isunknown(spi_miso_o)) fail("spi_miso_o is unknown inside a frame");
   end
 
-  // The port must be paused whenever STATUS shows a clear or BIST running.
-  // The time of the first low pause after a command is kept and compared
-  // with the time each later STATUS read was taken in the core.
-  bit      watch_pause  = 1'b0;
-  realtime pause_low_at = 0.0;
-
-  always @(negedge vid_clk_i) begin
-    if (watch_pause && pause_low_at == 0.0 && vid_pause_o !== 1'b1) pause_low_at = $realtime;
-  end
-
-  task automatic check_paused_at_request(input logic [31:0] status);
-    if ((status[STATUS_CLEAR_BUSY] || status[STATUS_BIST_BUSY]) && pause_low_at != 0.0
-        && pause_low_at < u_spi.frame_start + FRAME_CLOCK_8)
-      fail($sformatf("vid_pause_o was low at %0.1f ns while STATUS shows a clear or BIST running (%08h)",
-                     pause_low_at, status));
-  endtask
-
   // ==========================================================================
   // Case files
   // ==========================================================================
@@ -383,6 +366,7 @@ module gadolinite_tb;
   endtask
 
   task automatic wait_idle();
+    logic [31:0] status;
     int guard;
     guard = 0;
     while (u_video.busy) begin
@@ -393,12 +377,6 @@ module gadolinite_tb;
         finish_run();
       end
     end
-    wait_chip_idle();
-  endtask
-
-  // STATUS.idle without waiting for the video source, which may hold
-  task automatic wait_chip_idle();
-    logic [31:0] status;
     for (int poll = 0; poll < 200; poll++) begin
       read_status(status);
       if (status[STATUS_IDLE] && !status[STATUS_CLEAR_BUSY] && !status[STATUS_BIST_BUSY]) return;
@@ -676,12 +654,17 @@ module gadolinite_tb;
   // by inside run while the reset is held.
   task automatic soft_reset_set(input logic [1:0] bits);
     realtime asserted;
-    if (bits[0]) u_readout.exempt = 1'b1;
     spi_write(ADDR_RESET_CTRL, {30'h0, bits});
     asserted = clock_48_time();
+    if (bits[0]) u_readout.exempt = 1'b1;
+    fork
+      begin
+        wait_until(asserted + 300.0);
+        check_pause_high = 1'b1;
+        if (bits[0]) check_valid_low = 1'b1;
+      end
+    join_none
     wait_until(asserted + 300.0);
-    check_pause_high = 1'b1;
-    if (bits[0]) check_valid_low = 1'b1;
   endtask
 
   task automatic soft_reset_release(input logic [1:0] bits);
@@ -1193,7 +1176,6 @@ module gadolinite_tb;
 
     // words offered against the pause are dropped
     set_control(32'h2);
-    #1000.0;
     u_video.violate = 1'b1;
     send(1);
     u_video.violate = 1'b0;
@@ -1264,14 +1246,16 @@ module gadolinite_tb;
 
     // BIST with the port enabled, status polled as it ends
     spi_write(ADDR_COMMAND, 32'h2);
-    wait_until(clock_48_time() + 300.0);
-    pause_low_at = 0.0;
-    watch_pause  = 1'b1;
+    fork
+      begin
+        wait_until(clock_48_time() + 300.0);
+        check_pause_high = 1'b1;
+      end
+    join_none
     done_seen        = 1'b0;
     clear_after_done = 1'b0;
     for (polls = 0; polls < 600; polls++) begin
       read_status(status);
-      check_paused_at_request(status);
       if (polls == 0 && status[STATUS_BIST_BUSY] !== 1'b1)
         fail($sformatf("STATUS right after bist_start reads %08h", status));
       if (status[STATUS_BIST_BUSY] === status[STATUS_BIST_DONE])
@@ -1279,6 +1263,7 @@ module gadolinite_tb;
       if (done_seen && status[STATUS_BIST_BUSY])
         fail("bist_busy rose again after bist_done");
       if (status[STATUS_BIST_DONE]) begin
+        if (!done_seen) check_pause_high = 1'b0;
         done_seen = 1'b1;
         if (status[STATUS_CLEAR_BUSY]) clear_after_done = 1'b1;
       end
@@ -1290,9 +1275,9 @@ module gadolinite_tb;
       if (result !== 32'h0) fail($sformatf("BIST_RESULT reads %08h", result));
       if (done_seen && !status[STATUS_CLEAR_BUSY] && status[STATUS_IDLE]) break;
     end
-    watch_pause = 1'b0;
     if (!done_seen) fail("BIST did not finish");
-    $display("BIST ended after %0d status polls, clear %0s seen running", polls, clear_after_done ? "was" : "not");
+    if (!clear_after_done) fail("no clear seen after BIST");
+    $display("BIST ended after %0d status polls", polls);
     check_status(32'hC, 32'h70F, "after BIST");
     check_frame(0, FULL_FRAME);
 
@@ -1391,7 +1376,7 @@ module gadolinite_tb;
     // header word 1 first after a video soft reset
     start(2);
     wait_hold();
-    wait_chip_idle();
+    wait_idle();
     check_status(32'h8, 32'h70F, "before the video soft reset");
     core_soft_reset(2'b10);
     u_video.release_hold();
@@ -1403,7 +1388,7 @@ module gadolinite_tb;
     // header word 1 first after a core soft reset
     start(3);
     wait_hold();
-    wait_chip_idle();
+    wait_idle();
     core_soft_reset();
     first_access_after_core_reset();
     wait_clear_done();
@@ -1418,7 +1403,7 @@ module gadolinite_tb;
     // header word 1 first after rst_n_i
     start(4);
     wait_hold();
-    wait_chip_idle();
+    wait_idle();
     pin_reset(200.0);
     first_access_after_core_reset();
     wait_clear_done();
