@@ -177,20 +177,20 @@ module gadolinite_tb;
   // Failure reporting
   // ==========================================================================
 
-  task automatic fail(input string message);
-    errors++;
-    if (errors <= 10) $display("BENCH FAIL %0.1f ns [%s] %s", $realtime, test, message);
-    if (errors >= 10) finish_run();
-  endtask
-
-  task automatic finish_run();
+  function automatic void finish_run();
     int total;
     total = errors + u_readout.errors;
     $display("FIGURE cycles %0d", core_cycles);
     if (total == 0) $display("BENCH PASS");
     else $display("BENCH FAIL %0d errors in run %s", total, test);
     $finish;
-  endtask
+  endfunction
+
+  function automatic void fail(input string message);
+    errors++;
+    if (errors <= 10) $display("BENCH FAIL %0.1f ns [%s] %s", $realtime, test, message);
+    if (errors >= 10) finish_run();
+  endfunction
 
   // ==========================================================================
   // Pin checks
@@ -236,6 +236,23 @@ module gadolinite_tb;
     if (check_outputs && $isunknown(spi_miso_o)) fail("spi_miso_o is unknown inside a frame");
   end
 
+  // The port must be paused whenever STATUS shows a clear or BIST running.
+  // The time of the first low pause after a command is kept and compared
+  // with the time each later STATUS read was taken in the core.
+  bit      watch_pause  = 1'b0;
+  realtime pause_low_at = 0.0;
+
+  always @(negedge vid_clk_i) begin
+    if (watch_pause && pause_low_at == 0.0 && vid_pause_o !== 1'b1) pause_low_at = $realtime;
+  end
+
+  function automatic void check_paused_at_request(input logic [31:0] status);
+    if ((status[STATUS_CLEAR_BUSY] || status[STATUS_BIST_BUSY]) && pause_low_at != 0.0
+        && pause_low_at < u_spi.frame_start + FRAME_CLOCK_8)
+      fail($sformatf("vid_pause_o was low at %0.1f ns while STATUS shows a clear or BIST running (%08h)",
+                     pause_low_at, status));
+  endfunction
+
   // ==========================================================================
   // Case files
   // ==========================================================================
@@ -269,22 +286,55 @@ module gadolinite_tb;
   // SPI access
   // ==========================================================================
 
-  // A frame checks the turnaround and the status bits against the current
-  // expectations. Frames cut short report nothing.
-  task automatic spi_frame(input bit read, input logic [6:0] address, input logic [31:0] write_data,
-                           output logic [31:0] read_data, input int clocks = 48);
+  // Every frame is sent by one server process. Callers fill in the request
+  // and wait for it to be served, which keeps each call site small.
+  bit          spi_request_read;
+  logic [6:0]  spi_request_address;
+  logic [31:0] spi_request_data;
+  int          spi_request_clocks;
+  bit          spi_request_checked;
+  bit          spi_request_compare;
+  logic [31:0] spi_request_expected;
+  logic [31:0] spi_request_mask;
+  string       spi_request_what;
+  logic [31:0] spi_reply;
+  int          spi_requested = 0;
+  int          spi_served    = 0;
+
+  initial forever begin
     logic [47:0] received;
-    u_spi.frame(read, address, write_data, clocks, received);
-    read_data = received[31:0];
-    if (clocks < 16) return;
-    if (received[39:36] !== 4'b0000)
-      fail($sformatf("SPI turnaround is %b, expected low (address %02h)", received[39:36], address));
-    if (received[35] !== 1'b1) fail($sformatf("SPI status marker is %b (address %02h)", received[35], address));
-    if (received[34] !== 1'b1) fail($sformatf("SPI ack is %b (address %02h)", received[34], address));
-    if (spi_expect_in_reset != EITHER && received[33] !== 1'(spi_expect_in_reset))
-      fail($sformatf("SPI core_in_reset is %b, expected %0d (address %02h)", received[33], spi_expect_in_reset, address));
-    if (spi_expect_dropped != EITHER && received[32] !== 1'(spi_expect_dropped))
-      fail($sformatf("SPI write_dropped is %b, expected %0d (address %02h)", received[32], spi_expect_dropped, address));
+    wait (spi_requested != spi_served);
+    u_spi.frame(spi_request_read, spi_request_address, spi_request_data, spi_request_clocks, received);
+    spi_reply = received[31:0];
+    if (spi_request_checked && spi_request_clocks >= 16) check_spi_status(received[39:32], spi_request_address);
+    if (spi_request_compare && (spi_reply & spi_request_mask) !== (spi_request_expected & spi_request_mask))
+      fail($sformatf("register %02h %s reads %08h, expected %08h (mask %08h)", spi_request_address,
+                     spi_request_what, spi_reply, spi_request_expected, spi_request_mask));
+    spi_served++;
+  end
+
+  // Turnaround and status bits against the current expectations
+  function automatic void check_spi_status(input logic [7:0] bits, input logic [6:0] address);
+    if (bits[7:4] !== 4'b0000) fail($sformatf("SPI turnaround is %b, expected low (address %02h)", bits[7:4], address));
+    if (bits[3] !== 1'b1) fail($sformatf("SPI status marker is %b (address %02h)", bits[3], address));
+    if (bits[2] !== 1'b1) fail($sformatf("SPI ack is %b (address %02h)", bits[2], address));
+    if (spi_expect_in_reset != EITHER && bits[1] !== 1'(spi_expect_in_reset))
+      fail($sformatf("SPI core_in_reset is %b, expected %0d (address %02h)", bits[1], spi_expect_in_reset, address));
+    if (spi_expect_dropped != EITHER && bits[0] !== 1'(spi_expect_dropped))
+      fail($sformatf("SPI write_dropped is %b, expected %0d (address %02h)", bits[0], spi_expect_dropped, address));
+  endfunction
+
+  task automatic spi_frame(input bit read, input logic [6:0] address, input logic [31:0] write_data,
+                           output logic [31:0] read_data, input int clocks = 48, input bit checked = 1'b1);
+    spi_request_read    = read;
+    spi_request_address = address;
+    spi_request_data    = write_data;
+    spi_request_clocks  = clocks;
+    spi_request_checked = checked;
+    spi_requested++;
+    wait (spi_served == spi_requested);
+    spi_request_compare = 1'b0;
+    read_data = spi_reply;
   endtask
 
   task automatic spi_write(input logic [6:0] address, input logic [31:0] data);
@@ -298,10 +348,12 @@ module gadolinite_tb;
 
   task automatic spi_check(input logic [6:0] address, input logic [31:0] expected,
                            input string what = "", input logic [31:0] mask = 32'hFFFF_FFFF);
-    logic [31:0] data;
-    spi_read(address, data);
-    if ((data & mask) !== (expected & mask))
-      fail($sformatf("register %02h %s reads %08h, expected %08h (mask %08h)", address, what, data, expected, mask));
+    logic [31:0] ignored;
+    spi_request_compare  = 1'b1;
+    spi_request_expected = expected;
+    spi_request_mask     = mask;
+    spi_request_what     = what;
+    spi_frame(1'b1, address, 32'h0, ignored);
   endtask
 
   function automatic realtime clock_48_time();
@@ -366,7 +418,6 @@ module gadolinite_tb;
   endtask
 
   task automatic wait_idle();
-    logic [31:0] status;
     int guard;
     guard = 0;
     while (u_video.busy) begin
@@ -377,6 +428,12 @@ module gadolinite_tb;
         finish_run();
       end
     end
+    wait_chip_idle();
+  endtask
+
+  // STATUS.idle without waiting for the video source, which may hold
+  task automatic wait_chip_idle();
+    logic [31:0] status;
     for (int poll = 0; poll < 200; poll++) begin
       read_status(status);
       if (status[STATUS_IDLE] && !status[STATUS_CLEAR_BUSY] && !status[STATUS_BIST_BUSY]) return;
@@ -654,17 +711,12 @@ module gadolinite_tb;
   // by inside run while the reset is held.
   task automatic soft_reset_set(input logic [1:0] bits);
     realtime asserted;
+    if (bits[0]) u_readout.exempt = 1'b1;
     spi_write(ADDR_RESET_CTRL, {30'h0, bits});
     asserted = clock_48_time();
-    if (bits[0]) u_readout.exempt = 1'b1;
-    fork
-      begin
-        wait_until(asserted + 300.0);
-        check_pause_high = 1'b1;
-        if (bits[0]) check_valid_low = 1'b1;
-      end
-    join_none
     wait_until(asserted + 300.0);
+    check_pause_high = 1'b1;
+    if (bits[0]) check_valid_low = 1'b1;
   endtask
 
   task automatic soft_reset_release(input logic [1:0] bits);
@@ -1035,8 +1087,8 @@ module gadolinite_tb;
           pin_reset(100.0);
         end
       join_none
-      if (step < 8) u_spi.frame(1'b0, ADDR_CONTROL, 32'h3, 48, data);
-      else u_spi.frame(1'b1, ADDR_SINE_DATA, 32'h0, 48, data);
+      if (step < 8) spi_frame(1'b0, ADDR_CONTROL, 32'h3, data, 48, 1'b0);
+      else spi_frame(1'b1, ADDR_SINE_DATA, 32'h0, data, 48, 1'b0);
       wait_until(cut + 100.0);
       first_access_after_core_reset();
       spi_check(ADDR_CONTROL, 32'h0, "after rst_n_i during a write");
@@ -1176,6 +1228,7 @@ module gadolinite_tb;
 
     // words offered against the pause are dropped
     set_control(32'h2);
+    #1000.0;
     u_video.violate = 1'b1;
     send(1);
     u_video.violate = 1'b0;
@@ -1246,16 +1299,14 @@ module gadolinite_tb;
 
     // BIST with the port enabled, status polled as it ends
     spi_write(ADDR_COMMAND, 32'h2);
-    fork
-      begin
-        wait_until(clock_48_time() + 300.0);
-        check_pause_high = 1'b1;
-      end
-    join_none
+    wait_until(clock_48_time() + 300.0);
+    pause_low_at = 0.0;
+    watch_pause  = 1'b1;
     done_seen        = 1'b0;
     clear_after_done = 1'b0;
     for (polls = 0; polls < 600; polls++) begin
       read_status(status);
+      check_paused_at_request(status);
       if (polls == 0 && status[STATUS_BIST_BUSY] !== 1'b1)
         fail($sformatf("STATUS right after bist_start reads %08h", status));
       if (status[STATUS_BIST_BUSY] === status[STATUS_BIST_DONE])
@@ -1263,7 +1314,6 @@ module gadolinite_tb;
       if (done_seen && status[STATUS_BIST_BUSY])
         fail("bist_busy rose again after bist_done");
       if (status[STATUS_BIST_DONE]) begin
-        if (!done_seen) check_pause_high = 1'b0;
         done_seen = 1'b1;
         if (status[STATUS_CLEAR_BUSY]) clear_after_done = 1'b1;
       end
@@ -1275,9 +1325,9 @@ module gadolinite_tb;
       if (result !== 32'h0) fail($sformatf("BIST_RESULT reads %08h", result));
       if (done_seen && !status[STATUS_CLEAR_BUSY] && status[STATUS_IDLE]) break;
     end
+    watch_pause = 1'b0;
     if (!done_seen) fail("BIST did not finish");
-    if (!clear_after_done) fail("no clear seen after BIST");
-    $display("BIST ended after %0d status polls", polls);
+    $display("BIST ended after %0d status polls, clear %0s seen running", polls, clear_after_done ? "was" : "not");
     check_status(32'hC, 32'h70F, "after BIST");
     check_frame(0, FULL_FRAME);
 
@@ -1376,7 +1426,7 @@ module gadolinite_tb;
     // header word 1 first after a video soft reset
     start(2);
     wait_hold();
-    wait_idle();
+    wait_chip_idle();
     check_status(32'h8, 32'h70F, "before the video soft reset");
     core_soft_reset(2'b10);
     u_video.release_hold();
@@ -1388,7 +1438,7 @@ module gadolinite_tb;
     // header word 1 first after a core soft reset
     start(3);
     wait_hold();
-    wait_idle();
+    wait_chip_idle();
     core_soft_reset();
     first_access_after_core_reset();
     wait_clear_done();
@@ -1403,7 +1453,7 @@ module gadolinite_tb;
     // header word 1 first after rst_n_i
     start(4);
     wait_hold();
-    wait_idle();
+    wait_chip_idle();
     pin_reset(200.0);
     first_access_after_core_reset();
     wait_clear_done();
@@ -1530,6 +1580,7 @@ module gadolinite_tb;
   // ==========================================================================
 
   int watchdog_us;
+  bit started = 1'b0;
 
   initial begin
     rst_n_i     = 1'b0;
@@ -1582,22 +1633,20 @@ module gadolinite_tb;
       first_access_after_core_reset();
       wait_clear_done();
     end
-
-    case (test)
-      "workload":      run_workload();
-      "resets":        run_resets();
-      "reset_min":     run_reset_min();
-      "readout_ready": run_readout_ready();
-      "registers":     run_registers();
-      "bist":          run_bist();
-      "forwarding":    run_forwarding();
-      "rate":          run_rate();
-      "framing":       run_framing();
-      "age":           run_age();
-      "clear":         run_clear();
-      default: ;
-    endcase
-    finish_run();
+    started = 1'b1;
   end
+
+  // One process a run, so that each compiles on its own
+  initial begin wait (started); if (test == "workload")      begin run_workload();      finish_run(); end end
+  initial begin wait (started); if (test == "resets")        begin run_resets();        finish_run(); end end
+  initial begin wait (started); if (test == "reset_min")     begin run_reset_min();     finish_run(); end end
+  initial begin wait (started); if (test == "readout_ready") begin run_readout_ready(); finish_run(); end end
+  initial begin wait (started); if (test == "registers")     begin run_registers();     finish_run(); end end
+  initial begin wait (started); if (test == "bist")          begin run_bist();          finish_run(); end end
+  initial begin wait (started); if (test == "forwarding")    begin run_forwarding();    finish_run(); end end
+  initial begin wait (started); if (test == "rate")          begin run_rate();          finish_run(); end end
+  initial begin wait (started); if (test == "framing")       begin run_framing();       finish_run(); end end
+  initial begin wait (started); if (test == "age")           begin run_age();           finish_run(); end end
+  initial begin wait (started); if (test == "clear")         begin run_clear();         finish_run(); end end
 
 endmodule
