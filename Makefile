@@ -55,6 +55,7 @@ FLOW_synth_INPUTS     = $(FLOW_TOOLS) $(FLOW_RTL) $(FLOW_SDC) $(wildcard $(dir $
                         $(FLOW_CONFIG) flow/lib/design_files.py flow/lib/mode.sdc
 FLOW_floorplan_INPUTS = $(FLOW_STAMPS)/synth.hash \
                         flow/lib/util.tcl \
+                        flow/gadolinite/tracks.tcl \
                         flow/gadolinite/floorplan.tcl \
                         flow/gadolinite/pads.tcl \
                         flow/gadolinite/pads.csv \
@@ -62,13 +63,26 @@ FLOW_floorplan_INPUTS = $(FLOW_STAMPS)/synth.hash \
                         flow/gadolinite/macros.tcl \
                         flow/gadolinite/pdn.tcl
 FLOW_global_INPUTS    = $(FLOW_STAMPS)/floorplan.hash \
+                        flow/gadolinite/place_global.tcl \
+                        flow/gadolinite/spares.tcl \
                         flow/gadolinite/scan_stitch.tcl
 FLOW_detailed_INPUTS  = $(FLOW_STAMPS)/global.hash \
                         flow/gadolinite/place.tcl \
                         flow/gadolinite/place_detail.tcl
+FLOW_cts_INPUTS       = $(FLOW_STAMPS)/detailed.hash \
+                        flow/gadolinite/config_route.mk \
+                        flow/gadolinite/clock.tcl \
+                        flow/gadolinite/clock_repair.tcl \
+                        flow/lib/forwarded.tcl \
+                        flow/lib/clock_report.tcl
+FLOW_grt_INPUTS       = $(FLOW_STAMPS)/cts.hash \
+                        flow/gadolinite/route_global.tcl
+FLOW_route_INPUTS     = $(FLOW_STAMPS)/grt.hash \
+                        flow/gadolinite/decap.tcl
+FLOW_final_INPUTS     = $(FLOW_STAMPS)/route.hash
 
-.PHONY: synth floorplan place-global place flow-ci flow-check flow-images flow-timing \
-        flow-clean check-floorplan test-check-floorplan
+.PHONY: synth floorplan place-global place cts grt route final flow-ci flow-check flow-images \
+        flow-timing flow-clean check-floorplan test-check-floorplan
 
 synth:        $(FLOW_STAMPS)/synth.done
 floorplan:    $(FLOW_STAMPS)/floorplan.done
@@ -76,6 +90,12 @@ place-global: $(FLOW_STAMPS)/global.done
 place:        $(FLOW_STAMPS)/detailed.done
 	$(MAKE) --no-print-directory flow-timing flow-images FLOW_IMAGE_ODB=3_place.odb
 	$(MAKE) --no-print-directory flow-check FLOW_CHECK_ODB=3_place.odb FLOW_CHECK_STAGE=detailed
+cts:          $(FLOW_STAMPS)/cts.done
+	$(MAKE) --no-print-directory flow-timing FLOW_TIMING_ODB=4_cts.odb
+grt:          $(FLOW_STAMPS)/grt.done
+route:        $(FLOW_STAMPS)/route.done
+final:        $(FLOW_STAMPS)/final.done
+	$(MAKE) --no-print-directory flow-images FLOW_IMAGE_ODB=6_final.odb
 
 # Continuous integration: through global placement, then the checks of
 # constraints, macros and supplies, and a picture of the placement.
@@ -89,6 +109,10 @@ $(FLOW_STAMPS)/%.hash: FORCE
 $(FLOW_STAMPS)/floorplan.hash: $(FLOW_STAMPS)/synth.hash
 $(FLOW_STAMPS)/global.hash:    $(FLOW_STAMPS)/floorplan.hash
 $(FLOW_STAMPS)/detailed.hash:  $(FLOW_STAMPS)/global.hash
+$(FLOW_STAMPS)/cts.hash:       $(FLOW_STAMPS)/detailed.hash
+$(FLOW_STAMPS)/grt.hash:       $(FLOW_STAMPS)/cts.hash
+$(FLOW_STAMPS)/route.hash:     $(FLOW_STAMPS)/grt.hash
+$(FLOW_STAMPS)/final.hash:     $(FLOW_STAMPS)/route.hash
 
 $(FLOW_STAMPS)/synth.done: $(FLOW_STAMPS)/synth.hash
 	@test -f $(FLOW_SDC) || { echo "constraints $(FLOW_SDC) are missing"; exit 1; }
@@ -112,6 +136,27 @@ $(FLOW_STAMPS)/detailed.done: $(FLOW_STAMPS)/detailed.hash $(FLOW_STAMPS)/global
 	$(FLOW_ORFS) elapsed | grep -v '^No elapsed' | tee $(FLOW_REPORTS)/3_run_times.txt
 	touch $@
 
+$(FLOW_STAMPS)/cts.done: $(FLOW_STAMPS)/cts.hash $(FLOW_STAMPS)/detailed.done
+	$(FLOW_ORFS) do-4_1_cts do-4_cts
+	cp $(FLOW_ORFS_REPORTS)/4_clock_arrival.rpt $(FLOW_REPORTS)/
+	touch $@
+
+$(FLOW_STAMPS)/grt.done: $(FLOW_STAMPS)/grt.hash $(FLOW_STAMPS)/cts.done
+	$(FLOW_ORFS) do-5_1_grt
+	touch $@
+
+$(FLOW_STAMPS)/route.done: $(FLOW_STAMPS)/route.hash $(FLOW_STAMPS)/grt.done
+	$(FLOW_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	touch $@
+
+# The GDS from the database, then the seal ring and density fill, which
+# exist only in the GDS.
+FLOW_GDS = $(FLOW_RESULTS)/gadolinite.gds
+$(FLOW_STAMPS)/final.done: $(FLOW_STAMPS)/final.hash $(FLOW_STAMPS)/route.done
+	$(FLOW_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+	$(FLOW_ORFS) elapsed | grep -v '^No elapsed' | tee $(FLOW_REPORTS)/6_run_times.txt
+	touch $@
+
 FLOW_CHECK_ODB   ?= 3_place.odb
 FLOW_CHECK_STAGE ?= detailed
 flow-check:
@@ -119,12 +164,13 @@ flow-check:
 	  RUN_LOG_NAME_STEM=check_$(basename $(FLOW_CHECK_ODB)) \
 	  GAD_CHECK_ODB=$(FLOW_CHECK_ODB) GAD_CHECK_STAGE=$(FLOW_CHECK_STAGE) \
 
+FLOW_TIMING_ODB ?= 3_place.odb
 flow-timing:
 	mkdir -p $(FLOW_REPORTS)
 	$(FLOW_ORFS) run RUN_SCRIPT=$(abspath flow/lib/report_timing.tcl) \
-	  RUN_LOG_NAME_STEM=timing_3_place GAD_TIMING_ODB=3_place.odb \
-	  GAD_TIMING_REPORT=$(abspath $(FLOW_REPORTS))/3_timing.rpt > /dev/null
-	head -3 $(FLOW_REPORTS)/3_timing.rpt
+	  RUN_LOG_NAME_STEM=timing_$(basename $(FLOW_TIMING_ODB)) GAD_TIMING_ODB=$(FLOW_TIMING_ODB) \
+	  GAD_TIMING_REPORT=$(abspath $(FLOW_REPORTS))/$(basename $(FLOW_TIMING_ODB))_timing.rpt > /dev/null
+	head -3 $(FLOW_REPORTS)/$(basename $(FLOW_TIMING_ODB))_timing.rpt
 
 FLOW_IMAGE_ODB ?= 3_place.odb
 flow-images:

@@ -84,6 +84,8 @@ export GAD_CLOCK_GAP_UM     = 60
 
 export PDN_TCL              = $(GAD_BLOCK_DIR)/pdn.tcl
 
+export MAKE_TRACKS          = $(GAD_BLOCK_DIR)/tracks.tcl
+
 export MIN_ROUTING_LAYER    = Metal2
 export MAX_ROUTING_LAYER    = Metal5
 
@@ -98,16 +100,11 @@ export DONT_BUFFER_PORTS    = 1
 # runs with scan flops only without it.
 export GPL_TIMING_DRIVEN    = 0
 export GPL_ROUTABILITY_DRIVEN = 1
-export POST_GLOBAL_PLACE_TCL = $(GAD_BLOCK_DIR)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(GAD_BLOCK_DIR)/place_global.tcl
 export GAD_SCAN_CHAINS      = 4
+export GAD_SPARE_PITCH_UM   = 150
 export POST_RESIZE_TCL      = $(GAD_BLOCK_DIR)/place.tcl
 export POST_DETAIL_PLACE_TCL = $(GAD_BLOCK_DIR)/place_detail.tcl
-
-# ============================================================================
-# Clock tree
-# ============================================================================
-
-export PRE_CTS_TCL          = $(GAD_BLOCK_DIR)/clock.tcl
 
 # ============================================================================
 # Timing repair
@@ -116,3 +113,7 @@ export PRE_CTS_TCL          = $(GAD_BLOCK_DIR)/clock.tcl
 export SETUP_SLACK_MARGIN   = 0.0
 export HOLD_SLACK_MARGIN    = 0.05
 export TNS_END_PERCENT      = 100
+
+# Clock tree, routing and finishing are set in a file of their own, so that
+# a change there reruns only the stages from the clock tree on.
+include $(GAD_BLOCK_DIR)/config_route.mk

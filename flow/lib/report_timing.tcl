@@ -1,6 +1,6 @@
 # ============================================================================
 # report_timing.tcl
-# Slack and worst paths of a placed database
+# Slack and worst paths of a placed database, before routing
 # ============================================================================
 
 source $::env(SCRIPTS_DIR)/util.tcl
@@ -9,6 +9,13 @@ source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/$::env(GAD_TIMING_ODB)
 read_sdc $::env(GAD_SDC_FILE)
 source $::env(PLATFORM_DIR)/setRC.tcl
+
+# Once the tree is built, clocks are propagated, and the forwarded ports'
+# hold is left out as in the flow's repair.
+if {![string match "3_*" $::env(GAD_TIMING_ODB)]} {
+  set_propagated_clock [all_clocks]
+  source $::env(GAD_LIB_DIR)/forwarded.tcl
+}
 estimate_parasitics -placement
 
 set report [open $::env(GAD_TIMING_REPORT) w]

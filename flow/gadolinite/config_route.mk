@@ -1,0 +1,44 @@
+# ============================================================================
+# config_route.mk
+# Flow settings from the clock tree to the GDS
+# ============================================================================
+
+# ============================================================================
+# Clock tree
+# ============================================================================
+
+export PRE_CTS_TCL          = $(GAD_BLOCK_DIR)/clock.tcl
+
+# Timing is repaired in POST_CTS_TCL, after the tree, on propagated clocks
+# and with the forwarded ports' hold left to sign-off.
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL         = $(GAD_BLOCK_DIR)/clock_repair.tcl
+
+# ============================================================================
+# Global routing
+# ============================================================================
+
+export PRE_GLOBAL_ROUTE_TCL = $(GAD_BLOCK_DIR)/route_global.tcl
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+
+# ============================================================================
+# Detailed routing
+# ============================================================================
+
+# Decap goes in before detailed routing, where it stays clear of the
+# Metal1 rules that decap placed after routing breaks.
+export PRE_DETAIL_ROUTE_TCL = $(GAD_BLOCK_DIR)/decap.tcl
+export GAD_DECAP_PCT        = 6
+export GAD_DECAP_MIN_PCT    = 5
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
+
+# Fill cells only: decap is placed before routing.
+export FILL_CELLS           = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
+
+# ============================================================================
+# Finishing
+# ============================================================================
+
+# Density fill is drawn in the GDS, after the seal ring, not in the database.
+export USE_FILL             = 0
+export SKIP_REPORT_METRICS  = 0

@@ -1,0 +1,189 @@
+# ============================================================================
+# spares.tcl
+# Tied-off spare groups on a 150 um grid
+# ============================================================================
+
+source $::env(GAD_LIB_DIR)/util.tcl
+
+set block [ord::get_db_block]
+set db    [ord::get_db]
+set pitch $::env(GAD_SPARE_PITCH_UM)
+
+proc master {name} {
+  set cell [[ord::get_db] findMaster $name]
+  if {$cell == "NULL"} {
+    utl::error FLW 860 "Cell $name not found."
+  }
+  return $cell
+}
+
+# One group: the gates, two scan flops and the ties that hold their inputs.
+# A tie drives at most eight inputs, the kit's fanout limit.
+set group_cells {
+  nand2_0 sg13g2_nand2_1
+  nand2_1 sg13g2_nand2_1
+  nor2_0  sg13g2_nor2_1
+  nor2_1  sg13g2_nor2_1
+  inv_0   sg13g2_inv_1
+  inv_1   sg13g2_inv_1
+  mux2_0  sg13g2_mux2_1
+  flop_0  sg13g2_sdfrbpq_1
+  flop_1  sg13g2_sdfrbpq_1
+  tielo_0 sg13g2_tielo
+  tielo_1 sg13g2_tielo
+  tiehi_0 sg13g2_tiehi
+}
+set low_inputs {
+  tielo_0 {nand2_0 A nand2_0 B nand2_1 A nand2_1 B nor2_0 A nor2_0 B nor2_1 A nor2_1 B}
+  tielo_1 {inv_0 A inv_1 A mux2_0 A0 mux2_0 A1 mux2_0 S flop_0 D flop_1 D}
+}
+
+# ----------------------------------------------------------------------------
+# Clock
+# ----------------------------------------------------------------------------
+
+# Spare flops hang on the net that clocks the most flops: the core clock
+# ahead of any clock gate, which the tree builder takes in.
+set clock_net NULL
+set most 0
+foreach net [$block getNets] {
+  set sinks 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm getMTerm] != "NULL" && [[$iterm getMTerm] getName] == "CLK"
+        && [string match "sg13g2_sdf*" [[[$iterm getInst] getMaster] getName]]} {
+      incr sinks
+    }
+  }
+  if {$sinks > $most} {
+    set most $sinks
+    set clock_net $net
+  }
+}
+utl::info FLW 861 "Spare flops clocked from net [$clock_net getName], which clocks $most flops."
+
+# ----------------------------------------------------------------------------
+# Squares that hold rows
+# ----------------------------------------------------------------------------
+
+lassign [gad_core_box] core_llx core_lly core_urx core_ury
+set columns [expr {int(ceil(($core_urx - $core_llx) / $pitch))}]
+set lines   [expr {int(ceil(($core_ury - $core_lly) / $pitch))}]
+
+# For each square, the longest stretch of row inside it takes the group.
+set squares {}
+for {set line 0} {$line < $lines} {incr line} {
+  for {set column 0} {$column < $columns} {incr column} {
+    set x0 [expr {$core_llx + $column * $pitch}]
+    set y0 [expr {$core_lly + $line * $pitch}]
+    set x1 [expr {min($x0 + $pitch, $core_urx)}]
+    set y1 [expr {min($y0 + $pitch, $core_ury)}]
+    set best {}
+    set best_length 0
+    foreach row [$block getRows] {
+      set box [$row getBBox]
+      set row_y0 [ord::dbu_to_microns [$box yMin]]
+      set row_y1 [ord::dbu_to_microns [$box yMax]]
+      if {$row_y0 < $y0 || $row_y1 > $y1} {
+        continue
+      }
+      set from [expr {max($x0, [ord::dbu_to_microns [$box xMin]])}]
+      set to   [expr {min($x1, [ord::dbu_to_microns [$box xMax]])}]
+      if {$to - $from > $best_length} {
+        set best_length [expr {$to - $from}]
+        set best [list $from $to $row_y0]
+      }
+    }
+    if {$best_length > 0} {
+      lappend squares [list $column $line {*}$best]
+    }
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Groups
+# ----------------------------------------------------------------------------
+
+# Every flop joins a scan chain. The chains must be of equal length, so the
+# last groups take one more flop until the flop count divides evenly.
+set flops 0
+foreach inst [$block getInsts] {
+  if {[string match "sg13g2_sdf*" [[$inst getMaster] getName]]} {
+    incr flops
+  }
+}
+set total [expr {$flops + 2 * [llength $squares]}]
+set chains $::env(GAD_SCAN_CHAINS)
+set extra_flops [expr {($chains - $total % $chains) % $chains}]
+
+set enable_net [gad_pad_core_net [gad_pad_of_port scan_en_i] p2c]
+set site_width [ord::dbu_to_microns [[gad_core_site] getWidth]]
+set row_height [ord::dbu_to_microns [[gad_core_site] getHeight]]
+
+set index 0
+foreach square $squares {
+  lassign $square column line from to row_y
+  set prefix [format "spare_%02d_%02d" $column $line]
+
+  set cells $group_cells
+  if {$index >= [llength $squares] - $extra_flops} {
+    lappend cells flop_2 sg13g2_sdfrbpq_1
+  }
+
+  # Cells side by side from the middle of the row stretch, continued on the
+  # rows above where the stretch is short. Detailed placement makes them
+  # legal.
+  set width 0
+  foreach {kind cell} $cells {
+    set width [expr {$width + [ord::dbu_to_microns [[master $cell] getWidth]]}]
+  }
+  set start [expr {max($from, ($from + $to - $width) / 2.0)}]
+  set start [expr {$site_width * ceil($start / $site_width)}]
+  set x $start
+
+  array unset inst
+  foreach {kind cell} $cells {
+    set cell_width [ord::dbu_to_microns [[master $cell] getWidth]]
+    if {$x + $cell_width > $to && $x > $start} {
+      set x $start
+      set row_y [expr {$row_y + $row_height}]
+    }
+    set inst($kind) [odb::dbInst_create $block [master $cell] "${prefix}_$kind"]
+    $inst($kind) setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $row_y]
+    $inst($kind) setPlacementStatus PLACED
+    set x [expr {$x + $cell_width}]
+  }
+
+  # Tie-offs
+  foreach {tie loads} $low_inputs {
+    set net [odb::dbNet_create $block "${prefix}_${tie}_net"]
+    [$inst($tie) findITerm L_LO] connect $net
+    foreach {kind pin} $loads {
+      [$inst($kind) findITerm $pin] connect $net
+    }
+  }
+  set high [odb::dbNet_create $block "${prefix}_tiehi_0_net"]
+  [$inst(tiehi_0) findITerm L_HI] connect $high
+
+  foreach kind {flop_0 flop_1 flop_2} {
+    if {![info exists inst($kind)]} {
+      continue
+    }
+    if {$kind == "flop_2"} {
+      [$inst($kind) findITerm D] connect [[$inst(flop_0) findITerm D] getNet]
+    }
+    [$inst($kind) findITerm RESET_B] connect $high
+    [$inst($kind) findITerm CLK] connect $clock_net
+    [$inst($kind) findITerm SCE] connect $enable_net
+  }
+
+  # Gates and ties are kept from repair. The flops stay free, because the
+  # tree builder stops on a flop that is marked dont_touch.
+  foreach {kind cell} $cells {
+    if {![string match "flop_*" $kind]} {
+      $inst($kind) setDoNotTouch 1
+    }
+  }
+  incr index
+}
+
+utl::info FLW 862 "[llength $squares] spare groups in a $columns x $lines grid of $pitch um, $extra_flops extra spare flops."
