@@ -124,8 +124,8 @@ module gad_tb_video (
   // Word for the next rising edge
   // ==========================================================================
 
-  // The word for edge e+1 is driven after edge e and may use the pause seen
-  // at edge e, which is sampled here half a cycle before that edge.
+  // The word for edge e+1 is driven half a cycle before it, from the pause
+  // launched at edge e, which the FPGA sees at edge e+1.
   always @(negedge vid_clk) begin
     bit allowed;
     bit sent;
@@ -140,7 +140,9 @@ module gad_tb_video (
     end else if (seen) begin
       cycles_seen++;
     end
-    allowed = violate || !seen || (cycles_seen + 1 <= latency);
+    // The edge that first shows pause high still takes a word, and so does
+    // each of the next latency edges, the longest stop that the port allows.
+    allowed = violate || !seen || (cycles_seen <= latency);
 
     sent  = 1'b0;
     valid <= 1'b0;
