@@ -116,8 +116,9 @@ set chains $::env(GAD_SCAN_CHAINS)
 set extra_flops [expr {($chains - $total % $chains) % $chains}]
 
 set enable_net [gad_pad_core_net [gad_pad_of_port scan_en_i] p2c]
-set site_width [ord::dbu_to_microns [[gad_core_site] getWidth]]
-set row_height [ord::dbu_to_microns [[gad_core_site] getHeight]]
+set site [[lindex [$block getRows] 0] getSite]
+set site_width [ord::dbu_to_microns [$site getWidth]]
+set row_height [ord::dbu_to_microns [$site getHeight]]
 
 set index 0
 foreach square $squares {
@@ -140,47 +141,47 @@ foreach square $squares {
   set start [expr {$site_width * ceil($start / $site_width)}]
   set x $start
 
-  array unset inst
+  array unset member
   foreach {kind cell} $cells {
     set cell_width [ord::dbu_to_microns [[master $cell] getWidth]]
     if {$x + $cell_width > $to && $x > $start} {
       set x $start
       set row_y [expr {$row_y + $row_height}]
     }
-    set inst($kind) [odb::dbInst_create $block [master $cell] "${prefix}_$kind"]
-    $inst($kind) setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $row_y]
-    $inst($kind) setPlacementStatus PLACED
+    set member($kind) [odb::dbInst_create $block [master $cell] "${prefix}_$kind"]
+    $member($kind) setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $row_y]
+    $member($kind) setPlacementStatus PLACED
     set x [expr {$x + $cell_width}]
   }
 
   # Tie-offs
   foreach {tie loads} $low_inputs {
     set net [odb::dbNet_create $block "${prefix}_${tie}_net"]
-    [$inst($tie) findITerm L_LO] connect $net
+    [$member($tie) findITerm L_LO] connect $net
     foreach {kind pin} $loads {
-      [$inst($kind) findITerm $pin] connect $net
+      [$member($kind) findITerm $pin] connect $net
     }
   }
   set high [odb::dbNet_create $block "${prefix}_tiehi_0_net"]
-  [$inst(tiehi_0) findITerm L_HI] connect $high
+  [$member(tiehi_0) findITerm L_HI] connect $high
 
   foreach kind {flop_0 flop_1 flop_2} {
-    if {![info exists inst($kind)]} {
+    if {![info exists member($kind)]} {
       continue
     }
     if {$kind == "flop_2"} {
-      [$inst($kind) findITerm D] connect [[$inst(flop_0) findITerm D] getNet]
+      [$member($kind) findITerm D] connect [[$member(flop_0) findITerm D] getNet]
     }
-    [$inst($kind) findITerm RESET_B] connect $high
-    [$inst($kind) findITerm CLK] connect $clock_net
-    [$inst($kind) findITerm SCE] connect $enable_net
+    [$member($kind) findITerm RESET_B] connect $high
+    [$member($kind) findITerm CLK] connect $clock_net
+    [$member($kind) findITerm SCE] connect $enable_net
   }
 
   # Gates and ties are kept from repair. The flops stay free, because the
   # tree builder stops on a flop that is marked dont_touch.
   foreach {kind cell} $cells {
     if {![string match "flop_*" $kind]} {
-      $inst($kind) setDoNotTouch 1
+      $member($kind) setDoNotTouch 1
     }
   }
   incr index
