@@ -1,0 +1,94 @@
+#!/usr/bin/env python3
+# ============================================================================
+# bist_netlist.py
+# Memory BIST through SPI on a netlist, with stuck cells
+# ============================================================================
+
+import argparse
+import re
+import sys
+import time
+from pathlib import Path
+
+import gatesim
+
+# BIST_RESULT bit of each memory
+FAIL_BITS = {"u_bank0.u_sram": 0, "u_bank1.u_sram": 1, "u_bank2.u_sram": 2, "u_bank3.u_sram": 3,
+             "u_bank4.u_sram": 4, "u_bank5.u_sram": 5, "u_bank6.u_sram": 6, "u_bank7.u_sram": 7,
+             "u_age_plane.u_sram": 8, "u_projection.u_sine": 9}
+
+# One stuck cell in each kind of memory: 1024 x 64, two-port 1024 x 32, 1024 x 32
+DETECTION_RUNS = ["u_bank3.u_sram:341:17:0", "u_age_plane.u_sram:1000:30:1", "u_projection.u_sine:5:0:1"]
+
+
+def stuck_plusargs(text):
+    fields = text.split(":")
+    if len(fields) != 4 or fields[0] not in FAIL_BITS or not all(f.isdigit() for f in fields[1:]):
+        raise gatesim.CheckError(f"stuck cell '{text}' is not MEMORY:ADDRESS:BIT:VALUE with MEMORY one of "
+                                 + ", ".join(FAIL_BITS))
+    memory, address, bit, value = fields
+    return memory, [f"+stuck_memory={memory}.u_macro", f"+stuck_address={address}",
+                    f"+stuck_bit={bit}", f"+stuck_value={value}"]
+
+
+def bist_run(binary, plusargs, log, seconds):
+    output = gatesim.simulate(binary, plusargs, log, seconds)
+    failures = [line for line in output.splitlines() if line.startswith("BIST FAIL")]
+    if failures:
+        raise gatesim.CheckError(failures[0][len("BIST FAIL "):])
+    match = re.search(r"^BIST RESULT ([0-9a-fA-Fxz]+) after ([0-9.]+) us", output, re.M)
+    if not match:
+        raise gatesim.CheckError(f"no BIST result in {log}")
+    if not re.fullmatch(r"[0-9a-fA-F]+", match.group(1)):
+        raise gatesim.CheckError(f"BIST_RESULT reads {match.group(1)}")
+    stuck = re.findall(r"^STUCK (.*)$", output, re.M)
+    return int(match.group(1), 16), float(match.group(2)), stuck
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Run memory BIST through SPI on a gate-level netlist.")
+    parser.add_argument("netlist", help="gate-level netlist of gadolinite")
+    parser.add_argument("--build", default="build/checks/bist_netlist", help="build folder")
+    parser.add_argument("--threads", type=int, default=3)
+    parser.add_argument("--seconds", type=int, default=900, help="time-out of each simulation")
+    parser.add_argument("--stuck", help="stuck cell MEMORY:ADDRESS:BIT:VALUE in the run that must pass")
+    args = parser.parse_args()
+
+    started = time.time()
+    items = []
+    try:
+        binary = gatesim.build(args.netlist, gatesim.CHECKS / "bist_tb.sv", "bist_tb", args.build,
+                               args.threads, extra_sources=[gatesim.ROOT / "tb" / "gad_tb_spi.sv"])
+        built = time.time()
+
+        plusargs = []
+        if args.stuck:
+            plusargs = stuck_plusargs(args.stuck)[1]
+        result, duration, stuck = bist_run(binary, plusargs, Path(args.build) / "clean.log", args.seconds)
+        items.append((result == 0, "bist_result",
+                      f"BIST_RESULT 0x{result:03x} after {duration:.1f} us"
+                      + (f", stuck cell in {stuck[0]}" if stuck else "")))
+
+        # Each detection run must report its own memory's bit and no other.
+        for text in DETECTION_RUNS:
+            memory, plusargs = stuck_plusargs(text)
+            log = Path(args.build) / f"stuck_{memory.replace('.', '_')}.log"
+            result, duration, stuck = bist_run(binary, plusargs, log, args.seconds)
+            expected = 1 << FAIL_BITS[memory]
+            if not stuck:
+                items.append((False, f"bist_stuck_{memory}", "the stuck cell matched no memory instance"))
+                continue
+            items.append((result == expected, f"bist_stuck_{memory}",
+                          f"BIST_RESULT 0x{result:03x}, expected 0x{expected:03x} "
+                          f"(cell {text.split(':', 1)[1]} held)"))
+    except gatesim.CheckError as error:
+        items.append((False, "bist_netlist", str(error)))
+        gatesim.report(items)
+        sys.exit(1)
+
+    print(f"bist_netlist: build {built - started:.0f} s, simulations {time.time() - built:.0f} s")
+    sys.exit(gatesim.report(items))
+
+
+if __name__ == "__main__":
+    main()
