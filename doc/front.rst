@@ -59,8 +59,10 @@ threshold one higher.
 
 A counter of clk_video counts the consecutive edges at which the pause
 register was 1, saturating at 5, and restarts at 5 after a reset. A word
-captured when the count is 5 was offered after the FPGA's stop latency and is
-dropped. A word is also dropped if the FIFO is full, which a compliant FPGA
+captured at an edge before which the pause register is 1 and the count is 5
+was offered after the FPGA's stop latency and is dropped. The pause register
+is part of this test because the count still holds 5 at the first edge after
+pause falls, and the FPGA may offer a word at that edge. A word is also dropped if the FIFO is full, which a compliant FPGA
 never causes. Every dropped word toggles a register of clk_video. The toggle is
 synchronized into clk_core, and each change gives a one-cycle ``overflow``
 pulse.
@@ -379,6 +381,13 @@ The model found three faults in the plan, all fixed in the design.
 * The first header word seen after a reset cannot be taken as word 0: when
   word 0 of a sweep was lost, its word 1 would take the azimuth's place. The
   framing rule of section 2.1 counts the run instead.
+
+The model's FPGA offers no word at the first edge after pause falls, one edge
+later than the interface specification allows (section 4.1). The model
+therefore does not cover the first word after a pause. The late-word test of
+section 1.2 once dropped exactly that word, which the bench found and which a
+copy of the model with that edge allowed also finds as an accepted word
+dropped.
 
 5 Synthesis
 ===========

@@ -54,13 +54,15 @@ module gad_ingress #(
     capture_hdr  <= vid_hdr;
   end
 
+  // The count still holds LATE_COUNT at the first edge after pause falls,
+  // where the FPGA may send again, so a word is late only while pause is high.
   always_ff @(posedge clk_video or negedge fifo_wr_rst_n) begin
     if (!fifo_wr_rst_n) begin
       capture_valid <= 1'b0;
       capture_late  <= 1'b0;
     end else begin
       capture_valid <= vid_valid;
-      capture_late  <= pause_count == 3'(LATE_COUNT);
+      capture_late  <= pause & (pause_count == 3'(LATE_COUNT));
     end
   end
 
