@@ -213,7 +213,9 @@ in range of the same sweep.
 --------------------------
 
 Each bank has a credit counter, loaded with QUEUE_DEPTH at reset, decremented
-by an update to that bank and incremented by a ``credit`` pulse. ``idle`` is 1
+by an update to that bank and incremented by a ``credit`` pulse. A bank has a
+credit when its counter is above 0 or its ``credit`` pulse is present, so a
+returned credit is spent in the cycle it arrives (section 3.1). ``idle`` is 1
 when the stepper holds no data word, no sample waits for issue and every
 counter equals QUEUE_DEPTH. A header held by the header engine does not count,
 because it issues nothing until its data arrives and input may be disabled
@@ -289,8 +291,22 @@ The parameter QUEUE_DEPTH (8) must equal the depth of the bank queues.
 ``gad_distribution`` has one register stage each way. For each bank, the
 valid bit and a copy of the 30-bit entry are registered next to that bank.
 The entry register loads only when its bank is addressed. The credit pulse of
-each bank is registered next to the projection. The credit loop from an issue
-to the returned credit is therefore at most four cycles.
+each bank is registered next to the projection. The credit loop is given in
+the following table, for an update issued in cycle ``t`` to a bank whose head
+pops at once.
+
+=====  ===================================================================
+Cycle  Event
+=====  ===================================================================
+t      update issued against a credit, counter decremented
+t+1    ``upd_valid`` register of the projection
+t+2    distribution register next to the bank, pushed into the queue
+t+3    head pops, ``credit`` pulse leaves the bank
+t+4    credit register next to the projection, credit spent by an issue
+=====  ===================================================================
+
+The loop is four cycles, so four credits sustain one update a cycle into a
+bank whose head pops every cycle.
 
 3.2 Ports
 ---------

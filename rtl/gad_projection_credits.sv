@@ -37,7 +37,9 @@ module gad_projection_credits #(
       end
     end
 
-    assign has_credit[bank] = count != '0;
+    // A returned credit is spent in the cycle its pulse arrives, which keeps
+    // the credit loop at four cycles.
+    assign has_credit[bank] = (count != '0) | credit[bank];
     assign home[bank]       = count == COUNT_WIDTH'(QUEUE_DEPTH);
   end
 
