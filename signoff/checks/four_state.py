@@ -113,8 +113,11 @@ def main():
         rtl = Path(args.rtl) if args.rtl else elaborate_rtl(folder)
         output = simulate(rtl, CELL_MODELS, folder, "rtl", plusargs, args.seconds)
         judge("rtl", output, items)
-        rtl_seconds = time.time() - started
+    except gatesim.CheckError as error:
+        items.append((False, "rtl", str(error)))
+    rtl_seconds = time.time() - started
 
+    try:
         if args.netlist:
             if not Path(args.netlist).is_file():
                 raise gatesim.CheckError(f"missing netlist {args.netlist}")
@@ -122,9 +125,7 @@ def main():
             output = simulate(Path(args.netlist), cells, folder, "netlist", plusargs, args.seconds)
             judge("netlist", output, items)
     except gatesim.CheckError as error:
-        items.append((False, "four_state", str(error)))
-        gatesim.report(items)
-        sys.exit(1)
+        items.append((False, "netlist", str(error)))
 
     print(f"four_state: rtl {rtl_seconds:.0f} s, netlist {time.time() - started - rtl_seconds:.0f} s; "
           f"outputs sampled on every clk_i and vid_clk_i edge from {args.settle_ns / 1000:.1f} to "

@@ -288,4 +288,8 @@ def main():
     sys.exit(1 if failed else 0)
 
 
-main()
+try:
+    main()
+except Exception as error:
+    print(f"FAIL  layout_figures  {type(error).__name__}: {error}")
+    sys.exit(1)

@@ -1,0 +1,127 @@
+# ============================================================================
+# checks.mk
+# Own sign-off checks and their failing cases
+# ============================================================================
+
+CHECK_PYTHON   ?= python3
+CHECK_OPENROAD ?= openroad
+CHECK_THREADS  ?= 3
+CHECK_BUILD    ?= build/checks
+CHECK_RESULTS  ?= build/flow/results/ihp-sg13g2/gadolinite/base
+CHECK_SIGNOFF  ?= build/signoff/gadolinite
+CHECK_DIR       = signoff/checks
+CHECK_MAKE      = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
+
+# Inputs
+CHECK_SCAN_NETLIST       ?= $(CHECK_RESULTS)/6_final.v
+CHECK_SCAN_CHAINS        ?= $(CHECK_RESULTS)/3_scan_chains.txt
+CHECK_FOUR_STATE_NETLIST ?= $(CHECK_RESULTS)/6_final.v
+CHECK_BIST_NETLIST       ?= $(CHECK_RESULTS)/6_final.v
+CHECK_LAYOUT_ODB         ?= $(CHECK_RESULTS)/6_final.odb
+CHECK_LAYOUT_BARE_ODB    ?= $(CHECK_RESULTS)/3_place.odb
+CHECK_PADS               ?= flow/gadolinite/pads.csv
+CHECK_CURRENT_DIR        ?= $(CHECK_SIGNOFF)/ir
+CHECK_CURRENT_ODB        ?= $(CHECK_RESULTS)/6_final.odb
+CHECK_TECH_LEF           ?= $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
+
+CHECK_TARGETS = check-scan-shift check-four-state check-bist-netlist check-layout-figures check-current-density
+
+.PHONY: check-own test-own-checks $(CHECK_TARGETS)
+
+# ============================================================================
+# Checks
+# ============================================================================
+
+check-scan-shift:
+	cd $(CHECK_DIR) && $(CHECK_PYTHON) scan_shift.py $(abspath $(CHECK_SCAN_NETLIST)) \
+	  --chains $(abspath $(CHECK_SCAN_CHAINS)) --build $(abspath $(CHECK_BUILD))/scan_shift \
+	  --threads $(CHECK_THREADS)
+
+check-four-state:
+	cd $(CHECK_DIR) && $(CHECK_PYTHON) four_state.py $(abspath $(CHECK_FOUR_STATE_NETLIST)) \
+	  --build $(abspath $(CHECK_BUILD))/four_state
+
+check-bist-netlist:
+	cd $(CHECK_DIR) && $(CHECK_PYTHON) bist_netlist.py $(abspath $(CHECK_BIST_NETLIST)) \
+	  --build $(abspath $(CHECK_BUILD))/bist_netlist --threads $(CHECK_THREADS)
+
+check-layout-figures:
+	$(CHECK_OPENROAD) -no_init -no_splash -exit -threads $(CHECK_THREADS) \
+	  -python $(CHECK_DIR)/layout_figures.py $(CHECK_LAYOUT_ODB) --pads $(CHECK_PADS)
+
+check-current-density:
+	$(CHECK_OPENROAD) -no_init -no_splash -exit -threads $(CHECK_THREADS) \
+	  -python $(CHECK_DIR)/current_density.py $(CHECK_CURRENT_DIR) --lef $(CHECK_TECH_LEF) --odb $(CHECK_CURRENT_ODB)
+
+# Every check runs even when an earlier one fails.
+check-own:
+	@failed=""; \
+	for target in $(CHECK_TARGETS); do \
+	  echo "==== $$target"; \
+	  $(CHECK_MAKE) $$target || failed="$$failed $$target"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "check-own: failed:$$failed"; exit 1; fi; \
+	echo "check-own: all passed"
+
+# ============================================================================
+# Failing cases
+# ============================================================================
+
+# Each case under tests/cases/check_* is a bad input. Its check must exit
+# non-zero and print FAIL for the item that the case names after 'expect:'.
+CHECK_CASES = $(CHECK_BUILD)/cases
+
+define CHECK_EXPECT
+status=0; ( $(2) ) > $(CHECK_CASES)/$(1).log 2>&1 || status=$$?; \
+for item in $$(sed -n 's/^# expect: *//p' $(3)); do \
+  if [ $$status -eq 0 ] || ! grep -q "^FAIL  $$item " $(CHECK_CASES)/$(1).log; then \
+    echo "FAIL  $(1): $$item did not fail (exit $$status, log $(CHECK_CASES)/$(1).log)"; exit 1; \
+  fi; \
+  echo "PASS  $(1): $$(grep "^FAIL  $$item " $(CHECK_CASES)/$(1).log | head -1)"; \
+done
+endef
+
+test-own-checks:
+	@mkdir -p $(CHECK_CASES)
+	@failed=""; \
+	for case in scan_shift four_state bist_netlist layout_bare layout_pads current_density; do \
+	  $(CHECK_MAKE) test-own-$$case || failed="$$failed $$case"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "test-own-checks: not shown failing:$$failed"; exit 1; fi; \
+	echo "test-own-checks: every check failed on its bad input"
+
+.PHONY: test-own-scan_shift test-own-four_state test-own-bist_netlist test-own-layout_bare \
+        test-own-layout_pads test-own-current_density
+
+test-own-scan_shift:
+	@$(CHECK_PYTHON) $(CHECK_DIR)/netlist_fault.py $(CHECK_SCAN_NETLIST) tests/cases/check_scan_shift_broken.txt \
+	  $(CHECK_CASES)/scan_shift_broken.v --chains $(CHECK_SCAN_CHAINS)
+	@$(call CHECK_EXPECT,scan_shift,$(CHECK_MAKE) check-scan-shift \
+	  CHECK_SCAN_NETLIST=$(CHECK_CASES)/scan_shift_broken.v CHECK_BUILD=$(CHECK_CASES),tests/cases/check_scan_shift_broken.txt)
+
+test-own-four_state:
+	@$(CHECK_PYTHON) $(CHECK_DIR)/netlist_fault.py $(CHECK_FOUR_STATE_NETLIST) \
+	  tests/cases/check_four_state_divider.txt $(CHECK_CASES)/four_state_divider.v
+	@$(call CHECK_EXPECT,four_state,$(CHECK_MAKE) check-four-state \
+	  CHECK_FOUR_STATE_NETLIST=$(CHECK_CASES)/four_state_divider.v CHECK_BUILD=$(CHECK_CASES),tests/cases/check_four_state_divider.txt)
+
+test-own-bist_netlist:
+	@$(call CHECK_EXPECT,bist_netlist,cd $(CHECK_DIR) && $(CHECK_PYTHON) bist_netlist.py \
+	  $(abspath $(CHECK_BIST_NETLIST)) --build $(abspath $(CHECK_BUILD))/bist_netlist --threads $(CHECK_THREADS) \
+	  --stuck $$(sed -n 's/^stuck //p' $(abspath tests/cases/check_bist_netlist_stuck.txt)),tests/cases/check_bist_netlist_stuck.txt)
+
+test-own-layout_bare:
+	@$(call CHECK_EXPECT,layout_bare,$(CHECK_MAKE) check-layout-figures \
+	  CHECK_LAYOUT_ODB=$(CHECK_LAYOUT_BARE_ODB),tests/cases/check_layout_figures_bare.txt)
+
+test-own-layout_pads:
+	@$(call CHECK_EXPECT,layout_pads,$(CHECK_OPENROAD) -no_init -no_splash -exit -threads $(CHECK_THREADS) \
+	  -python $(CHECK_DIR)/layout_figures.py $(CHECK_LAYOUT_ODB) --pads $(CHECK_PADS) \
+	  --pads-override tests/cases/check_layout_figures_pads.csv,tests/cases/check_layout_figures_pads.csv)
+
+test-own-current_density:
+	@$(CHECK_PYTHON) $(CHECK_DIR)/current_density.py $(CHECK_CURRENT_DIR) --lef $(CHECK_TECH_LEF) \
+	  --write-scaled $(CHECK_CASES)/current_scaled \
+	  --factor $$(sed -n 's/^scale //p' tests/cases/check_current_density_scaled.txt)
+	@$(call CHECK_EXPECT,current_density,$(CHECK_MAKE) check-current-density \
+	  CHECK_CURRENT_DIR=$(CHECK_CASES)/current_scaled,tests/cases/check_current_density_scaled.txt)
