@@ -208,6 +208,56 @@ flow-clean:
 	rm -rf $(FLOW_BUILD)
 
 # ============================================================================
+# Sign-off and hand-off
+# ============================================================================
+
+# make signoff rebuilds the chip from its sources to the GDS, then runs the
+# sign-off command and the project's own checks, and writes the hand-off
+# views. Every step runs even when an earlier one fails.
+
+SIGNOFF_CORES ?= 8
+SIGNOFF_OUT    = build/signoff/gadolinite
+HANDOFF        = build/handoff
+SIGNOFF_STEPS  = signoff-run check-own handoff
+
+.PHONY: signoff signoff-run handoff $(SIGNOFF_STEPS)
+
+signoff: $(FLOW_STAMPS)/final.done
+	@passed=0; failed=0; \
+	for step in $(SIGNOFF_STEPS); do \
+	  echo "==== $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then \
+	    passed=$$((passed + 1)); echo "==== $$step PASS"; \
+	  else \
+	    failed=$$((failed + 1)); echo "==== $$step FAIL"; \
+	  fi; \
+	done; \
+	echo "signoff: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+signoff-run: $(FLOW_STAMPS)/final.done
+	signoff run signoff/gadolinite.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)
+
+# Timing views are written one corner a session, because with both corners
+# loaded the fast view takes the slow corner's clock-to-output delays.
+handoff: $(FLOW_STAMPS)/final.done
+	rm -rf $(HANDOFF)
+	mkdir -p $(HANDOFF)/lib $(HANDOFF)/sdc $(HANDOFF)/spef
+	for corner in slow fast; do \
+	  $(FLOW_ORFS) do-generate_abstract CORNERS=$$corner > $(FLOW_BUILD)/abstract_$$corner.log; \
+	  cp $(FLOW_RESULTS)/gadolinite_$$corner.lib $(HANDOFF)/lib/; \
+	done
+	cp $(FLOW_RESULTS)/gadolinite.lef $(HANDOFF)/
+	cp $(FLOW_GDS) $(HANDOFF)/gadolinite.gds
+	cp $(FLOW_RESULTS)/6_final.v $(HANDOFF)/gadolinite.v
+	cp flow/gadolinite/*.sdc $(HANDOFF)/sdc/
+	cp flow/gadolinite/pads.csv $(HANDOFF)/
+	test -d $(SIGNOFF_OUT)/parasitics && cp $(SIGNOFF_OUT)/parasitics/*.spef $(HANDOFF)/spef/
+	ls -R $(HANDOFF)
+
+-include signoff/checks.mk
+
+# ============================================================================
 # Protocol models
 # ============================================================================
 

@@ -3,10 +3,34 @@
 # Timing repair once the clock tree is built
 # ============================================================================
 
+source $::env(GAD_LIB_DIR)/util.tcl
 source $::env(GAD_LIB_DIR)/forwarded.tcl
 
+# The tree builder can leave more than eight sinks on the root of a gated
+# branch, over the kit's fanout limit.
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getSigType] != "CLOCK"} {
+    continue
+  }
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr loads
+    }
+  }
+  if {$loads > 8} {
+    gad_buffer_tree $net sg13g2_buf_8 8 clock_fanout_[$net getId]
+  }
+}
+
+# Setup first, then a second pass once the rebuffer chains that the first
+# one strings along some paths are gone, and hold last.
 estimate_parasitics -placement
-repair_timing_helper
+repair_timing_helper -setup
+gad_remove_rebuffer_chains
+estimate_parasitics -placement
+repair_timing_helper -setup
+repair_timing_helper -hold
 
 detailed_placement
 check_placement

@@ -194,6 +194,10 @@ foreach port $ports {
 }
 close $order_file
 
+# The enable reaches every flop. It is held by case analysis in every mode,
+# so repair never buffers it.
+gad_buffer_tree $enable_net sg13g2_buf_4 8 scan_enable_buffer
+
 set lengths {}
 foreach line $report_lines {
   regexp {length +([0-9]+)} $line match length
