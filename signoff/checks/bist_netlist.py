@@ -41,7 +41,8 @@ def bist_run(binary, plusargs, log, seconds):
         raise gatesim.CheckError(f"no BIST result in {log}")
     if not re.fullmatch(r"[0-9a-fA-F]+", match.group(1)):
         raise gatesim.CheckError(f"BIST_RESULT reads {match.group(1)}")
-    stuck = re.findall(r"^STUCK (.*)$", output, re.M)
+    stuck = [re.sub(r"\.i_SRAM\w*\S*", "", re.sub(r"^\w+\.dut\.", "", line))
+             for line in re.findall(r"^STUCK (.*)$", output, re.M)]
     return int(match.group(1), 16), float(match.group(2)), stuck
 
 
@@ -78,9 +79,10 @@ def main():
             if not stuck:
                 items.append((False, f"bist_stuck_{memory}", "the stuck cell matched no memory instance"))
                 continue
+            address, bit, value = text.split(":")[1:]
             items.append((result == expected, f"bist_stuck_{memory}",
                           f"BIST_RESULT 0x{result:03x}, expected 0x{expected:03x} "
-                          f"(cell {text.split(':', 1)[1]} held)"))
+                          f"(address {address} bit {bit} held at {value})"))
     except gatesim.CheckError as error:
         items.append((False, "bist_netlist", str(error)))
         gatesim.report(items)

@@ -39,7 +39,6 @@ def tool(name):
 
 
 def run(command, log, seconds, cwd=None):
-    """Run a command with its output in a log, and fail on a non-zero exit or a time-out."""
     with open(log, "w") as handle:
         try:
             result = subprocess.run(command, stdout=handle, stderr=subprocess.STDOUT,
@@ -56,7 +55,7 @@ def run(command, log, seconds, cwd=None):
 # ============================================================================
 
 def cell_models(folder):
-    """Standard cells from Liberty functions. Yosys leaves out the latch-based clock gate."""
+    # Yosys leaves out the latch-based clock gate, which has a model of its own.
     target = folder / "sg13g2_stdcell_liberty.v"
     if not CELL_LIBERTY.is_file():
         raise CheckError(f"missing {CELL_LIBERTY}")
@@ -97,7 +96,6 @@ STUCK_DECLARATIONS = """
 
 
 def sram_cores(folder):
-    """Copies of the kit's SRAM cores in which one cell can be held at a value."""
     cores = []
     for name in SRAM_CORES:
         source = SRAM_MODELS / name
@@ -134,7 +132,6 @@ def digest(paths, extra=""):
 
 
 def build(netlist, testbench, top, folder, threads, extra_sources=()):
-    """Verilator binary of a testbench around the netlist; rebuilt only when an input changes."""
     netlist = Path(netlist)
     if not netlist.is_file():
         raise CheckError(f"missing netlist {netlist}")
@@ -178,13 +175,11 @@ def build(netlist, testbench, top, folder, threads, extra_sources=()):
 
 
 def simulate(binary, plusargs, log, seconds, seed=1):
-    """One run from a random start state; the output is returned."""
     command = [str(binary), f"+verilator+seed+{seed}", "+verilator+rand+reset+2", *plusargs]
     return run(command, log, seconds)
 
 
 def report(items):
-    """Print one line per item and return the exit status."""
     failed = 0
     for passed, name, figure in items:
         print(f"{'PASS' if passed else 'FAIL'}  {name}  {figure}")
