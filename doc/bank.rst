@@ -54,6 +54,26 @@ word merges one cell a cycle. Updates to different words share the port
 between reads and writes, in bursts of three reads and three writes, and merge
 one cell every two cycles.
 
+A run of three or more updates to one word keeps W busy in every cycle after
+its first write. An update to another word of the same bank, which needs a
+read, therefore waits three cycles after the last pop of the run until W is
+free. The queue must ride out these three cycles on top of the four credits
+that the credit loop holds at one update a cycle, and a reserved readout slot
+can take one more cycle, so QUEUE_DEPTH is 8. The bench's rate run gives the
+figures in the following table. Its rays along y at 1/8 cell a sample change
+word every 16 samples in one bank. The peak FIFO fill is taken over the whole
+run, against the pause threshold of 10 words.
+
+=============  ======================  ===============
+QUEUE_DEPTH    Accepted, rays along y  Peak FIFO fill
+=============  ======================  ===============
+4              93.9%                   paused
+5              96.5%                   paused
+6              98.5%                   paused
+7              100%                    6 words
+8              100%                    5 words
+=============  ======================  ===============
+
 The merge is exact integer arithmetic. Maximum keeps the larger of cell and
 sample. Blend gives ``c + trunc((v - c) w / 256)``, computed as the upper byte
 of ``256 c + (v - c) w``, plus 255 when ``v < c``.
@@ -144,8 +164,9 @@ bist_bus             in     17     BIST broadcast bus (integration notes, sectio
 bist_fail            out    1      sticky BIST fail flag
 ===================  =====  =====  ====================================================
 
-The queue depth is the parameter QUEUE_DEPTH, 8 by default and legal from 4 to
-12. It must equal the credit count that the projection loads.
+The queue depth is the parameter QUEUE_DEPTH, legal from 4 to 12. The top
+level sets it to 8 and passes the same value to the projection, whose credit
+counters load it.
 
 1.7 Size and timing
 -------------------
@@ -157,6 +178,7 @@ table. Logic cells exclude buffers and ties, as the chip's cell target does.
 QUEUE_DEPTH    Flops   Combinational  Buffers  Logic cells
 =============  ======  =============  =======  ===========
 4              661     2,146          160      2,807
+7              753     2,281          171      3,034
 8              784     2,289          171      3,073
 12             906     2,521          198      3,427
 =============  ======  =============  =======  ===========

@@ -280,7 +280,8 @@ bist_bus       in     17     BIST broadcast bus
 bist_fail      out    1      sticky sine table BIST fail (BIST_RESULT bit 9)
 =============  =====  =====  ================================================================
 
-The parameter QUEUE_DEPTH (8) must equal the depth of the bank queues.
+The top level passes the same QUEUE_DEPTH (8) to the projection and to every
+bank.
 
 3 Distribution
 ==============

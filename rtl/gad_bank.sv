@@ -4,7 +4,7 @@
 // ============================================================================
 
 module gad_bank #(
-  parameter int QUEUE_DEPTH = 4
+  parameter int QUEUE_DEPTH = 8
 ) (
   input  logic        clk,
   input  logic        rst_n,

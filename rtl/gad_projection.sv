@@ -4,7 +4,7 @@
 // ============================================================================
 
 module gad_projection #(
-  parameter int QUEUE_DEPTH = 4
+  parameter int QUEUE_DEPTH = 8
 ) (
   input  logic         clk_core,
   input  logic         rst_core_n,

@@ -319,6 +319,11 @@ module gadolinite (
   // Projection and distribution
   // ==========================================================================
 
+  // Four entries cover the credit loop, three the cycles in which a bank
+  // stops popping while W drains before it reads another word, and one a
+  // reserved readout slot.
+  localparam int QUEUE_DEPTH = 8;
+
   logic        upd_valid;
   logic [2:0]  upd_bank;
   logic [29:0] upd_entry;
@@ -342,7 +347,9 @@ module gadolinite (
   logic [16:0] bist_bus;
   logic [9:0]  bist_fail;
 
-  gad_projection u_projection (
+  gad_projection #(
+    .QUEUE_DEPTH (QUEUE_DEPTH)
+  ) u_projection (
     .clk_core      (clk_core),
     .rst_core_n    (rst_core_n),
     .mem_disable   (mem_disable),
@@ -404,7 +411,9 @@ module gadolinite (
   logic [7:0]       ret_valid;
   logic [7:0][63:0] ret_data;
 
-  gad_bank u_bank0 (
+  gad_bank #(
+    .QUEUE_DEPTH (QUEUE_DEPTH)
+  ) u_bank0 (
     .clk            (clk_core),
     .rst_n          (rst_core_n),
     .mem_disable    (mem_disable),
@@ -426,7 +435,9 @@ module gadolinite (
     .bist_fail      (bist_fail[0])
   );
 
-  gad_bank u_bank3 (
+  gad_bank #(
+    .QUEUE_DEPTH (QUEUE_DEPTH)
+  ) u_bank3 (
     .clk            (clk_core),
     .rst_n          (rst_core_n),
     .mem_disable    (mem_disable),
@@ -448,7 +459,9 @@ module gadolinite (
     .bist_fail      (bist_fail[3])
   );
 
-  gad_bank u_bank1 (
+  gad_bank #(
+    .QUEUE_DEPTH (QUEUE_DEPTH)
+  ) u_bank1 (
     .clk            (clk_core),
     .rst_n          (rst_core_n),
     .mem_disable    (mem_disable),
@@ -470,7 +483,9 @@ module gadolinite (
     .bist_fail      (bist_fail[1])
   );
 
-  gad_bank u_bank2 (
+  gad_bank #(
+    .QUEUE_DEPTH (QUEUE_DEPTH)
+  ) u_bank2 (
     .clk            (clk_core),
     .rst_n          (rst_core_n),
     .mem_disable    (mem_disable),
@@ -492,7 +507,9 @@ module gadolinite (
     .bist_fail      (bist_fail[2])
   );
 
-  gad_bank u_bank5 (
+  gad_bank #(
+    .QUEUE_DEPTH (QUEUE_DEPTH)
+  ) u_bank5 (
     .clk            (clk_core),
     .rst_n          (rst_core_n),
     .mem_disable    (mem_disable),
@@ -514,7 +531,9 @@ module gadolinite (
     .bist_fail      (bist_fail[5])
   );
 
-  gad_bank u_bank6 (
+  gad_bank #(
+    .QUEUE_DEPTH (QUEUE_DEPTH)
+  ) u_bank6 (
     .clk            (clk_core),
     .rst_n          (rst_core_n),
     .mem_disable    (mem_disable),
@@ -536,7 +555,9 @@ module gadolinite (
     .bist_fail      (bist_fail[6])
   );
 
-  gad_bank u_bank4 (
+  gad_bank #(
+    .QUEUE_DEPTH (QUEUE_DEPTH)
+  ) u_bank4 (
     .clk            (clk_core),
     .rst_n          (rst_core_n),
     .mem_disable    (mem_disable),
@@ -558,7 +579,9 @@ module gadolinite (
     .bist_fail      (bist_fail[4])
   );
 
-  gad_bank u_bank7 (
+  gad_bank #(
+    .QUEUE_DEPTH (QUEUE_DEPTH)
+  ) u_bank7 (
     .clk            (clk_core),
     .rst_n          (rst_core_n),
     .mem_disable    (mem_disable),
