@@ -73,6 +73,7 @@ FLOW_cts_INPUTS       = $(FLOW_STAMPS)/detailed.hash \
                         flow/gadolinite/config_route.mk \
                         flow/gadolinite/clock.tcl \
                         flow/gadolinite/clock_repair.tcl \
+                        flow/gadolinite/readout_delay.tcl \
                         flow/lib/forwarded.tcl \
                         flow/lib/clock_report.tcl
 FLOW_grt_INPUTS       = $(FLOW_STAMPS)/cts.hash \

@@ -6,6 +6,8 @@
 source $::env(GAD_LIB_DIR)/util.tcl
 source $::env(GAD_LIB_DIR)/forwarded.tcl
 
+source $::env(GAD_BLOCK_DIR)/readout_delay.tcl
+
 # The tree builder can leave more than eight sinks on the root of a gated
 # branch, over the kit's fanout limit.
 foreach net [[ord::get_db_block] getNets] {

@@ -13,6 +13,7 @@ export PRE_CTS_TCL          = $(GAD_BLOCK_DIR)/clock.tcl
 # and with the forwarded ports' hold left to sign-off.
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL         = $(GAD_BLOCK_DIR)/clock_repair.tcl
+export GAD_READOUT_DELAY_CELLS = 6
 
 # ============================================================================
 # Global routing
