@@ -31,13 +31,14 @@ def require(paths):
 
 
 def elaborate_rtl(folder):
-    """The RTL elaborated by Yosys, because Icarus does not read every construct of it."""
+    # Icarus does not read every construct of the RTL, so Yosys elaborates it
+    # with the flow's language options first.
     design = json.loads((gatesim.ROOT / "design.json").read_text())
     files = [gatesim.ROOT / name for name in design["files"]]
     require([*files, *LIBERTY])
     target = folder / "rtl_elaborated.v"
     script = "".join(f"read_liberty -lib {path}; " for path in LIBERTY)
-    script += (f"read_slang --top {design['top']} {' '.join(map(str, files))}; "
+    script += (f"read_slang --compat=vcs --ignore-assertions --top {design['top']} {' '.join(map(str, files))}; "
                f"hierarchy -top {design['top']}; proc; bwmuxmap; opt_clean; write_verilog -noattr {target}")
     log = folder / "yosys_rtl.log"
     try:
