@@ -782,7 +782,7 @@ def case_resets():
 RESET_MIN_CLEARING = ("rst", "rst", "rst", "core", "core", "core", "both", "both", "rst_in_soft")
 RESET_MIN_VIDEO = 3
 RESET_MIN_VIDEO_SWEEP = 16
-RESET_MIN_RST_SWEEP = 10
+RESET_MIN_RST_SWEEP = 12
 RESET_MIN_CORE_SWEEP = 12
 
 

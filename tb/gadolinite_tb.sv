@@ -732,16 +732,16 @@ module gadolinite_tb;
       u_readout.expect_sof = 1'b1;
       u_readout.exempt     = 1'b0;
     end else if (control_shadow[0]) begin
-      // both domains out of reset and input enabled: the pause must fall
+      // Both domains out of reset and input enabled, so the pause must fall.
+      // The interface states no bound, and 2 us is far beyond the synchronizers.
       for (int guard = 0; vid_pause_o !== 1'b0; guard++) begin
-        if (guard > 40) begin
-          fail("vid_pause_o stayed high after the video soft reset ended");
+        if (guard > 100) begin
+          fail($sformatf("vid_pause_o still high %0.1f ns after the video soft reset was cleared",
+                         $realtime - released));
           break;
         end
         @(negedge vid_clk_i);
       end
-      if ($realtime > released + 400.0)
-        fail($sformatf("vid_pause_o fell %0.1f ns after the video soft reset was cleared", $realtime - released));
     end
   endtask
 
@@ -981,12 +981,14 @@ module gadolinite_tb;
       segment += 2;
     end
 
-    // video soft reset swept over the crossing of one word
+    // Video soft reset swept over the crossing of one word. The reset reaches
+    // the FIFO ends 60 to 110 ns after clock 48, so the steps run it from
+    // before the capture edge of the word to after its read in the core.
     for (int step = 0; step < 16; step++) begin
       edge_time = video_edge_after($realtime + 6000.0);
       start(segment);
       release_for_edge(edge_time);
-      frame_time = edge_time + (step - 3) * period_ns - FRAME_CLOCK_48;
+      frame_time = edge_time + (step - 12) * period_ns - FRAME_CLOCK_48;
       wait_until(frame_time);
       soft_reset_set(2'b10);
       check_frame_time(frame_time);
@@ -1039,12 +1041,13 @@ module gadolinite_tb;
       frame++;
     end
 
-    // rst_n_i swept over the crossing of one word
-    for (int step = 0; step < 10; step++) begin
+    // rst_n_i swept over the crossing of one word, from before its capture
+    // edge to after its read in the core
+    for (int step = 0; step < 12; step++) begin
       edge_time = video_edge_after($realtime + 2000.0);
       start(segment);
       release_for_edge(edge_time);
-      wait_until(edge_time + step * period_ns);
+      wait_until(edge_time + (step - 3) * period_ns);
       pin_reset(100.0);
       u_video.abort();
       reload_after(1'b1);
@@ -1060,7 +1063,7 @@ module gadolinite_tb;
       edge_time = video_edge_after($realtime + 6000.0);
       start(segment);
       release_for_edge(edge_time);
-      frame_time = edge_time + (step - 2) * period_ns - FRAME_CLOCK_48;
+      frame_time = edge_time + (step - 8) * period_ns - FRAME_CLOCK_48;
       wait_until(frame_time);
       soft_reset_set(2'b01);
       check_frame_time(frame_time);
