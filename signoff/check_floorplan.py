@@ -145,12 +145,23 @@ def check_utilization(block, settings):
             cells += area
     measured = 100.0 * (cells + macros) / core_area
     setting = float(settings.get("GAD_UTILIZATION", "nan"))
-    passed = abs(measured - UTILIZATION_PCT) <= UTILIZATION_TOLERANCE_PCT and \
-        setting == UTILIZATION_PCT
+    sized_cells = float(settings.get("GAD_CELL_AREA_UM2", "nan"))
+    sized = 100.0 * (sized_cells + macros) / core_area
+    # The core is sized for the cell area after the clock tree and repair.
+    # Before the tree the placed cells fall short of it, so a placed
+    # database is held to the sizing and may only stay under the band.
+    has_tree = any(inst.getName().startswith("clkbuf_") for inst in block.getInsts())
+    in_band = abs(measured - UTILIZATION_PCT) <= UTILIZATION_TOLERANCE_PCT
+    if not has_tree:
+        in_band = abs(sized - UTILIZATION_PCT) <= UTILIZATION_TOLERANCE_PCT and \
+            measured <= UTILIZATION_PCT + UTILIZATION_TOLERANCE_PCT
+    passed = in_band and setting == UTILIZATION_PCT
     verdict("utilization", passed,
-            f"{measured:.1f}% measured, {setting:g}% set, target {UTILIZATION_PCT:g} "
-            f"+/- {UTILIZATION_TOLERANCE_PCT:g}%",
-            [f"cells {cells:.0f} um2, macros {macros:.0f} um2, core {core_area:.0f} um2"])
+            f"{measured:.1f}% measured, {sized:.1f}% from the sizing area, {setting:g}% set, "
+            f"target {UTILIZATION_PCT:g} +/- {UTILIZATION_TOLERANCE_PCT:g}%"
+            + ("" if has_tree else " (no clock tree yet: the sizing is held to the band)"),
+            [f"cells {cells:.0f} um2, sized for {sized_cells:.0f} um2, macros {macros:.0f} um2, "
+             f"core {core_area:.0f} um2"])
 
 
 def check_keepouts(block, settings):

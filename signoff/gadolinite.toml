@@ -102,14 +102,14 @@ reason = "scan flops and chains are inserted in the physical flow; the RTL ties 
 # Crossings
 # ----------------------------------------------------------------------------
 
-# Outside shift a scan output shows the last flop of its chain, of whatever
-# domain, and nothing samples it.
+# Each scan output is the last flop of its chain, of whatever domain, gated
+# by test_mode_i, and nothing samples it outside shift.
 [[crossing]]
 scheme = "other"
 from   = ["*"]
 to     = ["scan_out_o"]
 modes  = ["func", "bist"]
-reason = "scan outputs are sampled by the tester only in shift, where every chain runs on clk_core"
+reason = "scan outputs are held low while test_mode_i is low and are sampled by the tester only in shift, where every chain runs on clk_core"
 
 # The SPI domain takes rst_n_i unsynchronized. Listed ahead of the chip
 # reset entry so that it takes these flops.

@@ -57,6 +57,7 @@ proc clock_inverted {inst} {
 # ----------------------------------------------------------------------------
 
 set enable_net [gad_pad_core_net [gad_pad_of_port scan_en_i] p2c]
+set test_mode_net [gad_pad_core_net [gad_pad_of_port test_mode_i] p2c]
 
 set ports {}
 for {set chain 0} {$chain < $chains} {incr chain} {
@@ -175,18 +176,30 @@ foreach port $ports {
     puts $order_file "$chain [$inst getName]"
   }
 
-  # The output pad was tied low in the RTL.
+  # The output pad was tied low in the RTL. It now shows the chain's end
+  # while test_mode_i is high and stays low in functional use, as the
+  # interface specifies, which keeps it known after reset although the
+  # last flop has no reset.
   set c2p [$out_pad findITerm c2p]
   set tie_net [$c2p getNet]
   if {$tie_net != "NULL"} {
     $c2p disconnect
     set tie [driver_of $tie_net]
-    if {$tie != "NULL" && [llength [$tie_net getITerms]] == 1} {
+    if {$tie != "NULL" && [llength [$tie_net getITerms]] == 1
+        && [string match "sg13g2_tie*" [[[$tie getInst] getMaster] getName]]} {
       odb::dbInst_destroy [$tie getInst]
       odb::dbNet_destroy $tie_net
     }
   }
-  $c2p connect $previous
+  set gate [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_and2_1] "scan_out_gate_$chain"]
+  set last [lindex $order end]
+  $gate setLocation {*}[$last getLocation]
+  $gate setPlacementStatus PLACED
+  [$gate findITerm A] connect $previous
+  [$gate findITerm B] connect $test_mode_net
+  set gated [odb::dbNet_create $block "scan_out_gate_${chain}_net"]
+  [$gate findITerm X] connect $gated
+  $c2p connect $gated
 
   lappend report_lines [format "chain %d  length %5d  falling %3d  first %s  last %s" \
     $chain [llength $order] [llength $falling] \
