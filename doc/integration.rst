@@ -105,7 +105,7 @@ Bits       Field
 The bank is ``{ty[0], (tx[1:0] + ty[2:1]) mod 4}``. The distribution registers
 each bank's copy once, next to the bank, and each bank's ``credit`` pulse once,
 next to the projection. The projection holds one credit counter per bank, loaded
-with QUEUE_DEPTH (parameter, 4, set from the first synthesis) at reset, and issues an update only against a
+with QUEUE_DEPTH (parameter, 8, set in the top level) at reset, and issues an update only against a
 credit. A bank returns a credit when its queue pops.
 
 A stamp is ``stamp_valid`` and ``stamp_tile[11:0]`` = ``{ty, tx}``. The

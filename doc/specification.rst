@@ -78,8 +78,12 @@ BIST            March C- sequencer, broadcast bus, fail flags                 no
 The total is about 31,000 cells. The 32,000-cell target counts the synthesized
 netlist's logic cells without buffers and ties. Layout adds about 1,800
 spare-group cells, some 400 clock buffers and the hold delay cells. The queue
-depth QUEUE_DEPTH is a parameter from 4 to 12, set from the first synthesis to
-come nearest 32,000 cells.
+depth QUEUE_DEPTH is a parameter from 4 to 12, set once in the top level. The
+first synthesis gave 34,956 logic cells at depth 4, the nearest to 32,000, but
+at depth 4 a bank cannot ride out the three cycles in which it waits for W
+after a run of updates to one word, and the port paused below full rate. The
+depth is therefore 8, the smallest that sustains full rate in every rate case
+of the testbench (see the bank notes).
 
 3.1 Projection
 --------------
