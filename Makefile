@@ -378,18 +378,24 @@ model-clean-ingress:
 # Continuous integration
 # ============================================================================
 
-# Every step runs even when an earlier one fails, so that one landing shows
-# every miss. The last line counts the steps.
+# The sign-off command's source checks run beside the flow, which takes most
+# of the time. Every step runs even when an earlier one fails, so that one
+# landing shows every miss. The last line counts the steps.
 
-CI_CORES  ?= 8
-CI_PLACED  = $(FLOW_RESULTS)/3_place.odb
-CI_STEPS   = ci-signoff ci-flow ci-floorplan ci-floorplan-test ci-early
+CI_CORES         ?= 8
+CI_SIGNOFF_CORES ?= 6
+CI_PLACED         = $(FLOW_RESULTS)/3_place.odb
+CI_FLOW_STEPS     = ci-flow ci-floorplan ci-floorplan-test ci-early
+CI_LOG            = build/ci
 
-.PHONY: ci $(CI_STEPS)
+.PHONY: ci ci-signoff $(CI_FLOW_STEPS)
 
 ci:
-	@passed=0; failed=0; \
-	for step in $(CI_STEPS); do \
+	@mkdir -p $(CI_LOG)
+	@( $(MAKE) --no-print-directory ci-signoff > $(CI_LOG)/ci-signoff.log 2>&1; \
+	   echo $$? > $(CI_LOG)/ci-signoff.status ) & \
+	passed=0; failed=0; \
+	for step in $(CI_FLOW_STEPS); do \
 	  echo "==== $$step"; \
 	  if $(MAKE) --no-print-directory $$step; then \
 	    passed=$$((passed + 1)); echo "==== $$step PASS"; \
@@ -397,11 +403,20 @@ ci:
 	    failed=$$((failed + 1)); echo "==== $$step FAIL"; \
 	  fi; \
 	done; \
+	wait; \
+	echo "==== ci-signoff"; \
+	cat $(CI_LOG)/ci-signoff.log; \
+	if [ "$$(cat $(CI_LOG)/ci-signoff.status)" = 0 ]; then \
+	  passed=$$((passed + 1)); echo "==== ci-signoff PASS"; \
+	else \
+	  failed=$$((failed + 1)); echo "==== ci-signoff FAIL"; \
+	fi; \
 	echo "ci: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
 ci-signoff:
-	signoff run signoff/gadolinite.toml -j $(CI_CORES) --only lock,design,bench --out build/signoff/ci
+	signoff run signoff/gadolinite.toml -j $(CI_SIGNOFF_CORES) --only lock,design,bench,coverage,mutants \
+	  --out build/signoff/ci
 
 ci-flow:
 	$(MAKE) --no-print-directory flow-ci FLOW_CORES=$(CI_CORES)
