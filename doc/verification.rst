@@ -1,0 +1,320 @@
+.. ============================================================================
+.. verification.rst
+.. Verification plan: bench, reference model, protocol models
+.. ============================================================================
+
+================================
+Gadolinite-RSC verification plan
+================================
+
+1 Bench
+=======
+
+1.1 Structure
+-------------
+
+The chip is verified at its pins by one self-checking testbench,
+``gadolinite_tb``, written from the Gadolinite-RSC interface specification.
+The bench never looks inside the design. It drives the video port like the
+front-end FPGA, loads and reads registers through SPI, receives the readout
+port, and compares everything it sees with files that the reference model
+writes (section 2). Each run is selected by a ``+test=`` plusarg and ends
+with ``BENCH PASS`` or ``BENCH FAIL``. The files of the bench are listed in
+the following table.
+
+=====================  ===============================================================================
+File                   Content
+=====================  ===============================================================================
+gadolinite_tb.sv       clocks, reset, pin checks, SPI server, case loading, one procedure per run
+gad_tb_video.sv        front-end FPGA model with the video stream of the case file, pause and rate
+gad_tb_spi.sv          SPI master, mode 0, 48-clock frames at 10 MHz, 200 ns between frames
+gad_tb_readout.sv      readout receiver, rd_ready_i patterns, transfer rule and frame scoreboard
+=====================  ===============================================================================
+
+``clk_i`` runs at the period given by ``+period_ns`` (9.523 ns) and
+``vid_clk_i`` at 20 ns with a phase of 3.217 ns against it, so that the two
+clocks drift through every relative phase. ``spi_sclk_i`` runs only inside a
+frame. Every run starts with ``rst_n_i`` low for 200 ns.
+
+Every SPI frame is sent by one server process. A test procedure fills in a
+request and waits until it has been served, which keeps each call site small.
+Verilator inlines every task at each call, and with about a thousand frames
+spread over the runs the earlier bench, which sent frames from a task, took
+21 min 17 s to build at ``-j 4``. The present bench builds in 25 s, and the
+sign-off bench check, build and eleven runs, takes 21 to 26 s at ``-j 4``.
+
+1.2 Video source
+----------------
+
+The video source plays a stream of words, idle cycles, hold points, markers
+and measurement windows from the case file. It offers one word at every edge
+of ``vid_clk_i`` while it sees ``vid_pause_o`` low. When it first sees pause
+high it still offers the word of that edge and of the next four edges, the
+longest stop latency that the interface specification allows (section 4.1),
+so the FIFO threshold is tested at its limit. It resumes at the first edge at
+which it sees pause low. The ``violate`` switch makes it ignore pause, to
+test the overflow rule.
+
+Inside a measurement window every edge at which the source has a word to
+offer counts as an offered word, and the word counts as accepted when it was
+sent at that edge. ``accepted_pct`` is accepted words over offered words.
+
+1.3 Readout receiver
+--------------------
+
+The receiver takes a transfer at a rising edge of ``rd_clk_o`` when
+``rd_valid_o`` is high and ``rd_ready_i`` was high at the previous rising
+edge, and checks that the outputs hold while a transfer is not taken (section
+8.1). ``rd_ready_i`` changes half a core cycle after a rising edge of
+``rd_clk_o``. Its patterns are given in the following table.
+
+==========  =============================================================
+Pattern     ``rd_ready_i``
+==========  =============================================================
+high        high at every edge
+toggle      inverted at every rising edge of ``rd_clk_o``
+random      high with a probability of 65% at each edge
+bursty      held for 1 to 40 edges, then inverted
+==========  =============================================================
+
+In static mode every transfer during traffic is compared with an expected
+frame in which cells that the traffic touches are marked don't-care. A
+capture compares the first transfers of a new frame, started by setting
+CONTROL.readout_enable again after readout has stopped, with an expected
+frame cell by cell, stale flag included.
+
+1.4 Checks in every run
+-----------------------
+
+The checks in the following table run from the end of the power-on reset to
+the end of every run.
+
+=========  =====================================================================================
+Interface  Check
+=========  =====================================================================================
+6.1, 6.3   SPI turnaround low, marker and ack set, core_in_reset and write_dropped as expected
+8.1        ``rd_data_o``, ``rd_valid_o``, ``rd_sof_o`` and ``rd_stale_o`` hold across every core
+           edge that lowers ``rd_clk_o``
+3.2, 8.1   ``rd_clk_o`` toggles at every core cycle, also through core soft resets
+3.2        ``rd_valid_o`` low while the core domain is in reset
+3.2, 4.1   ``vid_pause_o`` high while either domain is in reset, and during a clear or BIST
+2.1        ``vid_clk_o`` follows ``vid_clk_i``, ``scan_out_o`` low, ``spi_miso_o`` known inside
+           a frame
+8.2        ``rd_sof_o`` on transfer 0 of every frame, and only there
+=========  =====================================================================================
+
+2 Reference model and cases
+===========================
+
+``model/gadolinite_model.py`` computes what the pins must show. It holds the
+sine and site tables as loaded, frames the video words by header runs,
+projects each sample with the exact integer arithmetic of the interface
+specification (section 5.3), merges it into a 256 x 256 mosaic in video order
+(section 5.4), and keeps one stamp per tile with the epoch, the age rule and
+the background scrub (section 5.5). It does not model timing. Where the
+outcome depends on timing, the case marks cells don't-care or writes an order
+list.
+
+An order list is a sequence of samples on fresh cells in video order. After a
+video reset the merged samples must be a prefix of the list, and after a
+clear in traffic a suffix, with the stamps of their tiles cut at the same
+point. The bench finds the cut and checks every sample and tile against it.
+
+The same script writes the cases of every run from fixed seeds::
+
+    python3 model/gadolinite_model.py --out tests/cases
+
+Each run has a folder under ``tests/cases`` with the files in the following
+table. Every file begins with a comment that names the generator and the
+command.
+
+============  =====================================================================
+File          Content
+============  =====================================================================
+video.hex     video words in numbered segments, with idle, hold and marker steps
+spi.hex       numbered blocks of SPI writes and read checks (tables and sites)
+frames.hex    expected readout frames of 32,768 transfers, listed sparsely
+lists.hex     order lists
+============  =====================================================================
+
+3 Runs
+======
+
+3.1 Content and cover
+---------------------
+
+The eleven runs are given in the following table with the rules they check
+and the review cases of the Gadolinite-RSC design review that they cover.
+
+==============  ===============  ===================  =====================================================================
+Run             Interface        Review case          Content
+==============  ===============  ===================  =====================================================================
+workload        4.2, 5, 8.2      DR-03                560 sweeps of 40 data words from eight sites, back to back, with
+                                                      readout at full speed and the mosaic checked during and after the
+                                                      traffic. Prints ``FIGURE accepted_pct`` (target 100).
+resets          3, 6.1 to 6.3    DR-04, DR-05         rst_n_i, core soft reset and video soft reset, each in
+                                                      mid-traffic, with accesses while the core is held in reset. SPI
+                                                      frames cut at clocks 1, 12, 20, 40 and 47 during traffic. Sine
+                                                      table written across a core soft reset and read back entry by
+                                                      entry.
+reset_min       3.1, 3.2         SR-2, DR-04          Resets at their minimum length at random points of random
+                                                      traffic. Video soft reset, core soft reset and rst_n_i swept core
+                                                      cycle by core cycle from before the capture of one word to after
+                                                      its read in the core, and rst_n_i swept over the SPI request of a
+                                                      write and of a read.
+readout_ready   8.1, 8.2         DR-09, DR-11, SR-4   ``rd_ready_i`` toggling, random and bursty, and same-word runs of
+                                                      32 samples into every bank with readout running.
+registers       3.1, 4.1, 4.2,   DR-07                Reset values, read-write fields, read-only and unlisted addresses,
+                6.4, 6.5                              W1C flags, refused table accesses, sine table contents and address
+                                                      increment, a loaded sine entry in use, words against the pause
+                                                      dropped, a header run of three, core registers after a core soft
+                                                      reset and the sine table kept through it.
+bist            7.1, 7.2         DR-07                BIST with input enabled and STATUS polled as it ends, pause held
+                                                      while STATUS shows BIST or clear, COMMAND ignored during BIST and
+                                                      during a clear, sine table loaded again, bist_done cleared by a
+                                                      core reset.
+forwarding      5.4              DR-01, SR-1          Same-word pairs at distances of 1 to 5 samples in both merge
+                                                      modes, isolated and back to back. Words X, A, B, C, D of one bank
+                                                      followed by another site's sweep from A, B, C or D. 400 short
+                                                      sweeps around one point.
+rate            4.2              DR-02                Eight groups of sweeps of 40 data words at scales 1/8 and 1/2
+                                                      along x, y, the diagonal, north and west into far banks, each
+                                                      required at accepted_pct 100.
+framing         4.2              DR-03, SR-3          Sweeps of 8 data words, paused but without loss. Header runs of
+                                                      1, 3, 4 and 5, and header word 1 first after a video soft reset, a
+                                                      core soft reset and rst_n_i.
+age             5.5              DR-12, DR-13, SR-6   Rays that enter a new tile every sample with readout running,
+                                                      tiles restamped while the scrubber clears them, and stamps written
+                                                      at epochs 248 to 252 and read at epoch 4 with STALE_LIMIT 9 and 8.
+                                                      The epoch holds with AGE_TICK at its maximum.
+clear           7.1              SR-5                 A clear while the forwarding history holds the words just merged,
+                                                      and two clears in traffic, with the merged samples a suffix of the
+                                                      order list.
+==============  ===============  ===================  =====================================================================
+
+DR-06, DR-08, DR-10 and DR-14 concern scan, cell count, floorplan and timing,
+and are covered by the flow and by sign-off, not by the bench.
+
+3.2 Run time
+------------
+
+The simulated and measured times of the runs on the present RTL are given in
+the following table. They were taken with Verilator 5.046, one thread a run
+and four runs at a time on a shared machine, so the CPU times vary by about a
+third from one pass to the next.
+
+==============  ==========  ===========  ========
+Run             Simulated   Core cycles  CPU time
+==============  ==========  ===========  ========
+workload        1.64 ms     172,711      1.5 s
+resets          2.76 ms     289,313      2.6 s
+reset_min       5.17 ms     543,351      5.1 s
+readout_ready   2.76 ms     290,279      2.6 s
+registers       3.57 ms     375,369      3.1 s
+bist            1.33 ms     139,319      1.1 s
+forwarding      1.31 ms     137,071      1.1 s
+rate            0.96 ms     100,781      0.8 s
+framing         1.64 ms     172,367      1.4 s
+age             11.39 ms    1,196,555    9.6 s
+clear           1.45 ms     151,989      1.2 s
+==============  ==========  ===========  ========
+
+The age run is the longest because the epoch must pass its wrap with
+AGE_TICK at its minimum of 4096 core cycles.
+
+4 Results on the RTL
+====================
+
+All eleven runs pass on the present RTL (queue depth 8). The throughput
+figures are given in the following table.
+
+===========================  ==============  =================================
+Figure                       Run             Value
+===========================  ==============  =================================
+accepted_pct                 workload        100.000 (23,520 of 23,520 words)
+accepted_pct, every group    rate            100.000
+accepted_pct, 8-word sweeps  framing         95.770 (43 pauses, no word lost)
+order list cut, 16 steps     reset_min       word lost in 9 steps, merged in 7
+===========================  ==============  =================================
+
+The bench found three faults of the RTL, which were corrected. They are
+given in the following table with the figures seen before the correction.
+
+==============  ==========================================  ===============================================================
+Runs failed     accepted_pct or flag before                 Fault
+==============  ==========================================  ===============================================================
+nine runs       STATUS.overflow after 8-word sweeps         The ingress dropped the word offered at the first edge after
+                (framing), 513 words dropped (workload)     ``vid_pause_o`` fell and set STATUS.overflow, because its count
+                                                            of late edges was still saturated in that cycle.
+rate, workload  89.5 (rate, x at 1/8), 95.2 (workload)      The credit loop took five cycles, so a bank took at most four
+                                                            updates in five cycles at queue depth 4.
+rate, workload  93.9 (rate, y at 1/8), 84.6 (rate,          At depth 4 a bank could not ride out the three cycles it waits
+                diagonal at 1/2), 99.4 (workload)           for a pending write before it reads another word, nor a
+                                                            reserved readout slot.
+==============  ==========================================  ===============================================================
+
+Two errors of the bench were corrected on the way. A forked check of the
+pause could be set again after a video soft reset had ended, in the same
+time step as its release, and in registers the first words against the pause
+were offered before the pause could have risen after input was disabled.
+
+5 Protocol models
+=================
+
+``make model`` runs the Murphi models of the bank pipeline and of the
+ingress with rumur, outside CI, each within five minutes. The models, their
+checks and results are given in the Gadolinite-RSC raster bank document
+(section 2) and in Gadolinite-RSC ingress, projection and distribution
+(section 4). What the models
+leave out, and where the bench covers it, is given in the following table.
+
+==============  ==========================  ==============================================================
+Model           Bench run                   Left out
+==============  ==========================  ==============================================================
+bank pipeline   forwarding, readout_ready,  Words of more than two cells and values above 3, six or more
+                clear, rate, workload       updates to one bank, a clear with two readout reads, readout
+                                            read addresses, and throughput, since credits are checked only
+                                            for conservation.
+ingress         framing, resets, reset_min  A FIFO of more than four words, a stop latency above one cycle,
+                                            sweeps of more than two data words and more than two resets.
+                                            Its FPGA resumes one edge late after pause falls, so the dropped
+                                            first word after a pause was outside its reach.
+none            registers, resets, age,     SPI request and reply toggles, register file, age plane and
+                readout_ready, bist         scrubber, readout return chains and BIST sequencing.
+==============  ==========================  ==============================================================
+
+6 Mutants and coverage
+======================
+
+The sign-off command draws mutants from the RTL as Yosys reads it, and counts
+the ones that make a run fail or hang. It first runs every run on that form
+without a mutant. At present every run fails there. The lane insert of the
+bank merge, a part-select with a variable index on the left side, becomes a
+part-select with a negative start in the netlist that Yosys writes, which
+Verilator reads as 0, so every merge into lanes 1 to 7 stores 0. Written over
+constant part-selects, the same merge passes all eleven runs in that form.
+
+Once the runs pass in that form, ``mutants`` is added to the CI bench check
+(``--only lock,design,bench,mutants``). The bench needs no configuration of
+its own for it, because the RTL has no delays and the SRAM and pad models come
+from the command. Its cost is one more build of the bench, 20 s, and per
+mutant at most one pass of the eleven runs, about 25 s of CPU time, where
+most mutants stop at the first run that fails. A surviving mutant is answered
+with a better test, never with a change of the design. Line, branch and
+toggle coverage is added at RTL freeze.
+
+7 Not verified yet
+==================
+
+The following are not verified by the bench at present.
+
+* The gate-level runs of sign-off on the synthesized and final netlists,
+  from random start states, have not been run.
+* Mutants and coverage have not been measured, for the reason given in
+  section 6.
+* The bench samples ``spi_miso_o`` 1 ns before each rising edge of
+  ``spi_sclk_i`` and the readout pins half a core cycle before each rising
+  edge of ``rd_clk_o``. Pin timing is left to the timing sign-off.
+* BIST is run only on fault-free SRAM models. Fail bits are covered by the
+  own netlist check with stuck SRAM cells.
+* Scan shift is covered only by the own scan simulation on the netlist.
