@@ -20,6 +20,11 @@ export GAD_READOUT_DELAY_CELLS = 6
 # ============================================================================
 
 export PRE_GLOBAL_ROUTE_TCL = $(GAD_BLOCK_DIR)/route_global.tcl
+
+# Repair on global-route parasitics read setup about 1 ns worse than after
+# the tree and ground through hundreds of passes without gain (r1, r2).
+# Timing is judged after extraction and mended by the ECO stage instead.
+export SKIP_INCREMENTAL_REPAIR = 1
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 
 # ============================================================================
