@@ -1152,7 +1152,8 @@ AGE_EPOCHS = {0: 2, 1: 8, 2: 136, 3: 137, 4: 138,
 
 def case_age():
     rng = random.Random(1010)
-    sites = [line_site(0, SCALE_FOUR), line_site(4, SCALE_FOUR), line_site(8), line_site(12)]
+    sites = [line_site(0, SCALE_FOUR), line_site(4, SCALE_FOUR), line_site(8), line_site(12),
+             line_site(9), Site(-7.5, 10.5, SCALE_ONE)]
     case = Case("age", sites, correct_table([0]))
     chip = case.chip
     case.sine_block(0)
@@ -1176,14 +1177,22 @@ def case_age():
         emit(number, [fast_ray(0) for _ in range(30)])
     chip.set_epoch(140)
     case.frame(2, chip.frame(64))
+    # Tile (0, 2) is stamped at 248 by the last sweep of that epoch. At 249 a
+    # sweep whose first eight samples lie west of the mosaic enters the same
+    # tile first, and must stamp it again although the previous sweep ended there.
     for m in range(5):
         sweeps = [sweep_words(2, AZ_EAST, 32 * m + 4, nonzero_samples(rng, 2))]
+        if m == 0:
+            sweeps.append(sweep_words(4, AZ_EAST, 0, nonzero_samples(rng, 4)))
+        if m == 1:
+            sweeps.insert(0, sweep_words(5, AZ_EAST, 0, nonzero_samples(rng, 12)))
         if m == 4:
             sweeps.append(fast_ray(0))
         emit(5 + m, sweeps)
     chip.set_epoch(4)
     case.frame(3, chip.frame(9))
     case.frame(4, chip.frame(8))
+    case.frame(6, chip.frame(10))
     case.frame(5, chip.frame(9))
     case.frame(0, during_frame(chip, 64, all_samples, True))
     return case

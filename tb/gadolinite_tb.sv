@@ -1183,6 +1183,13 @@ module gadolinite_tb;
     spi_check(ADDR_EPOCH, 32'h1, "after a write");
     spi_check(ADDR_BIST_RESULT, 32'h0, "after a write");
 
+    // clocks after the 48th are ignored
+    spi_frame(1'b0, ADDR_STALE_LIMIT, 32'h15, data, 52);
+    spi_check(ADDR_STALE_LIMIT, 32'h15, "after a write of 52 clocks");
+    spi_frame(1'b1, ADDR_ID, 32'h0, data, 50);
+    if (data !== ID_VALUE) fail($sformatf("ID read in a frame of 50 clocks returns %08h", data));
+    spi_write(ADDR_STALE_LIMIT, STALE_LIMIT_RESET);
+
     // unlisted addresses read zero and ignore writes
     for (int address = 'h0A; address < 'h7F; address++)
       if (address < 'h10 || address >= 'h30) spi_write(7'(address), 32'hFFFF_FFFF);
@@ -1539,6 +1546,8 @@ module gadolinite_tb;
     check_frame(3, 2048);
     spi_write(ADDR_STALE_LIMIT, 8 + frozen - 4);
     check_frame(4, 2048);
+    spi_write(ADDR_STALE_LIMIT, 10 + frozen - 4);
+    check_frame(6, 2048);
     spi_write(ADDR_STALE_LIMIT, 9 + frozen - 4);
     check_frame(5, FULL_FRAME);
     final_status(32'h8);
