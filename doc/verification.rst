@@ -165,10 +165,11 @@ reset_min       3.1, 3.2         SR-2, DR-04          Resets at their minimum le
 readout_ready   8.1, 8.2         DR-09, DR-11, SR-4   ``rd_ready_i`` toggling, random and bursty, and same-word runs of
                                                       32 samples into every bank with readout running.
 registers       3.1, 4.1, 4.2,   DR-07                Reset values, read-write fields, read-only and unlisted addresses,
-                6.4, 6.5                              W1C flags, refused table accesses, sine table contents and address
-                                                      increment, a loaded sine entry in use, words against the pause
-                                                      dropped, a header run of three, core registers after a core soft
-                                                      reset and the sine table kept through it.
+                6.1, 6.4, 6.5                         frames of 50 and 52 clocks, W1C flags, refused table accesses,
+                                                      sine table contents and address increment, a loaded sine entry in
+                                                      use, words against the pause dropped, a header run of three, core
+                                                      registers after a core soft reset and the sine table kept through
+                                                      it.
 bist            7.1, 7.2         DR-07                BIST with input enabled and STATUS polled as it ends, pause held
                                                       while STATUS shows BIST or clear, COMMAND ignored during BIST and
                                                       during a clear, sine table loaded again, bist_done cleared by a
@@ -185,11 +186,13 @@ framing         4.2              DR-03, SR-3          Sweeps of 8 data words, pa
                                                       core soft reset and rst_n_i.
 age             5.5              DR-12, DR-13, SR-6   Rays that enter a new tile every sample with readout running,
                                                       tiles restamped while the scrubber clears them, and stamps written
-                                                      at epochs 248 to 252 and read at epoch 4 with STALE_LIMIT 9 and 8.
-                                                      The epoch holds with AGE_TICK at its maximum.
+                                                      at epochs 248 to 252 and read at epoch 4 with STALE_LIMIT 8, 9 and
+                                                      10. A sweep that starts outside the mosaic stamps the tile it
+                                                      enters first. The epoch holds with AGE_TICK at its maximum.
 clear           7.1              SR-5                 A clear while the forwarding history holds the words just merged,
-                                                      and two clears in traffic, with the merged samples a suffix of the
-                                                      order list.
+                                                      and two clears in traffic, on rays along x and on rays along y that
+                                                      change word inside one bank every two samples, with the merged
+                                                      samples a suffix of the order list.
 ==============  ===============  ===================  =====================================================================
 
 DR-06, DR-08, DR-10 and DR-14 concern scan, cell count, floorplan and timing,

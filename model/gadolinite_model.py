@@ -1207,7 +1207,7 @@ def case_clear():
     sites = [line_site(0, SCALE_EIGHTH, MODE_MAX), line_site(1, SCALE_ONE, MODE_MAX),
              line_site(4, SCALE_EIGHTH, MODE_BLEND, 170), line_site(5, SCALE_ONE, MODE_BLEND, 70),
              line_site(8), line_site(9, SCALE_ONE, MODE_BLEND, 200),
-             line_site(24), line_site(25, SCALE_ONE, MODE_BLEND, 120)]
+             column_site(248), column_site(249, SCALE_ONE, MODE_BLEND, 120)]
     case = Case("clear", sites, correct_table([0]))
     chip = case.chip
     case.sine_block(0)
@@ -1232,14 +1232,15 @@ def case_clear():
         chip.feed(words)
     case.frame(0, chip.frame(64))
 
-    # clear in traffic, twice
-    for number, first in ((2, 4), (3, 6)):
+    # Clear in traffic, twice. The second clear meets rays along y, which
+    # change word inside one bank every two samples.
+    for number, first, azimuth in ((2, 4, AZ_EAST), (3, 6, AZ_SOUTH)):
         case.segment(number)
         case.marker()
         stream = []
         for start in (0, 80, 160):
             for site in (first, first + 1):
-                words = sweep_words(site, AZ_EAST, start, nonzero_samples(rng, 80, 4))
+                words = sweep_words(site, azimuth, start, nonzero_samples(rng, 80, 4))
                 case.gapped_words(words, 1)
                 stream.extend(ray_cells(case, words))
         chip.clear()
