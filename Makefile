@@ -80,9 +80,13 @@ FLOW_grt_INPUTS       = $(FLOW_STAMPS)/cts.hash \
                         flow/gadolinite/route_global.tcl
 FLOW_route_INPUTS     = $(FLOW_STAMPS)/grt.hash \
                         flow/gadolinite/decap.tcl
-FLOW_final_INPUTS     = $(FLOW_STAMPS)/route.hash
+FLOW_eco_INPUTS       = $(FLOW_STAMPS)/route.hash \
+                        flow/gadolinite/eco.tcl
+FLOW_final_INPUTS     = $(FLOW_STAMPS)/eco.hash \
+                        flow/lib/seal_ring.py \
+                        flow/lib/density_fill.py
 
-.PHONY: synth floorplan place-global place cts grt route final flow-ci flow-check flow-images \
+.PHONY: synth floorplan place-global place cts grt route eco final flow-ci flow-check flow-images \
         flow-timing flow-clean check-floorplan test-check-floorplan
 
 synth:        $(FLOW_STAMPS)/synth.done
@@ -95,6 +99,7 @@ cts:          $(FLOW_STAMPS)/cts.done
 	$(MAKE) --no-print-directory flow-timing FLOW_TIMING_ODB=4_cts.odb
 grt:          $(FLOW_STAMPS)/grt.done
 route:        $(FLOW_STAMPS)/route.done
+eco:          $(FLOW_STAMPS)/eco.done
 final:        $(FLOW_STAMPS)/final.done
 	$(MAKE) --no-print-directory flow-images FLOW_IMAGE_ODB=6_final.odb
 
@@ -113,7 +118,8 @@ $(FLOW_STAMPS)/detailed.hash:  $(FLOW_STAMPS)/global.hash
 $(FLOW_STAMPS)/cts.hash:       $(FLOW_STAMPS)/detailed.hash
 $(FLOW_STAMPS)/grt.hash:       $(FLOW_STAMPS)/cts.hash
 $(FLOW_STAMPS)/route.hash:     $(FLOW_STAMPS)/grt.hash
-$(FLOW_STAMPS)/final.hash:     $(FLOW_STAMPS)/route.hash
+$(FLOW_STAMPS)/eco.hash:       $(FLOW_STAMPS)/route.hash
+$(FLOW_STAMPS)/final.hash:     $(FLOW_STAMPS)/eco.hash
 
 $(FLOW_STAMPS)/synth.done: $(FLOW_STAMPS)/synth.hash
 	@test -f $(FLOW_SDC) || { echo "constraints $(FLOW_SDC) are missing"; exit 1; }
@@ -148,13 +154,26 @@ $(FLOW_STAMPS)/grt.done: $(FLOW_STAMPS)/grt.hash $(FLOW_STAMPS)/cts.done
 
 $(FLOW_STAMPS)/route.done: $(FLOW_STAMPS)/route.hash $(FLOW_STAMPS)/grt.done
 	$(FLOW_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	cp $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_routed.odb
+	touch $@
+
+# The ECO stage starts from the routed database each time and writes the
+# 5_route.odb that the final stage reads.
+$(FLOW_STAMPS)/eco.done: $(FLOW_STAMPS)/eco.hash $(FLOW_STAMPS)/route.done
+	$(FLOW_ORFS) run RUN_SCRIPT=$(abspath flow/gadolinite/eco.tcl) RUN_LOG_NAME_STEM=5_4_eco
+	cat $(FLOW_ORFS_REPORTS)/5_eco.rpt
 	touch $@
 
 # The GDS from the database, then the seal ring and density fill, which
 # exist only in the GDS.
 FLOW_GDS = $(FLOW_RESULTS)/gadolinite.gds
-$(FLOW_STAMPS)/final.done: $(FLOW_STAMPS)/final.hash $(FLOW_STAMPS)/route.done
+FLOW_KLAYOUT_KIT = PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
+$(FLOW_STAMPS)/final.done: $(FLOW_STAMPS)/final.hash $(FLOW_STAMPS)/eco.done
 	$(FLOW_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+	$(FLOW_KLAYOUT_KIT) klayout -n sg13g2 -zz -r flow/lib/seal_ring.py \
+	  -rd in_gds=$(FLOW_RESULTS)/6_final.gds -rd out_gds=$(FLOW_RESULTS)/6_sealed.gds -rd top_cell=gadolinite
+	klayout -b -r flow/lib/density_fill.py -rd in_gds=$(FLOW_RESULTS)/6_sealed.gds \
+	  -rd out_gds=$(FLOW_GDS) -rd top_cell=gadolinite -rd threads=3
 	$(FLOW_ORFS) elapsed | grep -v '^No elapsed' | tee $(FLOW_REPORTS)/6_run_times.txt
 	touch $@
 

@@ -12,7 +12,7 @@ results = "build/flow/results/ihp-sg13g2/gadolinite/base"
 [files]
 synth = "$results/1_2_yosys.v"
 odb   = "$results/6_final.odb"
-gds   = "$results/6_final.gds"
+gds   = "$results/gadolinite.gds"
 
 # ----------------------------------------------------------------------------
 # Corners

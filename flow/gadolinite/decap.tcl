@@ -22,8 +22,8 @@ foreach name {sg13g2_decap_8 sg13g2_decap_4} {
 set target [expr {$::env(GAD_DECAP_PCT) / 100.0 * $row_area}]
 
 # insert_decap places the cells where the static drop is largest.
-analyze_power_grid -net VDD
-insert_decap -target_cap $target -cells $cells
+analyze_power_grid -net VDD -corner slow
+insert_decap -target_cap $target -cells $cells -net VDD
 global_connect
 
 set decap_area 0.0
