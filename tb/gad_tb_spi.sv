@@ -20,10 +20,15 @@ module gad_tb_spi (
   int      frames = 0;
   bit      in_frame = 1'b0;
 
+  // Chip select rises at 0.5 ns, so the edge resets the frame logic
+  // whatever state the simulator starts it in. A select without clocks is
+  // no frame.
   initial begin
     sclk = 1'b0;
-    cs_n = 1'b1;
+    cs_n = 1'b0;
     mosi = 1'b0;
+    #0.5;
+    cs_n = 1'b1;
   end
 
   // Earliest start of the next frame

@@ -1595,7 +1595,7 @@ module gadolinite_tb;
   bit started = 1'b0;
 
   initial begin
-    rst_n_i     = 1'b0;
+    rst_n_i     = 1'b1;
     scan_en_i   = 1'b0;
     scan_in_i   = 4'h0;
     test_mode_i = 1'b0;
@@ -1628,8 +1628,12 @@ module gadolinite_tb;
       end
     join_none
 
-    // power-on reset
-    #200.0;
+    // Power-on reset. rst_n_i falls at 1 ns so that the edge triggers every
+    // asynchronous reset, also of flip-flops whose clock does not run yet
+    // (SPI), whatever state the simulator starts them in.
+    #1.0;
+    rst_n_i = 1'b0;
+    #199.0;
     if (vid_pause_o !== 1'b1) fail($sformatf("vid_pause_o is %b in reset", vid_pause_o));
     if (rd_valid_o !== 1'b0) fail($sformatf("rd_valid_o is %b in reset", rd_valid_o));
     rst_n_i = 1'b1;
