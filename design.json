@@ -75,15 +75,15 @@
     "plusargs": [
       "+test=workload",
       "+test=resets",
-      "+test=reset_min",
+      "+test=framing",
+      "+test=clear",
+      "+test=forwarding",
+      "+test=bist",
+      "+test=rate",
       "+test=readout_ready",
       "+test=registers",
-      "+test=bist",
-      "+test=forwarding",
-      "+test=rate",
-      "+test=framing",
-      "+test=age",
-      "+test=clear"
+      "+test=reset_min",
+      "+test=age"
     ]
   },
   "spec": "doc/specification.rst",
