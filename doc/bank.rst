@@ -49,7 +49,8 @@ The head skips its read only when an update to the same word entered R in one
 of the three previous cycles, which is when that word is in D, M or W. In M it
 takes the word from the youngest older update to the same word in W or in the
 history of the last two written words, and from the D registers only when
-there is none. The choice is made in D and registered. A run of updates to one
+there is none. The choice is made in D and registered as one bit a source, so
+that M gates each candidate word with its own register bit. A run of updates to one
 word merges one cell a cycle. Updates to different words share the port
 between reads and writes, in bursts of three reads and three writes, and merge
 one cell every two cycles.
@@ -75,8 +76,10 @@ QUEUE_DEPTH    Accepted, rays along y  Peak FIFO fill
 =============  ======================  ===============
 
 The merge is exact integer arithmetic. Maximum keeps the larger of cell and
-sample. Blend gives ``c + trunc((v - c) w / 256)``, computed as the upper byte
-of ``256 c + (v - c) w``, plus 255 when ``v < c``.
+sample. Blend gives ``c + trunc((v - c) w / 256)``. With the product
+``p = (v - c) w``, this is ``c`` plus bits 15 to 8 of ``p``, plus 1 when ``p``
+is negative and its low byte is not 0. The low byte therefore feeds a zero
+test and no adder.
 
 1.3 Readout reads
 -----------------
@@ -192,6 +195,24 @@ On the synthesized netlist at the slow corner, with ideal clocks and no wires,
 the merge stage reaches the W registers 6.0 ns after the clock edge, against
 its budget of 6 ns of logic. The SRAM output reaches the D registers at
 7.27 ns, the SRAM inputs settle by 2.4 ns and ``credit`` leaves at 2.5 ns.
+
+The counts above predate the source select of one bit a source and the blend
+of section 1.2. With both, the bank at depth 8 has 3,101 logic cells and 785
+flip-flops in the same synthesis, and its merge stage 6.06 ns. Without wires
+the two changes are lost in the mapping noise. Placed with the chip flow,
+they shorten the merge stage as given in the following table (slow corner,
+ideal clocks, wires estimated from the placement, queue depth 8). Before
+them, the select took 1.8 ns from its register to the word multiplexer, and
+the product ended in a chain of ten XOR gates (2.3 ns). After them, the select
+takes 1.2 ns and the chain has four gates.
+
+=====================================  ==========  ==========
+Figure                                 Before      After
+=====================================  ==========  ==========
+worst merge path, arrival (ns)         9.49        8.89
+worst merge path, slack (ns)           -0.607      -0.061
+clk_core TNS (ns)                      -35.3       -0.58
+=====================================  ==========  ==========
 
 2 Bank pipeline protocol model
 ==============================

@@ -157,9 +157,10 @@ cycle in which word 0 is popped.
 =====  ==============================================================================
 Cycle  Work
 =====  ==============================================================================
-0      ``a = azimuth + north`` of the site, SRAM address and enable registers loaded,
-       quadrant and site fields registered
-1      the SRAM samples the address
+0      ``a = azimuth + north`` of the site: bits 9 to 0 load the SRAM address
+       register, and the carry into bit 10, the high bits of both operands and
+       the site fields are registered
+1      the SRAM samples the address, quadrant ``a[11:10]`` added and registered
 2      the SRAM output is captured at the macro pins
 3      x product, magnitude times scale
 4      y product, x step from the x product
@@ -426,3 +427,9 @@ The projection count excludes the sine table macro and includes its BIST
 collar. The header engine uses one shared multiplier, which keeps it near the
 plan. Its longest path is the multiply-add of stages 3 to 6, about 7.9 ns
 after buffering at the slow corner, without wires or uncertainty.
+
+Placed with the chip flow (slow corner, ideal clocks, wires estimated from the
+placement), the path from the FIFO read pointer through the site table and
+the azimuth adder reached the quadrant register at 9.08 ns, a slack of
+-0.20 ns. The quadrant is now added in cycle 1 (section 2.2), and the
+registered carry into bit 10 arrives at 8.66 ns, a slack of 0.21 ns.

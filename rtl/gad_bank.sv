@@ -35,11 +35,12 @@ module gad_bank #(
   output logic        bist_fail
 );
 
-  typedef enum logic [1:0] {
-    SOURCE_CAPTURE,
-    SOURCE_WRITE,
-    SOURCE_RECENT,
-    SOURCE_OLDER
+  // One bit a source, so that M gates each word with its own register bit
+  typedef struct packed {
+    logic older;
+    logic recent;
+    logic write;
+    logic capture;
   } source_t;
 
   // ==========================================================================
@@ -289,31 +290,29 @@ module gad_bank #(
   // Source for M, chosen in D from what W and the history will hold a cycle
   // later: the youngest older write to the same word, else the D registers.
   always_comb begin
-    source = SOURCE_CAPTURE;
+    source = '0;
     if (m_valid && (m_word == d_word)) begin
-      source = SOURCE_WRITE;
+      source.write = 1'b1;
     end else if (w_valid && (w_word == d_word)) begin
-      source = SOURCE_RECENT;
+      source.recent = 1'b1;
     end else if (w_valid && recent_valid && (recent_word == d_word)) begin
-      source = SOURCE_OLDER;
+      source.older = 1'b1;
     end else if (!w_valid && recent_valid && (recent_word == d_word)) begin
-      source = SOURCE_RECENT;
+      source.recent = 1'b1;
     end else if (!w_valid && older_valid && (older_word == d_word)) begin
-      source = SOURCE_OLDER;
+      source.older = 1'b1;
+    end else begin
+      source.capture = 1'b1;
     end
   end
 
   // M: merge
   logic [63:0] source_word;
 
-  always_comb begin
-    case (m_source)
-      SOURCE_WRITE:  source_word = w_data;
-      SOURCE_RECENT: source_word = recent_data;
-      SOURCE_OLDER:  source_word = older_data;
-      default:       source_word = capture;
-    endcase
-  end
+  assign source_word = ({64{m_source.write}}   & w_data)
+                     | ({64{m_source.recent}}  & recent_data)
+                     | ({64{m_source.older}}   & older_data)
+                     | ({64{m_source.capture}} & capture);
 
   gad_bank_merge u_merge (
     .word   (source_word),

@@ -1,6 +1,6 @@
 // ============================================================================
 // gad_bank_merge.sv
-// Merge of one sample into one stored of a bank word
+// Merge of one sample into one cell of a bank word
 // ============================================================================
 
 module gad_bank_merge (
@@ -14,23 +14,25 @@ module gad_bank_merge (
 
   logic [7:0]         stored;
   logic signed [8:0]  difference;
-  logic signed [17:0] total;
+  logic signed [17:0] product;
   logic               falling;
+  logic               round_up;
+  logic [7:0]         blended;
   logic [7:0]         result;
 
   assign stored = word[{lane, 3'b000} +: 8];
 
-  // The blend c + trunc((v - c) w / 256) is taken as the upper byte of
-  // 256 c + (v - c) w, plus 255 when v < c so that the shift rounds toward
-  // zero. Folding c into the product sum saves an adder after the multiplier
-  // in the merge stage.
+  // The blend c + trunc((v - c) w / 256) is c plus the upper byte of the
+  // product, plus one when the product is negative with a low byte other
+  // than 0, which turns the floor of the shift into a truncation. The low
+  // byte then feeds only a zero test, not an adder.
   assign difference = $signed({1'b0, sample}) - $signed({1'b0, stored});
   assign falling    = difference[8];
-  assign total      = $signed({2'b00, stored, 8'h00})
-                    + difference * $signed({1'b0, weight})
-                    + (falling ? 18'sd255 : 18'sd0);
+  assign product    = difference * $signed({1'b0, weight});
+  assign round_up   = falling & (product[7:0] != 8'd0);
+  assign blended    = stored + product[15:8] + 8'(round_up);
 
-  assign result = blend ? total[15:8] : (falling ? stored : sample);
+  assign result = blend ? blended : (falling ? stored : sample);
 
   // Lane insert
   always_comb begin

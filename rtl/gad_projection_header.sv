@@ -41,18 +41,23 @@ module gad_projection_header (
   // Stage 0: corrected azimuth and site fields
   // ==========================================================================
 
-  logic [11:0] corrected;
+  logic [10:0] corrected;
+  logic [1:0]  azimuth_high;
+  logic [1:0]  north_high;
+  logic        carry_high;
   logic [1:0]  quadrant;
   logic [15:0] origin_x_q;
   logic [15:0] origin_y_q;
   logic [15:0] scale_q;
 
-  assign corrected    = azimuth + north;
+  assign corrected    = {1'b0, azimuth[9:0]} + {1'b0, north[9:0]};
   assign sine_address = corrected[9:0];
 
   always_ff @(posedge clk_core) begin
     if (start) begin
-      quadrant     <= corrected[11:10];
+      azimuth_high <= azimuth[11:10];
+      north_high   <= north[11:10];
+      carry_high   <= corrected[10];
       origin_x_q   <= origin_x;
       origin_y_q   <= origin_y;
       scale_q      <= scale;
@@ -99,6 +104,15 @@ module gad_projection_header (
   always_ff @(posedge clk_core) begin
     if (range_load) begin
       start_range_q <= start_range;
+    end
+  end
+
+  // The quadrant is first used in stage 3. Its two bits are added in stage 1
+  // from the registered carry, which keeps them off the path from the FIFO
+  // and the site table through the azimuth adder.
+  always_ff @(posedge clk_core) begin
+    if (stage[1]) begin
+      quadrant <= azimuth_high + north_high + 2'(carry_high);
     end
   end
 
