@@ -431,5 +431,6 @@ after buffering at the slow corner, without wires or uncertainty.
 Placed with the chip flow (slow corner, ideal clocks, wires estimated from the
 placement), the path from the FIFO read pointer through the site table and
 the azimuth adder reached the quadrant register at 9.08 ns, a slack of
--0.20 ns. The quadrant is now added in cycle 1 (section 2.2), and the
-registered carry into bit 10 arrives at 8.66 ns, a slack of 0.21 ns.
+-0.20 ns, while the quadrant was formed in cycle 0. Formed in cycle 1 from the
+registered carry into bit 10 (section 2.2), that carry arrives at 8.66 ns, a
+slack of 0.21 ns.
