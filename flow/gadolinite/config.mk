@@ -63,10 +63,10 @@ export SYNTH_INSBUF         = 0
 
 # Core sizing: standard-cell area without fill, decap and spares, plus the
 # macro area, over the core area. The cell area includes the clock tree and
-# repair: at queue depth 4 it grew from 792,000 um2 placed to 920,000 um2
-# after the tree (run r1), and queue depth 8 adds about 90,000 um2.
+# repair: at queue depth 8 it grew from 905,000 um2 placed to 1,053,000 um2
+# after the tree and hold repair (run r3), and the ECO adds a little more.
 export GAD_UTILIZATION      = 53
-export GAD_CELL_AREA_UM2    = 1030000
+export GAD_CELL_AREA_UM2    = 1060000
 
 # Each side from core edge to die edge: core ring 16.5, pad cell 180,
 # bond pad 70, seal ring offset 70.
