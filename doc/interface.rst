@@ -110,7 +110,8 @@ clear of the mosaic and the age stamps (section 7.1) before it accepts video.
 Because CONTROL is in the core domain, a core reset also disables input and
 readout. A video reset alone leaves CONTROL as it was and, once both domains are
 out of reset, the port accepts words again in the first video cycle that
-``vid_pause_o`` is low.
+``vid_pause_o`` is low. ``vid_pause_o`` falls within 2 us after the SPI frame
+that clears RESET_CTRL.video_reset ends.
 
 Words in the ingress FIFO at a reset of either domain are discarded. After any
 reset the projection discards words up to the first valid header (section 4.2),
@@ -341,7 +342,9 @@ Addr     Name          Type  Reset        Fields
 =======  ============  ====  ===========  ======================================================
 
 The STATUS fields are given in the following table. W1C fields are cleared by
-writing 1.
+writing 1. The reset value of STATUS applies to its stored fields (clear_busy,
+bist_busy, bist_done and the W1C flags). STATUS.idle follows the state of the
+core, so it reads 1 once the clear after a reset has ended.
 
 =====  ==============  =====  ==================================================================
 Bit    Name            Type   Meaning

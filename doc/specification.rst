@@ -98,10 +98,13 @@ gives the minimum sweep length of the interface specification.
 Each sample leaves the projection as one update to one bank. The projection
 holds a credit counter per bank, loaded with QUEUE_DEPTH, and issues a sample
 only when its bank has a credit. The update bus and the credit return take one
-registered hop each way whatever the distance, so the credit loop is at most
-four cycles and every depth from 4 to 12 sustains one update a cycle into a bank
-that keeps up. When a sample waits for a credit, the projection stalls, the
-FIFO fills and vid_pause_o rises.
+registered hop each way whatever the distance, so the credit loop is four
+cycles, and a returned credit is spent in the cycle it arrives. Four credits
+sustain one update a cycle into a bank whose queue head pops every cycle. The
+other entries cover the cycles in which a bank pops nothing: three while W
+drains after a run of updates to one word, before another word is read, and
+one for a reserved readout slot (section 3.2). When a sample waits for a
+credit, the projection stalls, the FIFO fills and vid_pause_o rises.
 
 3.2 Bank pipeline
 -----------------
