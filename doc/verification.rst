@@ -140,7 +140,7 @@ lists.hex     order lists
 A frames.hex entry is ``{dc_stale, dc_high, dc_low, stale, data[15:0]}`` at
 address ``frame * 32768 + transfer``. Transfers that are not listed hold data
 0 and a set stale flag, the state after a clear. An order list entry is
-``{1, 3'b0, stamp, transfer[14:0], high, value[7:0]}``, where stamp marks a
+``{4'h1, 3'b0, stamp, transfer[14:0], high, value[7:0]}``, where stamp marks a
 sample that stamps its tile and high selects ``rd_data_o[15:8]``. The files
 are written only by the model and are not edited by hand.
 
