@@ -6,3 +6,6 @@ place_04,2026-12-22,fc47d23,place,-5.589,-161.867,-0.174,,,882421,"second repair
 place_05,2026-12-22,74bf273,place,-5.580,-100.693,-0.187,,,883934,"SPI, BIST and clock and reset block held in the south strip; clk_core register WNS -0.09; worst WNS is rd_data_o against clk_readout, rd_ready_i -1.02"
 place_06,2026-12-22,ce1f169,place,-0.217,-3.428,-0.435,,,,"queue depth 4: 34956 logic cells; readout outputs and rd_ready_i as two-cycle paths; utilization 51.9%"
 place_07,2026-12-22,2881346,place,-0.192,-4.013,-0.444,,,,"core sized from the measured cell area (792000 um2): utilization 53.0%, die 3180 um; every floorplan check passes"
+cts_01,2026-12-23,2881346,cts,-0.95,-28.81,-6.08,,,,"four clock tree trials on the place_07 database without repair; root buffers every 200 um and clusters of 100 um taken; hold figure mixes corners at the forwarded ports"
+r1,2026-12-23,321c0f6,grt,-0.617,-12.8,0.050,0,,919968,"first run past placement, depth 4; 44-cell rebuffer chain on a merge path; scan enable with 7632 loads; global-route repair stalled at -1.07 and was stopped"
+r2,2026-12-23,41e4f84,grt,-0.149,,,0,,,"rebuffer chains removed after the tree (170 cells); global-route repair stalled at -1.14 on merge paths through scan hold cells and was stopped"
