@@ -387,7 +387,7 @@ model-ingress-pointer: $(MODEL_INGRESS)/ingress_pointer
 
 model-ingress-flush: $(MODEL_INGRESS)/ingress_flush
 	! timeout $(MODEL_LIMIT) $< > $<.log 2>&1
-	grep -q "header words\|attributed to the wrong header\|data word lost inside a sweep" $<.log
+	grep -q "header words\|attributed to the wrong header\|data word lost inside a sweep\|data word after the last one of its sweep" $<.log
 	@echo "PASS  $(notdir $<): counterexample found as expected"
 
 model-clean-ingress:

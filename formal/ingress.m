@@ -350,7 +350,7 @@ end;
 ruleset offer : boolean; last : boolean; pointer_mask : pointer_t; alive_late : boolean do
 rule "video edge"
   phase >= 2
-  & (!offer | fpga_count <= STOP)
+  & (!offer | !pause | fpga_count <= STOP)
   & (!last | (offer & next_kind = DATA))
   & changing(pointer_mask, read_gray, read_gray_sync.seen)
   & (!alive_late | read_alive != read_alive_sync.seen)
@@ -402,7 +402,7 @@ begin
     end;
     capture_valid := true;
     capture_word := word;
-    capture_late := pause_count = STOP + 1;
+    capture_late := pause & pause_count = STOP + 1;
   else
     capture_valid := false;
     undefine capture_word;
