@@ -81,6 +81,12 @@ sample. Blend gives ``c + trunc((v - c) w / 256)``. With the product
 is negative and its low byte is not 0. The low byte therefore feeds a zero
 test and no adder.
 
+The merged cell enters its word through one multiplexer a lane, selected by a
+compare of the lane with a constant. A variable part-select on the left side
+gives the same logic in synthesis, but Yosys writes it out as a select with a
+negative start, which Verilator reads as 0. The mutants check simulates the
+RTL in that written form, where such a merge would store 0 in lanes 1 to 7.
+
 1.3 Readout reads
 -----------------
 

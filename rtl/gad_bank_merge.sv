@@ -34,10 +34,13 @@ module gad_bank_merge (
 
   assign result = blend ? blended : (falling ? stored : sample);
 
-  // Lane insert
+  // Lane insert over constant part-selects. A variable part-select on the
+  // left side is written out by Yosys as a select with a negative start,
+  // which reads as 0 in Verilator and stores 0 in every lane but lane 0.
   always_comb begin
-    merged = word;
-    merged[{lane, 3'b000} +: 8] = result;
+    for (int index = 0; index < 8; index++) begin
+      merged[8*index +: 8] = (lane == 3'(index)) ? result : word[8*index +: 8];
+    end
   end
 
 endmodule
