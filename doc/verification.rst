@@ -298,19 +298,50 @@ none            registers, resets, age,     SPI request and reply toggles, regis
 
 The sign-off command draws mutants from the RTL as Yosys reads it, and counts
 the ones that make a run fail or hang. It first runs every run on that form
-without a mutant. At present every run fails there. The lane insert of the
-bank merge, a part-select with a variable index on the left side, becomes a
-part-select with a negative start in the netlist that Yosys writes, which
-Verilator reads as 0, so every merge into lanes 1 to 7 stores 0. Written over
-constant part-selects, the same merge passes all eleven runs in that form.
+without a mutant. The lane insert of the bank merge, a part-select with a
+variable index on the left side, became a part-select with a negative start
+in the netlist that Yosys writes, which reads as 0 in Verilator, so every
+merge into lanes 1 to 7 stored 0 and every run failed in that form. Written
+over constant part-selects, the merge passes all eleven runs there.
 
-Once the runs pass in that form, ``mutants`` is added to the CI bench check
-(``--only lock,design,bench,mutants``). The bench needs no configuration of
-its own for it, because the RTL has no delays and the SRAM and pad models come
-from the command. Its cost is one more build of the bench, 20 s, and per
-mutant at most one pass of the eleven runs, about 25 s of CPU time, where
-most mutants stop at the first run that fails. A surviving mutant is answered
-with a better test, never with a change of the design.
+The first mutant run on that RTL is summarized in the following table. It
+took 9 min 49 s at ``-j 4`` (35 min of CPU time), most of it in the survivors,
+which run every run and a proof.
+
+============  =======  ========  ==========  ========  =====
+Draw          Caught   Survived  Equivalent  Bar       Met
+============  =======  ========  ==========  ========  =====
+all modules   22       8         1           26 of 30  no
+control       16       4         2           14 of 20  yes
+============  =======  ========  ==========  ========  =====
+
+One survivor, a write of another register that cleared STATUS.framing_error,
+is now caught by the registers run. The survivors left and the test each
+needs are given in the following table.
+
+=============================================  ===================================================================
+Survivor                                       Test it needs
+=============================================  ===================================================================
+BIST collars and sequencer (three mutants)     a memory with a fault, which the fault-free SRAM models of the
+                                               bench cannot give
+scrubber test of stamp bit 7                   a stamp of exactly 128 kept past a second epoch wrap, about 2.1
+                                               million core cycles
+scrubber cancel on a stamp write               a stamp write to the word between the scrub read and the scrub
+                                               write, as the last write of that word in its epoch
+pause threshold constant                       the FIFO held at its threshold while the core reads nothing for
+                                               six video cycles
+reset select of test mode                      test mode, which the bench never enters
+four others                                    not yet analysed: sine table address bit 7 on SPI access, and the
+                                               bank's port enable, clear write and history valid
+=============================================  ===================================================================
+
+``mutants`` joins the CI bench check (``--only lock,design,bench,mutants``)
+once the runs pass as Yosys reads them. At ten minutes it would take half of
+the 20 minutes that CI aims at, so the survivors are to be answered first,
+which shortens the check as well as passing it. The bench needs no
+configuration of its own, because the RTL has no delays and the SRAM and pad
+models come from the command. A surviving mutant is answered with a better
+test, never with a change of the design.
 
 The sign-off coverage check, which CI adds at RTL freeze, already passes. Its
 figures over all runs are given in the following table.
@@ -335,7 +366,7 @@ The following are not verified by the bench at present.
 * The gate-level runs of sign-off on the synthesized and final netlists
   have not been run. On the RTL, all runs pass from random initial states
   under Verilator (eight seeds) and from all ones.
-* Mutants have not been measured, for the reason given in section 6.
+* The mutant bar over all modules is not met (section 6).
 * Test mode is entered only by the own scan simulation, not by the bench.
 * The bench samples ``spi_miso_o`` 1 ns before each rising edge of
   ``spi_sclk_i`` and the readout pins half a core cycle before each rising
