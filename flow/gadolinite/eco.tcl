@@ -51,20 +51,29 @@ set before [net_signatures]
 remove_fillers
 global_route -start_incremental
 
+# Cells placed before the repair are held, so only new and resized cells
+# move in legalization.
+set existing {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] == "PLACED"} {
+    lappend existing [list $inst [[$inst getMaster] getName]]
+  }
+}
+
 repair_design_helper
 repair_timing_helper -setup
 repair_timing_helper -hold
 
-# Only new and resized cells move.
-set locked {}
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] == "PLACED"} {
+set held {}
+foreach item $existing {
+  lassign $item inst master
+  if {[[$inst getMaster] getName] == $master} {
     $inst setPlacementStatus LOCKED
-    lappend locked $inst
+    lappend held $inst
   }
 }
 detailed_placement
-foreach inst $locked {
+foreach inst $held {
   $inst setPlacementStatus PLACED
 }
 
