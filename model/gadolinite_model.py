@@ -942,6 +942,20 @@ def case_registers():
                       (SPI_WRITE, ADDR_SINE_DATA, 0x12345678), (SPI_READ, ADDR_SINE_ADDR, 0),
                       (SPI_WRITE, ADDR_SINE_ADDR, 1023), (SPI_READ, ADDR_SINE_DATA, 0x12345678),
                       (SPI_WRITE, ADDR_SINE_ADDR, 300), (SPI_READ, ADDR_SINE_DATA, table[300])])
+
+    # Walking address bits: entry 0 and entry 1023 sit at the ends of every
+    # line of the walk, so a stuck bit on the table access path overwrites
+    # one of them or reads another entry.
+    walk = [1 << bit for bit in range(10)] + [1023 ^ (1 << bit) for bit in range(10)]
+    walk_values = {address: 0xA5000000 | (address << 8) | rng.randrange(256) for address in walk}
+    operations = []
+    for address in walk:
+        operations += [(SPI_WRITE, ADDR_SINE_ADDR, address), (SPI_WRITE, ADDR_SINE_DATA, walk_values[address])]
+    operations += [(SPI_WRITE, ADDR_SINE_ADDR, 0), (SPI_READ, ADDR_SINE_DATA, table[0]),
+                   (SPI_WRITE, ADDR_SINE_ADDR, 1023), (SPI_READ, ADDR_SINE_DATA, 0x12345678)]
+    for address in walk:
+        operations += [(SPI_WRITE, ADDR_SINE_ADDR, address), (SPI_READ, ADDR_SINE_DATA, walk_values[address])]
+    case.raw_block(3, operations)
     return case
 
 
@@ -1112,6 +1126,12 @@ def case_framing():
         start = (j // 8) * 16
         emit(sweep_words(site, AZ_EAST, start, radar_samples(rng, 16)))
     case.measure(False)
+
+    # one-word sweeps, sent while the bench slows the core clock
+    case.segment(5)
+    slow_rng = random.Random(919)
+    for j in range(120):
+        emit(sweep_words(j % 8, AZ_EAST, (j // 8) * 2, radar_samples(slow_rng, 2)))
 
     # header runs of other lengths
     case.segment(1)

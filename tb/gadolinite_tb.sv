@@ -751,6 +751,65 @@ module gadolinite_tb;
   endtask
 
   // ==========================================================================
+  // Test mode
+  // ==========================================================================
+
+  // test_mode_i changes while clk_i, vid_clk_i and spi_sclk_i are low, so
+  // that the clock multiplexers of the video and SPI domains add no edge.
+  task automatic set_test_mode(input logic value);
+    forever begin
+      @(negedge clk_i);
+      if (vid_clk_i === 1'b0 && video_edge_after($realtime) - $realtime > 1.0) break;
+    end
+    #0.5;
+    test_mode_i = value;
+  endtask
+
+  // In test mode every domain takes its reset from rst_n_i alone, so a held
+  // video soft reset no longer pauses the port, and rst_n_i resets the core.
+  // The chip is reset again in functional mode afterwards.
+  task automatic test_mode_reset();
+    int rises;
+
+    set_control(32'h3);
+    soft_reset_set(2'b10);
+    check_pause_high = 1'b0;
+    check_outputs    = 1'b0;
+    set_test_mode(1'b1);
+    wait_core_cycles(40);
+    if (vid_pause_o !== 1'b0)
+      fail($sformatf("vid_pause_o is %b in test mode with RESET_CTRL.video_reset set", vid_pause_o));
+    rises = 0;
+    for (int cycle = 0; cycle < 200; cycle++) begin
+      @(negedge clk_i);
+      if (rd_valid_o === 1'b1) rises++;
+    end
+    if (rises == 0) fail("rd_valid_o stayed low in test mode with readout enabled");
+
+    u_readout.exempt = 1'b1;
+    check_divider    = 1'b0;
+    rst_n_i          = 1'b0;
+    #(period_ns);
+    check_valid_low  = 1'b1;
+    #(200.0 - period_ns);
+    if (vid_pause_o !== 1'b1) fail($sformatf("vid_pause_o is %b during rst_n_i in test mode", vid_pause_o));
+    rst_n_i        = 1'b1;
+    control_shadow = '0;
+    wait_core_cycles(60);
+    if (vid_pause_o !== 1'b1)
+      fail($sformatf("vid_pause_o is %b after rst_n_i in test mode, input should be disabled", vid_pause_o));
+    set_test_mode(1'b0);
+    wait_core_cycles(20);
+
+    spi_check(ADDR_RESET_CTRL, 32'h0, "after rst_n_i in test mode");
+    spi_check(ADDR_CONTROL, 32'h0, "after rst_n_i in test mode");
+    pin_reset(200.0);
+    check_outputs = 1'b1;
+    first_access_after_core_reset();
+    wait_clear_done();
+  endtask
+
+  // ==========================================================================
   // Age epochs
   // ==========================================================================
 
@@ -924,6 +983,9 @@ module gadolinite_tb;
     wait_clear_done();
     run_block(3);
     check_frame(8, FULL_FRAME);
+
+    // rst_n_i in test mode
+    test_mode_reset();
     final_status(32'h8);
   endtask
 
@@ -1230,6 +1292,7 @@ module gadolinite_tb;
     run_block(0);
     run_block(1);
     run_block(2);
+    run_block(3);
     u_readout.ready_pattern = READY_RANDOM;
     set_control(32'h3);
     send(0);
@@ -1417,6 +1480,8 @@ module gadolinite_tb;
   // ==========================================================================
 
   task automatic run_framing();
+    real nominal_ns;
+
     run_block(0);
     run_block(1);
     u_readout.ready_pattern = READY_HIGH;
@@ -1428,6 +1493,16 @@ module gadolinite_tb;
     report_rate("8-word sweeps", 1'b0);
     wait_idle();
     check_status(32'h8, 32'h70F, "after 8-word sweeps");
+
+    // One-word sweeps with clk_i at the video period. The core then drains
+    // fewer words than the FPGA may still send after the pause, so only the
+    // pause threshold keeps the FIFO from overflowing.
+    nominal_ns = period_ns;
+    period_ns  = 20.0;
+    send(5);
+    wait_idle();
+    period_ns = nominal_ns;
+    check_status(32'h8, 32'h70F, "after one-word sweeps with a slow core clock");
 
     // header runs of other lengths
     send(1);
