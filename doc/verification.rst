@@ -40,8 +40,9 @@ Every SPI frame is sent by one server process. A test procedure fills in a
 request and waits until it has been served, which keeps each call site small.
 Verilator inlines every task at each call, and with about a thousand frames
 spread over the runs the earlier bench, which sent frames from a task, took
-21 min 17 s to build at ``-j 4``. The present bench builds in 25 s, and the
-sign-off bench check, build and eleven runs, takes 21 to 26 s at ``-j 4``.
+21 min 17 s to build at ``-j 4``. The present bench builds in about 25 s, and
+the sign-off bench check, build and eleven runs, took 40 s at ``-j 4`` next
+to the coverage check.
 
 1.2 Video source
 ----------------
@@ -103,6 +104,10 @@ Interface  Check
 8.2        ``rd_sof_o`` on transfer 0 of every frame, and only there
 =========  =====================================================================================
 
+The checks of ``vid_clk_o``, ``scan_out_o`` and the readout pins are
+suspended while the resets run holds ``test_mode_i`` high, because the
+interface states them only for functional use.
+
 2 Reference model and cases
 ===========================
 
@@ -159,11 +164,12 @@ Run             Interface        Review case          Content
 workload        4.2, 5, 8.2      DR-03                560 sweeps of 40 data words from eight sites, back to back, with
                                                       readout at full speed and the mosaic checked during and after the
                                                       traffic. Prints ``FIGURE accepted_pct`` (target 100).
-resets          3, 6.1 to 6.3    DR-04, DR-05         rst_n_i, core soft reset and video soft reset, each in
-                                                      mid-traffic, with accesses while the core is held in reset. SPI
+resets          3, 6.1 to 6.3,   DR-04, DR-05         rst_n_i, core soft reset and video soft reset, each in
+                9                                     mid-traffic, with accesses while the core is held in reset. SPI
                                                       frames cut at clocks 1, 12, 20, 40 and 47 during traffic. Sine
                                                       table written across a core soft reset and read back entry by
-                                                      entry.
+                                                      entry. Test mode with a video soft reset held and rst_n_i
+                                                      pulsed.
 reset_min       3.1, 3.2         SR-2, DR-04          Resets at their minimum length at random points of random
                                                       traffic. Video soft reset, core soft reset and rst_n_i swept core
                                                       cycle by core cycle from before the capture of one word to after
@@ -173,10 +179,10 @@ readout_ready   8.1, 8.2         DR-09, DR-11, SR-4   ``rd_ready_i`` toggling, r
                                                       32 samples into every bank with readout running.
 registers       3.1, 4.1, 4.2,   DR-07                Reset values, read-write fields, read-only and unlisted addresses,
                 6.1, 6.4, 6.5                         frames of 50 and 52 clocks, W1C flags, refused table accesses,
-                                                      sine table contents and address increment, a loaded sine entry in
-                                                      use, words against the pause dropped, a header run of three, core
-                                                      registers after a core soft reset and the sine table kept through
-                                                      it.
+                                                      sine table contents and address increment, every sine address bit
+                                                      walked, a loaded sine entry in use, words against the pause
+                                                      dropped, a header run of three, core registers after a core soft
+                                                      reset and the sine table kept through it.
 bist            7.1, 7.2         DR-07                BIST with input enabled and STATUS polled as it ends, pause held
                                                       while STATUS shows BIST or clear, COMMAND ignored during BIST and
                                                       during a clear, sine table loaded again, bist_done cleared by a
@@ -188,9 +194,10 @@ forwarding      5.4              DR-01, SR-1          Same-word pairs at distanc
 rate            4.2              DR-02                Eight groups of sweeps of 40 data words at scales 1/8 and 1/2
                                                       along x, y, the diagonal, north and west into far banks, each
                                                       required at accepted_pct 100.
-framing         4.2              DR-03, SR-3          Sweeps of 8 data words, paused but without loss. Header runs of
-                                                      1, 3, 4 and 5, and header word 1 first after a video soft reset, a
-                                                      core soft reset and rst_n_i.
+framing         4.1, 4.2         DR-03, SR-3          Sweeps of 8 data words, paused but without loss, and sweeps of one
+                                                      data word with ``clk_i`` slowed to 20 ns. Header runs of 1, 3, 4
+                                                      and 5, and header word 1 first after a video soft reset, a core
+                                                      soft reset and rst_n_i.
 age             5.5              DR-12, DR-13, SR-6   Rays that enter a new tile every sample with readout running,
                                                       tiles restamped while the scrubber clears them, and stamps written
                                                       at epochs 248 to 252 and read at epoch 4 with STALE_LIMIT 8, 9 and
@@ -209,24 +216,25 @@ and are covered by the flow and by sign-off, not by the bench.
 ------------
 
 The simulated and measured times of the runs on the present RTL are given in
-the following table. They were taken with Verilator 5.046, one thread a run
-and four runs at a time on a shared machine, so the CPU times vary by about a
-third from one pass to the next.
+the following table. The CPU times are those of the sign-off bench check
+with Verilator 5.046, one thread a run and four runs at a time on a shared
+machine, so they vary by about a third from one pass to the next. Together
+the runs took 25.8 s.
 
 ==============  ==========  ===========  ========
 Run             Simulated   Core cycles  CPU time
 ==============  ==========  ===========  ========
-workload        1.64 ms     172,711      1.5 s
-resets          2.76 ms     289,313      2.6 s
-reset_min       5.17 ms     543,351      5.1 s
-readout_ready   2.76 ms     290,279      2.6 s
-registers       3.57 ms     375,369      3.1 s
-bist            1.33 ms     139,319      1.1 s
-forwarding      1.31 ms     137,071      1.1 s
-rate            0.96 ms     100,781      0.8 s
-framing         1.64 ms     172,367      1.4 s
-age             11.39 ms    1,196,555    9.6 s
-clear           1.45 ms     151,989      1.2 s
+workload        1.64 ms     172,711      1.2 s
+resets          2.79 ms     293,367      2.1 s
+reset_min       5.17 ms     543,351      4.0 s
+readout_ready   2.76 ms     290,279      2.0 s
+registers       4.03 ms     423,349      3.1 s
+bist            1.33 ms     139,319      1.0 s
+forwarding      1.31 ms     137,071      1.0 s
+rate            0.96 ms     100,781      0.7 s
+framing         1.68 ms     174,317      1.2 s
+age             11.47 ms    1,204,649    8.5 s
+clear           1.45 ms     151,989      1.0 s
 ==============  ==========  ===========  ========
 
 The age run is the longest because the epoch must pass its wrap with
@@ -304,59 +312,107 @@ in the netlist that Yosys writes, which reads as 0 in Verilator, so every
 merge into lanes 1 to 7 stored 0 and every run failed in that form. Written
 over constant part-selects, the merge passes all eleven runs there.
 
-The first mutant run on that RTL is summarized in the following table. It
-took 9 min 49 s at ``-j 4`` (35 min of CPU time), most of it in the survivors,
-which run every run and a proof.
+The mutant runs are summarized in the following table. The first was taken
+before the tests of this section were added, the second on commit 577cbf7
+with the same draw, and the third on that commit with another draw. They were
+run with the following commands, the first two with the first::
 
-============  =======  ========  ==========  ========  =====
-Draw          Caught   Survived  Equivalent  Bar       Met
-============  =======  ========  ==========  ========  =====
-all modules   22       8         1           26 of 30  no
-control       16       4         2           14 of 20  yes
-============  =======  ========  ==========  ========  =====
+    signoff run signoff/gadolinite.toml -j 4 --only mutants
+    signoff run signoff/gadolinite.toml -j 4 --only mutants --seed 2
 
-One survivor, a write of another register that cleared STATUS.framing_error,
-is now caught by the registers run. The survivors left and the test each
-needs are given in the following table.
+=================  =======  ======  ========  ==========  ========  ==========  ====
+Draw               Commit   Caught  Survived  Equivalent  Bar       Time        Met
+=================  =======  ======  ========  ==========  ========  ==========  ====
+all modules        88006e7  22      8         1           26 of 30  9 min 49 s  no
+control            88006e7  16      4         2           14 of 20              yes
+all modules        577cbf7  26      4         1           26 of 30  7 min 57 s  yes
+control            577cbf7  16      4         2           14 of 20              yes
+all, seed 2        577cbf7  28      2         0           26 of 30  6 min 18 s  yes
+control, seed 2    577cbf7  17      3         4           14 of 20              yes
+=================  =======  ======  ========  ==========  ========  ==========  ====
 
-=============================================  ===================================================================
-Survivor                                       Test it needs
-=============================================  ===================================================================
-BIST collars and sequencer (three mutants)     a memory with a fault, which the fault-free SRAM models of the
-                                               bench cannot give
-scrubber test of stamp bit 7                   a stamp of exactly 128 kept past a second epoch wrap, about 2.1
-                                               million core cycles
-scrubber cancel on a stamp write               a stamp write to the word between the scrub read and the scrub
-                                               write, as the last write of that word in its epoch
-pause threshold constant                       the FIFO held at its threshold while the core reads nothing for
-                                               six video cycles
-reset select of test mode                      test mode, which the bench never enters
-four others                                    not yet analysed: sine table address bit 7 on SPI access, and the
-                                               bank's port enable, clear write and history valid
-=============================================  ===================================================================
+The bar over all modules is met with no margin in the fixed draw. Most of the
+time goes to the survivors, which run every run and a proof.
 
-``mutants`` joins the CI bench check (``--only lock,design,bench,mutants``)
-once the runs pass as Yosys reads them. At ten minutes it would take half of
-the 20 minutes that CI aims at, so the survivors are to be answered first,
-which shortens the check as well as passing it. The bench needs no
-configuration of its own, because the RTL has no delays and the SRAM and pad
-models come from the command. A surviving mutant is answered with a better
-test, never with a change of the design.
+Four survivors of the first run are now caught. They are given in the
+following table with the test that catches each.
 
-The sign-off coverage check, which CI adds at RTL freeze, already passes. Its
-figures over all runs are given in the following table.
+==========================================  =========  ==============================================================
+Survivor                                    Run        Test
+==========================================  =========  ==============================================================
+write of another register clears            registers  bits 8 to 10 written to AGE_TICK while framing_error is set
+STATUS.framing_error
+sine table address bit 7 stuck at 0 on      registers  every address bit walked from entry 0 and from entry 1023, each
+an SPI access                                          entry written with its own value and read back
+pause threshold constant 14 instead of 10   framing    sweeps of one data word with ``clk_i`` at 20 ns, so that the
+                                                       core drains fewer words than the FPGA may still send after the
+                                                       pause
+test-mode reset select of the core          resets     test mode entered with ``scan_en_i`` low and a video soft reset
+                                                       held, ``vid_pause_o`` low, then ``rst_n_i`` pulsed, after which
+                                                       ``rd_valid_o`` must stay low and CONTROL read 0
+==========================================  =========  ==============================================================
+
+The pause threshold could not be reached at the nominal clock. Sweeps of one
+data word give the slowest drain that the port allows, three words in eight
+core cycles, and with the threshold at 14 the FIFO still peaked at 15 words,
+one short of an overflow. The pause rule of the interface specification
+(section 4.1) does not depend on the core rate, so the framing run slows
+``clk_i`` to the video period for this segment. The RTL then holds at most 12
+words, and the mutant drops 36.
+
+The survivors left are given in the following table with the reason no
+present test reaches them.
+
+===========================================  ==================================================================
+Survivor                                     Reason
+===========================================  ==================================================================
+BIST compare of the age plane enabled        It differs only while the SRAMs are disabled during BIST, which
+while the SRAMs are disabled                 happens in the two cycles before a core soft reset. The age plane
+                                             is cleared after that reset.
+BIST port B selected in the write phase      A collar uses port B only for reads, so no SRAM access changes.
+of March elements 2 and 4
+BIST fail flag of bank 0 not cleared at      Only a faulty memory sets the flag, and the SRAM models of the
+start                                        bench have no faults.
+scrubber non-zero test without stamp bit     A stamp of exactly 128 kept instead of being scrubbed reads
+7 (lane 1)                                   stale, like 0, until the epoch returns to 128, 255 epochs after
+                                             the stamp. The age run would need about 127 more epochs (520,000
+                                             core cycles, 4.5 s of CPU time).
+scrubber cancel on a stamp write (control)   The stamp of an expired tile must land between the scrub read and
+                                             the scrub write of its word, a window of two to four cycles whose
+                                             place is not visible at the pins.
+bank history valid of the older word         It needs a forwarded update to the word written two writes earlier
+(control)                                    in the same bank. A straight ray gives this only behind a queue
+                                             backlog of several cycles, which the runs do not build.
+bank port enable on idle cycles (control)    It adds reads whose data no stage takes, because the read
+                                             register is loaded in the cycle after every read.
+bank clear counter advanced on blocked       A clear never meets a blocked cycle, because updates and readout
+cycles (control)                             reads are held off for its whole length.
+===========================================  ==================================================================
+
+In the draw of seed 2 the survivors are two BIST collar mutants, which again
+need a faulty memory, the collision test of the age plane readout queue, the
+request address of the SPI port, and the SRAM disable of bank 7, whose words
+the clear after a core reset sets to 0.
+
+``mutants`` can join the CI bench check (``--only lock,design,bench,mutants``)
+now that both bars are met. It takes about 8 minutes at ``-j 4``. The bench
+needs no configuration of its own, because the RTL has no delays and the SRAM
+and pad models come from the command. A surviving mutant is answered with a
+better test, never with a change of the design.
+
+The sign-off coverage check, which CI adds at RTL freeze, passes. Its figures
+over all runs are given in the following table.
 
 ==========  =======================  ====
 Measure     Covered                  Bar
 ==========  =======================  ====
 lines       1,038 of 1,042 (99.6%)   90%
-branches    472 of 480 (98.3%)       90%
+branches    479 of 482 (99.4%)       90%
 ==========  =======================  ====
 
 The branches left are the fail compare of the two BIST collars, which the
-fault-free SRAM models never reach, the five reset selects of test mode, which
-the bench never enters, and a drain that is still busy 63 cycles after a clear
-or BIST command.
+fault-free SRAM models never reach, and a drain that is still busy 63 cycles
+after a clear or BIST command.
 
 7 Not verified yet
 ==================
@@ -366,8 +422,10 @@ The following are not verified by the bench at present.
 * The gate-level runs of sign-off on the synthesized and final netlists
   have not been run. On the RTL, all runs pass from random initial states
   under Verilator (eight seeds) and from all ones.
-* The mutant bar over all modules is not met (section 6).
-* Test mode is entered only by the own scan simulation, not by the bench.
+* The mutant bar over all modules is met with no margin, and eight mutants of
+  the fixed draw survive (section 6).
+* The bench enters test mode only with ``scan_en_i`` low. Scan shift is
+  verified only by the own scan simulation.
 * The bench samples ``spi_miso_o`` 1 ns before each rising edge of
   ``spi_sclk_i`` and the readout pins half a core cycle before each rising
   edge of ``rd_clk_o``. Pin timing is left to the timing sign-off.
