@@ -7,8 +7,11 @@ source $::env(SCRIPTS_DIR)/load.tcl
 erase_non_stage_variables route
 load_design 5_routed.odb 5_route.sdc
 source $::env(GAD_LIB_DIR)/util.tcl
-source $::env(GAD_LIB_DIR)/forwarded.tcl
 set_propagated_clock [all_clocks]
+
+# Routing layers and capacities as in global routing, which also leaves the
+# forwarded ports out of repair
+source $::env(GAD_BLOCK_DIR)/route_global.tcl
 
 set block [ord::get_db_block]
 set report [open $::env(REPORTS_DIR)/5_eco.rpt w]
@@ -49,7 +52,6 @@ puts $report [slack_line extracted]
 
 set before [net_signatures]
 remove_fillers
-global_route -start_incremental
 
 # Cells placed before the repair are held, so only new and resized cells
 # move in legalization.
@@ -77,34 +79,39 @@ foreach inst $held {
   $inst setPlacementStatus PLACED
 }
 
-# Nets whose pins changed lose their wires and are routed again.
 set after [net_signatures]
 set touched 0
-foreach net [$block getNets] {
-  set name [$net getName]
-  if {[$net isSpecial] || ([dict exists $before $name] && [dict get $before $name] == [dict get $after $name])} {
-    continue
+dict for {name pins} $after {
+  if {![dict exists $before $name] || [dict get $before $name] != $pins} {
+    incr touched
   }
-  if {[$net getWire] != "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-  incr touched
 }
-utl::info FLW 895 "$touched nets rerouted after repair."
-global_route -end_incremental
+utl::info FLW 895 "$touched nets changed by the repair."
 
 # ----------------------------------------------------------------------------
 # Routing, antennas and fill
 # ----------------------------------------------------------------------------
 
-set route_args [list -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1]
-if {[env_var_exists_and_non_empty DETAILED_ROUTE_END_ITERATION]} {
-  lappend route_args -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
-}
-detailed_route {*}$route_args
-for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
-  repair_antennas
+# After a repair every signal net is routed again from a fresh global route.
+# Incremental detailed routing of the touched nets on the routed database
+# stopped with DRT-1010 at off-grid macro and pad pins, and with them
+# rerouted did not converge (over 400,000 violations, r3).
+if {$touched > 0} {
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] != "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -congestion_report_file $::env(REPORTS_DIR)/5_eco_congestion.rpt
+  set route_args [list -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1]
+  if {[env_var_exists_and_non_empty DETAILED_ROUTE_END_ITERATION]} {
+    lappend route_args -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
+  }
   detailed_route {*}$route_args
+  for {set round 0} {$round < 5 && [check_antennas]} {incr round} {
+    repair_antennas
+    detailed_route {*}$route_args
+  }
 }
 
 filler_placement $::env(FILL_CELLS)
@@ -117,7 +124,7 @@ check_placement
 
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 puts $report [slack_line repaired]
-puts $report "nets rerouted $touched"
+puts $report "nets changed $touched"
 close $report
 
 orfs_write_db $::env(RESULTS_DIR)/5_route.odb
