@@ -157,11 +157,12 @@ $(FLOW_STAMPS)/route.done: $(FLOW_STAMPS)/route.hash $(FLOW_STAMPS)/grt.done
 	cp $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_routed.odb
 	touch $@
 
-# The ECO stage starts from the routed database each time and writes the
-# 5_route.odb that the final stage reads.
+# The ECO stage times the routed database with extracted parasitics and
+# passes it on to the final stage.
 $(FLOW_STAMPS)/eco.done: $(FLOW_STAMPS)/eco.hash $(FLOW_STAMPS)/route.done
 	$(FLOW_ORFS) run RUN_SCRIPT=$(abspath flow/gadolinite/eco.tcl) RUN_LOG_NAME_STEM=5_4_eco
 	cat $(FLOW_ORFS_REPORTS)/5_eco.rpt
+	cp $(FLOW_RESULTS)/5_routed.odb $(FLOW_RESULTS)/5_route.odb
 	touch $@
 
 # The GDS from the database, then the seal ring and density fill, which
