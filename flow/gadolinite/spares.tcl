@@ -69,7 +69,12 @@ lassign [gad_core_box] core_llx core_lly core_urx core_ury
 set columns [expr {int(ceil(($core_urx - $core_llx) / $pitch))}]
 set lines   [expr {int(ceil(($core_ury - $core_lly) / $pitch))}]
 
-# For each square, the longest stretch of row inside it takes the group.
+# For each square, a stretch of row that the group fits takes it, the one
+# nearest the square's middle, so that legalization keeps the group inside
+# (r5: groups started near a square's edge moved across it). Where no
+# stretch is long enough, the longest is taken and the group wraps onto the
+# rows towards the middle.
+set fit_um 60.0
 set squares {}
 for {set line 0} {$line < $lines} {incr line} {
   for {set column 0} {$column < $columns} {incr column} {
@@ -79,6 +84,8 @@ for {set line 0} {$line < $lines} {incr line} {
     set y1 [expr {min($y0 + $pitch, $core_ury)}]
     set best {}
     set best_length 0
+    set best_distance 0
+    set middle [expr {($y0 + $y1) / 2.0}]
     foreach row [$block getRows] {
       set box [$row getBBox]
       set row_y0 [ord::dbu_to_microns [$box yMin]]
@@ -88,9 +95,12 @@ for {set line 0} {$line < $lines} {incr line} {
       }
       set from [expr {max($x0, [ord::dbu_to_microns [$box xMin]])}]
       set to   [expr {min($x1, [ord::dbu_to_microns [$box xMax]])}]
-      if {$to - $from > $best_length} {
-        set best_length [expr {$to - $from}]
-        set best [list $from $to $row_y0]
+      set length [expr {min($to - $from, $fit_um)}]
+      set distance [expr {abs(($row_y0 + $row_y1) / 2.0 - $middle)}]
+      if {$length > $best_length || ($length == $best_length && $length > 0 && $distance < $best_distance)} {
+        set best_length $length
+        set best_distance $distance
+        set best [list $from $to $row_y0 [expr {$row_y0 < $middle ? 1 : -1}]]
       }
     }
     if {$best_length > 0} {
@@ -120,9 +130,15 @@ set site [[lindex [$block getRows] 0] getSite]
 set site_width [ord::dbu_to_microns [$site getWidth]]
 set row_height [ord::dbu_to_microns [$site getHeight]]
 
+set strip [$block findRegion south_strip]
+if {$strip != "NULL"} {
+  set strip_group [$block findGroup south_strip]
+  set strip_top [ord::dbu_to_microns [[lindex [$strip getBoundaries] 0] yMax]]
+}
+
 set index 0
 foreach square $squares {
-  lassign $square column line from to row_y
+  lassign $square column line from to row_y direction
   set prefix [format "spare_%02d_%02d" $column $line]
 
   set cells $group_cells
@@ -146,12 +162,19 @@ foreach square $squares {
     set cell_width [ord::dbu_to_microns [[master $cell] getWidth]]
     if {$x + $cell_width > $to && $x > $start} {
       set x $start
-      set row_y [expr {$row_y + $row_height}]
+      set row_y [expr {$row_y + $direction * $row_height}]
     }
     set member($kind) [odb::dbInst_create $block [master $cell] "${prefix}_$kind"]
     $member($kind) setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $row_y]
     $member($kind) setPlacementStatus PLACED
     set x [expr {$x + $cell_width}]
+  }
+
+  # Groups in the south strip join its region, which other cells leave.
+  if {$strip != "NULL" && $row_y < $strip_top} {
+    foreach {kind cell} $cells {
+      $strip_group addInst $member($kind)
+    }
   }
 
   # Tie-offs
