@@ -68,13 +68,13 @@ sdc  = ["flow/gadolinite/bist.sdc"]
 # Timing
 # ----------------------------------------------------------------------------
 
-# Shift runs every pin against clk_i, with a quarter of the 40 ns period
-# outside the chip.
+# Shift runs every pin against clk_i: the tester drives inputs 5 to 10 ns
+# after its rising edge and strobes outputs 5 ns before the next.
 [[timing.port]]
 name      = ["*"]
 modes     = ["shift"]
-input_ns  = [0.0, 10.0]
-output_ns = [0.0, 10.0]
+input_ns  = [5.0, 10.0]
+output_ns = [0.0, 5.0]
 
 # Outside shift the scan pins are held to one core cycle, with nothing added
 # on the board.
@@ -101,15 +101,6 @@ reason = "scan flops and chains are inserted in the physical flow; the RTL ties 
 # ----------------------------------------------------------------------------
 # Crossings
 # ----------------------------------------------------------------------------
-
-# Each scan output is the last flop of its chain, of whatever domain, gated
-# by test_mode_i, and nothing samples it outside shift.
-[[crossing]]
-scheme = "other"
-from   = ["*"]
-to     = ["scan_out_o"]
-modes  = ["func", "bist"]
-reason = "scan outputs are held low while test_mode_i is low and are sampled by the tester only in shift, where every chain runs on clk_core"
 
 # The SPI domain takes rst_n_i unsynchronized. Listed ahead of the chip
 # reset entry so that it takes these flops.

@@ -25,6 +25,14 @@ foreach net [[ord::get_db_block] getNets] {
   }
 }
 
+# Slew and capacitance with a margin: the placement estimate read long nets
+# about a third lighter than extraction, and r5 signed off with 205 pins over
+# their slew limit (BIST broadcast bus, reset fanout).
+set ::env(SLEW_MARGIN) 40
+set ::env(CAP_MARGIN)  40
+estimate_parasitics -placement
+repair_design_helper
+
 # Setup first, then a second pass once the rebuffer chains that the first
 # one strings along some paths are gone, and hold last.
 estimate_parasitics -placement

@@ -38,8 +38,15 @@ foreach port $ports {
     [$delay findITerm A] connect $previous
     set previous [odb::dbNet_create $block "${name}_net"]
     [$delay findITerm X] connect $previous
-    $delay setDoNotTouch 1
   }
   $input connect $previous
+}
+
+# Supplies first: global_connect skips a cell once it is dont_touch.
+global_connect
+foreach inst [$block getInsts] {
+  if {[string match "readout_delay_*" [$inst getName]]} {
+    $inst setDoNotTouch 1
+  }
 }
 utl::info FLW 890 "[llength $ports] readout outputs delayed by $stages cells each."

@@ -200,14 +200,17 @@ foreach square $squares {
     [$member($kind) findITerm SCE] connect $enable_net
   }
 
-  # Gates and ties are kept from repair. The flops stay free, because the
-  # tree builder stops on a flop that is marked dont_touch.
-  foreach {kind cell} $cells {
-    if {![string match "flop_*" $kind]} {
-      $member($kind) setDoNotTouch 1
-    }
-  }
   incr index
+}
+
+# Supplies first, since global_connect skips a cell once it is dont_touch.
+# Gates and ties are then kept from repair. The flops stay free, because the
+# tree builder stops on a flop that is marked dont_touch.
+global_connect
+foreach inst [$block getInsts] {
+  if {[string match "spare_*" [$inst getName]] && ![string match "*_flop_*" [$inst getName]]} {
+    $inst setDoNotTouch 1
+  }
 }
 
 utl::info FLW 862 "[llength $squares] spare groups in a $columns x $lines grid of $pitch um, $extra_flops extra spare flops."
