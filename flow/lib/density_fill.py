@@ -45,6 +45,11 @@ TILE_UM = 40.0
 METAL_SHARE = 0.3
 ACTIV_SHARE = 0.5
 
+# Metal2 carries most of the pin access, so many of its tiles cannot reach
+# the target, and at 0.3 the routed chip ended at 35.0%, on its global lower
+# limit, which sign-off read as a miss of M2.j (r5). It aims higher.
+METAL_SHARES = {"Metal2": 0.6}
+
 
 def fail(message):
     # klayout ends with status 0 on sys.exit(text), so the status is explicit
@@ -386,7 +391,7 @@ log(f"Activ and GatPoly fill {summary} ({time.time() - step:.0f} s)")
 for name in METALS:
     step = time.time()
     prefix = "M1" if name == "Metal1" else "Mn"
-    target = target_density(f"{prefix}_j", f"{prefix}_k")
+    target = target_density(f"{prefix}_j", f"{prefix}_k", METAL_SHARES.get(name, METAL_SHARE))
     keepout = keepout_metal(name, rules["MFil_c"], rules["MFil_d"])
     summary = fill_layer(on_layer(METAL_STAGES, name), keepout, target, metal_space)
     log(f"{name} fill {summary} ({time.time() - step:.0f} s)")
