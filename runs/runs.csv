@@ -9,3 +9,5 @@ place_07,2026-12-22,2881346,place,-0.192,-4.013,-0.444,,,,"core sized from the m
 cts_01,2026-12-23,2881346,cts,-0.95,-28.81,-6.08,,,,"four clock tree trials on the place_07 database without repair; root buffers every 200 um and clusters of 100 um taken; hold figure mixes corners at the forwarded ports"
 r1,2026-12-23,321c0f6,grt,-0.617,-12.8,0.050,0,,919968,"first run past placement, depth 4; 44-cell rebuffer chain on a merge path; scan enable with 7632 loads; global-route repair stalled at -1.07 and was stopped"
 r2,2026-12-23,41e4f84,grt,-0.149,,,0,,,"rebuffer chains removed after the tree (170 cells); global-route repair stalled at -1.14 on merge paths through scan hold cells and was stopped"
+r3,2026-12-23,dd2d8fc,eco,0.924,0.000,-0.066,0,0,1053101,"first run to the routed stage, depth 8; decap by insert_decap crashed and was replaced; the ECO repair with a full reroute went to -3.24 ns and was dropped; flow figures after extraction, both corners in one session"
+r5,2026-12-23,612c33a,signoff,-6.264,-174.8,0.000,0,1,1062233,"first full sign-off run; bench, gatesim, lvs, rtl, mutants, equiv pass; slews on long nets, unconnected dont_touch supplies, shift tester timing, SPI clock slew, M2.j density and the bond-pad ports open; die 3280 um, utilization 52.96%"
