@@ -382,6 +382,9 @@ def scan_successors(net, scan_flops, pad_out):
                 found.append(inst)
             elif inst.getMaster().getName().startswith("sg13g2_buf_"):
                 pending.append(inst.findITerm("X").getNet())
+            elif inst.getName().startswith("scan_out_gate_") and pin == "A":
+                # The gate that holds the scan output low outside test mode
+                pending.append(inst.findITerm("X").getNet())
     return found
 
 
