@@ -11,3 +11,4 @@ r1,2026-12-23,321c0f6,grt,-0.617,-12.8,0.050,0,,919968,"first run past placement
 r2,2026-12-23,41e4f84,grt,-0.149,,,0,,,"rebuffer chains removed after the tree (170 cells); global-route repair stalled at -1.14 on merge paths through scan hold cells and was stopped"
 r3,2026-12-23,dd2d8fc,eco,0.924,0.000,-0.066,0,0,1053101,"first run to the routed stage, depth 8; decap by insert_decap crashed and was replaced; the ECO repair with a full reroute went to -3.24 ns and was dropped; flow figures after extraction, both corners in one session"
 r5,2026-12-23,612c33a,signoff,-6.264,-174.8,0.000,0,1,1062233,"first full sign-off run; bench, gatesim, lvs, rtl, mutants, equiv pass; slews on long nets, unconnected dont_touch supplies, shift tester timing, SPI clock slew, M2.j density and the bond-pad ports open; die 3280 um, utilization 52.96%"
+r6,2026-12-23,ac9828e,signoff,-7.060,-137.4,-0.070,0,,1060660,"r5's misses mended in the flow: grid and IR pass (0.82%, 77.8 mW), shift timing near met, 215 of 224 spare squares; BIST nets still slow at the slow corner (typical +0.13 ns); clock slew 430 ps on 40 pins; drc, lvs and source checks not rerun"

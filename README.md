@@ -10,16 +10,17 @@ BIST. The chip is IHP SG13G2, 37,533 logic cells, ten SRAM macros and 76 pads,
 with a 105 MHz core clock, signed off flat as one level, `gadolinite`, in the
 modes `func`, `shift` and `bist`.
 
-![Routed layout, run r5](runs/r5_layout.png)
+![Routed layout, run r6](runs/r6_layout.png)
 
-The picture is the routed layout of run r5: four macro rows, two logic
+The picture is the routed layout of run r6: four macro rows, two logic
 corridors and the south strip inside the pad ring.
 
 **Status: not signed off.** The full flow runs from the RTL to a GDS with seal
-ring and density fill, and the full sign-off run has been made on it (run r5).
-Every miss stands in `signoff/pending` with its figure, and the flow changes
-that answer most of them are committed but have not yet been through a
-sign-off run.
+ring and density fill, and the full sign-off run has been made on it (run
+r5). Run r6, from the flow of commit `ac9828e`, mended most of r5's misses.
+It went through the sign-off command without the source checks and the
+decks, whose r5 figures stand. Every miss stands in `signoff/pending` with
+its figure.
 
 ## RTL freeze
 
@@ -40,21 +41,24 @@ of each that decided something.
 | Coverage | 90% of lines and branches | lines 99.6%, branches 99.4% | same |
 | Mutants | 26 of 30 over all modules, 14 of 20 in control | 26 of 30, 16 of 20 | same |
 | Bench on the synthesized and final netlists | every run, four starts | 22 of 22 | r5 |
-| Equivalence, final netlist against the RTL | proved | pass (equiv, rtl) | r5 |
+| Final netlist against the RTL | proved | pass (equiv, rtl) | r5; equiv also r6 |
 | Logic cells (without buffers and ties) | about 32,000, queue depth 4 to 12 | 37,533 at depth 8 (34,956 at depth 4) | r5, place_06 |
-| Utilization | 53% | 52.96% | r5 |
-| Setup, slow corner, func | 0 ns or better | -6.26 ns, 309 endpoints on the BIST sequencer | r5 |
-| Hold, func, every corner | 0 ns or better | met | r5 |
-| Shift mode | met | -0.67 ns output, -0.95 ns removal, -2.30 ns hold | r5 |
-| Slew, capacitance, fanout | Liberty's limits | 205 pins over slew, 46 over capacitance | r5 |
-| Clock slew at typical | 150 ps | 367 ps on 17 SPI-domain pins | r5 |
-| Static IR drop | 1.6% at the workload's power | not measured (unconnected spare supplies) | r5 |
-| DRC | clean | one rule: global Metal2 density 35.0% (M2.j) | r5 |
+| Utilization | 53% | 52.94% | r6, own check |
+| Setup, func and bist, slow corner | 0 ns or better | -7.06 ns, 187 endpoints on the BIST sequencer | r6 |
+| Setup, func, typical and fast corners | 0 ns or better | +0.13 ns, +3.97 ns | r6 |
+| Hold, func, every corner | 0 ns or better | -0.005 ns at the fast corner, 2 endpoints | r6 |
+| Shift mode, every corner | met | setup met; hold -0.07 ns, 8 endpoints | r6 |
+| Slew, capacitance, fanout | Liberty's limits | 52 pins over slew, 31 over capacitance | r6 |
+| Clock slew at typical | 150 ps | 430 ps on 40 pins | r6 |
+| Power of the workload | estimated 80 to 100 mW at typical | 77.8 mW | r6 |
+| Static IR drop | 1.6% at the workload's power | 0.82% | r6 |
+| Supply current density | under 70% of the DC limit at 1.25 times the workload | worst judged 46.9% (Metal1); some segments unjudged | r6, own check |
+| DRC | clean | one rule: global Metal2 density 35.0% (M2.j); fill changed since | r5 |
 | LVS | clean | 26 of 26 | r5 |
-| Antennas | none | none | r5 |
-| Decap | at least 5% of row area | 6.00% | r5, own check |
-| Spare groups | one per 150 um square with rows | 176 of 224 squares | r5, own check |
-| Scan chains | four of equal length, shifted on the netlist | 4 x 2,171, shift passes | r5, own check |
+| Antennas | none | none | r6 |
+| Decap | at least 5% of row area | 6.00% | r6, own check |
+| Spare groups | one per 150 um square with rows | 215 of 224 squares | r6, own check |
+| Scan chains | four of equal length, shifted on the netlist | 4 x 2,171, shift passes | r6, own check |
 | Four-state reset, BIST on the netlist | pass | pass | r5, own checks |
 
 ## What is closed and what is open
@@ -76,22 +80,23 @@ Closed:
   spare groups, pad sides and supply current density, each shown failing on a
   bad input by `make test-own-checks`.
 
-Open, each in `signoff/pending` with its figure (run r5):
+Open, each in `signoff/pending` with its figure:
 
-- Long nets left at placement sizes: slew and capacitance misses, and the
-  BIST sequencer's -6.26 ns in func and bist.
-- Shift mode timing at the tester's pins and the reset synchronizers.
-- Clock slew on the SPI-domain flops behind the cloned clock inverter.
-- Spare and delay cells without supply connections, which also stop the IR
-  drop and current density checks.
-- Spare groups displaced from 48 squares, and Metal2 density at its floor.
+- The BIST sequencer's nets, long and still sized from placement estimates:
+  slew and capacitance misses, -7.06 ns of setup at the slow corner in func
+  and bist, and -0.34 ns of recovery at its reset pins (r6).
+- Hold misses of a few picoseconds on scan-chain SCD pins at the fast corner
+  (r6).
+- Clock slew on the falling-edge SPI flops and on flops moved after the tree
+  (r6).
+- Spare groups missing from 9 squares, and Metal2 density at its floor in
+  the last drc run (r5).
+- The own current density check, which cannot match some segments to a wire.
 - The bond pads' TopMetal2 ports, which the routing check counts as signal
   nets above Metal5 (a fault of the check; every signal wire is on Metal2 to
   Metal5).
-
-The flow changes committed after r5 answer all but the clock slew and the
-bond-pad ports. Run r6, with them, had not finished its sign-off when these
-figures were written.
+- `make signoff` from a clean checkout has not yet been run in one go, and
+  the hand-off views have not been written.
 
 Known weaknesses:
 
@@ -102,6 +107,11 @@ Known weaknesses:
   because the kit's insert_decap stopped or crashed at this size.
 - The queue depth is 8, above the depth nearest the 32,000-cell target,
   because depth 4 paused the port (see the specification).
+- The netlist testbenches of the own checks (`signoff/checks/*_tb.sv`) each
+  repeat the same 60-line instance of the chip instead of sharing one file.
+- The own check of supply current density fails on segments of the sign-off
+  command's current files that it cannot match to a wire, although every
+  segment it can judge is under the limit.
 
 ## Running
 
