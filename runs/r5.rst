@@ -49,8 +49,13 @@ slack          -6.26 ns in func and bist on the BIST sequencer (309
                inputs
 clocks         367 ps slew at the typical corner on 17 SPI-domain clock pins
 routing        the 58 bond-pad ports on TopMetal2 read as nets above Metal5
-drc            global Metal2 density 35.0% against its 35% floor (M2.j)
+drc            global Metal2 density 35.0% against its 35% floor (M2.j);
+               the extra rules pass (the deck ran 91 minutes)
+record         no runs/signoff.csv row yet
 =============  =============================================================
+
+The workload's power was 75.8 mW, and the goal bench_accepted_pct of 100
+passed.
 
 Func hold passed at every corner, as did the readout port with its delay
 lines.

@@ -53,7 +53,7 @@ of each that decided something.
 | Power of the workload | estimated 80 to 100 mW at typical | 77.8 mW | r6 |
 | Static IR drop | 1.6% at the workload's power | 0.82% | r6 |
 | Supply current density | under 70% of the DC limit at 1.25 times the workload | worst judged 46.9% (Metal1); some segments unjudged | r6, own check |
-| DRC | clean | one rule: global Metal2 density 35.0% (M2.j); fill changed since | r5 |
+| DRC, main and extra rules | clean | one rule: global Metal2 density 35.0% (M2.j); fill changed since | r5 |
 | LVS | clean | 26 of 26 | r5 |
 | Antennas | none | none | r6 |
 | Decap | at least 5% of row area | 6.00% | r6, own check |
