@@ -75,9 +75,11 @@ FLOW_cts_INPUTS       = $(FLOW_STAMPS)/detailed.hash \
                         flow/gadolinite/clock_repair.tcl \
                         flow/gadolinite/readout_delay.tcl \
                         flow/lib/forwarded.tcl \
+                        flow/lib/clock_fix.tcl \
                         flow/lib/clock_report.tcl
 FLOW_grt_INPUTS       = $(FLOW_STAMPS)/cts.hash \
-                        flow/gadolinite/route_global.tcl
+                        flow/gadolinite/route_global.tcl \
+                        flow/gadolinite/route_repair.tcl
 FLOW_route_INPUTS     = $(FLOW_STAMPS)/grt.hash \
                         flow/gadolinite/decap.tcl
 FLOW_eco_INPUTS       = $(FLOW_STAMPS)/route.hash \

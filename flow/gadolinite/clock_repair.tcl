@@ -4,9 +4,16 @@
 # ============================================================================
 
 source $::env(GAD_LIB_DIR)/util.tcl
+source $::env(GAD_LIB_DIR)/clock_fix.tcl
 source $::env(GAD_LIB_DIR)/forwarded.tcl
 
 source $::env(GAD_BLOCK_DIR)/readout_delay.tcl
+
+# Leaf drivers back beside their sinks, and a delay cell on each input that
+# only test modes time as a same-clock path (util.tcl gives the reasons).
+gad_move_clock_drivers 100
+detailed_placement
+gad_cross_domain_delay sg13g2_dlygate4sd3_1
 
 # The tree builder can leave more than eight sinks on the root of a gated
 # branch, over the kit's fanout limit.
@@ -43,6 +50,10 @@ repair_timing_helper -setup
 repair_timing_helper -hold
 
 detailed_placement
+# Legalization after repair moves some registers again.
+if {[gad_move_clock_drivers 100] > 0} {
+  detailed_placement
+}
 check_placement
 global_connect
 

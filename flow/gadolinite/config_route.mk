@@ -15,16 +15,24 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL         = $(GAD_BLOCK_DIR)/clock_repair.tcl
 export GAD_READOUT_DELAY_CELLS = 6
 
+# Margins of the repair after the tree. Placement parasitics read the bank
+# merge paths about 0.4 ns better than sign-off's extraction (r6: -0.43 ns
+# at the slow corner where the flow read none), so setup is repaired to
+# 0.3 ns. A hold margin of 0.05 ns left -0.005 ns at sign-off (r6).
+export SETUP_SLACK_MARGIN   = 0.3
+export HOLD_SLACK_MARGIN    = 0.12
+
 # ============================================================================
 # Global routing
 # ============================================================================
 
 export PRE_GLOBAL_ROUTE_TCL = $(GAD_BLOCK_DIR)/route_global.tcl
 
-# Repair on global-route parasitics read setup about 1 ns worse than after
-# the tree and ground through hundreds of passes without gain (r1, r2).
-# Timing is judged after extraction and mended by the ECO stage instead.
+# The flow's own repair after global routing also repairs hold, which reads
+# up to 0.26 ns worse there than at sign-off, and ground through hundreds of
+# passes (r1, r2). route_repair.tcl repairs slew, capacitance and setup only.
 export SKIP_INCREMENTAL_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL = $(GAD_BLOCK_DIR)/route_repair.tcl
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 
 # ============================================================================

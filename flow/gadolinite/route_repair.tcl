@@ -1,0 +1,49 @@
+# ============================================================================
+# route_repair.tcl
+# Slew, capacitance and setup repair on global-route parasitics
+# ============================================================================
+
+# Placement parasitics follow the pins' bounding box, so a net that global
+# routing takes around a memory reads light. In r6 the BIST sequencer,
+# split across bank 6, drove such nets from 1x cells: a nand2_1 saw
+# 87 fF at placement and 343 fF after extraction, and sign-off read -7.06 ns
+# of setup at the slow corner where the flow had read none. Global-route
+# parasitics see the detours (254 fF on that net). A trial on the r6 tree
+# took the slow corner from -5.37 ns to -0.25 ns in 9 minutes this way.
+# Hold is left alone here: it reads up to 0.26 ns worse at the fast corner
+# than sign-off does, and was repaired after the tree.
+
+proc gad_route_repair_report {label} {
+  foreach corner $::env(CORNERS) {
+    utl::info FLW 870 [format "%s: %s setup %.3f ns (TNS %.1f), hold %.3f ns" $label $corner \
+      [sta::worst_slack -corner $corner -max] \
+      [sta::total_negative_slack -corner $corner -max] \
+      [sta::worst_slack -corner $corner -min]]
+  }
+}
+
+# Incremental global routing reroutes the nets that a repair or the
+# legalizer changed.
+proc gad_route_repair_legalize {} {
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental
+  estimate_parasitics -global_routing
+}
+
+set_propagated_clock [all_clocks]
+estimate_parasitics -global_routing
+gad_route_repair_report "global route"
+
+repair_design -verbose -slew_margin 20 -cap_margin 20
+gad_route_repair_legalize
+gad_route_repair_report "slew and capacitance repaired"
+
+repair_timing -setup -verbose -setup_margin 0.0 -repair_tns 100
+gad_route_repair_legalize
+gad_route_repair_report "setup repaired"
+
+# New buffers bring new wires: antennas again before detailed routing.
+repair_antennas -iterations $::env(MAX_REPAIR_ANTENNAS_ITER_GRT)
+check_placement
+global_connect
