@@ -9,9 +9,12 @@
 The stamp is rewritten only when its content changes, so make sees a new
 date exactly when an input changed in content, whatever the file dates.
 Arguments of the form NAME=VALUE are hashed as text, others as files.
+Files are named relative to the working directory, so that a checkout in
+another folder finds its stamps unchanged.
 """
 
 import hashlib
+import os
 import pathlib
 import sys
 
@@ -27,7 +30,8 @@ def main(arguments):
             digest = hashlib.sha256(path.read_bytes()).hexdigest()
         else:
             sys.exit(f"stamp.py: input {item} does not exist")
-        lines.append(f"{digest}  {item}")
+        name = os.path.relpath(item) if path.is_file() else item
+        lines.append(f"{digest}  {name}")
     text = "\n".join(lines) + "\n"
     if stamp.exists() and stamp.read_text() == text:
         return
