@@ -67,6 +67,7 @@ FLOW_global_INPUTS    = $(FLOW_STAMPS)/floorplan.hash \
                         flow/gadolinite/spares.tcl \
                         flow/gadolinite/scan_stitch.tcl
 FLOW_detailed_INPUTS  = $(FLOW_STAMPS)/global.hash \
+                        flow/lib/strip.tcl \
                         flow/gadolinite/place.tcl \
                         flow/gadolinite/place_detail.tcl
 FLOW_cts_INPUTS       = $(FLOW_STAMPS)/detailed.hash \
@@ -240,6 +241,8 @@ flow-clean:
 
 SIGNOFF_CORES ?= 8
 SIGNOFF_OUT    = build/signoff/gadolinite
+# A deciding run renews runs/signoff.csv with SIGNOFF_ARGS=--record.
+SIGNOFF_ARGS  ?=
 HANDOFF        = build/handoff
 SIGNOFF_STEPS  = signoff-run check-own handoff
 
@@ -259,7 +262,7 @@ signoff: $(FLOW_STAMPS)/final.done
 	test $$failed -eq 0
 
 signoff-run: $(FLOW_STAMPS)/final.done
-	signoff run signoff/gadolinite.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)
+	signoff run signoff/gadolinite.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS)
 
 # Timing views are written one corner a session, because with both corners
 # loaded the fast view takes the slow corner's clock-to-output delays.

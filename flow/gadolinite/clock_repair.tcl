@@ -5,13 +5,15 @@
 
 source $::env(GAD_LIB_DIR)/util.tcl
 source $::env(GAD_LIB_DIR)/clock_fix.tcl
+source $::env(GAD_LIB_DIR)/strip.tcl
 source $::env(GAD_LIB_DIR)/forwarded.tcl
 
 source $::env(GAD_BLOCK_DIR)/readout_delay.tcl
 
 # Leaf drivers back beside their sinks, and a delay cell on each input that
-# only test modes time as a same-clock path (util.tcl gives the reasons).
+# only test modes time as a same-clock path (clock_fix.tcl gives the reasons).
 gad_move_clock_drivers 100
+gad_join_strip
 detailed_placement
 gad_cross_domain_delay sg13g2_dlygate4sd3_1
 
@@ -49,9 +51,11 @@ estimate_parasitics -placement
 repair_timing_helper -setup
 repair_timing_helper -hold
 
+gad_join_strip
 detailed_placement
 # Legalization after repair moves some registers again.
 if {[gad_move_clock_drivers 100] > 0} {
+  gad_join_strip
   detailed_placement
 }
 check_placement

@@ -33,7 +33,11 @@ export PRE_GLOBAL_ROUTE_TCL = $(GAD_BLOCK_DIR)/route_global.tcl
 # passes (r1, r2). route_repair.tcl repairs slew, capacitance and setup only.
 export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = $(GAD_BLOCK_DIR)/route_repair.tcl
-export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+# Antennas are repaired in route_repair.tcl, after the new buffers: the
+# flow's own repair comes before the hook, and after it the resizer stopped
+# on the global-route parasitics (EST-0104).
+export MAX_REPAIR_ANTENNAS_ITER_GRT =
+export GAD_ANTENNA_ITER_GRT = 5
 
 # ============================================================================
 # Detailed routing

@@ -77,6 +77,8 @@ utl::info FLW 864 "$fenced spare groups fenced in squares of few rows."
 # The legalizer places the fenced groups, which then stay FIRM where it put
 # them, and the fences go: check_placement reads a fenced cell as outside
 # its region even where it lies inside.
+source $::env(GAD_LIB_DIR)/strip.tcl
+gad_join_strip
 if {$fenced > 0} {
   set_placement_padding -global \
     -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \

@@ -11,6 +11,8 @@ repair_timing_helper -setup
 source $::env(GAD_LIB_DIR)/util.tcl
 gad_remove_rebuffer_chains
 
+source $::env(GAD_LIB_DIR)/strip.tcl
+gad_join_strip
 detailed_placement
 check_placement
 

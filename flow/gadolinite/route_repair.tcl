@@ -13,6 +13,8 @@
 # Hold is left alone here: it reads up to 0.26 ns worse at the fast corner
 # than sign-off does, and was repaired after the tree.
 
+source $::env(GAD_LIB_DIR)/strip.tcl
+
 proc gad_route_repair_report {label} {
   foreach corner $::env(CORNERS) {
     utl::info FLW 870 [format "%s: %s setup %.3f ns (TNS %.1f), hold %.3f ns" $label $corner \
@@ -26,6 +28,7 @@ proc gad_route_repair_report {label} {
 # legalizer changed.
 proc gad_route_repair_legalize {} {
   global_route -start_incremental
+  gad_join_strip
   detailed_placement
   global_route -end_incremental
   estimate_parasitics -global_routing
@@ -43,7 +46,8 @@ repair_timing -setup -verbose -setup_margin 0.0 -repair_tns 100
 gad_route_repair_legalize
 gad_route_repair_report "setup repaired"
 
-# New buffers bring new wires: antennas again before detailed routing.
-repair_antennas -iterations $::env(MAX_REPAIR_ANTENNAS_ITER_GRT)
-check_placement
+# Antennas last, on the final global routes.
+repair_antennas -iterations $::env(GAD_ANTENNA_ITER_GRT)
+check_placement -verbose
+check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas.log
 global_connect
