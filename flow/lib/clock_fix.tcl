@@ -163,10 +163,8 @@ proc gad_cross_domain_delay {cell_name} {
       utl::info FLW 885 "$name ahead of $sink_name/$term ($clocks($sink_name)) from $source_name ($clocks($source_name))."
     }
   }
-  # Supplies first: global_connect skips a cell once it is dont_touch.
+  # Left free of dont_touch: the resizer stops (RSZ-3006) when it has to
+  # buffer a net whose loads it may not touch.
   global_connect
-  foreach delay $inserted {
-    $delay setDoNotTouch 1
-  }
   utl::info FLW 886 "[llength $inserted] cross-domain inputs delayed."
 }
