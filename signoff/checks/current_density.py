@@ -226,7 +226,7 @@ class Geometry:
                 yield box, value
 
     def width(self, layer, x0, y0, x1, y1):
-        """Width across the current: the shape that holds both ends, else the narrowest under one of them."""
+        """Width across the current: the narrow side of the shape that holds both ends."""
         best = None
         for box, _ in self.find(self.wires, layer, (x0 + x1) / 2, (y0 + y1) / 2):
             px0, py0, px1, py1 = (value * self.unit for value in (x0, y0, x1, y1))
@@ -235,14 +235,6 @@ class Geometry:
                 continue
             across = (box[3] - box[1]) if abs(x1 - x0) >= abs(y1 - y0) else (box[2] - box[0])
             best = across if best is None else max(best, across)
-        if best is None:
-            # A segment that leaves its shape (a rail into a cell's supply
-            # pin, a strap into a pad's bus) is held to the narrowest shape
-            # under either end or its middle, the side that carries it least.
-            for x, y in ((x0, y0), (x1, y1), ((x0 + x1) / 2, (y0 + y1) / 2)):
-                for box, _ in self.find(self.wires, layer, x, y):
-                    across = min(box[2] - box[0], box[3] - box[1])
-                    best = across if best is None else min(best, across)
         return None if best is None else best / self.unit
 
     def cuts(self, layer0, layer1, x, y):
