@@ -13,7 +13,6 @@
 # Hold is left alone here: it reads up to 0.26 ns worse at the fast corner
 # than sign-off does, and was repaired after the tree.
 
-source $::env(GAD_LIB_DIR)/util.tcl
 source $::env(GAD_LIB_DIR)/strip.tcl
 
 proc gad_route_repair_report {label} {
@@ -43,12 +42,6 @@ repair_design -verbose -slew_margin 20 -cap_margin 20
 gad_route_repair_legalize
 gad_route_repair_report "slew and capacitance repaired"
 
-# As after the tree, a second pass once the rebuffer chains that the first
-# one strings along some paths are gone: in r8 a chain of 33 rebuffer cells
-# (3.9 ns) stood on a bank merge path, which sign-off read at -0.61 ns.
-repair_timing -setup -verbose -setup_margin 0.0 -repair_tns 100
-gad_remove_rebuffer_chains
-estimate_parasitics -global_routing
 repair_timing -setup -verbose -setup_margin 0.0 -repair_tns 100
 gad_route_repair_legalize
 gad_route_repair_report "setup repaired"
