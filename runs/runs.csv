@@ -12,3 +12,6 @@ r2,2026-12-23,41e4f84,grt,-0.149,,,0,,,"rebuffer chains removed after the tree (
 r3,2026-12-23,dd2d8fc,eco,0.924,0.000,-0.066,0,0,1053101,"first run to the routed stage, depth 8; decap by insert_decap crashed and was replaced; the ECO repair with a full reroute went to -3.24 ns and was dropped; flow figures after extraction, both corners in one session"
 r5,2026-12-23,612c33a,signoff,-6.264,-174.8,0.000,0,1,1062233,"first full sign-off run; bench, gatesim, lvs, rtl, mutants, equiv pass; slews on long nets, unconnected dont_touch supplies, shift tester timing, SPI clock slew, M2.j density and the bond-pad ports open; die 3280 um, utilization 52.96%"
 r6,2026-12-23,ac9828e,signoff,-7.060,-137.4,-0.070,0,,1060660,"r5's misses mended in the flow: grid and IR pass (0.82%, 77.8 mW), shift timing near met, 215 of 224 spare squares; BIST nets still slow at the slow corner (typical +0.13 ns); clock slew 430 ps on 40 pins; drc, lvs and source checks not rerun"
+r7,2026-12-23,232bb15,grt,-11.481,-394.7,-0.169,,,,"repair on global-route parasitics, moved leaf clock drivers, cross-domain delay cells, hold margin 0.12 (1048 hold cells, setup after the tree -1.17); stopped at global routing by EST-0104 after the antenna repair, then by RSZ-3006 on a dont_touch delay cell; flow figures with both corners loaded"
+r8,2026-12-23,d1996f8,signoff,-0.611,-22.64,-0.004,0,0,1108630,"make signoff from a clean checkout; 22 checks pass incl. drc, lvs, ir (0.77%), gatesim, equiv, crossings; strip cells join its group, 224 of 224 spare squares; open: merge-path setup through a 33-cell rebuffer chain, 2 SCD hold endpoints, clock slew 210 ps on 6 pins, 4 slew pins, 1 antenna net, the bond-pad ports (tool)"
+r9,2026-12-23,abd7554,grt,,,,,,,"r8 tree with rebuffer chains removed after the global-route repair: remove_buffers crashed the router (GlobalRouter::removeNet, signal 11); stopped, change reverted"

@@ -10,17 +10,22 @@ BIST. The chip is IHP SG13G2, 37,533 logic cells, ten SRAM macros and 76 pads,
 with a 105 MHz core clock, signed off flat as one level, `gadolinite`, in the
 modes `func`, `shift` and `bist`.
 
-![Routed layout, run r6](runs/r6_layout.png)
+![Routed layout, run r8](runs/r8_layout.png)
 
-The picture is the routed layout of run r6: four macro rows, two logic
+The picture is the routed layout of run r8: four macro rows, two logic
 corridors and the south strip inside the pad ring.
 
-**Status: not signed off.** The full flow runs from the RTL to a GDS with seal
-ring and density fill, and the full sign-off run has been made on it (run
-r5). Run r6, from the flow of commit `ac9828e`, mended most of r5's misses.
-It went through the sign-off command without the source checks and the
-decks, whose r5 figures stand. Every miss stands in `signoff/pending` with
-its figure.
+**Status: not signed off.** Run r8 is `make signoff` from a clean checkout
+of the flow of commit `d1996f8` (every later commit keeps those flow files):
+synthesis to the sealed and filled GDS in 69 minutes, then the sign-off
+command in full, in `func`, `shift` and `bist` at the slow, typical and fast
+corners, the own checks and the hand-off views. 22 checks passed, among
+them drc, lvs, ir, power, gatesim, equiv, crossings and the bench. It ended
+SIGNOFF FAIL, because the pending list then still held rows of r6 (since
+passed: recovery, Metal2 density, the record) and lacked the new antenna
+miss; the list now holds every r8 miss with its figure, and a rerun of the
+timing and antenna checks on the r8 layout reads them all as pending. The
+run record is `runs/r8.rst`.
 
 ## RTL freeze
 
@@ -36,30 +41,32 @@ of each that decided something.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Bench runs on the RTL | 11 of 11 pass | 11 of 11 | r5 sign-off, sources of `528a959` |
-| Throughput, bench_accepted_pct | 100 | 100.0 (23,520 of 23,520 words) | same |
-| Coverage | 90% of lines and branches | lines 99.6%, branches 99.4% | same |
-| Mutants | 26 of 30 over all modules, 14 of 20 in control | 26 of 30, 16 of 20 | same |
-| Bench on the synthesized and final netlists | every run, four starts | 22 of 22 | r5 |
-| Final netlist against the RTL | proved | pass (equiv, rtl) | r5; equiv also r6 |
+| Bench runs on the RTL | 11 of 11 pass | 11 of 11 (bench check 16 of 16 items) | r8 |
+| Throughput, bench_accepted_pct | 100 | 100.0 | r8 |
+| Coverage | 90% of lines and branches | lines 99.6%, branches 99.4% | r8 |
+| Mutants | 85% over all modules, 70% in control | 26 of 30 (86.7%), 16 of 20 (80%) | r8 |
+| Bench on the synthesized and final netlists | every run, four starts | 22 of 22 | r8 |
+| Final netlist against the RTL | proved | pass (equiv 6 of 6, rtl 6 of 6) | r8 |
 | Logic cells (without buffers and ties) | about 32,000, queue depth 4 to 12 | 37,533 at depth 8 (34,956 at depth 4) | r5, place_06 |
-| Utilization | 53% | 52.94% | r6, own check |
-| Setup, func and bist, slow corner | 0 ns or better | -7.06 ns, 187 endpoints on the BIST sequencer | r6 |
-| Setup, func, typical and fast corners | 0 ns or better | +0.13 ns, +3.97 ns | r6 |
-| Hold, func, every corner | 0 ns or better | -0.005 ns at the fast corner, 2 endpoints | r6 |
-| Shift mode, every corner | met | setup met; hold -0.07 ns, 8 endpoints | r6 |
-| Slew, capacitance, fanout | Liberty's limits | 52 pins over slew, 31 over capacitance | r6 |
-| Clock slew at typical | 150 ps | 430 ps on 40 pins | r6 |
-| Power of the workload | estimated 80 to 100 mW at typical | 77.8 mW | r6 |
-| Static IR drop | 1.6% at the workload's power | 0.82% | r6 |
-| Supply current density | under 70% of the DC limit at 1.25 times the workload | worst judged 46.9% (Metal1); some segments unjudged | r6, own check |
-| DRC, main and extra rules | clean | one rule: global Metal2 density 35.0% (M2.j); fill changed since | r5 |
-| LVS | clean | 26 of 26 | r5 |
-| Antennas | none | none | r6 |
-| Decap | at least 5% of row area | 6.00% | r6, own check |
-| Spare groups | one per 150 um square with rows | 215 of 224 squares | r6, own check |
-| Scan chains | four of equal length, shifted on the netlist | 4 x 2,171, shift passes | r6, own check |
-| Four-state reset, BIST on the netlist | pass | pass | r5, own checks |
+| Utilization | 53% | 52.96% | r8, own check |
+| Setup, func and bist, slow corner | 0 ns or better | -0.611 ns, 112 endpoints on bank merge paths | r8 |
+| Setup, func, typical and fast corners | 0 ns or better | +3.32 ns, +5.43 ns | r8 |
+| Recovery and removal | 0 ns or better | +3.01 ns, +0.25 ns | r8 |
+| Hold, every mode, every corner | 0 ns or better | -0.004 ns at the fast corner, 2 scan endpoints | r8 |
+| Shift mode, every corner | met | setup met; hold as above | r8 |
+| Slew, capacitance, fanout | Liberty's limits | 4 pins over slew (scan_en_i pad output, one reset net); capacitance and fanout met | r8 |
+| Clock slew at typical | 150 ps | 210 ps on 6 pins | r8 |
+| Power of the workload | estimated 80 to 100 mW at typical | 77.8 mW | r8 |
+| Static IR drop | 1.6% at the workload's power | 0.73% on VDD, 0.77% on VSS | r8 |
+| Supply current density | under 70% of the DC limit at 1.25 times the workload | worst judged 53.8% (Metal1); some segments unjudged | r8, own check |
+| DRC, main and extra rules | clean | clean, 863 rules and density (Metal2 density passes since the fill change) | r8 |
+| LVS | clean | 26 of 26 | r8 |
+| Antennas | none | 1 net, ratio 309 on Metal2 (limit 200) | r8 |
+| Routing overflow, detailed-route violations | none | 0, 0 | r8 |
+| Decap | at least 5% of row area | 6.00% | r8, own check |
+| Spare groups | one per 150 um square with rows | 224 of 224 squares | r8, own check |
+| Scan chains | four of equal length, shifted on the netlist | 4 x 2,171, shift passes | r8, own check |
+| Four-state reset, BIST on the netlist | pass | pass | r8, own checks |
 
 ## What is closed and what is open
 
@@ -75,43 +82,54 @@ Closed:
   flops, spare groups on the 150 um grid, four stitched chains of equal
   length, clock tree, repair, decap, routing, antenna repair, an ECO stage on
   the routed database, seal ring and density fill.
+- `make signoff` from a clean checkout (r8): the flow, the sign-off command
+  in every mode and corner, the own checks and the hand-off views in
+  `build/handoff`. Its main figures are recorded in `runs/signoff.csv`.
 - The project's own checks (`make check-own`): scan shift through every chain,
   a four-state reset simulation, BIST on the netlist, utilization, decap share,
   spare groups, pad sides and supply current density, each shown failing on a
   bad input by `make test-own-checks`.
 
-Open, each in `signoff/pending` with its figure:
+Open, each in `signoff/pending` with its figure (run r8):
 
-- The BIST sequencer's nets, long and still sized from placement estimates:
-  slew and capacitance misses, -7.06 ns of setup at the slow corner in func
-  and bist, and -0.34 ns of recovery at its reset pins (r6).
-- Hold misses of a few picoseconds on scan-chain SCD pins at the fast corner
-  (r6).
-- Clock slew on the falling-edge SPI flops and on flops moved after the tree
-  (r6).
-- Spare groups missing from 9 squares, and Metal2 density at its floor in
-  the last drc run (r5).
-- The own current density check, which cannot match some segments to a wire.
+- Setup at the slow corner, -0.611 ns on 112 bank merge endpoints in func
+  and bist. The worst path runs through 33 chained rebuffer cells (3.9 ns)
+  from the repair on global-route parasitics; the flow removes such chains
+  after the tree, but removing buffers with global-route parasitics loaded
+  crashed the router (r9 trial), so the chains stay for now.
+- Hold of -0.004 ns on two scan-chain SCD pins at the fast corner, in every
+  mode.
+- Clock slew of 210 ps on 6 pins at the typical corner (limit 150).
+- Slew on 4 pins at the slow corner: the scan_en_i pad's core output, which
+  drives the long root net of the scan-enable tree, and one reset net.
+- One net over the antenna ratio on Metal2 (309 against 200), left by the
+  router's five repair rounds.
+- The own current density check, which cannot match some segments (cell
+  supply pins, pad-cell buses, macro-grid vias) to a wire or via.
 - The bond pads' TopMetal2 ports, which the routing check counts as signal
-  nets above Metal5 (a fault of the check; every signal wire is on Metal2 to
-  Metal5).
-- `make signoff` from a clean checkout has not yet been run in one go, and
-  the hand-off views have not been written.
+  nets above Metal5 (a fault of the check, listed as tool:; every signal
+  wire is on Metal2 to Metal5). Tried again with signoff 1.6d.
 
 Known weaknesses:
 
-- The ECO stage only times the routed database. Its repair form, with a
-  reroute of every signal net, worsened setup by 4 ns (run r3), so misses
-  after routing are mended in the flow before routing.
+- The ECO stage only times the routed database (now through a SPEF file,
+  each corner in turn). Its repair form, with a reroute of every signal net,
+  worsened setup by 4 ns (run r3), so misses after routing are mended in the
+  flow before routing.
+- The flow reads setup about 0.35 ns better than sign-off after extraction
+  (r8: -0.262 against -0.611 ns), and global-route parasitics read the
+  merge paths about 0.4 ns worse than extraction (r6).
+- The hold repair after the tree puts about 1,300 delay cells in (r8); why
+  so many is not yet explained.
 - Decap is spread evenly over free sites rather than by the drop map,
   because the kit's insert_decap stopped or crashed at this size.
 - The queue depth is 8, above the depth nearest the 32,000-cell target,
   because depth 4 paused the port (see the specification).
 - The netlist testbenches of the own checks (`signoff/checks/*_tb.sv`) each
   repeat the same 60-line instance of the chip instead of sharing one file.
-- The own check of supply current density fails on segments of the sign-off
-  command's current files that it cannot match to a wire, although every
-  segment it can judge is under the limit.
+- Sign-off's lock check compares with the locked limits only from the
+  development checkout; from a clone elsewhere it reads N/A (r8). It passed
+  from the development checkout at this commit's limits.
 
 ## Running
 
