@@ -143,7 +143,10 @@ database. It ends with a line `ci: N passed, N failed`.
 `make signoff` rebuilds the chip from a clean checkout to the GDS, runs the
 sign-off command and the own checks, and writes the hand-off views (GDS, LEF,
 Liberty for the slow and fast corners, netlist, SPEF, SDC) to `build/handoff`.
-It takes about two hours. Other targets: `make place`, `make cts`, `make route`,
+It takes about three hours on 8 threads (r8: flow 69 minutes, sign-off
+command 104 minutes, own checks and views about 15 minutes); with
+`SIGNOFF_ARGS=--record` it renews `runs/signoff.csv`, which the sign-off
+command's record check compares against. Other targets: `make place`, `make cts`, `make route`,
 `make eco`, `make final` (flow stages), `make model` (protocol models),
 `make check-floorplan`.
 
