@@ -98,3 +98,10 @@ load_ff = 10000.0                  # 10 pF
 [[goal]]
 figure = "bench_accepted_pct"
 min    = 100.0
+
+# Outline, fixed at RTL freeze: a square die of 3,280 um, whose core of
+# 2,598 um holds the cells and macros at 53% utilization
+
+[[goal]]
+figure = "die_area_um2"
+max    = 10758400.0
