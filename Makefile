@@ -264,23 +264,7 @@ signoff: $(FLOW_STAMPS)/final.done
 signoff-run: $(FLOW_STAMPS)/final.done
 	signoff run signoff/gadolinite.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS)
 
-# Timing views are written one corner a session, because with both corners
-# loaded the fast view takes the slow corner's clock-to-output delays.
-handoff: $(FLOW_STAMPS)/final.done
-	rm -rf $(HANDOFF)
-	mkdir -p $(HANDOFF)/lib $(HANDOFF)/sdc $(HANDOFF)/spef
-	for corner in slow fast; do \
-	  $(FLOW_ORFS) do-generate_abstract CORNERS=$$corner > $(FLOW_BUILD)/abstract_$$corner.log; \
-	  cp $(FLOW_RESULTS)/gadolinite_$$corner.lib $(HANDOFF)/lib/; \
-	done
-	cp $(FLOW_RESULTS)/gadolinite.lef $(HANDOFF)/
-	cp $(FLOW_GDS) $(HANDOFF)/gadolinite.gds
-	cp $(FLOW_RESULTS)/6_final.v $(HANDOFF)/gadolinite.v
-	cp flow/gadolinite/*.sdc $(HANDOFF)/sdc/
-	cp flow/gadolinite/pads.csv $(HANDOFF)/
-	test -d $(SIGNOFF_OUT)/parasitics && cp $(SIGNOFF_OUT)/parasitics/*.spef $(HANDOFF)/spef/
-	ls -R $(HANDOFF)
-
+-include signoff/handoff.mk
 -include signoff/checks.mk
 
 # ============================================================================

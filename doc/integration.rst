@@ -1,6 +1,6 @@
 .. ============================================================================
 .. integration.rst
-.. Unit boundaries and integration notes
+.. Unit boundaries, board integration, test and hand-off
 .. ============================================================================
 
 ================================
@@ -187,3 +187,289 @@ Bit    Field
 
 Each collar compares the read data two cycles after the read and keeps a sticky
 ``bist_fail``, which a BIST start clears.
+
+4 Clocks on the board
+=====================
+
+The chip takes three clocks and returns two. They are listed in the
+following table with the source each needs on the board.
+
+============  =====  =================  ==============================================================
+Pin           Dir    Frequency          Source and relation
+============  =====  =================  ==============================================================
+clk_i         in     105 MHz, 25 MHz    board oscillator, 105 MHz in use and BIST, 25 MHz in scan shift
+vid_clk_i     in     50 MHz             front-end FPGA, asynchronous to clk_i
+spi_sclk_i    in     at most 10 MHz     SPI master, runs only while spi_cs_n_i is low
+rd_clk_o      out    52.5 MHz           clk_i divided by two, the clock of the readout receiver
+vid_clk_o     out    50 MHz             vid_clk_i returned through its input and output pads
+============  =====  =================  ==============================================================
+
+The constraints give every clock 0.3 ns of setup uncertainty and 0.05 ns of
+hold uncertainty, so the jitter of the board clocks must stay inside them.
+``clk_i`` must run whenever ``rst_n_i`` is low, and ``vid_clk_i`` must run
+for the video side to leave reset. The video and SPI clocks need no phase
+relation to ``clk_i``.
+
+5 Supplies
+==========
+
+The core runs from VDD at 1.2 V and the pads from IOVDD at 3.3 V. The chip
+is signed off at 1.08 V and 3.0 V at 125 C, at 1.2 V and 3.3 V at 25 C, and
+at 1.32 V and 3.6 V at -40 C. The 18 supply pads are listed in the following
+table by edge.
+
+=======  ===================  ===================  ===========  ===========
+Edge     VDD                  VSS                  IOVDD        IOVSS
+=======  ===================  ===================  ===========  ===========
+north    vdd_n0, vdd_n1       vss_n0, vss_n1       iovdd_n0     iovss_n0
+east     vdd_e0               vss_e0               iovdd_e0     iovss_e0
+south    vdd_s0               vss_s0               iovdd_s0     iovss_s0
+west     vdd_w0               vss_w0               iovdd_w0     iovss_w0
+=======  ===================  ===================  ===========  ===========
+
+The supply current of run r8 is given in the following table, at the
+typical corner on the workload bench run (560 sweeps of 40 data words from
+eight sites with readout at full speed, 1.645 ms), and at 1.25 times that
+power, which the supply limits are set for. The per-pad figures are the
+currents into the grid at each pad in the static drop analysis.
+
+================================  ==================  ==================
+Figure                            Workload            1.25 x workload
+================================  ==================  ==================
+core power, VDD                   62.5 mW             78.2 mW
+core current, all five VDD pads   52.1 mA             65.1 mA
+largest VDD pad (vdd_e0)          17.4 mA             21.8 mA
+largest VSS pad (vss_w0)          18.6 mA             23.3 mA
+static drop on VDD                8.75 mV (0.73%)     10.9 mV (0.91%)
+static drop on VSS                9.26 mV (0.77%)     11.6 mV (0.96%)
+pad cells                         15.2 mW             19.0 mW
+================================  ==================  ==================
+
+The drop limit is 2% of 1.2 V on each rail at 1.25 times the workload. The
+figure of the workload is an average over the whole run, of which the video
+traffic fills 0.47 ms, so the current during traffic can be higher than
+the average, and the board supply should be sized with that in mind. The pad
+cells' power is split between IOVDD and VDD in their Liberty views, and the
+sign-off reports it as one figure and analyses neither IO rail. The drop
+map and the per-pad currents are given in the power integrity record of run
+r8.
+
+6 Board timing
+==============
+
+6.1 Budgets and margins
+-----------------------
+
+Every port is timed from the edge of its clock at the package pin, with
+10 pF on every output and an input driver equal to ``sg13g2_buf_4``. The
+budgets are given in the Gadolinite-RSC interface specification (video port
+in section 4.1, SPI in section 6.1, readout port in section 8.1), and with
+the chip's share of each period in the Gadolinite-RSC clocks and
+constraints (section 4). A setup margin below is time the board may add to
+the maximum delay of its budget, and a hold margin is time it may take from
+the minimum. ``spi_cs_n_i`` resets the SPI frame logic asynchronously, so
+its margins are the recovery and removal of that reset.
+
+.. include:: interface_margins.rst
+
+The smallest margins are the setup of ``spi_miso_o`` and ``rd_ready_i`` at
+the slow corner and the hold of ``vid_pause_o`` at the fast corner. An
+output load above 10 pF takes from the setup margins of the outputs.
+
+6.2 Video port
+--------------
+
+The FPGA drives the video inputs against the rising edge of ``vid_clk_i``
+at the chip's pin. It must sample ``vid_pause_o`` with ``vid_clk_o``,
+which carries ``vid_clk_i`` back beside the pause line through the same
+kind of pads, so the board delay of the pause cancels against that of the
+clock when the two traces are matched. The stop latency of four video
+cycles counts edges of ``vid_clk_o``.
+
+6.3 Readout port and forwarded clock
+------------------------------------
+
+``rd_clk_o`` is made by a divider register on ``clk_core`` that drives only
+its pad. The readout output registers also run on ``clk_core`` and load on
+the edge that raises ``rd_clk_o``, so data and clock leave the chip on the
+same edge through the same 16 mA output pads. A line of six delay cells
+(``sg13g2_dlygate4sd3``, about 4.2 ns at the slow corner and 1.8 ns at the
+fast one) ahead of each readout pad makes the data lag the clock at the
+pins.
+
+The receiver must take ``rd_clk_o`` as its clock, sample the readout
+outputs on its rising edge and drive ``rd_ready_i`` from that edge. At the
+pins the outputs change no earlier than the readout hold margin after the
+rising edge of ``rd_clk_o`` (0.72 ns at the fast corner) and are valid
+9.0 ns before the next rising edge. The receiver's hold time, plus the delay
+of the clock trace over the data traces, must therefore stay below 0.72 ns,
+so ``rd_clk_o`` and the 19 readout outputs are routed as one matched group.
+``rd_clk_o`` lags ``clk_i`` by the forwarded delay in the table above, so
+the receiver must not time the readout outputs against ``clk_i``. The
+transfer rule is given in the Gadolinite-RSC interface specification
+(section 8.1).
+
+6.4 SPI
+-------
+
+SPI is mode 0. ``spi_mosi_i`` and ``spi_cs_n_i`` are sampled on the rising
+edge of ``spi_sclk_i``, and ``spi_miso_o`` is launched on the falling edge.
+``spi_cs_n_i`` must fall at least half an sclk period before the first
+rising edge, and stay high for at least 200 ns between frames.
+
+7 Reset sequence
+================
+
+The resets are given in the following table with their minimum length. The
+minimum lengths are those of the Gadolinite-RSC interface specification
+(section 3.1).
+
+=======================  ==================  ========  ===================================================
+Reset                    Applied by          Minimum   Condition
+=======================  ==================  ========  ===================================================
+chip reset               ``rst_n_i`` low     100 ns    ``clk_i`` running, no SPI frame while low or rising
+core soft reset          RESET_CTRL bit 0    200 ns    set and cleared by two SPI writes of address 0x7F
+video soft reset         RESET_CTRL bit 1    200 ns    set and cleared by two SPI writes of address 0x7F
+=======================  ==================  ========  ===================================================
+
+``rst_n_i`` reaches the SPI logic without a synchronizer, because the SPI
+clock runs only inside a frame, so no frame may be sent while it is low or
+rising. Any two SPI frames already exceed 200 ns. After power-up the chip is
+started as follows:
+
+1. Hold ``test_mode_i`` and ``scan_en_i`` low, start ``clk_i`` and
+   ``vid_clk_i``, and hold ``rst_n_i`` low for at least 100 ns.
+2. Release ``rst_n_i``. The core leaves reset at the second rising edge of
+   ``clk_i`` and runs a clear of the mosaic and the age stamps, which takes
+   about 1,100 core cycles (10.5 us).
+3. Read STATUS until idle (bit 3) is 1 and clear_busy (bit 0) is 0.
+4. Load the sine and site tables (section 8), then AGE_TICK and
+   STALE_LIMIT if they differ from their reset values.
+5. Write CONTROL with input_enable and readout_enable set (0x3).
+
+A core soft reset clears the registers of the core, so the site table and
+CONTROL are loaded again after it, but the sine table keeps its contents. A
+video soft reset leaves CONTROL as it was. The behaviour of the ports during
+and after each reset is given in the Gadolinite-RSC interface specification
+(section 3.2).
+
+8 Programming the tables
+========================
+
+The site and sine tables can be accessed only while CONTROL.input_enable is
+0 and STATUS.idle is 1, outside BIST. A refused access has no effect and
+sets STATUS.table_error. Readout may keep running. The tables are loaded as
+follows:
+
+1. Write CONTROL with input_enable clear, and read STATUS until idle is 1.
+2. Write SINE_ADDR (0x08) with 0.
+3. Write SINE_DATA (0x09) 1024 times, entry ``i`` in write ``i``, with the
+   sine of entry ``i`` in bits 31:16 and its cosine in bits 15:0. Each write
+   advances SINE_ADDR by one.
+4. For each site ``s`` from 0 to 7, write ORIGIN_X(s), ORIGIN_Y(s), SCALE(s)
+   and SITE_CFG(s) at addresses 0x10 + 4s to 0x13 + 4s. A site that sends
+   no sweeps may stay at its reset value.
+5. Read STATUS. table_error (bit 8) must be 0. It is cleared by writing 1.
+6. Write CONTROL with input_enable set.
+
+The table formats and the values of a correct sine table are given in the
+Gadolinite-RSC interface specification (sections 5.1 and 5.2), and the frame
+in section 6.1. Every frame returns a status in clocks 13 to 16, whose ack
+bit must be 1 and whose write_dropped bit, which reports the write of an
+earlier frame, must be 0. To check the sine table, SINE_ADDR is set to 0 and
+SINE_DATA read 1024 times. At 10 MHz a frame with its 200 ns gap takes
+5.0 us, so a full sine table load takes about 5.1 ms and the site table
+0.16 ms.
+
+The sine table must be loaded after every chip reset, because its contents
+are then undefined, and after every BIST, which overwrites it. The site
+table must be loaded after every core reset.
+
+9 Memory BIST
+=============
+
+BIST runs March C- on all ten memories at once. The video port is paused
+and readout reads stop while it runs, and a clear follows it, so no
+preparation is needed beyond a chip that has left reset. It is run as
+follows:
+
+1. Write COMMAND (0x02) with bist_start (bit 1) set.
+2. Read STATUS until bist_busy (bit 1) is 0 and bist_done (bit 2) is 1.
+   The test takes about 13,330 core cycles (127 us) and the clear after it
+   about 1,100 more.
+3. Read BIST_RESULT (0x04). A 1 marks a failing memory, as given in the
+   following table.
+4. Read STATUS until clear_busy is 0, then load the sine table again.
+
+=======  ====================  ==========================
+Bit      Memory                Instance
+=======  ====================  ==========================
+0 to 7   bank 0 to bank 7      ``u_bankN.u_sram``
+8        age plane             ``u_age_plane.u_sram``
+9        sine table            ``u_projection.u_sine``
+=======  ====================  ==========================
+
+STATUS.bist_done stays set until the next core reset, so a second BIST is
+followed by bist_busy alone. A write of COMMAND while a clear or BIST runs
+is ignored. The sequence is described in the Gadolinite-RSC control units
+(sections 3 and 4).
+
+10 Scan test
+============
+
+Every flip-flop of the chip, the spare flip-flops included, is a scan
+flip-flop on one of four chains of exactly 2,171 flip-flops (8,684 in all),
+from ``scan_in_i[n]`` to ``scan_out_o[n]``. With ``test_mode_i`` at 1 the
+video and SPI domains take ``clk_i``, and every reset comes straight from
+``rst_n_i``, which must be held high. ``scan_en_i`` at 1 selects shift.
+Shift runs on ``clk_i`` at 25 MHz (40 ns). In run r8 the shift mode met
+setup at every corner, and hold missed by 0.004 ns on two scan inputs at the
+fast corner, which is an open item.
+
+The tester timing of the shift mode is given in the following table,
+against the rising edge of ``clk_i`` at its pin. It applies to every signal
+pin in that mode.
+
+========================  =====================================================
+Pins                      Timing
+========================  =====================================================
+every input               driven 5.0 to 10.0 ns after the rising edge
+every output              strobed 5.0 ns before the next rising edge
+every output              holds until at least the rising edge
+========================  =====================================================
+
+Chain 1 begins with the SPI unit's MISO flip-flop, which is clocked on the
+falling edge, so ``scan_in_i[1]`` is taken 20 ns after the rising edge. The
+scan margins of run r8 are given in the last table of section 6.1. The
+capture cycle (``test_mode_i`` at 1, ``scan_en_i`` at 0) is not one of the
+signed-off modes, so its timing is unchecked, hold between the former clock
+domains in particular. No test patterns are delivered. The project's own
+scan check shifts through every chain on the final netlist.
+
+11 Hand-off views
+=================
+
+The hand-off views are given in the following table. ``make handoff``
+writes them from the final database and the sign-off run, and
+``make signoff`` runs it. The last column names the full run from a clean
+checkout that made each view, and none yet marks a view that no such run
+has made.
+
+==============================  ================================================================  ==========
+View                            Content                                                           Run
+==============================  ================================================================  ==========
+GDS                             the whole die with seal ring and metal fill, top cell gadolinite  r8
+LEF abstract                    a 3,280 um square block, its pins on the TopMetal2 bond pads      r8
+Liberty, slow and fast          timing of the chip at each corner, one corner per session         r8
+Liberty, typical                timing of the chip at the typical corner                          none yet
+netlist                         the final netlist without fill, decap and tap cells               r8
+netlist with physical cells     the final netlist with every cell and the supply connections      none yet
+SPEF                            parasitics of the sign-off extraction, one file per corner        r8
+SDC                             the constraints of func, shift and bist                           r8
+pad list                        the Gadolinite-RSC pad list, generated from the final database    none yet
+==============================  ================================================================  ==========
+
+The LEF abstract holds the 58 signal pins and the four supply nets, each
+supply net with a port on every one of its pads, and obstructs the rest of
+the die. The SDC of r8 are the project's constraint files, of which func and
+bist read the shared ones. The release run renews every view in the table.
