@@ -23,8 +23,9 @@ CHECK_PADS               ?= flow/gadolinite/pads.csv
 CHECK_CURRENT_DIR        ?= $(CHECK_SIGNOFF)/ir
 CHECK_CURRENT_ODB        ?= $(CHECK_RESULTS)/6_final.odb
 CHECK_TECH_LEF           ?= $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
+CHECK_TOP_LAYER_ODB      ?= $(CHECK_RESULTS)/6_final.odb
 
-CHECK_TARGETS = check-scan-shift check-four-state check-bist-netlist check-layout-figures check-current-density
+CHECK_TARGETS = check-scan-shift check-four-state check-bist-netlist check-layout-figures check-current-density check-top-layer
 
 .PHONY: check-own test-own-checks $(CHECK_TARGETS)
 
@@ -53,6 +54,10 @@ check-current-density:
 	$(CHECK_OPENROAD) -no_init -no_splash -exit -threads $(CHECK_THREADS) \
 	  -python $(CHECK_DIR)/current_density.py $(CHECK_CURRENT_DIR) --lef $(CHECK_TECH_LEF) --odb $(CHECK_CURRENT_ODB)
 
+check-top-layer:
+	$(CHECK_OPENROAD) -no_init -no_splash -exit -threads $(CHECK_THREADS) \
+	  -python $(CHECK_DIR)/top_layer.py $(CHECK_TOP_LAYER_ODB)
+
 # Every check runs even when an earlier one fails.
 check-own:
 	@failed=""; \
@@ -62,6 +67,39 @@ check-own:
 	done; \
 	if [ -n "$$failed" ]; then echo "check-own: failed:$$failed"; exit 1; fi; \
 	echo "check-own: all passed"
+
+# ============================================================================
+# Documents
+# ============================================================================
+
+PADS_DOC_ODB ?= $(CHECK_RESULTS)/6_final.odb
+PADS_DOC_RUN ?=
+
+.PHONY: pads-doc
+
+pads-doc:
+	$(CHECK_OPENROAD) -no_init -no_splash -exit -threads $(CHECK_THREADS) \
+	  -python doc/pads.py $(PADS_DOC_ODB) --pads $(CHECK_PADS) --out doc/pads.rst \
+	  $(if $(PADS_DOC_RUN),--run $(PADS_DOC_RUN))
+
+CLOCK_FIGURES_ODB     ?= $(CHECK_RESULTS)/6_final.odb
+CLOCK_FIGURES_SPEF    ?= $(CHECK_SIGNOFF)/parasitics
+CLOCK_FIGURES_SDC     ?= flow/gadolinite/func.sdc
+CLOCK_FIGURES_CORNERS ?= slow fast
+CLOCK_FIGURES_BUILD   ?= $(CHECK_BUILD)/clock_figures
+
+.PHONY: clock-figures
+
+# One session for each corner, with only that corner loaded
+clock-figures:
+	@failed=""; \
+	for corner in $(CLOCK_FIGURES_CORNERS); do \
+	  GAD_CLOCK_CORNER=$$corner GAD_CLOCK_ODB=$(CLOCK_FIGURES_ODB) GAD_CLOCK_SPEF_DIR=$(CLOCK_FIGURES_SPEF) \
+	  GAD_CLOCK_SDC=$(CLOCK_FIGURES_SDC) GAD_CLOCK_BUILD=$(CLOCK_FIGURES_BUILD) \
+	  $(CHECK_OPENROAD) -no_init -no_splash -exit -threads $(CHECK_THREADS) flow/lib/clock_figures.tcl \
+	  || failed="$$failed $$corner"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "clock-figures: failed:$$failed"; exit 1; fi
 
 # ============================================================================
 # Failing cases
@@ -84,7 +122,7 @@ endef
 test-own-checks:
 	@mkdir -p $(CHECK_CASES)
 	@failed=""; \
-	for case in scan_shift four_state bist_netlist layout_bare layout_pads current_density; do \
+	for case in scan_shift four_state bist_netlist layout_bare layout_pads current_density current_density_unjudged top_layer clock_figures; do \
 	  $(CHECK_MAKE) test-own-$$case || failed="$$failed $$case"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "test-own-checks: not shown failing:$$failed"; exit 1; fi; \
@@ -119,9 +157,33 @@ test-own-layout_pads:
 	  -python $(CHECK_DIR)/layout_figures.py $(CHECK_LAYOUT_ODB) --pads $(CHECK_PADS) \
 	  --pads-override tests/cases/check_layout_figures_pads.csv,tests/cases/check_layout_figures_pads.csv)
 
+.PHONY: test-own-top_layer
+
+test-own-top_layer:
+	@$(CHECK_OPENROAD) -no_init -no_splash -exit -threads $(CHECK_THREADS) -python $(CHECK_DIR)/top_layer.py \
+	  $(CHECK_TOP_LAYER_ODB) --write-faulted $(CHECK_CASES)/top_layer_faulted.odb \
+	  --fault-layer $$(sed -n 's/^layer //p' tests/cases/check_top_layer_topmetal1.txt)
+	@$(call CHECK_EXPECT,top_layer,$(CHECK_MAKE) check-top-layer \
+	  CHECK_TOP_LAYER_ODB=$(CHECK_CASES)/top_layer_faulted.odb,tests/cases/check_top_layer_topmetal1.txt)
+
 test-own-current_density:
 	@$(CHECK_PYTHON) $(CHECK_DIR)/current_density.py $(CHECK_CURRENT_DIR) --lef $(CHECK_TECH_LEF) \
 	  --write-scaled $(CHECK_CASES)/current_scaled \
 	  --factor $$(sed -n 's/^scale //p' tests/cases/check_current_density_scaled.txt)
 	@$(call CHECK_EXPECT,current_density,$(CHECK_MAKE) check-current-density \
 	  CHECK_CURRENT_DIR=$(CHECK_CASES)/current_scaled,tests/cases/check_current_density_scaled.txt)
+
+.PHONY: test-own-current_density_unjudged
+
+test-own-current_density_unjudged:
+	@$(CHECK_PYTHON) $(CHECK_DIR)/current_density.py $(CHECK_CURRENT_DIR) --lef $(CHECK_TECH_LEF) \
+	  --write-scaled $(CHECK_CASES)/current_unjudged --add tests/cases/check_current_density_unjudged.txt
+	@$(call CHECK_EXPECT,current_density_unjudged,$(CHECK_MAKE) check-current-density \
+	  CHECK_CURRENT_DIR=$(CHECK_CASES)/current_unjudged,tests/cases/check_current_density_unjudged.txt)
+
+.PHONY: test-own-clock_figures
+
+test-own-clock_figures:
+	@mkdir -p $(CHECK_CASES)
+	@$(call CHECK_EXPECT,clock_figures,$(CHECK_MAKE) clock-figures CLOCK_FIGURES_CORNERS=slow \
+	  CLOCK_FIGURES_ODB=$(CHECK_LAYOUT_BARE_ODB) CLOCK_FIGURES_BUILD=$(CHECK_CASES)/clock_figures,tests/cases/check_clock_figures_placed.txt)
