@@ -77,14 +77,18 @@ FLOW_cts_INPUTS       = $(FLOW_STAMPS)/detailed.hash \
                         flow/gadolinite/readout_delay.tcl \
                         flow/lib/forwarded.tcl \
                         flow/lib/clock_fix.tcl \
-                        flow/lib/clock_report.tcl
+                        flow/lib/clock_report.tcl \
+                        flow/lib/hold_classes.tcl \
+                        flow/lib/corner_rc.tcl
 FLOW_grt_INPUTS       = $(FLOW_STAMPS)/cts.hash \
                         flow/gadolinite/route_global.tcl \
                         flow/gadolinite/route_repair.tcl
 FLOW_route_INPUTS     = $(FLOW_STAMPS)/grt.hash \
                         flow/gadolinite/decap.tcl
 FLOW_eco_INPUTS       = $(FLOW_STAMPS)/route.hash \
-                        flow/gadolinite/eco.tcl
+                        flow/gadolinite/eco.tcl \
+                        flow/gadolinite/eco_extract.tcl \
+                        flow/lib/strip.tcl
 FLOW_final_INPUTS     = $(FLOW_STAMPS)/eco.hash \
                         flow/lib/seal_ring.py \
                         flow/lib/density_fill.py
@@ -160,12 +164,21 @@ $(FLOW_STAMPS)/route.done: $(FLOW_STAMPS)/route.hash $(FLOW_STAMPS)/grt.done
 	cp $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_routed.odb
 	touch $@
 
-# The ECO stage times the routed database with extracted parasitics and
-# passes it on to the final stage.
+# The ECO stage times the routed database with extracted parasitics,
+# mends the last setup, hold, slew and antenna misses on it, and passes it
+# on to the final stage.
 $(FLOW_STAMPS)/eco.done: $(FLOW_STAMPS)/eco.hash $(FLOW_STAMPS)/route.done
-	$(FLOW_ORFS) run RUN_SCRIPT=$(abspath flow/gadolinite/eco.tcl) RUN_LOG_NAME_STEM=5_4_eco
+	rm -f $(FLOW_ORFS_REPORTS)/5_eco.rpt
+	$(FLOW_ORFS) run RUN_SCRIPT=$(abspath flow/gadolinite/eco_extract.tcl) RUN_LOG_NAME_STEM=5_4_extract \
+	  GAD_ECO_ODB=5_routed.odb GAD_ECO_LABEL=routed
+	$(FLOW_ORFS) run RUN_SCRIPT=$(abspath flow/gadolinite/eco.tcl) RUN_LOG_NAME_STEM=5_5_eco || { \
+	  echo "ECO FAILED, see $(FLOW_LOGS)/5_5_eco.log; the routed database goes on unrepaired" \
+	    | tee -a $(FLOW_ORFS_REPORTS)/5_eco.rpt; \
+	  cp $(FLOW_RESULTS)/5_routed.odb $(FLOW_RESULTS)/5_eco.odb; }
+	$(FLOW_ORFS) run RUN_SCRIPT=$(abspath flow/gadolinite/eco_extract.tcl) RUN_LOG_NAME_STEM=5_6_extract \
+	  GAD_ECO_ODB=5_eco.odb GAD_ECO_LABEL=repaired
 	cat $(FLOW_ORFS_REPORTS)/5_eco.rpt
-	cp $(FLOW_RESULTS)/5_routed.odb $(FLOW_RESULTS)/5_route.odb
+	cp $(FLOW_RESULTS)/5_eco.odb $(FLOW_RESULTS)/5_route.odb
 	touch $@
 
 # The GDS from the database, then the seal ring and density fill, which
@@ -244,7 +257,7 @@ SIGNOFF_OUT    = build/signoff/gadolinite
 # A deciding run renews runs/signoff.csv with SIGNOFF_ARGS=--record.
 SIGNOFF_ARGS  ?=
 HANDOFF        = build/handoff
-SIGNOFF_STEPS  = signoff-run check-own handoff
+SIGNOFF_STEPS  = signoff-run check-own clock-figures pads-doc handoff
 
 .PHONY: signoff signoff-run handoff $(SIGNOFF_STEPS)
 

@@ -1,44 +1,107 @@
 # ============================================================================
 # eco.tcl
-# Timing check of the routed database with extracted parasitics
+# Extracted timing of the routed database, and its last repairs
 # ============================================================================
 
 source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(GAD_LIB_DIR)/corner_rc.tcl
+source $::env(GAD_LIB_DIR)/strip.tcl
 erase_non_stage_variables route
 load_design 5_routed.odb 5_route.sdc
 set_propagated_clock [all_clocks]
 source $::env(GAD_BLOCK_DIR)/route_global.tcl
 
-set report [open $::env(REPORTS_DIR)/5_eco.rpt w]
-
-# Extraction reaches timing through a SPEF file, as in the flow's final
-# report. Annotated straight from extract_parasitics, with two corners
-# loaded, the slow corner read +0.98 ns on the r6 routed database, where
-# the same parasitics through a SPEF read -5.63 ns and sign-off -7.06 ns.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(RESULTS_DIR)/5_routed.spef
-read_spef $::env(RESULTS_DIR)/5_routed.spef
-foreach corner $::env(CORNERS) {
-  puts $report [format "extracted  %-5s setup_wns_ns %8.3f  setup_tns_ns %9.3f  hold_wns_ns %8.3f" $corner \
-    [sta::worst_slack -corner $corner -max] [sta::total_negative_slack -corner $corner -max] \
-    [sta::worst_slack -corner $corner -min]]
-}
+set report [open $::env(REPORTS_DIR)/5_eco.rpt a]
+gad_read_corner_spef $::env(RESULTS_DIR)/5_routed.spef
 set setup_slack [sta::worst_slack -max]
-set hold_slack  [sta::worst_slack -min]
+set hold_slack [sta::worst_slack -min]
+set slew_count [sta::max_slew_violation_count]
+set antenna_count [check_antennas]
 
-# The routed database goes on unchanged, and is not written here, since
-# extraction drops the router's patches, unless setup fails. A repair that
-# inserted 8 hold cells and then routed every signal net again, because
-# incremental routing of the routed database failed (DRT-0073, DRT-1010, no
-# convergence), turned +0.92 ns of setup into -3.24 ns (r3). Hold misses of
-# a few tens of picoseconds, read here with both corners in one session, are
-# left to sign-off, which times one corner at a time.
-# A setup miss is written down and the flow goes on to the GDS, so that
-# sign-off reads the whole layout; the miss then stands in the pending list.
-if {$setup_slack < 0.0} {
-  puts $report [format "setup miss %.3f ns after extraction, left to sign-off" $setup_slack]
-  utl::warn FLW 897 [format "Setup slack %.3f ns after extraction." $setup_slack]
+# ============================================================================
+# Repair
+# ============================================================================
+
+# The last setup, hold, slew and antenna misses are mended on the routed
+# database: repair on extracted parasitics, legalization of the new and
+# resized cells only, new routes for the nets whose pins changed, and the
+# router's antenna repair on those.
+set hold_target 0.02
+if {$setup_slack < 0.0 || $hold_slack < $hold_target || $slew_count > 0 || $antenna_count > 0} {
+  set block [ord::get_db_block]
+  remove_fillers
+
+  array set before {}
+  foreach inst [$block getInsts] {
+    set before([$inst getName]) [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+  }
+
+  # Setup by sizing, pin swaps and cloning only: the buffer move strings
+  # chains of rebuffer cells (r8).
+  global_route -start_incremental
+  repair_design -verbose
+  if {$setup_slack < 0.0} {
+    repair_timing -setup -verbose -setup_margin 0.0 -repair_tns 100 \
+      -sequence unbuffer,sizeup,swap,clone,split
+  }
+  repair_timing -hold -verbose -hold_margin $hold_target -setup_margin 0.0
+
+  # Only new and resized cells move in legalization.
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] == "PLACED" && [info exists before($name)] &&
+        [lindex $before($name) 0] eq [[$inst getMaster] getName]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  gad_join_strip
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+
+  # Every net on a new, resized or moved cell loses its old wires.
+  set touched {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[info exists before($name)] &&
+        $before($name) eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net != "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+  foreach net [dict values $touched] {
+    if {[$net getWire] != "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  utl::info FLW 896 "ECO: [dict size $touched] nets rerouted."
+  global_route -end_incremental
+
+  set route_args [list -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1]
+  if {[env_var_exists_and_non_empty OR_SEED]} {
+    lappend route_args -or_seed $::env(OR_SEED)
+  }
+  detailed_route {*}$route_args
+  for {set round 0} {$round < 3 && [check_antennas] > 0} {incr round} {
+    repair_antennas
+    detailed_route {*}$route_args
+  }
+  filler_placement $::env(FILL_CELLS)
+  global_connect
+  check_placement
+
+  puts $report "repaired  [dict size $touched] nets rerouted"
+} else {
+  puts $report "unchanged"
 }
-puts $report "unchanged"
+
 close $report
+write_db $::env(RESULTS_DIR)/5_eco.odb

@@ -14,6 +14,7 @@
 # than sign-off does, and was repaired after the tree.
 
 source $::env(GAD_LIB_DIR)/strip.tcl
+source $::env(GAD_LIB_DIR)/corner_rc.tcl
 
 proc gad_route_repair_report {label} {
   foreach corner $::env(CORNERS) {
@@ -35,6 +36,7 @@ proc gad_route_repair_legalize {} {
 }
 
 set_propagated_clock [all_clocks]
+gad_corner_rc
 estimate_parasitics -global_routing
 gad_route_repair_report "global route"
 
@@ -42,7 +44,11 @@ repair_design -verbose -slew_margin 20 -cap_margin 20
 gad_route_repair_legalize
 gad_route_repair_report "slew and capacitance repaired"
 
-repair_timing -setup -verbose -setup_margin 0.0 -repair_tns 100
+# No buffer move: in r8 it strung 33 single-load rebuffer cells (3.9 ns)
+# along a bank merge path that lies within 40 um, and sign-off read
+# -0.61 ns there. Removing them with the routes live crashes the router.
+repair_timing -setup -verbose -setup_margin 0.0 -repair_tns 100 \
+  -sequence unbuffer,sizeup,swap,clone,split
 gad_route_repair_legalize
 gad_route_repair_report "setup repaired"
 

@@ -73,6 +73,107 @@ proc gad_move_clock_drivers {limit_um} {
   return $moved
 }
 
+# Sinks that a leaf driver reaches from afar. The tree builder clusters
+# the sparse spare flops of the south strip with flops 500 um north of
+# them across the bank row, and a BIST collar flop of bank 0 with flops
+# above the macro (r8: 210 ps of clock slew at the typical corner, limit
+# 150). Such sinks cannot be served by moving the driver, so each group of
+# them, every side under the limit, gets a buffer of its own at its centre.
+# Memory clock pins keep their early branch.
+proc gad_split_pins_by_span {pins limit} {
+  if {[llength $pins] <= 1} {
+    return [list $pins]
+  }
+  set xs {}
+  set ys {}
+  foreach pin $pins {
+    lassign [gad_inst_center [$pin getInst]] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {$width <= $limit && $height <= $limit && [llength $pins] <= 8} {
+    return [list $pins]
+  }
+  set halves [gad_split_pins $pins [expr {([llength $pins] + 1) / 2}]]
+  set groups {}
+  foreach half $halves {
+    lappend groups {*}[gad_split_pins_by_span $half $limit]
+  }
+  return $groups
+}
+
+proc gad_split_far_clock_sinks {limit_um cell_name} {
+  set block [ord::get_db_block]
+  set limit [ord::microns_to_dbu $limit_um]
+  set master [[ord::get_db] findMaster $cell_name]
+  set site [[lindex [$block getRows] 0] getSite]
+  set inserted 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] != "CLOCK"} {
+      continue
+    }
+    set driver ""
+    set sinks {}
+    set leaf 1
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      } elseif {[$iterm isInputSignal]} {
+        if {[regexp {^sg13g2_(buf|inv)_} [[[$iterm getInst] getMaster] getName]]} {
+          set leaf 0
+        }
+        lappend sinks $iterm
+      }
+    }
+    if {$driver == "" || !$leaf || ![regexp {^sg13g2_(buf|inv)_} [[$driver getMaster] getName]]} {
+      continue
+    }
+    lassign [gad_inst_center $driver] driver_x driver_y
+    set far {}
+    foreach iterm $sinks {
+      if {[[[$iterm getInst] getMaster] isBlock]} {
+        continue
+      }
+      lassign [gad_inst_center [$iterm getInst]] x y
+      if {abs($x - $driver_x) + abs($y - $driver_y) > 2 * $limit} {
+        lappend far $iterm
+      }
+    }
+    if {[llength $far] == 0} {
+      continue
+    }
+    foreach group [gad_split_pins_by_span $far $limit] {
+      set name "clock_far_[$net getId]_$inserted"
+      set buffer [odb::dbInst_create $block $master $name]
+      set output [odb::dbNet_create $block "${name}_net"]
+      $output setSigType CLOCK
+      set sum_x 0
+      set sum_y 0
+      foreach pin $group {
+        lassign [gad_inst_center [$pin getInst]] x y
+        incr sum_x $x
+        incr sum_y $y
+        $pin disconnect
+        $pin connect $output
+      }
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm X] connect $output
+      set x [expr {$sum_x / [llength $group]}]
+      set y [expr {$sum_y / [llength $group]}]
+      $buffer setLocation [expr {$x - $x % [$site getWidth]}] [expr {$y - $y % [$site getHeight]}]
+      $buffer setPlacementStatus PLACED
+      utl::info FLW 892 [format "%s drives %d sinks of %s that lay over %.0f um from its driver." \
+        $name [llength $group] [$net getName] [ord::dbu_to_microns [expr {2 * $limit}]]]
+      incr inserted
+    }
+  }
+  global_connect
+  utl::info FLW 893 "$inserted buffers for far clock sinks."
+  return $inserted
+}
+
 # Register that drives a pin, through buffers and delay cells, or ""
 proc gad_register_driver {iterm} {
   for {set depth 0} {$depth < 8} {incr depth} {
@@ -167,4 +268,138 @@ proc gad_cross_domain_delay {cell_name} {
   # buffer a net whose loads it may not touch.
   global_connect
   utl::info FLW 886 "[llength $inserted] cross-domain inputs delayed."
+}
+
+# A buffer at the core edge in front of an input pad's core pin, carrying
+# every load of that pin. buffer_ports skips inputs under case analysis.
+proc gad_buffer_pad_input {port cell_name name} {
+  set block [ord::get_db_block]
+  set pad [gad_pad_of_port $port]
+  set net [gad_pad_core_net $pad p2c]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $cell_name] $name]
+  set output [odb::dbNet_create $block "${name}_net"]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      $iterm disconnect
+      $iterm connect $output
+    }
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $output
+  set core [$block getCoreArea]
+  lassign [gad_inst_center $pad] x y
+  set x [expr {min(max($x, [$core xMin]), [$core xMax] - 20000)}]
+  set y [expr {min(max($y, [$core yMin]), [$core yMax] - 20000)}]
+  set site [[lindex [$block getRows] 0] getSite]
+  $buffer setLocation [expr {$x - $x % [$site getWidth]}] [expr {$y - $y % [$site getHeight]}]
+  $buffer setPlacementStatus PLACED
+  global_connect
+  utl::info FLW 894 "$name in front of the $port pad drives [expr {[llength [$output getITerms]] - 1}] loads."
+}
+
+# Registers behind the clock gates. The tree builder hangs the gates on the
+# shallow branch that also feeds the memories, so the 3,104 gated
+# registers arrived 0.27 ns before the ungated ones on average (r8, slow
+# corner, 9 to 11 levels against 16), and every path from a gated register
+# into an ungated one needed hold repair (1,778 delay cells in a trial on
+# the r8 placement). Each gate gets a chain of buffers in front of its
+# clock pin that brings the mean arrival of its registers to that of the
+# ungated registers.
+proc gad_gated_sinks {iterm} {
+  set sinks {}
+  set nets [list [$iterm getNet]]
+  while {[llength $nets] > 0} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach load [$net getITerms] {
+      if {![$load isInputSignal]} {
+        continue
+      }
+      set master [[[$load getInst] getMaster] getName]
+      if {[string match "sg13g2_sdf*" $master]} {
+        lappend sinks "[[$load getInst] getName]/[[$load getMTerm] getName]"
+      } elseif {[regexp {^sg13g2_(buf|inv)_} $master]} {
+        set output [[[$load getInst] findITerm [expr {[string match "*inv*" $master] ? "Y" : "X"}]] getNet]
+        if {$output != "NULL"} {
+          lappend nets $output
+        }
+      }
+    }
+  }
+  return $sinks
+}
+
+proc gad_mean_arrival {pins} {
+  set sum 0.0
+  set count 0
+  foreach pin $pins {
+    set arrival [get_property [get_pins $pin] arrival_max_rise]
+    if {$arrival ne ""} {
+      set sum [expr {$sum + $arrival}]
+      incr count
+    }
+  }
+  return [expr {$count ? $sum / $count : ""}]
+}
+
+proc gad_balance_gated_clocks {cell_name step_ns max_cells} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $cell_name]
+  set site [[lindex [$block getRows] 0] getSite]
+  sta::worst_slack -max
+
+  array set gated {}
+  set gates {}
+  foreach inst [$block getInsts] {
+    if {[string match "sg13g2_slgcp_*" [[$inst getMaster] getName]]} {
+      set sinks [gad_gated_sinks [$inst findITerm GCLK]]
+      if {[llength $sinks] > 0} {
+        lappend gates [list $inst $sinks]
+        foreach sink $sinks {
+          set gated($sink) 1
+        }
+      }
+    }
+  }
+  set free {}
+  foreach pin [get_pins -hierarchical */CLK] {
+    set name [get_full_name $pin]
+    set clocks [get_property $pin clocks]
+    if {![info exists gated($name)] && [llength $clocks] == 1 && [get_name [lindex $clocks 0]] eq "clk_core" &&
+        [string match "sg13g2_sdf*" [get_property [get_cells -of_objects $pin] ref_name]]} {
+      lappend free $name
+    }
+  }
+  set target [gad_mean_arrival $free]
+  set inserted 0
+  foreach gate $gates {
+    lassign $gate inst sinks
+    set lead [expr {$target - [gad_mean_arrival $sinks]}]
+    set count [expr {min($max_cells, int($lead / $step_ns + 0.5))}]
+    if {$count <= 0} {
+      continue
+    }
+    set clock_pin [$inst findITerm CLK]
+    lassign [gad_inst_center $inst] x y
+    for {set index 0} {$index < $count} {incr index} {
+      set name "clock_gate_delay_[$inst getId]_$index"
+      set buffer [odb::dbInst_create $block $master $name]
+      set output [odb::dbNet_create $block "${name}_net"]
+      $output setSigType CLOCK
+      set net [$clock_pin getNet]
+      $clock_pin disconnect
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm X] connect $output
+      $clock_pin connect $output
+      $buffer setLocation [expr {$x - $x % [$site getWidth]}] [expr {$y - $y % [$site getHeight]}]
+      $buffer setPlacementStatus PLACED
+    }
+    incr inserted $count
+    utl::info FLW 900 [format "%s: %d buffers for a lead of %.3f ns over %d registers." \
+      [$inst getName] $count $lead [llength $sinks]]
+  }
+  global_connect
+  utl::info FLW 901 [format "%d buffers ahead of %d clock gates; gated registers at %.3f ns, ungated at %.3f ns." \
+    $inserted [llength $gates] [gad_mean_arrival [array names gated]] $target]
+  return $inserted
 }
