@@ -31,9 +31,19 @@ if {$setup_slack < 0.0 || $hold_slack < $hold_target || $slew_count > 0 || $ante
   set block [ord::get_db_block]
   remove_fillers
 
+  # A cell's master, place and the nets on its pins: pin swaps change only
+  # the last.
+  proc gad_eco_signature {inst} {
+    set nets {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      lappend nets [expr {$net == "NULL" ? "" : [$net getName]}]
+    }
+    return [list [[$inst getMaster] getName] {*}[$inst getLocation] $nets]
+  }
   array set before {}
   foreach inst [$block getInsts] {
-    set before([$inst getName]) [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+    set before([$inst getName]) [gad_eco_signature $inst]
   }
 
   # Setup by sizing, pin swaps and cloning only: the buffer move strings
@@ -62,12 +72,12 @@ if {$setup_slack < 0.0 || $hold_slack < $hold_target || $slew_count > 0 || $ante
     $inst setPlacementStatus PLACED
   }
 
-  # Every net on a new, resized or moved cell loses its old wires.
+  # Every net on a new, resized, moved or pin-swapped cell loses its old
+  # wires.
   set touched {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[info exists before($name)] &&
-        $before($name) eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
+    if {[info exists before($name)] && $before($name) eq [gad_eco_signature $inst]} {
       continue
     }
     foreach iterm [$inst getITerms] {
