@@ -313,3 +313,19 @@ In run r8 the skew is paid as follows, at the slow corner unless stated.
 The timer's own clock skew report gives the register to memory pair of
 greatest skew plus the setup uncertainty (1.79 ns at the slow corner), which
 is the intended memory lead and not a spread of the register tree.
+
+7.3 Gated branches
+------------------
+
+Hold repair pays for the lead of the gated registers. Every path from a
+gated register into an ungated one needs delay cells, and the hold repair
+after the tree put in 1,778 of them on the r8 placement (trial r10, with the
+capacitance of each corner). The flow therefore puts a chain of buffers in
+front of each clock gate's clock pin, one buffer for each 0.12 ns of lead,
+at most six. The lead is the mean arrival of the ungated clk_core registers
+less that of the gate's own registers, read after the tree on placement
+parasitics at the slow corner. In trial r12 this placed 166 buffers in front
+of the 72 gates, and the gated registers then arrived at 3.395 ns against
+3.481 ns for the ungated ones, with 1,296 hold cells. The memory clock pins
+keep their lead. The tree figures of the final database are in the run
+record of each full run.

@@ -15,3 +15,6 @@ r6,2026-12-23,ac9828e,signoff,-7.060,-137.4,-0.070,0,,1060660,"r5's misses mende
 r7,2026-12-23,232bb15,grt,-11.481,-394.7,-0.169,,,,"repair on global-route parasitics, moved leaf clock drivers, cross-domain delay cells, hold margin 0.12 (1048 hold cells, setup after the tree -1.17); stopped at global routing by EST-0104 after the antenna repair, then by RSZ-3006 on a dont_touch delay cell; flow figures with both corners loaded"
 r8,2026-12-23,d1996f8,signoff,-0.611,-22.64,-0.004,0,0,1108630,"make signoff from a clean checkout; 22 checks pass incl. drc, lvs, ir (0.77%), gatesim, equiv, crossings; strip cells join its group, 224 of 224 spare squares; open: merge-path setup through a 33-cell rebuffer chain, 2 SCD hold endpoints, clock slew 210 ps on 6 pins, 4 slew pins, 1 antenna net, the bond-pad ports (tool)"
 r9,2026-12-23,abd7554,grt,,,,,,,"r8 tree with rebuffer chains removed after the global-route repair: remove_buffers crashed the router (GlobalRouter::removeNet, signal 11); stopped, change reverted"
+r10,2026-12-23,3ae8049,eco,-0.530,-14.096,0.013,0,0,,"trial from r8's placement: capacitance per corner as sign-off, no buffer move after the first setup pass; global route -1.50 to -0.98 ns; extracted -0.375 ns slow, -0.037 ns fast hold; ECO repair on the routed database mended hold (46 cells) but its 644 rerouted nets took setup to -0.530 ns; no sign-off"
+r11,2026-12-23,3ae8049,eco,-0.611,-22.643,-0.004,,,,"ECO stage alone on r8's routed database: the flow's per-corner SPEF reads sign-off's figures; router stopped with DRT-1010 after extraction in the same session, so extraction moved to sessions of its own"
+r12,2026-12-23,3ae8049,cts,,,,,,,"tree stage from r8's placement with 166 buffers in front of the 72 clock gates: gated registers at 3.395 ns against 3.481 ns ungated, hold cells 1778 to 1296"
