@@ -65,7 +65,16 @@ sign-off                                         -0.611 ns    not run
 ===============================================  ===========  ===========
 
 The r10 figures are read with the per-corner capacitance, the r8 ones
-nominal. The worst r10 path is a real one: 50 cells of the merge logic from
+nominal. A probe on r8's global-route database, in a fresh session without
+live routes, removed its 140 chained rebuffer cells without a crash, routed
+globally again and read the slow corner with the per-corner capacitance::
+
+    chains kept      slow setup -0.961 ns  TNS -153.6 ns
+    chains removed   slow setup -0.962 ns  TNS -140.3 ns
+    then repaired    slow setup -0.788 ns  TNS  -60.3 ns   (no buffer move)
+
+So the chains cost total slack but not the worst path at global route; the
+r8 chain path became the worst only after extraction. The worst r10 path is a real one: 50 cells of the merge logic from
 ``u_bank6.m_lane[0]`` to ``u_bank6.w_data[62]``, with one nand4_1 driving
 77 fF at a slew of 1.39 ns (1.16 ns).
 
