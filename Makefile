@@ -165,8 +165,8 @@ $(FLOW_STAMPS)/route.done: $(FLOW_STAMPS)/route.hash $(FLOW_STAMPS)/grt.done
 	touch $@
 
 # The ECO stage times the routed database with extracted parasitics,
-# mends the last setup, hold, slew and antenna misses on it, and passes it
-# on to the final stage.
+# mends the last hold, slew and antenna misses on it, and passes it on to
+# the final stage.
 $(FLOW_STAMPS)/eco.done: $(FLOW_STAMPS)/eco.hash $(FLOW_STAMPS)/route.done
 	rm -f $(FLOW_ORFS_REPORTS)/5_eco.rpt
 	$(FLOW_ORFS) run RUN_SCRIPT=$(abspath flow/gadolinite/eco_extract.tcl) RUN_LOG_NAME_STEM=5_4_extract \

@@ -13,7 +13,6 @@ source $::env(GAD_BLOCK_DIR)/route_global.tcl
 
 set report [open $::env(REPORTS_DIR)/5_eco.rpt a]
 gad_read_corner_spef $::env(RESULTS_DIR)/5_routed.spef
-set setup_slack [sta::worst_slack -max]
 set hold_slack [sta::worst_slack -min]
 set slew_count [sta::max_slew_violation_count]
 set antenna_count [check_antennas]
@@ -22,12 +21,12 @@ set antenna_count [check_antennas]
 # Repair
 # ============================================================================
 
-# The last setup, hold, slew and antenna misses are mended on the routed
+# The last hold, slew and antenna misses are mended on the routed
 # database: repair on extracted parasitics, legalization of the new and
 # resized cells only, new routes for the nets whose pins changed, and the
 # router's antenna repair on those.
 set hold_target 0.02
-if {$setup_slack < 0.0 || $hold_slack < $hold_target || $slew_count > 0 || $antenna_count > 0} {
+if {$hold_slack < $hold_target || $slew_count > 0 || $antenna_count > 0} {
   set block [ord::get_db_block]
   remove_fillers
 
@@ -46,14 +45,11 @@ if {$setup_slack < 0.0 || $hold_slack < $hold_target || $slew_count > 0 || $ante
     set before([$inst getName]) [gad_eco_signature $inst]
   }
 
-  # Setup by sizing, pin swaps and cloning only: the buffer move strings
-  # chains of rebuffer cells (r8).
+  # Setup is left to the stages before routing. Repaired here, it read
+  # +0.003 ns on the old routes, and the 644 rerouted nets took it from
+  # -0.375 to -0.530 ns (r10); in r13 from -0.442 to -0.667 ns.
   global_route -start_incremental
   repair_design -verbose
-  if {$setup_slack < 0.0} {
-    repair_timing -setup -verbose -setup_margin 0.0 -repair_tns 100 \
-      -sequence unbuffer,sizeup,swap,clone,split
-  }
   repair_timing -hold -verbose -hold_margin $hold_target -setup_margin 0.0
 
   # Only new and resized cells move in legalization.
