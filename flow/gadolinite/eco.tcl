@@ -27,8 +27,14 @@ set antenna_count [check_antennas]
 # router's antenna repair on those.
 set hold_target 0.02
 if {$hold_slack < $hold_target || $slew_count > 0 || $antenna_count > 0} {
+  # Fill cells only: remove_fillers takes the decap cells too (r13 lost
+  # all of them, 6% of the rows).
   set block [ord::get_db_block]
-  remove_fillers
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] in $::env(FILL_CELLS)} {
+      odb::dbInst_destroy $inst
+    }
+  }
 
   # A cell's master, place and the nets on its pins: pin swaps change only
   # the last.
