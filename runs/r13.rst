@@ -108,10 +108,13 @@ routing, top layer             the bond pads' ports (tool: row)                 
 =============================  ===============================================  ===========================
 
 The worst setup path runs from the core reset synchronizer's output to
-``u_registers.rsp_data[22]``, and the other endpoints are bank merge paths.
+``u_registers.rsp_data[22]``, and the five worst paths of the report all
+end on ``u_registers.rsp_data`` bits (-0.667 to -0.509 ns). Before the ECO
+stage the worst were bank merge paths, as in r10.
 The hold misses of r8 are gone with the clock gates brought level. The
-scan_en_i pad output, 2.10 ns in r8, passes behind its new buffer. The
-capacitance misses are on buffers that the ECO stage's slew repair put in.
+scan_en_i pad output, 2.10 ns in r8, passes behind its new buffer. The two
+capacitance misses are on buffers that the ECO stage put in (they are not
+in the routed database before it).
 ``signoff/pending`` holds every miss with its figure.
 
 5 Own checks

@@ -10,22 +10,19 @@ BIST. The chip is IHP SG13G2, 37,533 logic cells, ten SRAM macros and 76 pads,
 with a 105 MHz core clock, signed off flat as one level, `gadolinite`, in the
 modes `func`, `shift` and `bist`.
 
-![Routed layout, run r8](runs/r8_layout.png)
+![Routed layout, run r13](runs/r13_layout.png)
 
-The picture is the routed layout of run r8: four macro rows, two logic
+The picture is the routed layout of run r13: four macro rows, two logic
 corridors and the south strip inside the pad ring.
 
-**Status: not signed off.** Run r8 is `make signoff` from a clean checkout
-of the flow of commit `d1996f8` (every later commit keeps those flow files):
-synthesis to the sealed and filled GDS in 69 minutes, then the sign-off
-command in full, in `func`, `shift` and `bist` at the slow, typical and fast
-corners, the own checks and the hand-off views. 22 checks passed, among
-them drc, lvs, ir, power, gatesim, equiv, crossings and the bench. It ended
-SIGNOFF FAIL, because the pending list then still held rows of r6 (since
-passed: recovery, Metal2 density, the record) and lacked the new antenna
-miss; the list now holds every r8 miss with its figure, and a rerun of the
-timing and antenna checks on the r8 layout reads them all as pending. The
-run record is `runs/r8.rst`.
+**Status: not signed off.** Run r13 is `make signoff` from a clean checkout
+of commit `0a1753b`, followed by `signoff run --release` on the same build
+(release 1.0, section below). The flow ran from synthesis to the sealed and
+filled GDS in 100 minutes. The release run ended SIGNOFF_VERDICT; every
+miss stands in `signoff/pending` with its figure. The run record is
+`runs/r13.rst`. Two faults of that run's ECO stage (its setup repair, and
+the decap it removed) are mended in the flow since commit `db21c38`, and run
+r14 measured the mended stage on r13's routed database (section below).
 
 ## RTL freeze
 
@@ -41,32 +38,33 @@ of each that decided something.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Bench runs on the RTL | 11 of 11 pass | 11 of 11 (bench check 16 of 16 items) | r8 |
-| Throughput, bench_accepted_pct | 100 | 100.0 | r8 |
-| Coverage | 90% of lines and branches | lines 99.6%, branches 99.4% | r8 |
-| Mutants | 85% over all modules, 70% in control | 26 of 30 (86.7%), 16 of 20 (80%) | r8 |
-| Bench on the synthesized and final netlists | every run, four starts | 22 of 22 | r8 |
-| Final netlist against the RTL | proved | pass (equiv 6 of 6, rtl 6 of 6) | r8 |
-| Logic cells (without buffers and ties) | about 32,000, queue depth 4 to 12 | 37,533 at depth 8 (34,956 at depth 4) | r5, place_06 |
-| Utilization | 53% | 52.96% | r8, own check |
-| Setup, func and bist, slow corner | 0 ns or better | -0.611 ns, 112 endpoints on bank merge paths | r8 |
-| Setup, func, typical and fast corners | 0 ns or better | +3.32 ns, +5.43 ns | r8 |
-| Recovery and removal | 0 ns or better | +3.01 ns, +0.25 ns | r8 |
-| Hold, every mode, every corner | 0 ns or better | -0.004 ns at the fast corner, 2 scan endpoints | r8 |
-| Shift mode, every corner | met | setup met; hold as above | r8 |
-| Slew, capacitance, fanout | Liberty's limits | 4 pins over slew (scan_en_i pad output, one reset net); capacitance and fanout met | r8 |
-| Clock slew at typical | 150 ps | 210 ps on 6 pins | r8 |
-| Power of the workload | estimated 80 to 100 mW at typical | 77.8 mW | r8 |
-| Static IR drop | 1.6% at the workload's power | 0.73% on VDD, 0.77% on VSS | r8 |
-| Supply current density | under 70% of the DC limit at 1.25 times the workload | worst judged 53.8% (Metal1); some segments unjudged | r8, own check |
-| DRC, main and extra rules | clean | clean, 863 rules and density (Metal2 density passes since the fill change) | r8 |
-| LVS | clean | 26 of 26 | r8 |
-| Antennas | none | 1 net, ratio 309 on Metal2 (limit 200) | r8 |
-| Routing overflow, detailed-route violations | none | 0, 0 | r8 |
-| Decap | at least 5% of row area | 6.00% | r8, own check |
-| Spare groups | one per 150 um square with rows | 224 of 224 squares | r8, own check |
-| Scan chains | four of equal length, shifted on the netlist | 4 x 2,171, shift passes | r8, own check |
-| Four-state reset, BIST on the netlist | pass | pass | r8, own checks |
+| Bench runs on the RTL | 11 of 11 pass | 11 of 11 (bench check 16 of 16 items) | r13 |
+| Throughput, bench_accepted_pct | 100 | 100.0 | r13 |
+| Coverage | 90% of lines and branches | COVERAGE | r13 |
+| Mutants | 85% over all modules, 70% in control | MUTANTS | r13 |
+| Bench on the synthesized and final netlists | every run, four starts | GATESIM | r13 |
+| Final netlist against the RTL | proved | equiv 6 of 6, RTL_ITEMS | r13 |
+| Logic cells (without buffers and ties) | about 32,000, queue depth 4 to 12 | 37,533 at depth 8 (34,956 at depth 4) | r13, place_06 |
+| Die area (locked goal) | at most 10,758,400 um2 | 10,758,400 um2 (3,280 um square) | r13 |
+| Utilization | 53% | 52.88% | r13, own check |
+| Setup, func and bist, slow corner | 0 ns or better | -0.667 ns, 76 endpoints (r14: R14_SETUP) | r13 |
+| Setup, func, typical and fast corners | 0 ns or better | TYP_FAST_SETUP | r13 |
+| Hold, every mode, every corner | 0 ns or better | met, worst HOLD_WNS at the fast corner | r13 |
+| Shift mode, every corner | met | met | r13 |
+| Slew, capacitance, fanout | Liberty's limits | 7 pins over slew (one reset net), 2 over capacitance (300 fF); fanout met; the scan_en_i pad output now passes | r13 |
+| Clock slew at typical | 150 ps | 211 ps on 7 pins | r13 |
+| Power of the workload | estimated 80 to 100 mW at typical | POWER | r13 |
+| Static IR drop | 1.6% at the workload's power | IR_DROP | r13 |
+| Supply current density | under 70% of the DC limit at 1.25 times the workload | 62.0% worst (Metal1), every grid segment judged | r13, own check |
+| DRC | clean | DRC_TEXT | r13 |
+| LVS | clean | 26 of 26 | r13 |
+| Antennas | none | 1 net, ratio 307 on Metal2 (limit 200) | r13 |
+| Routing overflow, detailed-route violations | none | 0, 0 | r13 |
+| Signal routing on Metal1 to Metal5 | only the bond pads above | met (own check, stand-in for the tool: row) | r13, own check |
+| Decap | at least 5% of row area | 0.00% (removed by the ECO stage; r14: R14_DECAP) | r13, own check |
+| Spare groups | one per 150 um square with rows | 224 of 224 squares | r13, own check |
+| Scan chains | four of equal length, shifted on the netlist | 4 x 2,171, shift passes | r13, own check |
+| Four-state reset, BIST on the netlist | pass | pass | r13, own checks |
 
 ## What is closed and what is open
 
