@@ -109,8 +109,8 @@ routing, top layer             the bond pads' ports (tool: row)                 
 
 The worst setup path runs from the core reset synchronizer's output to
 ``u_registers.rsp_data[22]``, and the five worst paths of the report all
-end on ``u_registers.rsp_data`` bits (-0.667 to -0.509 ns). Before the ECO
-stage the worst were bank merge paths, as in r10.
+end on ``u_registers.rsp_data`` bits (-0.667 to -0.509 ns). After the tree
+the worst was the bank merge endpoint ``u_bank4.w_data[63]``.
 The hold misses of r8 are gone with the clock gates brought level. The
 scan_en_i pad output, 2.10 ns in r8, passes behind its new buffer. The two
 capacitance misses are on buffers that the ECO stage put in (they are not
