@@ -26,7 +26,11 @@ set antenna_count [check_antennas]
 # resized cells only, new routes for the nets whose pins changed, and the
 # router's antenna repair on those.
 set hold_target 0.02
-if {$hold_slack < $hold_target || $slew_count > 0 || $antenna_count > 0} {
+# Only a hold miss opens the routed database: the slew count holds the
+# pad pins that face the board, the router's antenna rounds did not mend
+# the one net, and every reroute cost setup (r14: 140 nets rerouted for
+# slew and antennas took the slow corner from -0.442 to -0.714 ns).
+if {$hold_slack < $hold_target} {
   # Fill cells only: remove_fillers takes the decap cells too (r13 lost
   # all of them, 6% of the rows).
   set block [ord::get_db_block]
