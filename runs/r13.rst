@@ -147,3 +147,49 @@ with seal ring and fill on 9 layers, Liberty at the slow, typical and fast
 corners with clock-to-output ordered fast < typical < slow on all 23
 outputs, SPEF of each corner with no unannotated wired net, and the SDC of
 each mode with no warning).
+
+7 After the release: r14 and r15
+=================================
+
+Both started from r13's routed database in copies of its build, with the
+flow files of the commit named, and ran the ECO stage and the GDS again.
+
+r14 (commit db21c38) ran the ECO stage without its setup repair and with
+only the fill cells removed. Its repair design put 14 buffers on 9 nets
+for 2 slew and 7 fanout misses and found no hold miss; three antenna rounds
+each put one diode in and left the net. 140 nets were rerouted::
+
+    routed    slow  setup_wns_ns   -0.442  setup_tns_ns    -7.205  hold_wns_ns    0.145
+    repaired  slow  setup_wns_ns   -0.714  setup_tns_ns   -19.045  hold_wns_ns    0.150
+    repaired  fast  setup_wns_ns    5.425  setup_tns_ns     0.000  hold_wns_ns    0.022
+
+The decap stayed (own check: 6.00% of the row area, 16,911 cells), but
+the reroute alone cost 0.27 ns of setup, and the slew count that opened the
+database holds the 27 pad pins that face the board, which sign-off does not
+judge. Since commit a540af2 only a hold miss opens the routed database.
+
+r15 (commit a540af2) left r13's routed database unchanged through the ECO
+stage (hold +0.022 ns at the fast corner, no hold miss) and wrote the GDS.
+Its decap is that of r13 before the ECO stage (6.00%, 16,911 cells).
+``signoff run --only slack,electrical,clocks,antenna,drc`` read it as
+follows:
+
+==========================  ======================================  ======================================
+Check                       r15                                     r13
+==========================  ======================================  ======================================
+setup, slow, func and bist  -0.442 ns, 39 endpoints, TNS -7.2 ns     -0.667 ns, 76 endpoints, TNS -19.4 ns
+worst setup path            u_bank6.m_source[0] to w_data[62]       core reset sync to rsp_data[22]
+hold, every mode            met                                     met
+slew, slow                  7 pins, the same reset net              7 pins
+capacitance                 met                                     2 pins, ECO buffers
+clock slew, typical         211 ps, 7 pins                          211 ps, 7 pins
+antenna                     _06203_, ratio 307                      the same
+drc                         not ended (see below)                   M1Fil.h in one window
+==========================  ======================================  ======================================
+
+So the flow without the ECO's reroutes gives the best routed database so
+far. The drc check of r15 had not ended when this record was written: run
+without ``--release`` it also runs the kit's extra rules, which took 104
+minutes in r8. Whether r15 meets the Metal1 density rule that r13 broke is
+therefore unchecked; its decap equals r8's, which passed. Nothing else of
+sign-off was run on r15.

@@ -19,3 +19,5 @@ r10,2026-12-23,3ae8049,eco,-0.530,-14.096,0.013,0,0,,"trial from r8's placement:
 r11,2026-12-23,3ae8049,eco,-0.611,-22.643,-0.004,,,,"ECO stage alone on r8's routed database: the flow's per-corner SPEF reads sign-off's figures; router stopped with DRT-1010 after extraction in the same session, so extraction moved to sessions of its own"
 r12,2026-12-23,3ae8049,cts,,,,,,,"tree stage from r8's placement with 166 buffers in front of the 72 clock gates: gated registers at 3.395 ns against 3.481 ns ungated, hold cells 1778 to 1296"
 r13,2026-12-23,0a1753b,signoff,-0.667,-19.37,0.021,0,1,1103360,"make signoff from a clean checkout and signoff run --release on its build: SIGNOFF FAIL, 23 checks pass incl. lvs, ir, gatesim, equiv, rtl, mutants, goals; hold met in every mode; open: setup (ECO setup repair took -0.442 to -0.667), clock slew 211 ps on 7 pins, 7 slew and 2 capacitance pins, antenna net _06203_, M1 density and decap 0% (ECO removed decap), the bond-pad ports (tool); first sign-off command stopped by the kernel for memory"
+r14,2026-12-23,db21c38,eco,-0.714,-19.045,0.022,,,,"r13 routed database through the ECO stage without setup repair and with decap kept (6.00%): 140 nets rerouted for slew and antennas took setup from -0.442 to -0.714 ns, antenna net stayed; since then only a hold miss reopens the routed database"
+r15,2026-12-23,a540af2,signoff-partial,-0.442,-7.205,0.022,0,,,"r13 routed database unchanged through the ECO stage (hold met, decap 6.00%): --only slack,electrical,clocks,antenna,drc: setup -0.442 ns on 39 endpoints, hold and capacitance met, clock slew 211 ps on 7 pins, 7 slew pins (reset net), antenna _06203_; drc not ended"

@@ -20,9 +20,10 @@ of commit `0a1753b`, followed by `signoff run --release` on the same build
 (release 1.0, section below). The flow ran from synthesis to the sealed and
 filled GDS in 100 minutes. The release run ended SIGNOFF FAIL (not signed off); every
 miss stands in `signoff/pending` with its figure. The run record is
-`runs/r13.rst`. Two faults of that run's ECO stage (its setup repair, and
-the decap it removed) are mended in the flow since commit `db21c38`, and run
-r14 measured the mended stage on r13's routed database (section below).
+`runs/r13.rst`. Faults of that run's ECO stage (its setup repair, the decap
+it removed, and reroutes that cost setup) are mended in the flow since
+commit `a540af2`, and runs r14 and r15 measured the mended stage on r13's
+routed database (section below).
 
 ## RTL freeze
 
@@ -47,7 +48,7 @@ of each that decided something.
 | Logic cells (without buffers and ties) | about 32,000, queue depth 4 to 12 | 37,533 at depth 8 (34,956 at depth 4) | r13, place_06 |
 | Die area (locked goal) | at most 10,758,400 um2 | 10,758,400 um2 (3,280 um square) | r13 |
 | Utilization | 53% | 52.88% | r13, own check |
-| Setup, func and bist, slow corner | 0 ns or better | -0.667 ns, 76 endpoints (r14: R14_SETUP) | r13 |
+| Setup, func and bist, slow corner | 0 ns or better | -0.667 ns, 76 endpoints (r15: -0.442 ns on 39) | r13 |
 | Setup, func, typical and fast corners | 0 ns or better | +3.32 ns, +5.39 ns | r13 |
 | Recovery and removal | 0 ns or better | met | r13 |
 | Hold, every mode, every corner | 0 ns or better | met, +0.021 ns at the fast corner | r13 |
@@ -62,7 +63,7 @@ of each that decided something.
 | Antennas | none | 1 net, ratio 307 on Metal2 (limit 200) | r13 |
 | Routing overflow, detailed-route violations | none | 0, 0 | r13 |
 | Signal routing on Metal1 to Metal5 | only the bond pads above | met (own check, stand-in for the tool: row) | r13, own check |
-| Decap | at least 5% of row area | 0.00% (removed by the ECO stage; r14: R14_DECAP) | r13, own check |
+| Decap | at least 5% of row area | 0.00% (removed by the ECO stage; 6.00% in r14 and r15) | r13, own check |
 | Spare groups | one per 150 um square with rows | 224 of 224 squares | r13, own check |
 | Scan chains | four of equal length, shifted on the netlist | 4 x 2,171, shift passes | r13, own check |
 | Four-state reset, BIST on the netlist | pass | pass | r13, own checks |
@@ -87,13 +88,19 @@ final netlist of r13. The record is `runs/r13.rst`, with the power record
 `runs/power_r13.rst`, the pad list `doc/pads.rst` and the integration notes
 `doc/integration.rst`.
 
-## After release 1.0: run r14
+## After release 1.0: runs r14 and r15
 
-Two faults of r13's ECO stage were mended after the release (commits
-`7e27e66`, `db21c38`): its setup repair, whose rerouted nets cost 0.225 ns,
-and `remove_fillers`, which took every decap cell out. Run r14 reran the
-mended ECO stage and the GDS on r13's routed database and checked it with
-`signoff run --only` R14_CHECKS. R14_SUMMARY
+Two faults of r13's ECO stage were mended after the release: its setup
+repair, whose rerouted nets cost 0.225 ns (commit `7e27e66`), and
+`remove_fillers`, which took every decap cell out (`db21c38`). Run r14
+reran the mended stage and the GDS on r13's routed database: the decap
+stayed (6.00%), but its reroute of 140 nets for slew and antennas took the
+slow corner from -0.442 to -0.714 ns and left the antenna net, so since
+commit `a540af2` only a hold miss reopens the routed database. Run r15 is
+r13's routed database through that stage (unchanged, hold +0.022 ns) and
+the GDS, the best routed database so far, checked with `signoff run --only
+slack,electrical,clocks,antenna,drc`: setup -0.442 ns on 39 endpoints (r13 -0.667 ns), hold and capacitance met, and the same clock slew, reset-net slew and antenna misses as r13, while its drc had not ended when this was written, so its Metal1 density is unchecked. Neither run is a full
+`make signoff`; `runs/r13.rst` records both.
 
 ## What is closed and what is open
 
@@ -128,7 +135,7 @@ Closed:
 Open, each in `signoff/pending` with its figure (run r13):
 
 - Setup at the slow corner, -0.667 ns on 76 endpoints in func and bist
-  (r14: R14_SETUP). Four attempts are recorded (r8, r9, the chain-removal
+  (r15: -0.442 ns on 39). Four attempts are recorded (r8, r9, the chain-removal
   probe, r10 and r13); the limit is the depth of the bank merge logic, about
   50 cells, at the slow corner with maximum RC, and the register response
   paths from the core reset synchronizer.
@@ -139,7 +146,7 @@ Open, each in `signoff/pending` with its figure (run r13):
   diode does not lower the cumulative ratio; a Metal2 break at global
   routing is the next fix.
 - Metal1 density in one window, and the decap share (0%), both from the
-  decap that r13's ECO stage removed (mended; r14: R14_DECAP).
+  decap that r13's ECO stage removed (mended: 6.00% in r14 and r15; the density of r15 is unchecked).
 - The bond pads' TopMetal2 ports, which the routing check counts as signal
   nets above Metal5. This is a fault of the check, listed as `tool:`;
   `make check-top-layer` stands in for it and passes (r13).
