@@ -142,9 +142,9 @@ Open, each in `signoff/pending` with its figure (run r13):
 - Clock slew of 211 ps on 7 pins at the typical corner (limit 150).
 - Slew on 7 pins at the slow corner, one reset net, and capacitance on 2
   buffers that the ECO stage put in.
-- One net over the antenna ratio on Metal2 (307 against 200). The router's
-  diode does not lower the cumulative ratio; a Metal2 break at global
-  routing is the next fix.
+- One net over the antenna ratio on Metal2 (307 against 200). Each of the
+  router's repair rounds put a diode in and the ratio stayed (r13, r14); a
+  Metal2 break at global routing is the next fix.
 - Metal1 density in one window, and the decap share (0%), both from the
   decap that r13's ECO stage removed (mended: 6.00% in r14 and r15; the density of r15 is unchecked).
 - The bond pads' TopMetal2 ports, which the routing check counts as signal
