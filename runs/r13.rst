@@ -184,12 +184,14 @@ slew, slow                  7 pins, the same reset net              7 pins
 capacitance                 met                                     2 pins, ECO buffers
 clock slew, typical         211 ps, 7 pins                          211 ps, 7 pins
 antenna                     _06203_, ratio 307                      the same
-drc                         not ended (see below)                   M1Fil.h in one window
+drc                         density: no marker; rest not ended      M1Fil.h in one window
 ==========================  ======================================  ======================================
 
 So the flow without the ECO's reroutes gives the best routed database so
 far. The drc check of r15 had not ended when this record was written: run
 without ``--release`` it also runs the kit's extra rules, which took 104
-minutes in r8. Whether r15 meets the Metal1 density rule that r13 broke is
-therefore unchecked; its decap equals r8's, which passed. Nothing else of
+minutes in r8. Its density deck had ended, and its report
+(``drc/density.lyrdb``) holds no marker, where r13's held the one M1Fil.h
+window (Metal1 at 36.96% over the die, minimum 35%). The main and extra
+decks of r15 are unchecked. Nothing else of
 sign-off was run on r15.

@@ -99,7 +99,8 @@ slow corner from -0.442 to -0.714 ns and left the antenna net, so since
 commit `a540af2` only a hold miss reopens the routed database. Run r15 is
 r13's routed database through that stage (unchanged, hold +0.022 ns) and
 the GDS, the best routed database so far, checked with `signoff run --only
-slack,electrical,clocks,antenna,drc`: setup -0.442 ns on 39 endpoints (r13 -0.667 ns), hold and capacitance met, and the same clock slew, reset-net slew and antenna misses as r13, while its drc had not ended when this was written, so its Metal1 density is unchecked. Neither run is a full
+slack,electrical,clocks,antenna,drc`: setup -0.442 ns on 39 endpoints (r13 -0.667 ns), hold and capacitance met, and the same clock slew, reset-net slew and antenna misses as r13. Its drc had not ended when this was written; the density deck within it
+had, and its report holds no marker (r13: one Metal1 window). Neither run is a full
 `make signoff`; `runs/r13.rst` records both.
 
 ## What is closed and what is open
@@ -146,7 +147,7 @@ Open, each in `signoff/pending` with its figure (run r13):
   router's repair rounds put a diode in and the ratio stayed (r13, r14); a
   Metal2 break at global routing is the next fix.
 - Metal1 density in one window, and the decap share (0%), both from the
-  decap that r13's ECO stage removed (mended: 6.00% in r14 and r15; the density of r15 is unchecked).
+  decap that r13's ECO stage removed (mended: 6.00% in r14 and r15, and r15's density report has no marker).
 - The bond pads' TopMetal2 ports, which the routing check counts as signal
   nets above Metal5. This is a fault of the check, listed as `tool:`;
   `make check-top-layer` stands in for it and passes (r13).
