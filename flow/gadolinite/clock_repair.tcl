@@ -18,11 +18,15 @@ source $::env(GAD_BLOCK_DIR)/readout_delay.tcl
 # and a delay cell on each input that only test modes time as a same-clock
 # path (clock_fix.tcl gives the reasons).
 gad_move_clock_drivers 100
+gad_repeat_far_tree_sinks 100 500 300 sg13g2_buf_16
 gad_split_far_clock_sinks 100 sg13g2_buf_8
 
 # The scan-enable pad drove the four roots of its tree across the die
-# (r8: 2.10 ns of slew on the pad's core pin, limit 1.2).
+# (r8: 2.10 ns of slew on the pad's core pin, limit 1.2), and the
+# test-mode pad its loads along the south strip (r16: 1.22 ns). Both
+# nets are constant in the flow's constraints, and repair left them alone.
 gad_buffer_pad_input scan_en_i sg13g2_buf_16 scan_enable_root
+gad_buffer_pad_input test_mode_i sg13g2_buf_16 test_mode_root
 gad_join_strip
 detailed_placement
 gad_cross_domain_delay sg13g2_dlygate4sd3_1

@@ -3,6 +3,12 @@
 # Clock-tree and test-mode fixes after the tree is built
 # ============================================================================
 
+# A dummy load that the tree builder hangs on a leaf to balance it. It
+# counts neither as a tree buffer nor as a sink to be served.
+proc gad_is_clock_dummy {inst} {
+  return [string match "clkload*" [$inst getName]]
+}
+
 # Clock drivers that legalization left far from their sinks. The tree
 # builder puts a leaf buffer at its cluster's centre, and where that falls
 # in a macro's halo, legalization can push it to the far side of the macro:
@@ -26,10 +32,15 @@ proc gad_move_clock_drivers {limit_um} {
     set xs {}
     set ys {}
     set leaf 1
+    set dummies {}
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal]} {
         set driver [$iterm getInst]
       } elseif {[$iterm isInputSignal]} {
+        if {[gad_is_clock_dummy [$iterm getInst]]} {
+          lappend dummies [$iterm getInst]
+          continue
+        }
         if {[regexp {^sg13g2_(buf|inv)_} [[[$iterm getInst] getMaster] getName]]} {
           set leaf 0
         }
@@ -65,6 +76,9 @@ proc gad_move_clock_drivers {limit_um} {
     set x [expr {$x - [$box getDX] / 2}]
     set y [expr {$y - [$box getDY] / 2}]
     $driver setLocation [expr {$x - $x % [$site getWidth]}] [expr {$y - $y % [$site getHeight]}]
+    foreach dummy $dummies {
+      $dummy setLocation [expr {$x - $x % [$site getWidth]}] [expr {$y - $y % [$site getHeight]}]
+    }
     utl::info FLW 883 [format "Clock driver %s moved %.0f um to the centre of its %d sinks." \
       [$driver getName] [ord::dbu_to_microns $distance] [llength $xs]]
     incr moved
@@ -104,30 +118,69 @@ proc gad_split_pins_by_span {pins limit} {
   return $groups
 }
 
+# The buffer or inverter that drives a clock net (or ""), its sinks other
+# than dummy loads, and whether one of them is a buffer or inverter.
+proc gad_clock_net_sinks {net} {
+  set driver ""
+  set sinks {}
+  set inner 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    } elseif {[$iterm isInputSignal]} {
+      if {[gad_is_clock_dummy [$iterm getInst]]} {
+        continue
+      }
+      if {[regexp {^sg13g2_(buf|inv)_} [[[$iterm getInst] getMaster] getName]]} {
+        set inner 1
+      }
+      lappend sinks $iterm
+    }
+  }
+  if {$driver != "" && ![regexp {^sg13g2_(buf|inv)_} [[$driver getMaster] getName]]} {
+    set driver ""
+  }
+  return [list $driver $sinks $inner]
+}
+
+# A clock buffer at the centre of a group of sinks of net: the sinks move
+# to the buffer's output, a clock net of its own, and the buffer hangs on
+# net.
+proc gad_clock_buffer_group {net group master name} {
+  set block [ord::get_db_block]
+  set site [[lindex [$block getRows] 0] getSite]
+  set buffer [odb::dbInst_create $block $master $name]
+  set output [odb::dbNet_create $block "${name}_net"]
+  $output setSigType CLOCK
+  set sum_x 0
+  set sum_y 0
+  foreach pin $group {
+    lassign [gad_inst_center [$pin getInst]] x y
+    incr sum_x $x
+    incr sum_y $y
+    $pin disconnect
+    $pin connect $output
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $output
+  set x [expr {$sum_x / [llength $group]}]
+  set y [expr {$sum_y / [llength $group]}]
+  $buffer setLocation [expr {$x - $x % [$site getWidth]}] [expr {$y - $y % [$site getHeight]}]
+  $buffer setPlacementStatus PLACED
+  return $buffer
+}
+
 proc gad_split_far_clock_sinks {limit_um cell_name} {
   set block [ord::get_db_block]
   set limit [ord::microns_to_dbu $limit_um]
   set master [[ord::get_db] findMaster $cell_name]
-  set site [[lindex [$block getRows] 0] getSite]
   set inserted 0
   foreach net [$block getNets] {
     if {[$net getSigType] != "CLOCK"} {
       continue
     }
-    set driver ""
-    set sinks {}
-    set leaf 1
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
-      } elseif {[$iterm isInputSignal]} {
-        if {[regexp {^sg13g2_(buf|inv)_} [[[$iterm getInst] getMaster] getName]]} {
-          set leaf 0
-        }
-        lappend sinks $iterm
-      }
-    }
-    if {$driver == "" || !$leaf || ![regexp {^sg13g2_(buf|inv)_} [[$driver getMaster] getName]]} {
+    lassign [gad_clock_net_sinks $net] driver sinks inner
+    if {$driver == "" || $inner} {
       continue
     }
     lassign [gad_inst_center $driver] driver_x driver_y
@@ -146,24 +199,7 @@ proc gad_split_far_clock_sinks {limit_um cell_name} {
     }
     foreach group [gad_split_pins_by_span $far $limit] {
       set name "clock_far_[$net getId]_$inserted"
-      set buffer [odb::dbInst_create $block $master $name]
-      set output [odb::dbNet_create $block "${name}_net"]
-      $output setSigType CLOCK
-      set sum_x 0
-      set sum_y 0
-      foreach pin $group {
-        lassign [gad_inst_center [$pin getInst]] x y
-        incr sum_x $x
-        incr sum_y $y
-        $pin disconnect
-        $pin connect $output
-      }
-      [$buffer findITerm A] connect $net
-      [$buffer findITerm X] connect $output
-      set x [expr {$sum_x / [llength $group]}]
-      set y [expr {$sum_y / [llength $group]}]
-      $buffer setLocation [expr {$x - $x % [$site getWidth]}] [expr {$y - $y % [$site getHeight]}]
-      $buffer setPlacementStatus PLACED
+      gad_clock_buffer_group $net $group $master $name
       utl::info FLW 892 [format "%s drives %d sinks of %s that lay over %.0f um from its driver." \
         $name [llength $group] [$net getName] [ord::dbu_to_microns [expr {2 * $limit}]]]
       incr inserted
@@ -171,6 +207,68 @@ proc gad_split_far_clock_sinks {limit_um cell_name} {
   }
   global_connect
   utl::info FLW 893 "$inserted buffers for far clock sinks."
+  return $inserted
+}
+
+# Sinks of the tree's inner nets that lie far from their driver. The tree
+# builder places a branch buffer where its sinks' centre falls and, with
+# the memories in the way, legalization can take it to the far side of a
+# macro row: after the tree of r16 the last trunk buffers above the bank 3
+# and age plane row drove leaf buffers 700 to 1,340 um away below bank 4,
+# whose stages then took 0.36 to 0.41 ns where most take 0.15, and the
+# bank 0 BIST collar flop hung 500 um from its trunk buffer (r8, r13: 210
+# ps of clock slew at the typical corner). Each group of such sinks
+# (every side under span_um, at most eight) gets a repeater at its centre,
+# so that the long wire carries one load and the leaves see a sharp edge.
+# Registers and gates on an inner net count as far beyond twice limit_um,
+# as on a leaf net, buffers beyond far_um. Memory clock pins keep their
+# early branch.
+proc gad_repeat_far_tree_sinks {limit_um far_um span_um cell_name} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $cell_name]
+  set near [ord::microns_to_dbu [expr {2 * $limit_um}]]
+  set far_limit [ord::microns_to_dbu $far_um]
+  set span [ord::microns_to_dbu $span_um]
+  set inserted 0
+  set nets {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] == "CLOCK"} {
+      lappend nets $net
+    }
+  }
+  foreach net $nets {
+    lassign [gad_clock_net_sinks $net] driver sinks inner
+    if {$driver == "" || !$inner} {
+      continue
+    }
+    lassign [gad_inst_center $driver] driver_x driver_y
+    set far {}
+    foreach iterm $sinks {
+      set sink_master [[$iterm getInst] getMaster]
+      if {[$sink_master isBlock]} {
+        continue
+      }
+      lassign [gad_inst_center [$iterm getInst]] x y
+      set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+      set limit [expr {[regexp {^sg13g2_(buf|inv)_} [$sink_master getName]] ? $far_limit : $near}]
+      if {$distance > $limit} {
+        lappend far $iterm
+      }
+    }
+    if {[llength $far] == 0} {
+      continue
+    }
+    foreach group [gad_split_pins_by_span $far $span] {
+      set name "clock_repeat_[$net getId]_$inserted"
+      set buffer [gad_clock_buffer_group $net $group $master $name]
+      lassign [gad_inst_center $buffer] x y
+      utl::info FLW 902 [format "%s drives %d far sinks of %s, %.0f um from its driver." \
+        $name [llength $group] [$net getName] [ord::dbu_to_microns [expr {abs($x - $driver_x) + abs($y - $driver_y)}]]]
+      incr inserted
+    }
+  }
+  global_connect
+  utl::info FLW 903 "$inserted repeaters for far sinks of inner clock nets."
   return $inserted
 }
 
