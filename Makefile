@@ -82,7 +82,8 @@ FLOW_cts_INPUTS       = $(FLOW_STAMPS)/detailed.hash \
                         flow/lib/corner_rc.tcl
 FLOW_grt_INPUTS       = $(FLOW_STAMPS)/cts.hash \
                         flow/gadolinite/route_global.tcl \
-                        flow/gadolinite/route_repair.tcl
+                        flow/gadolinite/route_repair.tcl \
+                        flow/lib/strip_antenna.tcl
 FLOW_route_INPUTS     = $(FLOW_STAMPS)/grt.hash \
                         flow/gadolinite/decap.tcl
 FLOW_eco_INPUTS       = $(FLOW_STAMPS)/route.hash \

@@ -13,7 +13,9 @@
 # Hold is left alone here: it reads up to 0.26 ns worse at the fast corner
 # than sign-off does, and was repaired after the tree.
 
+source $::env(GAD_LIB_DIR)/util.tcl
 source $::env(GAD_LIB_DIR)/strip.tcl
+source $::env(GAD_LIB_DIR)/strip_antenna.tcl
 source $::env(GAD_LIB_DIR)/corner_rc.tcl
 
 proc gad_route_repair_report {label} {
@@ -52,7 +54,22 @@ repair_timing -setup -verbose -setup_margin 0.0 -repair_tns 100 \
 gad_route_repair_legalize
 gad_route_repair_report "setup repaired"
 
-# Antennas last, on the final global routes.
+# Slew again, with a wider margin: the setup repair removes buffers, and
+# global-route parasitics read some nets light. In r16 a nand2_1 of the
+# BIST collars drove 720 um at 2.65 ns after the setup repair (limit
+# 2.507), and an o21ai_1 in the south strip that drives the video reset
+# across the bank row read 1.98 ns here and 2.64 ns once extracted.
+repair_design -verbose -slew_margin 30 -cap_margin 20
+gad_route_repair_legalize
+gad_route_repair_report "slew and capacitance repaired again"
+
+# Antennas last, on the final global routes: first a diode beside each
+# gate in the south strip that a long net reaches (strip_antenna.tcl gives the
+# reason), then the router's own repair.
+global_route -start_incremental
+gad_strip_antenna_diodes 200 sg13g2_antennanp
+detailed_placement
+global_route -end_incremental
 repair_antennas -iterations $::env(GAD_ANTENNA_ITER_GRT)
 check_placement -verbose
 check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas.log
