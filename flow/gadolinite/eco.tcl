@@ -58,8 +58,12 @@ if {$hold_slack < $hold_target} {
   # Setup is left to the stages before routing. Repaired here, it read
   # +0.003 ns on the old routes, and the 644 rerouted nets took it from
   # -0.375 to -0.530 ns (r10); in r13 from -0.442 to -0.667 ns.
+  # Hold only. Slew is repaired after global routing, and the resizer's
+  # design repair here found 11 fanout misses that sign-off does not see
+  # (its limit of 8 is met): in r17 its 20 buffers rebuilt the core reset
+  # fanout with buf_1 cells, and the path from the reset synchronizer to
+  # u_registers.rsp_data went to -0.704 ns at the slow corner.
   global_route -start_incremental
-  repair_design -verbose
   repair_timing -hold -verbose -hold_margin $hold_target -setup_margin 0.0
 
   # Only new and resized cells move in legalization.
@@ -78,18 +82,30 @@ if {$hold_slack < $hold_target} {
     $inst setPlacementStatus PLACED
   }
 
-  # Every net on a new, resized, moved or pin-swapped cell loses its old
-  # wires.
+  # Every net on a new, resized or moved cell loses its old wires, and on
+  # a cell that only changed nets, the nets of the pins that changed, old
+  # and new (in r17 all nets of such cells were taken: 417 for 63 cells).
   set touched {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[info exists before($name)] && $before($name) eq [gad_eco_signature $inst]} {
+    set now [gad_eco_signature $inst]
+    if {[info exists before($name)] && $before($name) eq $now} {
       continue
     }
+    set whole [expr {![info exists before($name)] ||
+                     [lrange $before($name) 0 2] ne [lrange $now 0 2]}]
+    set index 0
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
-      if {$net != "NULL" && [$net getSigType] ni {POWER GROUND}} {
-        dict set touched [$net getName] $net
+      set old_name [expr {$whole ? "" : [lindex [lindex $before($name) 3] $index]}]
+      incr index
+      if {!$whole && $net != "NULL" && [$net getName] eq $old_name} {
+        continue
+      }
+      foreach changed [list $net [$block findNet $old_name]] {
+        if {$changed != "NULL" && $changed != "" && [$changed getSigType] ni {POWER GROUND}} {
+          dict set touched [$changed getName] $changed
+        }
       }
     }
   }
