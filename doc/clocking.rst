@@ -329,3 +329,24 @@ of the 72 gates, and the gated registers then arrived at 3.395 ns against
 3.481 ns for the ungated ones, with 1,296 hold cells. The memory clock pins
 keep their lead. The tree figures of the final database are in the run
 record of each full run.
+
+7.4 Far sinks of the trunk
+--------------------------
+
+The tree builder places each branch buffer at the centre of its sinks, and
+where that centre falls inside a macro row, legalization takes the buffer
+to the row's far side. After the tree of run r16 the last trunk buffers
+above the bank 3 and age plane row drove leaf buffers 700 to 1,340 um away
+below bank 4, whose stages then took 0.36 to 0.41 ns where most take 0.15
+ns, and the bank 0 BIST collar flip-flop hung on a trunk buffer 500 um away
+(the clock slew of 210 ps at the typical corner in runs r8, r13 and r16,
+limit 150 ps). The flow now gives each group of far sinks of an inner
+clock net (buffers beyond 500 um, registers beyond 200 um, each group
+within 300 um) a repeater at its centre, so that the long wire carries one
+load, and it moves leaf drivers to their sinks whether or not the tree
+builder hung a dummy load on them. In trial r17 this put 48 repeaters in
+and moved 53 leaf drivers (25 before); clock stages over 0.3 ns fell from
+44 to 16, hold cells after the tree from 1,296 to 1,042, and the worst
+clock slew at sign-off from 210.75 to 61.2 ps. The bank 4 registers below
+the macro stack still arrive later than most, since their clock comes
+round the row: the repeaters mend the slew, not the length of the trunk.
