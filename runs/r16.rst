@@ -142,7 +142,13 @@ After the tree the worst path of bank 4 spent 0.7 ns in the fanout of
 pins, about 5 ns in the subtract, multiply and add, and 0.6 ns in the
 broadcast back to the lanes. The merge logic alone, synthesized and timed
 with no wire, takes 6.9 ns at the slow corner (6.7 ns with Booth
-multipliers, a probe that was not taken further).
+multipliers).
+
+A probe ran the flow of r17 with ``SYNTH_ARGS = -booth`` (Booth-encoded
+multipliers) to the tree at four threads: 0.2% less cell area after
+synthesis, 1,046 hold cells, and slow setup after the tree -0.822 ns (TNS
+-63.0 ns, worst ``u_bank3.w_data[14]``) against -0.490 ns (TNS -11.3 ns)
+without it, read by the same own probe. It was stopped there and not taken.
 
 6 Not checked
 =============

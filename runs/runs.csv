@@ -23,3 +23,4 @@ r14,2026-12-23,db21c38,eco,-0.714,-19.045,0.022,,,,"r13 routed database through 
 r15,2026-12-23,a540af2,signoff-partial,-0.442,-7.205,0.022,0,,,"r13 routed database unchanged through the ECO stage (hold met, decap 6.00%): --only slack,electrical,clocks,antenna,drc: setup -0.442 ns on 39 endpoints, hold and capacitance met, clock slew 211 ps on 7 pins, 7 slew pins (reset net), antenna _06203_; drc not ended"
 r16,2026-12-23,5a69719,signoff-partial,-0.442,-7.205,0.022,0,,,"make final on a new machine (76 min), same figures as r13 and r15 at every stage; --only electrical,clocks,antenna,slack: setup -0.442 ns on 39 endpoints, clock slew 210.75 ps on 7 pins, 7 slew pins (video reset o21ai, a BIST collar nand2, the test_mode_i pad), antenna _06203_ (diodes legalized 430 um away, outside the south strip); --only routing: top_layer fails on the bond pads (tool)"
 r17,2026-12-24,de901a5,signoff-partial,-0.466,-12.01,0.014,0,,,"trial from r16's placement: far trunk sinks repeated, dummy loads out of the leaf tests, test_mode_i pad buffered (hold cells 1296 to 1042), slew repaired again after the global-route setup repair, 119 strip antenna diodes; ECO of 1120023 took setup to -0.704 (reset fanout rebuilt), ECO of de901a5 repairs hold only (43 cells, 84 nets): --only electrical,clocks,antenna,slack: setup -0.466 ns on 57 endpoints, everything else met (clock slew 61 ps)"
+booth_01,2026-12-24,ffc6230,cts,-0.822,-62.99,0.050,,,,"probe: the flow of r17 with SYNTH_ARGS = -booth, synthesis to the tree at four threads: cell area -0.2%, 1046 hold cells, slow setup after the tree -0.822 ns (bank 3 merge) against -0.490 ns without; stopped, not taken"
