@@ -24,3 +24,4 @@ r15,2026-12-23,a540af2,signoff-partial,-0.442,-7.205,0.022,0,,,"r13 routed datab
 r16,2026-12-23,5a69719,signoff-partial,-0.442,-7.205,0.022,0,,,"make final on a new machine (76 min), same figures as r13 and r15 at every stage; --only electrical,clocks,antenna,slack: setup -0.442 ns on 39 endpoints, clock slew 210.75 ps on 7 pins, 7 slew pins (video reset o21ai, a BIST collar nand2, the test_mode_i pad), antenna _06203_ (diodes legalized 430 um away, outside the south strip); --only routing: top_layer fails on the bond pads (tool)"
 r17,2026-12-24,de901a5,signoff-partial,-0.466,-12.01,0.014,0,,,"trial from r16's placement: far trunk sinks repeated, dummy loads out of the leaf tests, test_mode_i pad buffered (hold cells 1296 to 1042), slew repaired again after the global-route setup repair, 119 strip antenna diodes; ECO of 1120023 took setup to -0.704 (reset fanout rebuilt), ECO of de901a5 repairs hold only (43 cells, 84 nets): --only electrical,clocks,antenna,slack: setup -0.466 ns on 57 endpoints, everything else met (clock slew 61 ps)"
 booth_01,2026-12-24,ffc6230,cts,-0.822,-62.99,0.050,,,,"probe: the flow of r17 with SYNTH_ARGS = -booth, synthesis to the tree at four threads: cell area -0.2%, 1046 hold cells, slow setup after the tree -0.822 ns (bank 3 merge) against -0.490 ns without; stopped, not taken"
+r18,2026-12-24,ffc6230,signoff,-0.466,-12.01,0.014,0,0,1102382,"make signoff SIGNOFF_ARGS=--record from a clean clone (flow to detailed routing from 1120023, the clone then fast-forwarded to ffc6230 before the ECO stage): SIGNOFF OPEN, 26 checks pass incl. drc (863 rules, density), lvs, ir 0.72/0.76%, power 79.55 mW, gatesim, equiv, rtl, mutants, coverage, goals; hold +0.014 ns, clock slew 61 ps, no slew, capacitance or antenna miss; open: setup -0.466 ns on 57 bank merge endpoints (pending, six attempts) and the bond-pad ports (tool:); own checks and clock figures pass"

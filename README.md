@@ -10,20 +10,23 @@ BIST. The chip is IHP SG13G2, 37,533 logic cells, ten SRAM macros and 76 pads,
 with a 105 MHz core clock, signed off flat as one level, `gadolinite`, in the
 modes `func`, `shift` and `bist`.
 
-![Routed layout, run r13](runs/r13_layout.png)
+![Routed layout, run r18](runs/r18_layout.png)
 
-The picture is the routed layout of run r13: four macro rows, two logic
+The picture is the routed layout of run r18: four macro rows, two logic
 corridors and the south strip inside the pad ring.
 
-**Status: not signed off.** Run r13 is `make signoff` from a clean checkout
-of commit `0a1753b`, followed by `signoff run --release` on the same build
-(release 1.0, section below). The flow ran from synthesis to the sealed and
-filled GDS in 100 minutes. The release run ended SIGNOFF FAIL (not signed off); every
-miss stands in `signoff/pending` with its figure. The run record is
-`runs/r13.rst`. Faults of that run's ECO stage (its setup repair, the decap
-it removed, and reroutes that cost setup) are mended in the flow since
-commit `a540af2`, and runs r14 and r15 measured the mended stage on r13's
-routed database (section below).
+**Status: not signed off.** Run r18 is `make signoff` from a clean checkout
+(commit `ffc6230`, section "Closure run r18" below). Its sign-off command
+ended SIGNOFF OPEN (not signed off): 26 checks pass, among them drc (863
+rules and density, no marker), lvs, ir, power, gatesim, equiv, rtl,
+mutants and coverage; the two open checks stand in `signoff/pending`. Every
+item passes but setup at the slow corner, which
+misses by 0.466 ns on 57 bank merge endpoints in func and bist and stands in
+`signoff/pending` with six attempts and its cause, and the bond pads' ports
+of the routing check, a fault of the check (`tool:`) for which an own check
+stands in and passes. The run record is `runs/r18.rst`; the trials that led
+to it are in `runs/r16.rst`. Release 1.0 (run r13, commit `0a1753b`) is
+described below; it is not signed off either.
 
 ## RTL freeze
 
@@ -39,34 +42,34 @@ of each that decided something.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Bench runs on the RTL | 11 of 11 pass | 11 of 11 (bench check 16 of 16 items) | r13 |
-| Throughput, bench_accepted_pct | 100 | 100.0 | r13 |
-| Coverage | 90% of lines and branches | lines 99.6%, branches 99.4% | r13 |
-| Mutants | 85% over all modules, 70% in control | 26 of 30 (86.7%), 16 of 20 (80%) | r13 |
-| Bench on the synthesized and final netlists | every run, four starts | 22 of 22 | r13 |
-| Final netlist against the RTL | proved | equiv 6 of 6, rtl 6 of 6 (8,585 registers proved) | r13 |
+| Bench runs on the RTL | 11 of 11 pass | 11 of 11 (bench check 16 of 16 items) | r18 |
+| Throughput, bench_accepted_pct | 100 | 100.0 | r18 |
+| Coverage | 90% of lines and branches | lines 99.6%, branches 99.4% | r18 |
+| Mutants | 85% over all modules, 70% in control | 26 of 30 (86.7%), 16 of 20 (80%) | r18 |
+| Bench on the synthesized and final netlists | every run, four starts | 22 of 22 | r18 |
+| Final netlist against the RTL | proved | equiv 6 of 6, rtl 6 of 6 | r18 |
 | Logic cells (without buffers and ties) | about 32,000, queue depth 4 to 12 | 37,533 at depth 8 (34,956 at depth 4) | r13, place_06 |
-| Die area (locked goal) | at most 10,758,400 um2 | 10,758,400 um2 (3,280 um square) | r13 |
-| Utilization | 53% | 52.88% | r13, own check |
-| Setup, func and bist, slow corner | 0 ns or better | -0.667 ns, 76 endpoints (r15: -0.442 ns on 39) | r13 |
-| Setup, func, typical and fast corners | 0 ns or better | +3.32 ns, +5.39 ns | r13 |
-| Recovery and removal | 0 ns or better | met | r13 |
-| Hold, every mode, every corner | 0 ns or better | met, +0.021 ns at the fast corner | r13 |
-| Shift mode, every corner | met | met | r13 |
-| Slew, capacitance, fanout | Liberty's limits | 7 pins over slew (one reset net), 2 over capacitance (300 fF); fanout met; the scan_en_i pad output now passes | r13 |
-| Clock slew at typical | 150 ps | 211 ps on 7 pins | r13 |
-| Power of the workload | estimated 80 to 100 mW at typical | 79.2 mW | r13 |
-| Static IR drop | 1.6% at the workload's power | 0.74% on VDD, 0.77% on VSS | r13 |
-| Supply current density | under 70% of the DC limit at 1.25 times the workload | 62.0% worst (Metal1), every grid segment judged | r13, own check |
-| DRC | clean | one window under the Metal1 density (M1Fil.h), for the decap that the ECO stage removed; every other rule clean | r13 |
-| LVS | clean | 26 of 26 | r13 |
-| Antennas | none | 1 net, ratio 307 on Metal2 (limit 200) | r13 |
-| Routing overflow, detailed-route violations | none | 0, 0 | r13 |
-| Signal routing on Metal1 to Metal5 | only the bond pads above | met (own check, stand-in for the tool: row) | r13, own check |
-| Decap | at least 5% of row area | 0.00% (removed by the ECO stage; 6.00% in r14 and r15) | r13, own check |
-| Spare groups | one per 150 um square with rows | 224 of 224 squares | r13, own check |
-| Scan chains | four of equal length, shifted on the netlist | 4 x 2,171, shift passes | r13, own check |
-| Four-state reset, BIST on the netlist | pass | pass | r13, own checks |
+| Die area (locked goal) | at most 10,758,400 um2 | 10,758,400 um2 (3,280 um square) | r18 |
+| Utilization | 53% | 52.87% | r18, own check |
+| Setup, func and bist, slow corner | 0 ns or better | -0.466 ns, 57 endpoints (pending, six attempts) | r18 |
+| Setup, func, typical and fast corners | 0 ns or better | +3.33 ns, +5.36 ns | r18 |
+| Recovery and removal | 0 ns or better | met | r18 |
+| Hold, every mode, every corner | 0 ns or better | met, +0.014 ns at the fast corner | r18 |
+| Shift mode, every corner | met | met | r18 |
+| Slew, capacitance, fanout | Liberty's limits | met (the 27 board-facing pad pins are not judged) | r18 |
+| Clock slew at typical | 150 ps | 61.2 ps | r18 |
+| Power of the workload | estimated 80 to 100 mW at typical | 79.55 mW | r18 |
+| Static IR drop | 1.6% at the workload's power | 0.72% on VDD, 0.76% on VSS | r18 |
+| Supply current density | under 70% of the DC limit at 1.25 times the workload | 52.7% worst (Metal1), every grid segment judged | r18, own check |
+| DRC | clean | clean: 863 rules and density, no marker | r18 |
+| LVS | clean | 26 of 26 | r18 |
+| Antennas | none | none | r18 |
+| Routing overflow, detailed-route violations | none | 0, 0 | r18 |
+| Signal routing on Metal1 to Metal5 | only the bond pads above | met (own check, stand-in for the tool: row) | r18, own check |
+| Decap | at least 5% of row area | 6.00% | r18, own check |
+| Spare groups | one per 150 um square with rows | 224 of 224 squares | r18, own check |
+| Scan chains | four of equal length, shifted on the netlist | 4 x 2,171, shift passes | r18, own check |
+| Four-state reset, BIST on the netlist | pass | pass | r18, own checks |
 
 ## Release 1.0
 
@@ -88,20 +91,66 @@ final netlist of r13. The record is `runs/r13.rst`, with the power record
 `runs/power_r13.rst`, the pad list `doc/pads.rst` and the integration notes
 `doc/integration.rst`.
 
-## After release 1.0: runs r14 and r15
+## After release 1.0: runs r14 to r18
 
 Two faults of r13's ECO stage were mended after the release: its setup
 repair, whose rerouted nets cost 0.225 ns (commit `7e27e66`), and
 `remove_fillers`, which took every decap cell out (`db21c38`). Run r14
-reran the mended stage and the GDS on r13's routed database: the decap
-stayed (6.00%), but its reroute of 140 nets for slew and antennas took the
-slow corner from -0.442 to -0.714 ns and left the antenna net, so since
-commit `a540af2` only a hold miss reopens the routed database. Run r15 is
-r13's routed database through that stage (unchanged, hold +0.022 ns) and
-the GDS, the best routed database so far, checked with `signoff run --only
-slack,electrical,clocks,antenna,drc`: setup -0.442 ns on 39 endpoints (r13 -0.667 ns), hold and capacitance met, and the same clock slew, reset-net slew and antenna misses as r13. Its drc had not ended when this was written; the density deck within it
-had, and its report holds no marker (r13: one Metal1 window). Neither run is a full
-`make signoff`; `runs/r13.rst` records both.
+reran the mended stage on r13's routed database, and its reroute of 140
+nets took the slow corner from -0.442 to -0.714 ns; run r15 left r13's
+routed database unchanged (setup -0.442 ns on 39 endpoints). `runs/r13.rst`
+records both.
+
+Run r16 rebuilt the flow of commit `5a69719` on a new machine and read the
+same figures as r13 and r15 at every stage. Its misses were traced to their
+causes (`runs/r16.rst`):
+
+- Clock slew: trunk buffers legalized to the far side of the bank 3 and
+  age plane row drove leaf buffers up to 1,340 um away, and the bank 0 BIST
+  collar flop hung 500 um from a trunk buffer. The tree stage now repeats
+  far sinks of inner clock nets and moves leaf drivers whatever dummy load
+  the tree builder hung on them (commit `d9d2d99`).
+- Slew: the test_mode_i pad drove its loads directly (now buffered), and
+  two 1x gates drove 440 and 720 um: one read light on global-route
+  parasitics, the other was left over by the global-route setup repair. A
+  second slew repair with a 30% margin follows that repair (`1120023`).
+- Antenna: the router's diodes for a gate in the south strip were legalized
+  outside the strip, 430 um from the gate. Each strip gate on a net from
+  over 200 um now gets a diode beside it, in the strip's group, before
+  routing (`1120023`).
+- ECO stage: in trial r17 a 0.017 ns hold miss opened it, and its design
+  repair rebuilt the core reset fanout and cost 0.24 ns of setup. It now
+  repairs hold only and reroutes only the changed pins' nets (`de901a5`).
+
+Trial r17 ran these fixes from r16's placement; sign-off on it found every
+item met but setup (-0.466 ns on 57 endpoints). Run r18 is the closure run
+below.
+
+## Closure run r18
+
+A clean clone of `1120023` ran the flow to detailed routing; it was then
+fast-forwarded to `ffc6230` (the ECO stage of `de901a5` and the pending
+list, nothing that an earlier stage reads) and ran `make signoff
+SIGNOFF_ARGS=--record PADS_DOC_RUN=r18`. Make compares inputs by content,
+so the stages to detailed routing stood, and the ECO stage, the GDS and the
+whole sign-off ran from that commit. `runs/r18.rst` gives the timeline.
+
+The sign-off command (`-j 8 --record`, 02:38 to about 04:05, most of it the kit's
+extra DRC rules) ended:
+
+    SIGNOFF OPEN gadolinite (not signed off): 26 passed; open: routing, slack; not applicable: lock, frozen, rebuilt, levels, faults, record
+
+The two open checks are the pending rows: setup at the slow corner in func
+and bist, -0.466 ns on 57 bank merge endpoints (six attempts, below), and
+the routing check's top-layer item, which counts the 58 bond pads' own
+TopMetal2 pins as signal nets (`tool:`; `make check-top-layer` stands in and
+passes). Everything else passes: hold in every mode and corner (+0.014 ns
+at the fast corner), slew, capacitance and fanout, clock slew (61.2 ps at
+typical), antennas, drc (863 rules and density), lvs 26 of 26, ir (0.72% on
+VDD, 0.76% on VSS), power (79.55 mW), gatesim 22 of 22, equiv and rtl,
+mutants, coverage and the locked die-area goal. The `--record` renewed
+`runs/signoff.csv`; the lock check reads N/A from a clone outside the
+development folder. The own checks pass on r18's files (`runs/r18.rst`).
 
 ## What is closed and what is open
 
@@ -116,16 +165,18 @@ Closed:
   eleven runs on the RTL, the synthesized and the final netlist.
 - The flow from RTL to GDS (`make final`): pads, macro rows, power grid, scan
   flops, spare groups on the 150 um grid, four stitched chains of equal
-  length, clock tree with the gated branches brought level, repair with
-  each corner's wire capacitance as sign-off extracts it, decap, routing,
-  antenna repair, an ECO stage that repairs hold, slew and antennas on the
-  routed database, seal ring and density fill.
-- `make signoff` from a clean checkout (r13) and the release run; `make
-  handoff` builds and reads back every view.
+  length, clock tree with the gated branches brought level and far trunk
+  sinks repeated, repair with each corner's wire capacitance as sign-off
+  extracts it, slew repair after the global-route setup repair, antenna
+  diodes for the south strip, decap, routing, antenna repair, an ECO stage
+  that repairs hold on the routed database, seal ring and density fill.
+- `make signoff` from a clean checkout (r13, r18) and the release run (r13);
+  `make handoff` builds and reads back every view.
 - The flow reads the same slack as sign-off on the same layout (r11: -0.611
-  ns and -0.004 ns in both), where r8's flow read 0.35 ns better.
-- Hold in every mode and corner (r13, +0.021 ns), the scan_en_i pad's slew,
-  and every check of r8 that passed.
+  ns and -0.004 ns in both; r17 and r18: -0.466 ns in both).
+- Hold in every mode and corner, slew, capacitance and fanout, clock slew
+  (61 ps at typical where r13 read 211 ps), antennas, and the other checks
+  that pass in r18 (section above).
 - The project's own checks (`make check-own`): scan shift through every
   chain, a four-state reset simulation, BIST on the netlist, utilization,
   decap share, spare groups, pad sides, supply current density over every
@@ -133,40 +184,50 @@ Closed:
   failing on a bad input by `make test-own-checks`. `make clock-figures`
   gives the clock tree figures of each corner, and is shown failing too.
 
-Open, each in `signoff/pending` with its figure (run r13):
+Open, each in `signoff/pending` with its figure (run r18):
 
-- Setup at the slow corner, -0.667 ns on 76 endpoints in func and bist
-  (r15: -0.442 ns on 39). Four attempts are recorded (r8, r9, the chain-removal
-  probe, r10 and r13); the limit is the depth of the bank merge logic, about
-  50 cells, at the slow corner with maximum RC, and the register response
-  paths from the core reset synchronizer.
-- Clock slew of 211 ps on 7 pins at the typical corner (limit 150).
-- Slew on 7 pins at the slow corner, one reset net, and capacitance on 2
-  buffers that the ECO stage put in.
-- One net over the antenna ratio on Metal2 (307 against 200). Each of the
-  router's repair rounds put a diode in and the ratio stayed (r13, r14); a
-  Metal2 break at global routing is the next fix.
-- Metal1 density in one window, and the decap share (0%), both from the
-  decap that r13's ECO stage removed (mended: 6.00% in r14 and r15, and r15's density report has no marker).
+- Setup at the slow corner, -0.466 ns on 57 bank merge endpoints in func
+  and bist (banks 6 and 4). Six attempts are recorded (`signoff/pending`,
+  `runs/r10.rst`, `runs/r16.rst`): repair with the buffer move (r8), chain
+  removal live and in a fresh session (r9 and a probe), repair without the
+  buffer move with each corner's capacitance (r10, r13, r16), the tree's far
+  trunk sinks repeated (r17), and Booth multipliers at synthesis (a probe:
+  -0.822 ns after the tree against -0.490 ns, not taken). The limit is the
+  merge logic itself: about 7 ns of the 9.5 ns period with no wire at the
+  slow corner, plus the gather and broadcast across the 620 um of a bank's
+  data pins. Closing it needs the merge split over two stages, an RTL change
+  that the freeze allows only with the bench, both protocol models and
+  equivalence run again.
 - The bond pads' TopMetal2 ports, which the routing check counts as signal
   nets above Metal5. This is a fault of the check, listed as `tool:`;
-  `make check-top-layer` stands in for it and passes (r13).
+  `make check-top-layer` stands in for it and passes (r18). Tried
+  again with signoff 1.6d in r16 and r18.
 
 Known weaknesses:
 
-- The ECO stage's router spends a full pass on each antenna round, and its
-  rounds did not mend the one antenna net (r13, r14).
-- The hold repair after the tree still puts about 1,300 delay cells in,
-  mostly on scan inputs at the fast corner; the cause of the rest is not
-  traced (probes comparing one and two corners in a session crashed).
+- The hold repair after the tree still puts about 1,040 delay cells in
+  (1,300 before r17), mostly on scan inputs at the fast corner; the cause of
+  the rest is not traced (probes comparing one and two corners in a session
+  crashed).
+- A routed hold miss of a few ps reopens the routed database: in r18 43
+  hold cells and 84 rerouted nets, with setup unchanged. Each antenna round
+  there costs a full detailed-route pass.
+- The bank 4 registers below the macro stack arrive later than most, since
+  their clock comes round the row; the repeaters mend the slew only.
+- Run r18's clone was fast-forwarded once, between detailed routing and the
+  ECO stage (section above), so its flow to detailed routing ran from
+  commit `1120023` and the rest from `ffc6230`.
 - Decap is spread evenly over free sites rather than by the drop map,
   because the kit's insert_decap stopped or crashed at this size.
 - The queue depth is 8, above the depth nearest the 32,000-cell target,
   because depth 4 paused the port (see the specification).
 - The netlist testbenches of the own checks (`signoff/checks/*_tb.sv`) each
   repeat the same 60-line instance of the chip instead of sharing one file.
+- The new clock buffer procedure repeats the buffer-at-centre lines of
+  `gad_buffer_tree` in `flow/lib/util.tcl` (the duplicates tool's one pair
+  for this change), left so that the tree of r18 stays as run.
 - Sign-off's lock check compares with the locked limits only from the
-  development checkout; from a clone elsewhere it reads N/A (r8, r13).
+  development checkout; from a clone elsewhere it reads N/A (r8, r13, r18).
 - `make test-handoff-read` shows the hand-off readback failing on faulty
   views, but `make test-own-checks` does not run it.
 
@@ -184,7 +245,7 @@ sign-off command, the own checks and the clock figures, regenerates the pad
 list, and writes the hand-off views (GDS, LEF, Liberty at the slow, typical
 and fast corners, netlists with and without physical cells, SPEF, SDC) to
 `build/handoff` and reads each back. The flow takes about 100 minutes on 8
-threads and the sign-off command about 60 to 100 (r13, r8); the command
+threads (76 in r16) and the sign-off command about 60 to 100 (r13, r8); the command
 needs about 13 GB of memory, so two of them do not fit beside a flow on a
 47 GB machine (r13). With `SIGNOFF_ARGS=--record` it renews
 `runs/signoff.csv`, which the sign-off command's record check compares
