@@ -136,7 +136,11 @@ netlist:
 ================
 
 ``make clock-figures`` and ``make pads-doc`` (``doc/pads.rst``, now from
-r18's database) passed. ``make handoff``, the run's last step, was still
-writing the views when this record was written; release 1.0's views are
-those of r13.
-
+r18's database) passed. ``make handoff`` wrote every view to
+``build/handoff`` and read each back: 14 of 14 passed (the netlist linked
+with 59,341 instances and no warning, the LEF, the physical netlist, the
+GDS with seal ring and fill, Liberty at the slow, typical and fast corners
+with clock-to-output ordered fast < typical < slow on all 23 outputs, SPEF
+of each corner with no unannotated wired net, and the SDC of each mode).
+The run ended ``signoff: 5 passed, 0 failed`` (signoff-run, check-own,
+clock-figures, pads-doc, handoff) at 04:15.

@@ -150,7 +150,10 @@ typical), antennas, drc (863 rules and density), lvs 26 of 26, ir (0.72% on
 VDD, 0.76% on VSS), power (79.55 mW), gatesim 22 of 22, equiv and rtl,
 mutants, coverage and the locked die-area goal. The `--record` renewed
 `runs/signoff.csv`; the lock check reads N/A from a clone outside the
-development folder. The own checks pass on r18's files (`runs/r18.rst`).
+development folder. The run's other steps passed too (`signoff: 5 passed,
+0 failed`): the own checks on r18's files, the clock figures, the pad list
+(`doc/pads.rst`, now from r18) and the hand-off views, 14 of 14 read back
+(`runs/r18.rst`).
 
 ## What is closed and what is open
 
