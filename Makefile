@@ -173,9 +173,8 @@ $(FLOW_STAMPS)/eco.done: $(FLOW_STAMPS)/eco.hash $(FLOW_STAMPS)/route.done
 	$(FLOW_ORFS) run RUN_SCRIPT=$(abspath flow/gadolinite/eco_extract.tcl) RUN_LOG_NAME_STEM=5_4_extract \
 	  GAD_ECO_ODB=5_routed.odb GAD_ECO_LABEL=routed
 	$(FLOW_ORFS) run RUN_SCRIPT=$(abspath flow/gadolinite/eco.tcl) RUN_LOG_NAME_STEM=5_5_eco || { \
-	  echo "ECO FAILED, see $(FLOW_LOGS)/5_5_eco.log; the routed database goes on unrepaired" \
-	    | tee -a $(FLOW_ORFS_REPORTS)/5_eco.rpt; \
-	  cp $(FLOW_RESULTS)/5_routed.odb $(FLOW_RESULTS)/5_eco.odb; }
+	  echo "ECO FAILED, see $(FLOW_LOGS)/5_5_eco.log" | tee -a $(FLOW_ORFS_REPORTS)/5_eco.rpt; \
+	  exit 1; }
 	$(FLOW_ORFS) run RUN_SCRIPT=$(abspath flow/gadolinite/eco_extract.tcl) RUN_LOG_NAME_STEM=5_6_extract \
 	  GAD_ECO_ODB=5_eco.odb GAD_ECO_LABEL=repaired
 	cat $(FLOW_ORFS_REPORTS)/5_eco.rpt
@@ -258,7 +257,7 @@ SIGNOFF_OUT    = build/signoff/gadolinite
 # A deciding run renews runs/signoff.csv with SIGNOFF_ARGS=--record.
 SIGNOFF_ARGS  ?=
 HANDOFF        = build/handoff
-SIGNOFF_STEPS  = signoff-run check-own clock-figures pads-doc handoff
+SIGNOFF_STEPS  = signoff-run check-own clock-figures pads-doc handoff test-own-checks
 
 .PHONY: signoff signoff-run handoff $(SIGNOFF_STEPS)
 

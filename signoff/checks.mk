@@ -19,6 +19,7 @@ CHECK_FOUR_STATE_NETLIST ?= $(CHECK_RESULTS)/6_final.v
 CHECK_BIST_NETLIST       ?= $(CHECK_RESULTS)/6_final.v
 CHECK_LAYOUT_ODB         ?= $(CHECK_RESULTS)/6_final.odb
 CHECK_LAYOUT_BARE_ODB    ?= $(CHECK_RESULTS)/3_place.odb
+CHECK_LAYOUT_FLOOR_ODB   ?= $(CHECK_RESULTS)/2_floorplan.odb
 CHECK_PADS               ?= flow/gadolinite/pads.csv
 CHECK_CURRENT_DIR        ?= $(CHECK_SIGNOFF)/ir
 CHECK_CURRENT_ODB        ?= $(CHECK_RESULTS)/6_final.odb
@@ -109,6 +110,11 @@ clock-figures:
 # non-zero and print FAIL for the item that the case names after 'expect:'.
 CHECK_CASES = $(CHECK_BUILD)/cases
 
+# The hand-off readback needs the views of make handoff and fails without them.
+CHECK_CASE_TARGETS = $(addprefix test-own-,scan_shift four_state bist_netlist layout_bare layout_pads \
+                       current_density current_density_unjudged top_layer clock_figures) \
+                     test-handoff-read
+
 define CHECK_EXPECT
 status=0; ( $(2) ) > $(CHECK_CASES)/$(1).log 2>&1 || status=$$?; \
 for item in $$(sed -n 's/^# expect: *//p' $(3)); do \
@@ -120,10 +126,9 @@ done
 endef
 
 test-own-checks:
-	@mkdir -p $(CHECK_CASES)
 	@failed=""; \
-	for case in scan_shift four_state bist_netlist layout_bare layout_pads current_density current_density_unjudged top_layer clock_figures; do \
-	  $(CHECK_MAKE) test-own-$$case || failed="$$failed $$case"; \
+	for target in $(CHECK_CASE_TARGETS); do \
+	  $(CHECK_MAKE) $$target || failed="$$failed $$target"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "test-own-checks: not shown failing:$$failed"; exit 1; fi; \
 	echo "test-own-checks: every check failed on its bad input"
@@ -132,27 +137,32 @@ test-own-checks:
         test-own-layout_pads test-own-current_density
 
 test-own-scan_shift:
+	@mkdir -p $(CHECK_CASES)
 	@$(CHECK_PYTHON) $(CHECK_DIR)/netlist_fault.py $(CHECK_SCAN_NETLIST) tests/cases/check_scan_shift_broken.txt \
 	  $(CHECK_CASES)/scan_shift_broken.v --chains $(CHECK_SCAN_CHAINS)
 	@$(call CHECK_EXPECT,scan_shift,$(CHECK_MAKE) check-scan-shift \
 	  CHECK_SCAN_NETLIST=$(CHECK_CASES)/scan_shift_broken.v CHECK_BUILD=$(CHECK_CASES),tests/cases/check_scan_shift_broken.txt)
 
 test-own-four_state:
+	@mkdir -p $(CHECK_CASES)
 	@$(CHECK_PYTHON) $(CHECK_DIR)/netlist_fault.py $(CHECK_FOUR_STATE_NETLIST) \
 	  tests/cases/check_four_state_divider.txt $(CHECK_CASES)/four_state_divider.v
 	@$(call CHECK_EXPECT,four_state,$(CHECK_MAKE) check-four-state \
 	  CHECK_FOUR_STATE_NETLIST=$(CHECK_CASES)/four_state_divider.v CHECK_BUILD=$(CHECK_CASES),tests/cases/check_four_state_divider.txt)
 
 test-own-bist_netlist:
+	@mkdir -p $(CHECK_CASES)
 	@$(call CHECK_EXPECT,bist_netlist,cd $(CHECK_DIR) && $(CHECK_PYTHON) bist_netlist.py \
 	  $(abspath $(CHECK_BIST_NETLIST)) --build $(abspath $(CHECK_BUILD))/bist_netlist --threads $(CHECK_THREADS) \
 	  --stuck $$(sed -n 's/^stuck //p' $(abspath tests/cases/check_bist_netlist_stuck.txt)),tests/cases/check_bist_netlist_stuck.txt)
 
 test-own-layout_bare:
+	@mkdir -p $(CHECK_CASES)
 	@$(call CHECK_EXPECT,layout_bare,$(CHECK_MAKE) check-layout-figures \
-	  CHECK_LAYOUT_ODB=$(CHECK_LAYOUT_BARE_ODB),tests/cases/check_layout_figures_bare.txt)
+	  CHECK_LAYOUT_ODB=$(CHECK_LAYOUT_FLOOR_ODB),tests/cases/check_layout_figures_bare.txt)
 
 test-own-layout_pads:
+	@mkdir -p $(CHECK_CASES)
 	@$(call CHECK_EXPECT,layout_pads,$(CHECK_OPENROAD) -no_init -no_splash -exit -threads $(CHECK_THREADS) \
 	  -python $(CHECK_DIR)/layout_figures.py $(CHECK_LAYOUT_ODB) --pads $(CHECK_PADS) \
 	  --pads-override tests/cases/check_layout_figures_pads.csv,tests/cases/check_layout_figures_pads.csv)
@@ -160,6 +170,7 @@ test-own-layout_pads:
 .PHONY: test-own-top_layer
 
 test-own-top_layer:
+	@mkdir -p $(CHECK_CASES)
 	@$(CHECK_OPENROAD) -no_init -no_splash -exit -threads $(CHECK_THREADS) -python $(CHECK_DIR)/top_layer.py \
 	  $(CHECK_TOP_LAYER_ODB) --write-faulted $(CHECK_CASES)/top_layer_faulted.odb \
 	  --fault-layer $$(sed -n 's/^layer //p' tests/cases/check_top_layer_topmetal1.txt)
@@ -167,6 +178,7 @@ test-own-top_layer:
 	  CHECK_TOP_LAYER_ODB=$(CHECK_CASES)/top_layer_faulted.odb,tests/cases/check_top_layer_topmetal1.txt)
 
 test-own-current_density:
+	@mkdir -p $(CHECK_CASES)
 	@$(CHECK_PYTHON) $(CHECK_DIR)/current_density.py $(CHECK_CURRENT_DIR) --lef $(CHECK_TECH_LEF) \
 	  --write-scaled $(CHECK_CASES)/current_scaled \
 	  --factor $$(sed -n 's/^scale //p' tests/cases/check_current_density_scaled.txt)
@@ -176,6 +188,7 @@ test-own-current_density:
 .PHONY: test-own-current_density_unjudged
 
 test-own-current_density_unjudged:
+	@mkdir -p $(CHECK_CASES)
 	@$(CHECK_PYTHON) $(CHECK_DIR)/current_density.py $(CHECK_CURRENT_DIR) --lef $(CHECK_TECH_LEF) \
 	  --write-scaled $(CHECK_CASES)/current_unjudged --add tests/cases/check_current_density_unjudged.txt
 	@$(call CHECK_EXPECT,current_density_unjudged,$(CHECK_MAKE) check-current-density \

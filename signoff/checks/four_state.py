@@ -70,10 +70,10 @@ def simulate(design, cells, folder, label, plusargs, seconds):
     sram = [gatesim.SRAM_MODELS / name for name in gatesim.SRAM_WRAPPERS + gatesim.SRAM_CORES]
     sources = [gatesim.CHECKS / "four_state_tb.sv", gatesim.ROOT / "tb" / "gad_tb_spi.sv", design,
                CELL_PRIMITIVES, cells, *PAD_MODELS, *sram]
-    require(sources)
+    require([*sources, gatesim.CHIP_INSTANCE])
     binary = folder / f"{label}.vvp"
-    gatesim.run([gatesim.tool("iverilog"), "-g2012", "-DFUNCTIONAL", "-s", "four_state_tb", "-o", str(binary),
-                 *map(str, sources)], folder / f"iverilog_{label}.log", 900)
+    gatesim.run([gatesim.tool("iverilog"), "-g2012", "-DFUNCTIONAL", f"-I{gatesim.CHECKS}", "-s", "four_state_tb",
+                 "-o", str(binary), *map(str, sources)], folder / f"iverilog_{label}.log", 900)
     return gatesim.run([gatesim.tool("vvp"), "-n", str(binary), *plusargs], folder / f"{label}.log", seconds)
 
 

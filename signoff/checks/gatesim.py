@@ -23,6 +23,7 @@ SRAM_WRAPPERS = ["RM_IHPSG13_1P_1024x64_c2_bm_bist.v",
 SRAM_CORES = ["RM_IHPSG13_1P_core_behavioral_bm_bist.v",
               "RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v"]
 OWN_MODELS = [CHECKS / "sg13g2_slgcp_1.v", CHECKS / "sg13g2_io_stubs.v", CHECKS / "bondpad_70x70.v"]
+CHIP_INSTANCE = CHECKS / "chip_instance.svh"
 
 BUILD_SECONDS = 1800
 
@@ -147,8 +148,8 @@ def build(netlist, testbench, top, folder, threads, extra_sources=()):
             raise CheckError(f"missing {path}")
         wrappers.append(path)
 
-    sources = [Path(testbench), *map(Path, extra_sources), netlist, *OWN_MODELS, *wrappers,
-               *(SRAM_MODELS / name for name in SRAM_CORES), CELL_LIBERTY, Path(__file__)]
+    sources = [Path(testbench), CHIP_INSTANCE, *map(Path, extra_sources), netlist, *OWN_MODELS,
+               *wrappers, *(SRAM_MODELS / name for name in SRAM_CORES), CELL_LIBERTY, Path(__file__)]
     for path in sources:
         if not path.is_file():
             raise CheckError(f"missing {path}")
@@ -164,7 +165,7 @@ def build(netlist, testbench, top, folder, threads, extra_sources=()):
         shutil.rmtree(folder / "obj")
     command = [verilator, "--binary", "--timing", "-j", str(threads), "--build-jobs", str(threads),
                "-Wno-fatal", "-Wno-lint", "-Wno-style", "--x-assign", "unique", "--x-initial", "unique",
-               "+define+FUNCTIONAL", "--top-module", top, "--Mdir", str(folder / "obj"), "-o", top,
+               "+define+FUNCTIONAL", f"-I{CHECKS}", "--top-module", top, "--Mdir", str(folder / "obj"), "-o", top,
                str(testbench), *map(str, extra_sources), str(netlist), str(cells),
                *map(str, OWN_MODELS), *map(str, wrappers), *map(str, cores)]
     run(command, folder / "verilator.log", BUILD_SECONDS)

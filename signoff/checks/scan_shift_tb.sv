@@ -15,42 +15,21 @@ module scan_shift_tb;
   // Pins
   // ==========================================================================
 
-  logic        clk_i     = 1'b0;
-  logic [3:0]  scan_in_i = 4'h0;
-  wire  [3:0]  scan_out_o;
-  wire         vid_pause_o;
-  wire         vid_clk_o;
-  wire         rd_clk_o;
-  wire  [15:0] rd_data_o;
-  wire         rd_valid_o;
-  wire         rd_sof_o;
-  wire         rd_stale_o;
-  wire         spi_miso_o;
+  logic        clk_i       = 1'b0;
+  wire         rst_n_i     = 1'b1;
+  wire         vid_clk_i   = 1'b0;
+  wire  [15:0] vid_data_i  = 16'h0000;
+  wire         vid_valid_i = 1'b0;
+  wire         vid_hdr_i   = 1'b0;
+  wire         rd_ready_i  = 1'b0;
+  wire         spi_sclk_i  = 1'b0;
+  wire         spi_cs_n_i  = 1'b1;
+  wire         spi_mosi_i  = 1'b0;
+  wire         scan_en_i   = 1'b1;
+  logic [3:0]  scan_in_i   = 4'h0;
+  wire         test_mode_i = 1'b1;
 
-  gadolinite dut (
-    .clk_i       (clk_i),
-    .rst_n_i     (1'b1),
-    .vid_clk_i   (1'b0),
-    .vid_data_i  (16'h0000),
-    .vid_valid_i (1'b0),
-    .vid_hdr_i   (1'b0),
-    .vid_pause_o (vid_pause_o),
-    .vid_clk_o   (vid_clk_o),
-    .rd_clk_o    (rd_clk_o),
-    .rd_data_o   (rd_data_o),
-    .rd_valid_o  (rd_valid_o),
-    .rd_sof_o    (rd_sof_o),
-    .rd_stale_o  (rd_stale_o),
-    .rd_ready_i  (1'b0),
-    .spi_sclk_i  (1'b0),
-    .spi_cs_n_i  (1'b1),
-    .spi_mosi_i  (1'b0),
-    .spi_miso_o  (spi_miso_o),
-    .scan_en_i   (1'b1),
-    .scan_in_i   (scan_in_i),
-    .scan_out_o  (scan_out_o),
-    .test_mode_i (1'b1)
-  );
+`include "chip_instance.svh"
 
   // ==========================================================================
   // Shift
