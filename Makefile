@@ -279,6 +279,7 @@ signoff-run: $(FLOW_STAMPS)/final.done
 
 -include signoff/handoff.mk
 -include signoff/checks.mk
+include tests/merge/merge.mk
 
 # ============================================================================
 # Protocol models
@@ -407,7 +408,7 @@ model-clean-ingress:
 CI_CORES         ?= 8
 CI_SIGNOFF_CORES ?= 6
 CI_PLACED         = $(FLOW_RESULTS)/3_place.odb
-CI_FLOW_STEPS     = ci-flow ci-floorplan ci-floorplan-test ci-early
+CI_FLOW_STEPS     = ci-merge ci-flow ci-floorplan ci-floorplan-test ci-early
 CI_LOG            = build/ci
 
 .PHONY: ci ci-signoff $(CI_FLOW_STEPS)
@@ -439,6 +440,9 @@ ci:
 ci-signoff:
 	signoff run signoff/gadolinite.toml -j $(CI_SIGNOFF_CORES) --only lock,design,bench,coverage,mutants \
 	  --out build/signoff/ci
+
+ci-merge:
+	$(MAKE) --no-print-directory check-merge test-check-merge
 
 ci-flow:
 	$(MAKE) --no-print-directory flow-ci FLOW_CORES=$(CI_CORES)

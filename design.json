@@ -6,6 +6,7 @@
     "rtl/gad_bist_collar_2p.sv",
     "rtl/gad_sram_2p_1024x32.sv",
     "rtl/gad_age_plane.sv",
+    "rtl/gad_bank_merge_terms.sv",
     "rtl/gad_bank_merge.sv",
     "rtl/gad_clock_gate.sv",
     "rtl/gad_bank_queue.sv",

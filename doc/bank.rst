@@ -27,9 +27,9 @@ following table.
 Cycle  Stage    Action
 =====  =======  =====================================================================
 t      R        pop, credit pulse; the address drives the SRAM when the update reads
-t+1    D        SRAM output captured in registers at the macro pins; source for M chosen
-t+2    M        one cell merged into the source word
-t+3    W        merged word written with the bit mask of its lane; history updated
+t+1    D        SRAM output captured in registers at the macro pins; source and lane for M chosen
+t+2    M        cell gathered from its source word and merged; source word registered
+t+3    W        merged cell inserted into the source word, written with the bit mask of its lane; history updated
 =====  =======  =====================================================================
 
 The D registers have no logic in front of them, because the SRAM clock to
@@ -49,8 +49,12 @@ The head skips its read only when an update to the same word entered R in one
 of the three previous cycles, which is when that word is in D, M or W. In M it
 takes the word from the youngest older update to the same word in W or in the
 history of the last two written words, and from the D registers only when
-there is none. The choice is made in D and registered as one bit a source, so
-that M gates each candidate word with its own register bit. A run of updates to one
+there is none. The choice is made in D and registered as one bit a source,
+with the lane as a one-hot. M gathers the 8-bit cell of the update from the
+chosen word with these bits and passes the whole source word on to W. When the
+update in W wrote the same cell, the cell comes from ``w_cell``, the merged
+cell that W holds beside the merge logic, so that a run of updates to one cell
+never crosses the SRAM pins between merges. A run of updates to one
 word merges one cell a cycle. Updates to different words share the port
 between reads and writes, in bursts of three reads and three writes, and merge
 one cell every two cycles.
@@ -76,13 +80,21 @@ QUEUE_DEPTH    Accepted, rays along y  Peak FIFO fill
 =============  ======================  ===============
 
 The merge is exact integer arithmetic. Maximum keeps the larger of cell and
-sample. Blend gives ``c + trunc((v - c) w / 256)``. With the product
-``p = (v - c) w``, this is ``c`` plus bits 15 to 8 of ``p``, plus 1 when ``p``
-is negative and its low byte is not 0. The low byte therefore feeds a zero
-test and no adder.
+sample. Blend gives ``c + trunc((v - c) w / 256)``, which M forms as one
+multiply-add,
 
-The merged cell enters its word through one multiplexer a lane, selected by a
-compare of the lane with a constant. A variable part-select on the left side
+    ``floor((c (256 - w) + v w + 255 [v < c]) / 256)``.
+
+The row of 255 turns the floor into a truncation when the sample is below the
+cell, and the sum fits in 16 bits because ``256 - w`` and ``w`` add to 256. The
+cell enters the partial products at once, with no subtraction in front, and
+the compare ``v < c`` serves both modes. The identity holds for every cell,
+sample and weight, and the exhaustive merge check of the verification plan
+(section 7) compares the RTL with the formula of the interface specification
+over all of them.
+
+In W the merged cell enters the source word through one multiplexer a lane,
+selected by a compare of the lane with a constant. A variable part-select on the left side
 gives the same logic in synthesis, but Yosys writes it out as a select with a
 negative start, which Verilator reads as 0. The mutants check simulates the
 RTL in that written form, where such a merge would store 0 in lanes 1 to 7.

@@ -122,10 +122,15 @@ module gad_bank #(
   logic        m_blend;
   logic [7:0]  m_weight;
   source_t     m_source;
+  logic        m_select_cell;
+  logic        m_select_neighbour;
+  logic [7:0]  m_lane_select;
 
   logic        w_valid;
   logic [9:0]  w_word;
   logic [2:0]  w_lane;
+  logic [63:0] w_base;
+  logic [7:0]  w_cell;
   logic [63:0] w_data;
 
   logic        recent_valid;
@@ -136,8 +141,16 @@ module gad_bank #(
   logic [63:0] older_data;
 
   logic [63:0] capture;
-  logic [63:0] merged;
   source_t     source;
+  logic [15:0] sample_weight;
+  logic [8:0]  keep;
+  logic [63:0] source_word;
+  logic [7:0]  source_cell;
+  logic [7:0]  merged_cell;
+  logic [7:0]  select_write;
+  logic [7:0]  select_recent;
+  logic [7:0]  select_older;
+  logic [7:0]  select_capture;
 
   // ==========================================================================
   // Issue
@@ -275,16 +288,20 @@ module gad_bank #(
     d_blend  <= head_entry[8];
     d_weight <= head_entry[7:0];
 
-    m_word   <= d_word;
-    m_lane   <= d_lane;
-    m_sample <= d_sample;
-    m_blend  <= d_blend;
-    m_weight <= d_weight;
-    m_source <= source;
+    m_word              <= d_word;
+    m_lane              <= d_lane;
+    m_sample            <= d_sample;
+    m_blend             <= d_blend;
+    m_weight            <= d_weight;
+    m_source            <= source;
+    m_select_cell       <= source.write && (m_lane == d_lane);
+    m_select_neighbour  <= source.write && (m_lane != d_lane);
+    m_lane_select       <= 8'b1 << d_lane;
 
     w_word   <= m_word;
     w_lane   <= m_lane;
-    w_data   <= merged;
+    w_base   <= source_word;
+    w_cell   <= merged_cell;
   end
 
   // Source for M, chosen in D from what W and the history will hold a cycle
@@ -307,21 +324,55 @@ module gad_bank #(
   end
 
   // M: merge
-  logic [63:0] source_word;
-
+  // Only the cell crosses to the merge logic, gathered by a lane one-hot
+  // registered in D. A cell merged in the previous cycle comes from w_cell,
+  // a register beside the merge logic, and not from the word at the SRAM
+  // pins.
   assign source_word = ({64{m_source.write}}   & w_data)
                      | ({64{m_source.recent}}  & recent_data)
                      | ({64{m_source.older}}   & older_data)
                      | ({64{m_source.capture}} & capture);
 
-  gad_bank_merge u_merge (
-    .word   (source_word),
-    .lane   (m_lane),
-    .sample (m_sample),
-    .blend  (m_blend),
-    .weight (m_weight),
-    .merged (merged)
+  assign select_write   = {8{m_select_neighbour}} & m_lane_select;
+  assign select_recent  = {8{m_source.recent}}    & m_lane_select;
+  assign select_older   = {8{m_source.older}}     & m_lane_select;
+  assign select_capture = {8{m_source.capture}}   & m_lane_select;
+
+  always_comb begin
+    source_cell = {8{m_select_cell}} & w_cell;
+    for (int index = 0; index < 8; index++) begin
+      source_cell |= ({8{select_write[index]}}   & w_base[8*index +: 8])
+                   | ({8{select_recent[index]}}  & recent_data[8*index +: 8])
+                   | ({8{select_older[index]}}   & older_data[8*index +: 8])
+                   | ({8{select_capture[index]}} & capture[8*index +: 8]);
+    end
+  end
+
+  gad_bank_merge_terms u_merge_terms (
+    .sample        (m_sample),
+    .weight        (m_weight),
+    .sample_weight (sample_weight),
+    .keep          (keep)
   );
+
+  gad_bank_merge u_merge (
+    .stored        (source_cell),
+    .sample        (m_sample),
+    .blend         (m_blend),
+    .sample_weight (sample_weight),
+    .keep          (keep),
+    .result        (merged_cell)
+  );
+
+  // W: the merged word, written to the SRAM and the history. The lane insert
+  // is written over constant part-selects, because Yosys writes a variable
+  // part-select on the left side with a negative start, which Verilator
+  // reads as 0.
+  always_comb begin
+    for (int index = 0; index < 8; index++) begin
+      w_data[8*index +: 8] = (w_lane == 3'(index)) ? w_cell : w_base[8*index +: 8];
+    end
+  end
 
   // ==========================================================================
   // History of the last two written words
