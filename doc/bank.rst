@@ -232,6 +232,43 @@ worst merge path, slack (ns)           -0.607      -0.061
 clk_core TNS (ns)                      -35.3       -0.58
 =====================================  ==========  ==========
 
+1.8 Merge stage after run r18
+-----------------------------
+
+Run r18 missed setup at the slow corner by 0.466 ns on 57 merge endpoints of
+banks 6 and 4. The merge stage then selected the whole source word with one
+register bit a source, gathered the cell from it across the 620 um of a bank's
+data pins, formed the blend as a subtraction in front of the product and
+broadcast the merged cell back to the 64 W registers at the pins. The stage
+was rebuilt as described in section 1.2. Only the cell crosses to the merge
+logic, the blend is one multiply-add with no subtraction in front, and the
+merged cell stays in ``w_cell`` beside the merge logic until W inserts it.
+
+The worst merge path after the clock tree is given in the following table,
+for the database of run r18 and for the placed trial t3 of the rebuilt stage
+(slow corner, propagated clocks, wires estimated from the placement, the same
+script for both). The flow's repair stops at a setup margin of 0.3 ns, so the
+segments show what it left on each path rather than the depth of the logic.
+
+=========================================  ==============  ==============
+Segment (ns)                               r18, bank 4     t3, bank 7
+=========================================  ==============  ==============
+launch clock latency                       3.792           3.424
+clock to output of the select register     0.403           0.317
+select fanout buffers                      0.673           1.329
+word select and cell gather                1.259           1.346
+cell fanout into the arithmetic            (in gather)     0.572
+blend arithmetic and mode select           5.319           4.730
+lane insert and broadcast to W             0.885           none
+required time at the endpoint              12.111          12.219
+slack                                      -0.220          +0.500
+=========================================  ==============  ==============
+
+The path of r18 ends at ``w_data[63]`` and that of t3 at ``w_cell[7]``. In r18
+the gather ended in a nand3_1 that drove 279 um across the data pins
+(0.666 ns). The rebuilt stage adds about 430 logic cells a bank, most of them
+in the second product and the cell gather, and 18 flip-flops.
+
 2 Bank pipeline protocol model
 ==============================
 

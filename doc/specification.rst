@@ -83,7 +83,9 @@ first synthesis gave 34,956 logic cells at depth 4, the nearest to 32,000, but
 at depth 4 a bank cannot ride out the three cycles in which it waits for W
 after a run of updates to one word, and the port paused below full rate. The
 depth is therefore 8, the smallest that sustains full rate in every rate case
-of the testbench (see the bank notes).
+of the testbench (see the bank notes). The merge stage of the banks was
+rebuilt after RTL freeze to close setup (bank notes, section 1.8), which
+added 3,421 logic cells in the synthesis of trial t3.
 
 3.1 Projection
 --------------
@@ -113,8 +115,9 @@ Each bank has one single-port SRAM and a queue of 30-bit entries. The pipeline
 has four stages after the queue. In R the address drives the SRAM, which
 samples it at the end of the cycle. In D the SRAM output is captured in
 registers at the macro pins with no logic in between, because the SRAM's clock
-to output is 7.35 ns at the slow corner. M merges the cell, and in W the merged
-word drives the SRAM, which writes it at the end of the cycle. A write therefore
+to output is 7.35 ns at the slow corner. M gathers the cell from its source
+word and merges it, and in W the merged cell is inserted into the source word,
+which drives the SRAM and writes at the end of the cycle. A write therefore
 reaches the SRAM exactly three cycles after its read.
 
 The port takes one operation a cycle, in this order of priority: the write due

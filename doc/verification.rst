@@ -372,22 +372,39 @@ while the SRAMs are disabled                 happens in the two cycles before a 
 BIST port B selected in the write phase      A collar uses port B only for reads, so no SRAM access changes.
 of March elements 2 and 4
 BIST fail flag of bank 0 not cleared at      Only a faulty memory sets the flag, and the SRAM models of the
-start                                        bench have no faults.
+start                                        bench have no faults. A fault forced on a model's output would
+                                             reach inside the design, which the sign-off design check refuses
+                                             in a bench (item bench/inside).
 scrubber non-zero test without stamp bit     A stamp of exactly 128 kept instead of being scrubbed reads
 7 (lane 1)                                   stale, like 0, until the epoch returns to 128, 255 epochs after
                                              the stamp. The age run would need about 127 more epochs (520,000
                                              core cycles, 4.5 s of CPU time).
 scrubber cancel on a stamp write (control)   The stamp of an expired tile must land between the scrub read and
                                              the scrub write of its word, a window of two to four cycles whose
-                                             place is not visible at the pins.
-bank history valid of the older word         It needs a forwarded update to the word written two writes earlier
-(control)                                    in the same bank. A straight ray gives this only behind a queue
-                                             backlog of several cycles, which the runs do not build.
+                                             place is not visible at the pins. Readout reads delay the scrubber
+                                             by a number of cycles that the bench cannot know, so only a core
+                                             reset fixes its place, and a stamp then needs 129 epochs (528,000
+                                             core cycles) to expire. Timing the stamp by the scrub writes on
+                                             the age plane SRAM would reach inside the design.
+bank history valid of the older word         Equivalent at the pins while the SRAMs have no faults, as
+(control)                                    explained below.
 bank port enable on idle cycles (control)    It adds reads whose data no stage takes, because the read
                                              register is loaded in the cycle after every read.
 bank clear counter advanced on blocked       A clear never meets a blocked cycle, because updates and readout
 cycles (control)                             reads are held off for its whole length.
 ===========================================  ==================================================================
+
+The history mutant changes no output. An update skips its read only when an
+update to the same word entered R in one of the three cycles before, and in D
+it then finds that word in M, in W or as the recent word, or as the older word
+in a cycle in which W writes, which ``recent_valid`` decides. ``older_valid``
+decides only for an update in D while W is empty. Such an update has read the
+SRAM after the write that the older entry holds, so the D registers return the
+same word. The proof of the sign-off command cannot show this, because it cuts
+the SRAM out. A probe of the forwarding, rate, workload, readout_ready, clear
+and resets runs saw the older word chosen in this way 144 times, always for an
+update that had read, and always equal to the D registers. The same change in
+all eight banks passes every run.
 
 In the draw of seed 2 the survivors are two BIST collar mutants, which again
 need a faulty memory, the collision test of the age plane readout queue, the
@@ -414,16 +431,28 @@ The branches left are the fail compare of the two BIST collars, which the
 fault-free SRAM models never reach, and a drain that is still busy 63 cycles
 after a clear or BIST command.
 
-7 Not verified yet
+7 Merge arithmetic check
+========================
+
+The bank merge arithmetic is checked exhaustively against the merge rule of
+the interface specification (section 5.4). The two modules of the merge,
+``gad_bank_merge_terms`` and ``gad_bank_merge``, are connected directly and
+simulated with Verilator for every cell value, sample value, weight and both
+modes (33,554,432 cases), and each result is compared with a reference written
+from the rule. The check fails on any mismatch and on an incomplete count of
+cases, and it takes about 6 s with its build. It is a CI step
+(``make check-merge test-check-merge``). The failing case removes the rounding
+row from a copy of the RTL, which gives 8,224,768 mismatches.
+
+8 Not verified yet
 ==================
 
 The following are not verified by the bench at present.
 
-* The gate-level runs of sign-off on the synthesized and final netlists
-  have not been run. On the RTL, all runs pass from random initial states
-  under Verilator (eight seeds) and from all ones.
 * The mutant bar over all modules is met with no margin, and eight mutants of
-  the fixed draw survive (section 6).
+  the fixed draw survive (section 6). Two of them need a fault forced inside
+  an SRAM model, which the sign-off design check refuses in a bench, and one
+  changes no output.
 * The bench enters test mode only with ``scan_en_i`` low. Scan shift is
   verified only by the own scan simulation.
 * The bench samples ``spi_miso_o`` 1 ns before each rising edge of
