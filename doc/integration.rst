@@ -418,7 +418,7 @@ is ignored. The sequence is described in the Gadolinite-RSC control units
 ============
 
 Every flip-flop of the chip, the spare flip-flops included, is a scan
-flip-flop on one of four chains of exactly 2,171 flip-flops (8,684 in all),
+flip-flop on one of four chains of exactly 2,207 flip-flops (8,828 in all, run r19),
 from ``scan_in_i[n]`` to ``scan_out_o[n]``. With ``test_mode_i`` at 1 the
 video and SPI domains take ``clk_i``, and every reset comes straight from
 ``rst_n_i``, which must be held high. ``scan_en_i`` at 1 selects shift.
@@ -456,20 +456,20 @@ checkout that made each view.
 ==============================  ================================================================  ==========
 View                            Content                                                           Run
 ==============================  ================================================================  ==========
-GDS                             the whole die with seal ring and metal fill, top cell gadolinite  r13
-LEF abstract                    a 3,280 um square block, its pins on the TopMetal2 bond pads      r13
-Liberty, slow and fast          timing of the chip at each corner, one corner per session         r13
-Liberty, typical                timing of the chip at the typical corner                          r13
-netlist                         the final netlist without fill, decap and tap cells               r13
-netlist with physical cells     the final netlist with every cell and the supply connections      r13
-SPEF                            parasitics of the sign-off extraction, one file per corner        r13
-SDC                             the constraints of func, shift and bist, one file a mode          r13
-pad list                        the Gadolinite-RSC pad list, generated from the final database    r13
+GDS                             the whole die with seal ring and metal fill, top cell gadolinite  r19
+LEF abstract                    a 3,280 um square block, its pins on the TopMetal2 bond pads      r19
+Liberty, slow and fast          timing of the chip at each corner, one corner per session         r19
+Liberty, typical                timing of the chip at the typical corner                          r19
+netlist                         the final netlist without fill, decap and tap cells               r19
+netlist with physical cells     the final netlist with every cell and the supply connections      r19
+SPEF                            parasitics of the sign-off extraction, one file per corner        r19
+SDC                             the constraints of func, shift and bist, one file a mode          r19
+pad list                        the Gadolinite-RSC pad list, generated from the final database    r19
 ==============================  ================================================================  ==========
 
 The LEF abstract holds the 58 signal pins and the four supply nets, each
 supply net with a port on every one of its pads, and obstructs the rest of
 the die. Each SDC of the hand-off is one file with the shared constraints
 written in. Each view was read back once by the tool that takes it in, and
-run r13's record gives what each read found. The layout of r13 is not
+run r19's record gives what each read found. The layout of r19 is not
 signed off.

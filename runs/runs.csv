@@ -25,3 +25,7 @@ r16,2026-12-23,5a69719,signoff-partial,-0.442,-7.205,0.022,0,,,"make final on a 
 r17,2026-12-24,de901a5,signoff-partial,-0.466,-12.01,0.014,0,,,"trial from r16's placement: far trunk sinks repeated, dummy loads out of the leaf tests, test_mode_i pad buffered (hold cells 1296 to 1042), slew repaired again after the global-route setup repair, 119 strip antenna diodes; ECO of 1120023 took setup to -0.704 (reset fanout rebuilt), ECO of de901a5 repairs hold only (43 cells, 84 nets): --only electrical,clocks,antenna,slack: setup -0.466 ns on 57 endpoints, everything else met (clock slew 61 ps)"
 booth_01,2026-12-24,ffc6230,cts,-0.822,-62.99,0.050,,,,"probe: the flow of r17 with SYNTH_ARGS = -booth, synthesis to the tree at four threads: cell area -0.2%, 1046 hold cells, slow setup after the tree -0.822 ns (bank 3 merge) against -0.490 ns without; stopped, not taken"
 r18,2026-12-24,ffc6230,signoff,-0.466,-12.01,0.014,0,0,1102382,"make signoff SIGNOFF_ARGS=--record from a clean clone (flow to detailed routing from 1120023, the clone then fast-forwarded to ffc6230 before the ECO stage): SIGNOFF OPEN, 26 checks pass incl. drc (863 rules, density), lvs, ir 0.72/0.76%, power 79.55 mW, gatesim, equiv, rtl, mutants, coverage, goals; hold +0.014 ns, clock slew 61 ps, no slew, capacitance or antenna miss; open: setup -0.466 ns on 57 bank merge endpoints (pending, six attempts) and the bond-pad ports (tool:); own checks and clock figures pass"
+t1,2026-12-24,dc22614+,final,0.236,0.000,0.020,0,0,1143720,"trial of the rebuilt merge stage with 32 registered cell selects and v w formed one stage early (working tree on dc22614): 43644 logic cells, merge +0.45 ns after the tree, routed slow setup +0.236 ns (flow extraction), ECO hold +0.020 ns; own utilization 54.1% after the tree and 54.2% final, over the 53 +/- 1% band, so not taken"
+t2,2026-12-24,dc22614+,cts,0.470,0.000,0.035,,,1084592,"trial: cell gathered by a lane one-hot and the source bits, both products in M (working tree on dc22614): 41081 logic cells, merge +0.49 ns after the tree, own utilization 53.3%"
+t3,2026-12-24,248ad79,cts,0.500,0.000,0.013,,,1086483,"trial of the committed merge stage (t2 with one register bit for the write source of another lane): 40954 logic cells, worst merge path +0.50 ns after the tree (r18 database, same script: -0.220 ns), own utilization 53.3%"
+r19,2026-12-24,ecbd11a,signoff,0.512,0.000,0.022,0,0,1137251,"make signoff SIGNOFF_ARGS=--record from a clean clone, rebuilt merge stage: SIGNOFF FAIL, 25 checks pass incl. slack (setup +0.512 ns, hold +0.022 ns), drc, lvs, ir 0.75/0.74%, power 80.18 mW, gatesim, equiv, mutants, coverage; failed antenna (1 net, 207.22) and rtl (2508 registers unproved, 825 unpaired); own checks, clock figures, pad list, hand-off and test-own-checks pass; release run on the same build: SIGNOFF FAIL (rtl, routing, antenna, record)"

@@ -10,23 +10,24 @@ BIST. The chip is IHP SG13G2, 37,533 logic cells, ten SRAM macros and 76 pads,
 with a 105 MHz core clock, signed off flat as one level, `gadolinite`, in the
 modes `func`, `shift` and `bist`.
 
-![Routed layout, run r18](runs/r18_layout.png)
+![Routed layout, run r19](runs/r19_layout.png)
 
-The picture is the routed layout of run r18: four macro rows, two logic
+The picture is the routed layout of run r19: four macro rows, two logic
 corridors and the south strip inside the pad ring.
 
-**Status: not signed off.** Run r18 is `make signoff` from a clean checkout
-(commit `ffc6230`, section "Closure run r18" below). Its sign-off command
-ended SIGNOFF OPEN (not signed off): 26 checks pass, among them drc (863
-rules and density, no marker), lvs, ir, power, gatesim, equiv, rtl,
-mutants and coverage; the two open checks stand in `signoff/pending`. Every
-item passes but setup at the slow corner, which
-misses by 0.466 ns on 57 bank merge endpoints in func and bist and stands in
-`signoff/pending` with six attempts and its cause, and the bond pads' ports
-of the routing check, a fault of the check (`tool:`) for which an own check
-stands in and passes. The run record is `runs/r18.rst`; the trials that led
-to it are in `runs/r16.rst`. Release 1.0 (run r13, commit `0a1753b`) is
-described below; it is not signed off either.
+**Status: not signed off.** Run r19 is `make signoff` from a clean checkout
+of commit `ecbd11a`, with the rebuilt bank merge stage (section "RTL freeze"
+and "Closure run r19 and release 1.1" below). Setup is now met at every
+corner in every mode (+0.512 ns at the slow corner, where r18 read
+-0.466 ns), with hold, slew, capacitance, fanout, clock slew, drc, lvs, ir,
+power, gatesim, equiv, mutants and coverage. Its sign-off command ended
+SIGNOFF FAIL (not signed off): 25 checks pass, and two checks that passed in
+r18 reopened, antenna (one net at a ratio of 207 against 200) and rtl (the
+proof of the final netlist against the RTL left 2508 registers unproved).
+Both stand in `signoff/pending` with their figures and are the next work;
+the routing check's `tool:` row stands as before. The run record is
+`runs/r19.rst`. Release 1.1 was taken from r19's build and is not signed
+off either.
 
 ## RTL freeze
 
@@ -35,6 +36,20 @@ reason from a report, a review or a failing test. The outline is fixed with
 it: a core of 2,598 um sized for 1,060,000 um2 of cells at 53%, and a die of
 3,280 um.
 
+One RTL change has been made under the freeze. Its reason is the setup
+report of run r18, which missed setup at the slow corner by 0.466 ns on 57
+bank merge endpoints (worst `u_bank6.m_source[0]` to `u_bank6.w_data[63]`):
+the select bit fanned out to the whole word, the cell was gathered across a
+bank's 620 um of data pins, the blend subtracted before its product, and
+the merged cell was broadcast back to the W registers at the pins. Commit
+`248ad79` rebuilt the merge stage (bank notes, sections 1.2 and 1.8): only
+the cell crosses to the merge logic, the blend is one multiply-add, and the
+merged cell waits beside the merge logic in `w_cell` until W inserts it into
+the word. Stages, port timing and the bank protocol are unchanged, so the
+protocol models stand as they were. The bench, coverage and mutants were
+run again, and an exhaustive check of the merge arithmetic against the
+interface specification was added (`make check-merge`, in CI).
+
 ## Targets against measured results
 
 Every figure names its run. Runs are listed in `runs/runs.csv`, with a record
@@ -42,34 +57,35 @@ of each that decided something.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Bench runs on the RTL | 11 of 11 pass | 11 of 11 (bench check 16 of 16 items) | r18 |
-| Throughput, bench_accepted_pct | 100 | 100.0 | r18 |
-| Coverage | 90% of lines and branches | lines 99.6%, branches 99.4% | r18 |
-| Mutants | 85% over all modules, 70% in control | 26 of 30 (86.7%), 16 of 20 (80%) | r18 |
-| Bench on the synthesized and final netlists | every run, four starts | 22 of 22 | r18 |
-| Final netlist against the RTL | proved | equiv 6 of 6, rtl 6 of 6 | r18 |
-| Logic cells (without buffers and ties) | about 32,000, queue depth 4 to 12 | 37,533 at depth 8 (34,956 at depth 4) | r13, place_06 |
-| Die area (locked goal) | at most 10,758,400 um2 | 10,758,400 um2 (3,280 um square) | r18 |
-| Utilization | 53% | 52.87% | r18, own check |
-| Setup, func and bist, slow corner | 0 ns or better | -0.466 ns, 57 endpoints (pending, six attempts) | r18 |
-| Setup, func, typical and fast corners | 0 ns or better | +3.33 ns, +5.36 ns | r18 |
-| Recovery and removal | 0 ns or better | met | r18 |
-| Hold, every mode, every corner | 0 ns or better | met, +0.014 ns at the fast corner | r18 |
-| Shift mode, every corner | met | met | r18 |
-| Slew, capacitance, fanout | Liberty's limits | met (the 27 board-facing pad pins are not judged) | r18 |
-| Clock slew at typical | 150 ps | 61.2 ps | r18 |
-| Power of the workload | estimated 80 to 100 mW at typical | 79.55 mW | r18 |
-| Static IR drop | 1.6% at the workload's power | 0.72% on VDD, 0.76% on VSS | r18 |
-| Supply current density | under 70% of the DC limit at 1.25 times the workload | 52.7% worst (Metal1), every grid segment judged | r18, own check |
-| DRC | clean | clean: 863 rules and density, no marker | r18 |
-| LVS | clean | 26 of 26 | r18 |
-| Antennas | none | none | r18 |
-| Routing overflow, detailed-route violations | none | 0, 0 | r18 |
-| Signal routing on Metal1 to Metal5 | only the bond pads above | met (own check, stand-in for the tool: row) | r18, own check |
-| Decap | at least 5% of row area | 6.00% | r18, own check |
-| Spare groups | one per 150 um square with rows | 224 of 224 squares | r18, own check |
-| Scan chains | four of equal length, shifted on the netlist | 4 x 2,171, shift passes | r18, own check |
-| Four-state reset, BIST on the netlist | pass | pass | r18, own checks |
+| Bench runs on the RTL | 11 of 11 pass | 11 of 11 (bench check 16 of 16 items) | r19 |
+| Throughput, bench_accepted_pct | 100 | 100.0 | r19 |
+| Merge arithmetic against the interface specification | every case | 33,554,432 of 33,554,432 (`make check-merge`) | CI, `ecbd11a` |
+| Coverage | 90% of lines and branches | lines 99.6%, branches 99.4% | r19 |
+| Mutants | 85% over all modules, 70% in control | 26 of 30 (86.7%), 16 of 20 (80%) | r19 |
+| Bench on the synthesized and final netlists | every run, four starts | 22 of 22 | r19 |
+| Final netlist against the RTL | proved | equiv 6 of 6; rtl 4 of 6, 2508 registers unproved (pending) | r19 |
+| Logic cells (without buffers and ties) | about 32,000, queue depth 4 to 12 | 40,954 at depth 8 (37,533 before the merge change, r18) | r19 |
+| Die area (locked goal) | at most 10,758,400 um2 | 10,758,400 um2 (3,280 um square) | r19 |
+| Utilization | 53% | 53.39% | r19, own check |
+| Setup, func and bist, slow corner | 0 ns or better | +0.512 ns | r19 |
+| Setup, func, typical and fast corners | 0 ns or better | +3.94 ns, +5.67 ns | r19 |
+| Recovery and removal | 0 ns or better | met | r19 |
+| Hold, every mode, every corner | 0 ns or better | met, +0.022 ns at the fast corner | r19 |
+| Shift mode, every corner | met | met | r19 |
+| Slew, capacitance, fanout | Liberty's limits | met (the 27 board-facing pad pins are not judged) | r19 |
+| Clock slew at typical | 150 ps | 75.4 ps | r19 |
+| Power of the workload | estimated 80 to 100 mW at typical | 80.18 mW | r19 |
+| Static IR drop | 1.6% at the workload's power | 0.75% on VDD, 0.74% on VSS | r19 |
+| Supply current density | under 70% of the DC limit at 1.25 times the workload | 41.0% worst (Metal1), every grid segment judged | r19, own check |
+| DRC | clean | clean: 863 rules and density, no marker | r19 |
+| LVS | clean | 26 of 26 | r19 |
+| Antennas | none | 1 net, ratio 207.22 against 200 (pending) | r19 |
+| Routing overflow, detailed-route violations | none | 0, 0 | r19 |
+| Signal routing on Metal1 to Metal5 | only the bond pads above | met (own check, stand-in for the tool: row) | r19, own check |
+| Decap | at least 5% of row area | 6.00% | r19, own check |
+| Spare groups | one per 150 um square with rows | 224 of 224 squares | r19, own check |
+| Scan chains | four of equal length, shifted on the netlist | 4 x 2,207, shift passes | r19, own check |
+| Four-state reset, BIST on the netlist | pass | pass | r19, own checks |
 
 ## Release 1.0
 
@@ -152,8 +168,47 @@ mutants, coverage and the locked die-area goal. The `--record` renewed
 `runs/signoff.csv`; the lock check reads N/A from a clone outside the
 development folder. The run's other steps passed too (`signoff: 5 passed,
 0 failed`): the own checks on r18's files, the clock figures, the pad list
-(`doc/pads.rst`, now from r18) and the hand-off views, 14 of 14 read back
+(`doc/pads.rst`, then from r18) and the hand-off views, 14 of 14 read back
 (`runs/r18.rst`).
+
+## Closure run r19 and release 1.1
+
+Run r19 is `make signoff SIGNOFF_ARGS=--record PADS_DOC_RUN=r19
+FLOW_CORES=8 SIGNOFF_CORES=8` from a clean clone of commit `ecbd11a`,
+started at 10:52 and left alone until it ended (flow 10:52 to 12:36,
+sign-off command to about 14:10). An earlier start from `248ad79` was
+stopped by its process ids during the tree stage, because that commit still
+held the pending setup rows, under which nothing would fail. The flow
+matched trial t3 at every stage that was compared: the worst merge path
+after the tree is +0.500 ns in both. The flow's ECO stage read +0.520 ns of
+setup at the slow corner on the routed database and repaired hold to
++0.022 ns at the fast corner, rerouting 12 nets. The sign-off command
+ended:
+
+    SIGNOFF FAIL gadolinite (not signed off): 25 passed; failed: rtl, antenna; open: routing; not applicable: lock, frozen, rebuilt, levels, faults, record
+
+The other steps of `make signoff` passed (check-own, clock-figures,
+pads-doc, handoff with 14 views read back, and test-own-checks, which now
+includes the hand-off readback's failing views): `signoff: 5 passed, 1
+failed`. The two failed checks passed in r18 and are listed in
+`signoff/pending` with their figures. Neither was repeated in a new run in
+this session, against the rule that a class which reopens is fixed at its
+cause before the closure run is repeated.
+
+Release 1.1 is commit `ecbd11a`, built by r19. `signoff run
+signoff/gadolinite.toml --release -j 6` ran on r19's build beside the
+sign-off command (12:46 to 13:28) and ended:
+
+    SIGNOFF FAIL gadolinite (not signed off): 25 passed; failed: rtl, routing, antenna, record
+
+`--release` counts pending rows, the `tool:` row among them, against the
+release. Its record check compared with the figures of r18 in
+`runs/signoff.csv` (setup -0.466 ns, 47,110 synthesized cells), which r19's
+`--record` has since renewed. The hand-off views, the pad list
+`doc/pads.rst` and the interface margins `doc/interface_margins.rst` are
+from r19; BIST and the scan shift through all four chains (4 x 2,207) pass
+on r19's final netlist. The power record and the integration notes' supply
+figures still come from r13 (power 79.23 mW there, 80.18 mW in r19).
 
 ## What is closed and what is open
 
@@ -173,13 +228,14 @@ Closed:
   extracts it, slew repair after the global-route setup repair, antenna
   diodes for the south strip, decap, routing, antenna repair, an ECO stage
   that repairs hold on the routed database, seal ring and density fill.
-- `make signoff` from a clean checkout (r13, r18) and the release run (r13);
+- `make signoff` from a clean checkout (r13, r18, r19) and the release runs (r13, r19);
   `make handoff` builds and reads back every view.
 - The flow reads the same slack as sign-off on the same layout (r11: -0.611
-  ns and -0.004 ns in both; r17 and r18: -0.466 ns in both).
-- Hold in every mode and corner, slew, capacitance and fanout, clock slew
-  (61 ps at typical where r13 read 211 ps), antennas, and the other checks
-  that pass in r18 (section above).
+  ns and -0.004 ns in both; r17 and r18: -0.466 ns in both; r19: +0.512 ns
+  in both).
+- Setup at every corner (since r19), hold in every mode and corner, slew,
+  capacitance and fanout, clock slew (75 ps at typical in r19, 211 ps in
+  r13), and the other checks that pass in r19 (sections above).
 - The project's own checks (`make check-own`): scan shift through every
   chain, a four-state reset simulation, BIST on the netlist, utilization,
   decap share, spare groups, pad sides, supply current density over every
@@ -187,52 +243,58 @@ Closed:
   failing on a bad input by `make test-own-checks`. `make clock-figures`
   gives the clock tree figures of each corner, and is shown failing too.
 
-Open, each in `signoff/pending` with its figure (run r18):
+Open, each in `signoff/pending` with its figure (run r19):
 
-- Setup at the slow corner, -0.466 ns on 57 bank merge endpoints in func
-  and bist (banks 6 and 4). Six attempts are recorded (`signoff/pending`,
-  `runs/r10.rst`, `runs/r16.rst`): repair with the buffer move (r8), chain
-  removal live and in a fresh session (r9 and a probe), repair without the
-  buffer move with each corner's capacitance (r10, r13, r16), the tree's far
-  trunk sinks repeated (r17), and Booth multipliers at synthesis (a probe:
-  -0.822 ns after the tree against -0.490 ns, not taken). The limit is the
-  merge logic itself: about 7 ns of the 9.5 ns period with no wire at the
-  slow corner, plus the gather and broadcast across the 620 um of a bank's
-  data pins. Closing it needs the merge split over two stages, an RTL change
-  that the freeze allows only with the bench, both protocol models and
-  equivalence run again.
+- Antenna: one net, `scan_enable_buffer_0_230_net` on Metal2 at the scan
+  enable input of spare flop `spare_05_01_flop_1`, ratio 207.22 against at
+  most 200. r18 had none. Not fixed yet; the next step is a diode placed by
+  the ECO stage and a repeated closure run.
+- rtl: the proof of the final netlist against the RTL left 2508 of 8744
+  registers and 753 of 2762 macro inputs unproved. The multiply-add's top
+  bit (`w_cell[7]` of each bank) is undecided at the check's solver limit,
+  3 registers differ and 825 registers are left without a partner (the
+  banks' announce and clear address registers, the projection's credit
+  counters), which r18 paired and proved in full. The cause of the lost
+  pairing is not traced. equiv (6 of 6) and the bench on the final netlist
+  (22 of 22) pass.
 - The bond pads' TopMetal2 ports, which the routing check counts as signal
   nets above Metal5. This is a fault of the check, listed as `tool:`;
-  `make check-top-layer` stands in for it and passes (r18). Tried
-  again with signoff 1.6d in r16 and r18.
+  `make check-top-layer` stands in for it and passes (r19). Tried
+  again with signoff 1.6d in r16, r18 and r19.
+
+Setup at the slow corner, pending through r18 after six flow attempts, is
+closed by the rebuilt merge stage (r19: +0.512 ns, the worst path now from
+a bank queue head to its SRAM's memory enable).
 
 Known weaknesses:
 
-- The hold repair after the tree still puts about 1,040 delay cells in
-  (1,300 before r17), mostly on scan inputs at the fast corner; the cause of
-  the rest is not traced (probes comparing one and two corners in a session
-  crashed).
-- A routed hold miss of a few ps reopens the routed database: in r18 43
-  hold cells and 84 rerouted nets, with setup unchanged. Each antenna round
-  there costs a full detailed-route pass.
+- The hold repair after the tree still puts about 1,000 delay cells in,
+  mostly on scan inputs at the fast corner; the cause is not traced.
+- A routed hold miss of a few ps reopens the routed database (r19: 12 nets
+  rerouted). Each antenna round there costs a full detailed-route pass.
 - The bank 4 registers below the macro stack arrive later than most, since
   their clock comes round the row; the repeaters mend the slew only.
-- Run r18's clone was fast-forwarded once, between detailed routing and the
-  ECO stage (section above), so its flow to detailed routing ran from
-  commit `1120023` and the rest from `ffc6230`.
 - Decap is spread evenly over free sites rather than by the drop map,
   because the kit's insert_decap stopped or crashed at this size.
 - The queue depth is 8, above the depth nearest the 32,000-cell target,
-  because depth 4 paused the port (see the specification).
-- The netlist testbenches of the own checks (`signoff/checks/*_tb.sv`) each
-  repeat the same 60-line instance of the chip instead of sharing one file.
-- The new clock buffer procedure repeats the buffer-at-centre lines of
-  `gad_buffer_tree` in `flow/lib/util.tcl` (the duplicates tool's one pair
-  for this change), left so that the tree of r18 stays as run.
+  because depth 4 paused the port (see the specification). The rebuilt
+  merge stage added 3,421 logic cells (40,954 in r19).
+- The select bits of the merge stage serve both the source word and the
+  cell gather, so synthesis merged the cell's own copy into them and the
+  worst merge path after the tree spends 1.3 ns in their fanout buffers
+  (bank notes, section 1.8).
+- Three mutant survivors named for a test stay: the BIST fail flag cleared
+  at start and the scrubber's cancel on a stamp write need a fault or an
+  observation inside an SRAM model, which the sign-off design check refuses
+  in a bench (item bench/inside), and the older history entry's valid bit
+  changes no output (verification plan, section 6).
+- The clock buffer procedure repeats the buffer-at-centre lines of
+  `gad_buffer_tree` in `flow/lib/util.tcl`.
 - Sign-off's lock check compares with the locked limits only from the
-  development checkout; from a clone elsewhere it reads N/A (r8, r13, r18).
-- `make test-handoff-read` shows the hand-off readback failing on faulty
-  views, but `make test-own-checks` does not run it.
+  development checkout; from a clone elsewhere it reads N/A (r8, r13, r18,
+  r19).
+- The power record and the supply figures of the integration notes are
+  from r13, not renewed from r19.
 
 ## Running
 
@@ -247,7 +309,7 @@ database. It ends with a line `ci: N passed, N failed`.
 sign-off command, the own checks and the clock figures, regenerates the pad
 list, and writes the hand-off views (GDS, LEF, Liberty at the slow, typical
 and fast corners, netlists with and without physical cells, SPEF, SDC) to
-`build/handoff` and reads each back. The flow takes about 100 minutes on 8
+`build/handoff` and reads each back, and ends with `make test-own-checks`. The flow takes about 100 minutes on 8
 threads (76 in r16) and the sign-off command about 60 to 100 (r13, r8); the command
 needs about 13 GB of memory, so two of them do not fit beside a flow on a
 47 GB machine (r13). With `SIGNOFF_ARGS=--record` it renews
