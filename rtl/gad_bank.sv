@@ -120,7 +120,8 @@ module gad_bank #(
   logic [2:0]  m_lane;
   logic [7:0]  m_sample;
   logic        m_blend;
-  logic [7:0]  m_weight;
+  logic [15:0] m_sample_weight;
+  logic [8:0]  m_keep;
   source_t     m_source;
   logic        m_select_cell;
   logic        m_select_neighbour;
@@ -142,8 +143,8 @@ module gad_bank #(
 
   logic [63:0] capture;
   source_t     source;
-  logic [15:0] sample_weight;
-  logic [8:0]  keep;
+  logic [15:0] d_sample_weight;
+  logic [8:0]  d_keep;
   logic [63:0] source_word;
   logic [7:0]  source_cell;
   logic [7:0]  merged_cell;
@@ -292,7 +293,8 @@ module gad_bank #(
     m_lane              <= d_lane;
     m_sample            <= d_sample;
     m_blend             <= d_blend;
-    m_weight            <= d_weight;
+    m_sample_weight     <= d_sample_weight;
+    m_keep              <= d_keep;
     m_source            <= source;
     m_select_cell       <= source.write && (m_lane == d_lane);
     m_select_neighbour  <= source.write && (m_lane != d_lane);
@@ -348,19 +350,24 @@ module gad_bank #(
     end
   end
 
+  // The blend terms v w and 256 - w are formed in D from the queue entry
+  // and registered, so that M holds one product, c (256 - w), and one add.
+  // With both products in M, the merge was one cone of two 8 x 9 products,
+  // whose top bit the sign-off's comparison of the netlist with the RTL
+  // left undecided, and the comparison failed (run r19).
   gad_bank_merge_terms u_merge_terms (
-    .sample        (m_sample),
-    .weight        (m_weight),
-    .sample_weight (sample_weight),
-    .keep          (keep)
+    .sample        (d_sample),
+    .weight        (d_weight),
+    .sample_weight (d_sample_weight),
+    .keep          (d_keep)
   );
 
   gad_bank_merge u_merge (
     .stored        (source_cell),
     .sample        (m_sample),
     .blend         (m_blend),
-    .sample_weight (sample_weight),
-    .keep          (keep),
+    .sample_weight (m_sample_weight),
+    .keep          (m_keep),
     .result        (merged_cell)
   );
 
