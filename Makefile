@@ -89,6 +89,7 @@ FLOW_route_INPUTS     = $(FLOW_STAMPS)/grt.hash \
 FLOW_eco_INPUTS       = $(FLOW_STAMPS)/route.hash \
                         flow/gadolinite/eco.tcl \
                         flow/gadolinite/eco_extract.tcl \
+                        flow/lib/pin_antenna.tcl \
                         flow/lib/strip.tcl
 FLOW_final_INPUTS     = $(FLOW_STAMPS)/eco.hash \
                         flow/lib/seal_ring.py \

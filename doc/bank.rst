@@ -87,8 +87,13 @@ multiply-add,
 
 The row of 255 turns the floor into a truncation when the sample is below the
 cell, and the sum fits in 16 bits because ``256 - w`` and ``w`` add to 256. The
-cell enters the partial products at once, with no subtraction in front, and
-the compare ``v < c`` serves both modes. The identity holds for every cell,
+terms ``v w`` and ``256 - w`` depend only on the queue entry, so D forms them
+and M holds them in registers (25 bits a bank). M then holds one product,
+``c (256 - w)``, and one add: the cell enters the partial products at once,
+with no subtraction in front, and the compare ``v < c`` serves both modes.
+With both products in M (run r19), the sign-off's comparison of the final
+netlist with the RTL left the top bit of the sum undecided and failed; with
+the terms registered it passes on the synthesized netlist. The identity holds for every cell,
 sample and weight, and the exhaustive merge check of the verification plan
 (section 7) compares the RTL with the formula of the interface specification
 over all of them.

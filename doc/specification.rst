@@ -85,7 +85,10 @@ after a run of updates to one word, and the port paused below full rate. The
 depth is therefore 8, the smallest that sustains full rate in every rate case
 of the testbench (see the bank notes). The merge stage of the banks was
 rebuilt after RTL freeze to close setup (bank notes, section 1.8), which
-added 3,421 logic cells in the synthesis of trial t3.
+added 3,421 logic cells in the synthesis of trial t3. After run r19 its blend
+terms were registered one stage earlier, so that the sign-off's comparison of
+the netlist with the RTL decides the merge (bank notes, section 1.2): 645
+logic cells and 136 flip-flops more in synthesis (41,599 logic cells).
 
 3.1 Projection
 --------------

@@ -6,6 +6,7 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(GAD_LIB_DIR)/corner_rc.tcl
 source $::env(GAD_LIB_DIR)/strip.tcl
+source $::env(GAD_LIB_DIR)/pin_antenna.tcl
 erase_non_stage_variables route
 load_design 5_routed.odb 5_route.sdc
 set_propagated_clock [all_clocks]
@@ -15,7 +16,11 @@ set report [open $::env(REPORTS_DIR)/5_eco.rpt a]
 gad_read_corner_spef $::env(RESULTS_DIR)/5_routed.spef
 set hold_slack [sta::worst_slack -min]
 set slew_count [sta::max_slew_violation_count]
-set antenna_count [check_antennas]
+set antenna_count [check_antennas -report_file $::env(REPORTS_DIR)/5_eco_antennas_routed.log]
+set antenna_pins [gad_antenna_report_pins $::env(REPORTS_DIR)/5_eco_antennas_routed.log]
+if {[llength $antenna_pins] < $antenna_count} {
+  utl::error FLW 916 "check_antennas counts $antenna_count nets, its report names [llength $antenna_pins] pins."
+}
 
 # ============================================================================
 # Repair
@@ -26,11 +31,12 @@ set antenna_count [check_antennas]
 # resized cells only, new routes for the nets whose pins changed, and the
 # router's antenna repair on those.
 set hold_target 0.02
-# Only a hold miss opens the routed database: the slew count holds the
-# pad pins that face the board, the router's antenna rounds did not mend
-# the one net, and every reroute cost setup (r14: 140 nets rerouted for
-# slew and antennas took the slow corner from -0.442 to -0.714 ns).
-if {$hold_slack < $hold_target} {
+# A hold miss or an antenna miss opens the routed database, a slew count
+# does not: it holds the pad pins that face the board, and every reroute
+# cost setup (r14: 140 nets rerouted for slew and antennas took the slow
+# corner from -0.442 to -0.714 ns). The antenna miss of r19 was one net at
+# a gate in the south strip, which the router's own repair could not reach.
+if {$hold_slack < $hold_target || $antenna_count > 0} {
   # Fill cells only: remove_fillers takes the decap cells too (r13 lost
   # all of them, 6% of the rows).
   set block [ord::get_db_block]
@@ -64,7 +70,13 @@ if {$hold_slack < $hold_target} {
   # fanout with buf_1 cells, and the path from the reset synchronizer to
   # u_registers.rsp_data went to -0.704 ns at the slow corner.
   global_route -start_incremental
-  repair_timing -hold -verbose -hold_margin $hold_target -setup_margin 0.0
+  if {$hold_slack < $hold_target} {
+    repair_timing -hold -verbose -hold_margin $hold_target -setup_margin 0.0
+  }
+
+  # A diode beside each gate pin that is over the antenna ratio
+  # (pin_antenna.tcl gives the reason).
+  gad_pin_antenna_diodes $antenna_pins sg13g2_antennanp
 
   # Only new and resized cells move in legalization.
   set locked {}
@@ -130,7 +142,7 @@ if {$hold_slack < $hold_target} {
   global_connect
   check_placement
 
-  puts $report "repaired  [dict size $touched] nets rerouted"
+  puts $report "repaired  [dict size $touched] nets rerouted, [llength $antenna_pins] antenna diodes beside gate pins"
 } else {
   puts $report "unchanged"
 }
