@@ -102,6 +102,20 @@ clock-figures:
 	done; \
 	if [ -n "$$failed" ]; then echo "clock-figures: failed:$$failed"; exit 1; fi
 
+# Where the hold cells sit and why the deepest clk_core branch is deep, at
+# the fast corner (a report for the run record).
+HOLD_PAIRS_ODB    ?= $(CHECK_RESULTS)/6_final.odb
+HOLD_PAIRS_SPEF   ?= $(CHECK_SIGNOFF)/parasitics/fast_1p32V_m40C.spef
+HOLD_PAIRS_REPORT ?= $(CHECK_BUILD)/hold_pairs.txt
+
+.PHONY: hold-pairs
+
+hold-pairs:
+	@mkdir -p $(dir $(HOLD_PAIRS_REPORT))
+	GAD_HOLD_ODB=$(HOLD_PAIRS_ODB) GAD_HOLD_SPEF=$(HOLD_PAIRS_SPEF) GAD_HOLD_SDC=$(CLOCK_FIGURES_SDC) \
+	  GAD_HOLD_REPORT=$(HOLD_PAIRS_REPORT) \
+	  $(CHECK_OPENROAD) -no_init -no_splash -exit -threads $(CHECK_THREADS) flow/lib/hold_pairs.tcl
+
 # ============================================================================
 # Failing cases
 # ============================================================================
