@@ -8,15 +8,6 @@ source $::env(GAD_LIB_DIR)/util.tcl
 set block  [ord::get_db_block]
 set chains $::env(GAD_SCAN_CHAINS)
 
-proc driver_of {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return $iterm
-    }
-  }
-  return NULL
-}
-
 proc location {inst} {
   set box [$inst getBBox]
   return [list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
@@ -29,7 +20,7 @@ proc clock_inverted {inst} {
   set inverted 0
   set net [[$inst findITerm CLK] getNet]
   while {$net != "NULL"} {
-    set driver [driver_of $net]
+    set driver [gad_net_driver $net]
     if {$driver == "NULL"} {
       break
     }
@@ -184,7 +175,7 @@ foreach port $ports {
   set tie_net [$c2p getNet]
   if {$tie_net != "NULL"} {
     $c2p disconnect
-    set tie [driver_of $tie_net]
+    set tie [gad_net_driver $tie_net]
     if {$tie != "NULL" && [llength [$tie_net getITerms]] == 1
         && [string match "sg13g2_tie*" [[[$tie getInst] getMaster] getName]]} {
       odb::dbInst_destroy [$tie getInst]

@@ -12,6 +12,8 @@
 # (fast corner), GAD_HOLD_SDC and GAD_HOLD_REPORT. A missing input or a
 # failed step exits with 1.
 
+source [file join [file dirname [info script]] util.tcl]
+
 proc gad_stop {text} {
   puts "FAIL  hold_pairs  $text"
   exit 1
@@ -69,18 +71,11 @@ proc gad_is_hold {inst} {
                 [regexp {^(hold|cross_hold)} [$inst getName]]}]
 }
 
-# The signal output of a cell, and the iterm of its first signal input
-proc gad_output {inst} {
+# The first signal output or input of a cell
+proc gad_iterm {direction inst} {
   foreach iterm [$inst getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return $iterm
-    }
-  }
-  return NULL
-}
-proc gad_input {inst} {
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isInputSignal]} {
+    if {($direction eq "output" && [$iterm isOutputSignal]) ||
+        ($direction eq "input" && [$iterm isInputSignal])} {
       return $iterm
     }
   }
@@ -100,16 +95,11 @@ proc gad_chain_start {inst} {
   set cells {}
   while {1} {
     lappend cells $inst
-    set input [gad_input $inst]
+    set input [gad_iterm input $inst]
     if {$input == "NULL" || [$input getNet] == "NULL"} {
       return [list NULL $cells]
     }
-    set driver NULL
-    foreach iterm [[$input getNet] getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver $iterm
-      }
-    }
+    set driver [gad_net_driver [$input getNet]]
     if {$driver == "NULL"} {
       return [list NULL $cells]
     }
@@ -128,7 +118,7 @@ proc gad_chain_cells {inst} {
     set inst [lindex $waiting 0]
     set waiting [lrange $waiting 1 end]
     lappend cells $inst
-    set output [gad_output $inst]
+    set output [gad_iterm output $inst]
     if {$output == "NULL" || [$output getNet] == "NULL"} {
       continue
     }
@@ -208,7 +198,7 @@ foreach inst [$block getInsts] {
   }
   incr chains
   incr hold_cells $count
-  set output [gad_output $first]
+  set output [gad_iterm output $first]
   set paths [find_timing_paths -path_delay min -through [get_pins "[$first getName]/[[$output getMTerm] getName]"] \
                -group_path_count 1 -endpoint_path_count 1]
   if {[llength $paths] == 0} {
@@ -311,12 +301,7 @@ proc gad_branch {iterm} {
     if {$net == "NULL"} {
       return $cells
     }
-    set driver NULL
-    foreach other [$net getITerms] {
-      if {[$other isOutputSignal]} {
-        set driver $other
-      }
-    }
+    set driver [gad_net_driver $net]
     if {$driver == "NULL"} {
       return $cells
     }

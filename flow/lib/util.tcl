@@ -90,6 +90,16 @@ proc gad_remove_rebuffer_chains {} {
   }
 }
 
+# The signal output that drives a net, or NULL
+proc gad_net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
 # Location of an instance's centre in dbu
 proc gad_inst_center {inst} {
   set box [$inst getBBox]
