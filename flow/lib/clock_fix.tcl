@@ -147,26 +147,9 @@ proc gad_clock_net_sinks {net} {
 # to the buffer's output, a clock net of its own, and the buffer hangs on
 # net.
 proc gad_clock_buffer_group {net group master name} {
-  set block [ord::get_db_block]
-  set site [[lindex [$block getRows] 0] getSite]
-  set buffer [odb::dbInst_create $block $master $name]
-  set output [odb::dbNet_create $block "${name}_net"]
-  $output setSigType CLOCK
-  set sum_x 0
-  set sum_y 0
-  foreach pin $group {
-    lassign [gad_inst_center [$pin getInst]] x y
-    incr sum_x $x
-    incr sum_y $y
-    $pin disconnect
-    $pin connect $output
-  }
+  set buffer [gad_buffer_group $group $master $name]
+  [[$buffer findITerm X] getNet] setSigType CLOCK
   [$buffer findITerm A] connect $net
-  [$buffer findITerm X] connect $output
-  set x [expr {$sum_x / [llength $group]}]
-  set y [expr {$sum_y / [llength $group]}]
-  $buffer setLocation [expr {$x - $x % [$site getWidth]}] [expr {$y - $y % [$site getHeight]}]
-  $buffer setPlacementStatus PLACED
   return $buffer
 }
 

@@ -138,6 +138,30 @@ proc gad_split_pins {pins size} {
 # case analysis need it done by hand, because repair_design leaves a
 # constant net alone. Each level groups the loads by place, puts a buffer
 # at each group's centre, and hangs the group on it.
+# A buffer named name, placed at the centre of the load pins in group, that
+# drives them on a new net name_net. Its input is left for the caller.
+proc gad_buffer_group {group master name} {
+  set block [ord::get_db_block]
+  set buffer [odb::dbInst_create $block $master $name]
+  set output [odb::dbNet_create $block "${name}_net"]
+  set sum_x 0
+  set sum_y 0
+  foreach pin $group {
+    lassign [gad_inst_center [$pin getInst]] x y
+    incr sum_x $x
+    incr sum_y $y
+    $pin disconnect
+    $pin connect $output
+  }
+  [$buffer findITerm X] connect $output
+  set site [[lindex [$block getRows] 0] getSite]
+  set x [expr {$sum_x / [llength $group]}]
+  set y [expr {$sum_y / [llength $group]}]
+  $buffer setLocation [expr {$x - $x % [$site getWidth]}] [expr {$y - $y % [$site getHeight]}]
+  $buffer setPlacementStatus PLACED
+  return $buffer
+}
+
 proc gad_buffer_tree {net cell size prefix} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $cell]
@@ -153,24 +177,7 @@ proc gad_buffer_tree {net cell size prefix} {
     set inputs {}
     set index 0
     foreach group [gad_split_pins $loads $size] {
-      set name "${prefix}_${level}_${index}"
-      set buffer [odb::dbInst_create $block $master $name]
-      set output [odb::dbNet_create $block "${name}_net"]
-      set sum_x 0
-      set sum_y 0
-      foreach pin $group {
-        lassign [gad_inst_center [$pin getInst]] x y
-        incr sum_x $x
-        incr sum_y $y
-        $pin disconnect
-        $pin connect $output
-      }
-      set site [[lindex [$block getRows] 0] getSite]
-      set x [expr {$sum_x / [llength $group]}]
-      set y [expr {$sum_y / [llength $group]}]
-      $buffer setLocation [expr {$x - $x % [$site getWidth]}] [expr {$y - $y % [$site getHeight]}]
-      $buffer setPlacementStatus PLACED
-      [$buffer findITerm X] connect $output
+      set buffer [gad_buffer_group $group $master "${prefix}_${level}_${index}"]
       lappend inputs [$buffer findITerm A]
       incr index
       incr count
