@@ -272,7 +272,16 @@ slack                                      -0.220          +0.500
 The path of r18 ends at ``w_data[63]`` and that of t3 at ``w_cell[7]``. In r18
 the gather ended in a nand3_1 that drove 279 um across the data pins
 (0.666 ns). The rebuilt stage adds about 430 logic cells a bank, most of them
-in the second product and the cell gather, and 18 flip-flops.
+in the second product and the cell gather, and 18 flip-flops. The figures
+come from ``flow/lib/merge_path.tcl``, which reads +0.500 ns on r19's tree
+database, as t3 did.
+
+After run r19 the terms ``v w`` and ``256 - w`` moved to D (section 1.2),
+for 17 flip-flops more a bank. The worst merge path of run r20 after the
+tree, by the same script, is +0.493 ns, from ``u_bank3.m_source[3]`` to
+``u_bank3.w_cell[7]``: the stage's path is the same, since it runs from the
+source select through the cell gather and the product of the cell, which
+did not move.
 
 2 Bank pipeline protocol model
 ==============================
