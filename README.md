@@ -36,7 +36,7 @@ reason from a report, a review or a failing test. The outline is fixed with
 it: a core of 2,598 um sized for 1,060,000 um2 of cells at 53%, and a die of
 3,280 um.
 
-One RTL change has been made under the freeze. Its reason is the setup
+Two RTL changes have been made under the freeze. The reason of the first is the setup
 report of run r18, which missed setup at the slow corner by 0.466 ns on 57
 bank merge endpoints (worst `u_bank6.m_source[0]` to `u_bank6.w_data[63]`):
 the select bit fanned out to the whole word, the cell was gathered across a
@@ -49,6 +49,18 @@ the word. Stages, port timing and the bank protocol are unchanged, so the
 protocol models stand as they were. The bench, coverage and mutants were
 run again, and an exhaustive check of the merge arithmetic against the
 interface specification was added (`make check-merge`, in CI).
+
+The reason of the second is the rtl check of run r19, which failed on the
+rebuilt stage: with both products of the blend in M, the sign-off's
+comparison of the final netlist with the RTL left the top bit of the sum
+(`w_cell[7]` of every bank) undecided and lost the pairing of 825
+registers elsewhere, so that 2508 registers stayed unproved. The same
+comparison on the synthesized netlist failed in the same way, passed with
+r18's blend formula in the new stage, and passed with the terms `v w` and
+`256 - w` formed in D and registered. Commit `a6e37f3` does the latter
+(bank notes, section 1.2): 136 flip-flops more, the same stages, port
+timing and protocol, and the same merge arithmetic, which `make
+check-merge` checks unchanged.
 
 ## Targets against measured results
 
