@@ -227,7 +227,7 @@ south    vdd_s0               vss_s0               iovdd_s0     iovss_s0
 west     vdd_w0               vss_w0               iovdd_w0     iovss_w0
 =======  ===================  ===================  ===========  ===========
 
-The supply current of run r13 is given in the following table, at the
+The supply current of run r20 is given in the following table, at the
 typical corner on the workload bench run (560 sweeps of 40 data words from
 eight sites with readout at full speed, 1.645 ms), and at 1.25 times that
 power, which the supply limits are set for. The per-pad figures are the
@@ -236,12 +236,12 @@ currents into the grid at each pad in the static drop analysis.
 ================================  ==================  ==================
 Figure                            Workload            1.25 x workload
 ================================  ==================  ==================
-core power, VDD                   64.0 mW             80.0 mW
-core current, all five VDD pads   53.3 mA             66.6 mA
-largest VDD pad (vdd_e0)          17.9 mA             22.4 mA
-largest VSS pad (vss_w0)          19.1 mA             23.9 mA
-static drop on VDD                8.86 mV (0.74%)     11.1 mV (0.92%)
-static drop on VSS                9.28 mV (0.77%)     11.6 mV (0.97%)
+core power, VDD                   66.3 mW             82.9 mW
+core current, all five VDD pads   55.3 mA             69.1 mA
+largest VDD pad (vdd_e0)          18.3 mA             22.9 mA
+largest VSS pad (vss_w0)          19.8 mA             24.8 mA
+static drop on VDD                8.57 mV (0.71%)     10.7 mV (0.89%)
+static drop on VSS                9.02 mV (0.75%)     11.3 mV (0.94%)
 pad cells                         15.2 mW             19.0 mW
 ================================  ==================  ==================
 
@@ -252,7 +252,7 @@ the average, and the board supply should be sized with that in mind. The pad
 cells' power is split between IOVDD and VDD in their Liberty views, and the
 sign-off reports it as one figure and analyses neither IO rail. The drop
 map and the per-pad currents are given in the power integrity record of run
-r13.
+r20.
 
 6 Board timing
 ==============
@@ -418,12 +418,12 @@ is ignored. The sequence is described in the Gadolinite-RSC control units
 ============
 
 Every flip-flop of the chip, the spare flip-flops included, is a scan
-flip-flop on one of four chains of exactly 2,207 flip-flops (8,828 in all, run r19),
+flip-flop on one of four chains of exactly 2,241 flip-flops (8,964 in all, run r20),
 from ``scan_in_i[n]`` to ``scan_out_o[n]``. With ``test_mode_i`` at 1 the
 video and SPI domains take ``clk_i``, and every reset comes straight from
 ``rst_n_i``, which must be held high. ``scan_en_i`` at 1 selects shift.
-Shift runs on ``clk_i`` at 25 MHz (40 ns). In run r13 the shift mode met
-setup and hold at every corner (hold +0.021 ns at the fast corner).
+Shift runs on ``clk_i`` at 25 MHz (40 ns). In run r20 the shift mode met
+setup and hold at every corner (hold +0.022 ns at the fast corner).
 
 The tester timing of the shift mode is given in the following table,
 against the rising edge of ``clk_i`` at its pin. It applies to every signal
@@ -439,7 +439,7 @@ every output              holds until at least the rising edge
 
 Chain 1 begins with the SPI unit's MISO flip-flop, which is clocked on the
 falling edge, so ``scan_in_i[1]`` is taken 20 ns after the rising edge. The
-scan margins of run r13 are given in the last table of section 6.1. The
+scan margins of run r20 are given in the last table of section 6.1. The
 capture cycle (``test_mode_i`` at 1, ``scan_en_i`` at 0) is not one of the
 signed-off modes, so its timing is unchecked, hold between the former clock
 domains in particular. No test patterns are delivered. The project's own
@@ -456,20 +456,20 @@ checkout that made each view.
 ==============================  ================================================================  ==========
 View                            Content                                                           Run
 ==============================  ================================================================  ==========
-GDS                             the whole die with seal ring and metal fill, top cell gadolinite  r19
-LEF abstract                    a 3,280 um square block, its pins on the TopMetal2 bond pads      r19
-Liberty, slow and fast          timing of the chip at each corner, one corner per session         r19
-Liberty, typical                timing of the chip at the typical corner                          r19
-netlist                         the final netlist without fill, decap and tap cells               r19
-netlist with physical cells     the final netlist with every cell and the supply connections      r19
-SPEF                            parasitics of the sign-off extraction, one file per corner        r19
-SDC                             the constraints of func, shift and bist, one file a mode          r19
-pad list                        the Gadolinite-RSC pad list, generated from the final database    r19
+GDS                             the whole die with seal ring and metal fill, top cell gadolinite  r20
+LEF abstract                    a 3,280 um square block, its pins on the TopMetal2 bond pads      r20
+Liberty, slow and fast          timing of the chip at each corner, one corner per session         r20
+Liberty, typical                timing of the chip at the typical corner                          r20
+netlist                         the final netlist without fill, decap and tap cells               r20
+netlist with physical cells     the final netlist with every cell and the supply connections      r20
+SPEF                            parasitics of the sign-off extraction, one file per corner        r20
+SDC                             the constraints of func, shift and bist, one file a mode          r20
+pad list                        the Gadolinite-RSC pad list, generated from the final database    r20
 ==============================  ================================================================  ==========
 
 The LEF abstract holds the 58 signal pins and the four supply nets, each
 supply net with a port on every one of its pads, and obstructs the rest of
 the die. Each SDC of the hand-off is one file with the shared constraints
 written in. Each view was read back once by the tool that takes it in, and
-run r19's record gives what each read found. The layout of r19 is not
+run r20's record gives what each read found. The layout of r20 is not
 signed off.
