@@ -23,14 +23,14 @@ cycle of every pop.
 The stages of an update that enters R in cycle ``t`` are given in the
 following table.
 
-=====  =======  =====================================================================
+=====  =======  =======================================================================================================
 Cycle  Stage    Action
-=====  =======  =====================================================================
+=====  =======  =======================================================================================================
 t      R        pop, credit pulse; the address drives the SRAM when the update reads
-t+1    D        SRAM output captured in registers at the macro pins; source and lane for M chosen
+t+1    D        SRAM output captured in registers at the macro pins; source and lane for M chosen; blend terms formed
 t+2    M        cell gathered from its source word and merged; source word registered
 t+3    W        merged cell inserted into the source word, written with the bit mask of its lane; history updated
-=====  =======  =====================================================================
+=====  =======  =======================================================================================================
 
 The D registers have no logic in front of them, because the SRAM clock to
 output is 7.35 ns at the slow corner. They load in every cycle, and the merge,
