@@ -4,9 +4,9 @@
    make signoff from a clean checkout with the blend terms registered in D
    ============================================================================
 
-==========================================================================
+============================================================================
 r20: make signoff from a clean checkout with the blend terms registered in D
-==========================================================================
+============================================================================
 
 1 Setup
 =======
@@ -17,7 +17,9 @@ A fresh clone of commit ef7429f into an empty folder ran::
 
 from 15:48. The clone was neither pulled into nor fast-forwarded. The run
 repeats the closure run r19 after the two checks that reopened there, rtl
-and antenna, were fixed at their causes (section 2). @RELEASE@
+and antenna, were fixed at their causes (section 2). The release run ``signoff run
+signoff/gadolinite.toml --release -j 6 --out build/signoff/release`` ran
+on the same build from 17:10 to 18:12.
 
 2 Causes and fixes
 ==================
@@ -102,7 +104,65 @@ no net was over the antenna ratio. The flow took 4,400 s of stage time
 4 Sign-off
 ==========
 
-@SIGNOFF@
+The sign-off command of ``make signoff`` (``-j 8 --record``, from about 17:08)
+was stopped by the kernel for want of memory at about 17:32, after 21 of
+its checks had passed and routing had read open on the ``tool:`` row: the
+release run had been started beside it, and two sign-off commands with
+their DRC decks took more than the machine's 47 GB, as the README warned
+after r13. ``make signoff`` went on with its other steps, which passed
+(``signoff: 5 passed, 1 failed``, the failed step being the stopped
+command): check-own (chains 4 x 2,241 shifted on the final netlist,
+four-state reset, BIST on the netlist with three planted faults,
+utilization 53.61%, decap 6.00%, spare groups 224 of 224, pad sides,
+current density 62.1% worst on Metal1, signal routing below Metal5),
+clock-figures, pads-doc, handoff (14 of 14 views read back) and
+test-own-checks. The sign-off command was then run again alone on the same
+build, ``make signoff-run SIGNOFF_ARGS=--record SIGNOFF_CORES=8``, from
+18:13, and ended::
+
+    SIGNOFF OPEN gadolinite (not signed off): 27 passed; open: routing; not applicable: lock, frozen, rebuilt, levels, faults, record
+
+It ran from 18:13 to 20:08 (drc 6,842 s), renewed ``runs/signoff.csv``
+with ``--record``, and read the same figures as the release run below.
+The only open check is routing, on its pending ``tool:`` row, which ``make
+check-top-layer`` stands in for and which passed in ``make check-own``.
+
+The release run on the same build ended::
+
+    SIGNOFF FAIL gadolinite (not signed off): 27 passed; failed: routing, record; not applicable: lock, frozen, rebuilt, levels, faults
+
+``--release`` counts the pending ``tool:`` row of the routing check against
+the release, and its record check compared with r19's figures in
+``runs/signoff.csv``: the synthesized cells (52,193 against 51,157) and the
+excepted endpoints (2,288 against 2,264) moved with the registered blend
+terms by more than the record allows. Every other check passed, rtl (6 of 6)
+and antenna among them. The main figures against r19 are given in the
+following table (release run of r20).
+
+=============================  ==================  ==================
+Figure                         r19                 r20
+=============================  ==================  ==================
+setup, slow corner             +0.512 ns           +0.479 ns
+hold, fast corner              +0.022 ns           +0.022 ns
+clock slew at typical          75.4 ps             88.0 ps
+power of the workload          80.18 mW            81.54 mW
+static drop VDD, VSS           0.75%, 0.74%        0.71%, 0.75%
+utilization (own check)        53.39%              53.61%
+scan chains                    4 x 2,207           4 x 2,241
+antenna                        1 net, 207.22       none
+rtl                            4 of 6              6 of 6
+coverage, lines and branches   99.6%, 99.4%        99.6%, 99.4%
+mutants, all and control       86.7%, 80%          86.7%, 80%
+gatesim                        22 of 22            22 of 22
+drc, lvs                       clean, 26 of 26     clean, 26 of 26
+=============================  ==================  ==================
+
+The worst setup path at the slow corner is now in the projection's header
+engine (``u_projection.u_header.stage[3]`` to ``start_x[31]``, +0.479 ns),
+and the worst hold path a scan hop in bank 6 (``u_bank6.recent_data[0]`` to
+``u_bank6.ret_out_data[7]/SCD``, +0.022 ns). The clock figures (slow corner)
+give the clk_core registers 2.600 to 3.219 ns of insertion, a spread of
+0.619 ns and 12 to 18 levels, with 2,191 tree buffers and 558 dummy loads.
 
 5 Hold cells and clock tree depth
 =================================

@@ -6,28 +6,26 @@ vessel-traffic-service centres. It takes radar video from a front-end FPGA on a
 8-bit cells held in eight raster banks, merges it by maximum or by weighted
 blend, stamps the age of each 4 x 4 tile, and streams the mosaic out with a
 stale flag per tile. SPI loads the site and sine tables and starts memory
-BIST. The chip is IHP SG13G2, 37,533 logic cells, ten SRAM macros and 76 pads,
+BIST. The chip is IHP SG13G2, 41,599 logic cells, ten SRAM macros and 76 pads,
 with a 105 MHz core clock, signed off flat as one level, `gadolinite`, in the
 modes `func`, `shift` and `bist`.
 
-![Routed layout, run r19](runs/r19_layout.png)
+![Routed layout, run r20](runs/r20_layout.png)
 
-The picture is the routed layout of run r19: four macro rows, two logic
+The picture is the routed layout of run r20: four macro rows, two logic
 corridors and the south strip inside the pad ring.
 
-**Status: not signed off.** Run r19 is `make signoff` from a clean checkout
-of commit `ecbd11a`, with the rebuilt bank merge stage (section "RTL freeze"
-and "Closure run r19 and release 1.1" below). Setup is now met at every
-corner in every mode (+0.512 ns at the slow corner, where r18 read
--0.466 ns), with hold, slew, capacitance, fanout, clock slew, drc, lvs, ir,
-power, gatesim, equiv, mutants and coverage. Its sign-off command ended
-SIGNOFF FAIL (not signed off): 25 checks pass, and two checks that passed in
-r18 reopened, antenna (one net at a ratio of 207 against 200) and rtl (the
-proof of the final netlist against the RTL left 2508 registers unproved).
-Both stand in `signoff/pending` with their figures and are the next work;
-the routing check's `tool:` row stands as before. The run record is
-`runs/r19.rst`. Release 1.1 was taken from r19's build and is not signed
-off either.
+**Status: not signed off.** Run r20 is `make signoff` from a clean
+checkout of commit `ef7429f`, which fixed at their causes the two checks
+that reopened in r19, rtl and antenna (sections "RTL freeze" and "Closure
+run r20 and release 1.1" below). Its sign-off command, repeated alone on
+the same build after the kernel had stopped the first for want of memory,
+ended SIGNOFF OPEN: 27 checks pass, setup is met at every corner in every
+mode (+0.479 ns at the slow corner), rtl and antenna among them. Only the
+routing check is open, on its `tool:` row: the check counts the bond pads'
+own TopMetal2 pins as signal nets, and `make check-top-layer` stands in for
+it and passes. The run record is `runs/r20.rst`. Release 1.1 was taken from
+r20's build and is not signed off, since `--release` counts the `tool:` row.
 
 ## RTL freeze
 
@@ -69,35 +67,39 @@ of each that decided something.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Bench runs on the RTL | 11 of 11 pass | 11 of 11 (bench check 16 of 16 items) | r19 |
-| Throughput, bench_accepted_pct | 100 | 100.0 | r19 |
-| Merge arithmetic against the interface specification | every case | 33,554,432 of 33,554,432 (`make check-merge`) | CI, `ecbd11a` |
-| Coverage | 90% of lines and branches | lines 99.6%, branches 99.4% | r19 |
-| Mutants | 85% over all modules, 70% in control | 26 of 30 (86.7%), 16 of 20 (80%) | r19 |
-| Bench on the synthesized and final netlists | every run, four starts | 22 of 22 | r19 |
-| Final netlist against the RTL | proved | equiv 6 of 6; rtl 4 of 6, 2508 registers unproved (pending) | r19 |
-| Logic cells (without buffers and ties) | about 32,000, queue depth 4 to 12 | 40,954 at depth 8 (37,533 before the merge change, r18) | r19 |
-| Die area (locked goal) | at most 10,758,400 um2 | 10,758,400 um2 (3,280 um square) | r19 |
-| Utilization | 53% | 53.39% | r19, own check |
-| Setup, func and bist, slow corner | 0 ns or better | +0.512 ns | r19 |
-| Setup, func, typical and fast corners | 0 ns or better | +3.94 ns, +5.67 ns | r19 |
-| Recovery and removal | 0 ns or better | met | r19 |
-| Hold, every mode, every corner | 0 ns or better | met, +0.022 ns at the fast corner | r19 |
-| Shift mode, every corner | met | met | r19 |
-| Slew, capacitance, fanout | Liberty's limits | met (the 27 board-facing pad pins are not judged) | r19 |
-| Clock slew at typical | 150 ps | 75.4 ps | r19 |
-| Power of the workload | estimated 80 to 100 mW at typical | 80.18 mW | r19 |
-| Static IR drop | 1.6% at the workload's power | 0.75% on VDD, 0.74% on VSS | r19 |
-| Supply current density | under 70% of the DC limit at 1.25 times the workload | 41.0% worst (Metal1), every grid segment judged | r19, own check |
-| DRC | clean | clean: 863 rules and density, no marker | r19 |
-| LVS | clean | 26 of 26 | r19 |
-| Antennas | none | 1 net, ratio 207.22 against 200 (pending) | r19 |
-| Routing overflow, detailed-route violations | none | 0, 0 | r19 |
-| Signal routing on Metal1 to Metal5 | only the bond pads above | met (own check, stand-in for the tool: row) | r19, own check |
-| Decap | at least 5% of row area | 6.00% | r19, own check |
-| Spare groups | one per 150 um square with rows | 224 of 224 squares | r19, own check |
-| Scan chains | four of equal length, shifted on the netlist | 4 x 2,207, shift passes | r19, own check |
-| Four-state reset, BIST on the netlist | pass | pass | r19, own checks |
+| Bench runs on the RTL | 11 of 11 pass | 11 of 11 (bench check 16 of 16 items) | r20 |
+| Throughput, bench_accepted_pct | 100 | 100.0 | r20 |
+| Merge arithmetic against the interface specification | every case | 33,554,432 of 33,554,432 (`make check-merge`) | CI, `ea1e05b` |
+| Coverage | 90% of lines and branches | lines 99.6%, branches 99.4% | r20 |
+| Mutants | 85% over all modules, 70% in control | 26 of 30 (86.7%), 16 of 20 (80%) | r20 |
+| Bench on the synthesized and final netlists | every run, four starts | 22 of 22 | r20 |
+| Final netlist against the RTL | proved | equiv 6 of 6, rtl 6 of 6 | r20 |
+| Logic cells (without buffers and ties) | about 32,000, queue depth 4 to 12 | 41,599 at depth 8 (37,533 before the merge changes, r18) | r20 |
+| Die area (locked goal) | at most 10,758,400 um2 | 10,758,400 um2 (3,280 um square) | r20 |
+| Utilization | 53% | 53.61% | r20, own check |
+| Setup, func and bist, slow corner | 0 ns or better | +0.479 ns | r20 |
+| Setup, func, typical and fast corners | 0 ns or better | +3.84 ns, +5.62 ns | r20 |
+| Recovery and removal | 0 ns or better | met | r20 |
+| Hold, every mode, every corner | 0 ns or better | met, +0.022 ns at the fast corner | r20 |
+| Shift mode, every corner | met | met | r20 |
+| Slew, capacitance, fanout | Liberty's limits | met (the 27 board-facing pad pins are not judged) | r20 |
+| Clock slew at typical | 150 ps | 88.0 ps | r20 |
+| Power of the workload | estimated 80 to 100 mW at typical | 81.54 mW | r20 |
+| Static IR drop | 1.6% at the workload's power | 0.71% on VDD, 0.75% on VSS | r20 |
+| Supply current density | under 70% of the DC limit at 1.25 times the workload | 62.1% worst (Metal1), every grid segment judged | r20, own check |
+| DRC | clean | clean: 863 KLayout rules and density, no marker | r20 |
+| LVS | clean | 26 of 26 | r20 |
+| Antennas | none | none | r20 |
+| Routing overflow, detailed-route violations | none | 0, 0 | r20 |
+| Signal routing on Metal1 to Metal5 | only the bond pads above | met (own check, stand-in for the tool: row) | r20, own check |
+| Decap | at least 5% of row area | 6.00% | r20, own check |
+| Spare groups | one per 150 um square with rows | 224 of 224 squares | r20, own check |
+| Scan chains | four of equal length, shifted on the netlist | 4 x 2,241, shift passes | r20, own check |
+| Four-state reset, BIST on the netlist | pass | pass | r20, own checks |
+
+The figures of r20 come from the repeat of its sign-off command on its
+build (section "Closure run r20 and release 1.1"); the release run on the
+same build read the same.
 
 ## Release 1.0
 
@@ -183,44 +185,63 @@ development folder. The run's other steps passed too (`signoff: 5 passed,
 (`doc/pads.rst`, then from r18) and the hand-off views, 14 of 14 read back
 (`runs/r18.rst`).
 
-## Closure run r19 and release 1.1
+## Closure run r19
 
 Run r19 is `make signoff SIGNOFF_ARGS=--record PADS_DOC_RUN=r19
-FLOW_CORES=8 SIGNOFF_CORES=8` from a clean clone of commit `ecbd11a`,
-started at 10:52 and left alone until it ended (flow 10:52 to 12:36,
-sign-off command to about 14:10). An earlier start from `248ad79` was
-stopped by its process ids during the tree stage, because that commit still
-held the pending setup rows, under which nothing would fail. The flow
-matched trial t3 at every stage that was compared: the worst merge path
-after the tree is +0.500 ns in both. The flow's ECO stage read +0.520 ns of
-setup at the slow corner on the routed database and repaired hold to
-+0.022 ns at the fast corner, rerouting 12 nets. The sign-off command
-ended:
+FLOW_CORES=8 SIGNOFF_CORES=8` from a clean clone of commit `ecbd11a`, the
+first with the rebuilt merge stage. Setup was met (+0.512 ns at the slow
+corner), but two checks that passed in r18 reopened:
 
     SIGNOFF FAIL gadolinite (not signed off): 25 passed; failed: rtl, antenna; open: routing; not applicable: lock, frozen, rebuilt, levels, faults, record
 
-The other steps of `make signoff` passed (check-own, clock-figures,
-pads-doc, handoff with 14 views read back, and test-own-checks, which now
-includes the hand-off readback's failing views): `signoff: 5 passed, 1
-failed`. The two failed checks passed in r18 and are listed in
-`signoff/pending` with their figures. Neither was repeated in a new run in
-this session, against the rule that a class which reopens is fixed at its
-cause before the closure run is repeated.
+A release run on its build (then called release 1.1) failed the same way.
+`runs/r19.rst` is its record. Both classes were then fixed at their
+causes, and the closure run repeated as r20 (`runs/r20.rst`, section 2):
 
-Release 1.1 is commit `ecbd11a`, built by r19. `signoff run
-signoff/gadolinite.toml --release -j 6` ran on r19's build beside the
-sign-off command (12:46 to 13:28) and ended:
+- rtl: with both products of the blend in M, the comparison of the final
+  netlist with the RTL left the top bit undecided and 2508 registers
+  unproved. It failed the same way on the synthesized netlist, and passed
+  there with the blend terms registered in D (`a6e37f3`).
+- antenna: one spare flop's scan enable in the south strip's top row came
+  down a 421 um Metal2 run, whose strip diode joined on Metal3 only; the
+  router's diodes stood outside the strip. The ECO stage now opens the
+  routed database for an antenna miss and puts a diode at the pin's side
+  of the gate, in its group (`ef7429f`); on a copy of r19's build the miss
+  was gone, and sign-off's antenna check passed.
 
-    SIGNOFF FAIL gadolinite (not signed off): 25 passed; failed: rtl, routing, antenna, record
+## Closure run r20 and release 1.1
+
+Run r20 is `make signoff SIGNOFF_ARGS=--record PADS_DOC_RUN=r20
+FLOW_CORES=8 SIGNOFF_CORES=8` from a clean clone of commit `ef7429f`, from
+15:48; the clone was neither pulled into nor fast-forwarded. The flow
+ended at about 17:10 (setup +0.479 ns and hold +0.022 ns on the routed
+database; no antenna miss, so the ECO stage left it unchanged). The release
+run was started beside the sign-off command at 17:10, and the kernel
+stopped the sign-off command for want of memory at about 17:32, after 21
+of its checks had passed. The other steps of `make signoff` passed
+(check-own, clock-figures, pads-doc, handoff with 14 views read back,
+test-own-checks: `signoff: 5 passed, 1 failed`). The sign-off command was
+then run again alone on the same build (`make signoff-run
+SIGNOFF_ARGS=--record SIGNOFF_CORES=8`, from 18:13), and ended:
+
+    SIGNOFF OPEN gadolinite (not signed off): 27 passed; open: routing; not applicable: lock, frozen, rebuilt, levels, faults, record
+
+Release 1.1 is commit `ef7429f`, built by r20. `signoff run
+signoff/gadolinite.toml --release -j 6` on r20's build (17:10 to 18:12)
+ended:
+
+    SIGNOFF FAIL gadolinite (not signed off): 27 passed; failed: routing, record; not applicable: lock, frozen, rebuilt, levels, faults
 
 `--release` counts pending rows, the `tool:` row among them, against the
-release. Its record check compared with the figures of r18 in
-`runs/signoff.csv` (setup -0.466 ns, 47,110 synthesized cells), which r19's
-`--record` has since renewed. The hand-off views, the pad list
-`doc/pads.rst` and the interface margins `doc/interface_margins.rst` are
-from r19; BIST and the scan shift through all four chains (4 x 2,207) pass
-on r19's final netlist. The power record and the integration notes' supply
-figures still come from r13 (power 79.23 mW there, 80.18 mW in r19).
+release. Its record check compared with r19's figures in
+`runs/signoff.csv`, from which the synthesized cells (52,193 against
+51,157) and the excepted endpoints (2,288 against 2,264) moved with the
+registered blend terms; r20's `--record` has since renewed the file. The
+hand-off views (`build/handoff`, 14 of 14 read back), the pad list
+`doc/pads.rst`, the interface margins `doc/interface_margins.rst`, the
+integration notes' supply and scan figures and the power record
+`runs/power_r20.rst` are from r20. BIST and the scan shift through all
+four chains (4 x 2,241) pass on r20's final netlist.
 
 ## What is closed and what is open
 
@@ -240,57 +261,56 @@ Closed:
   extracts it, slew repair after the global-route setup repair, antenna
   diodes for the south strip, decap, routing, antenna repair, an ECO stage
   that repairs hold on the routed database, seal ring and density fill.
-- `make signoff` from a clean checkout (r13, r18, r19) and the release runs (r13, r19);
+- `make signoff` from a clean checkout (r13, r18, r19, r20) and the release runs (r13, r19, r20);
   `make handoff` builds and reads back every view.
 - The flow reads the same slack as sign-off on the same layout (r11: -0.611
   ns and -0.004 ns in both; r17 and r18: -0.466 ns in both; r19: +0.512 ns
-  in both).
+  in both; r20: +0.479 ns in both).
 - Setup at every corner (since r19), hold in every mode and corner, slew,
-  capacitance and fanout, clock slew (75 ps at typical in r19, 211 ps in
-  r13), and the other checks that pass in r19 (sections above).
+  capacitance and fanout, clock slew (88 ps at typical in r20, 211 ps in
+  r13), antennas and rtl (again since r20), and the other checks that pass
+  in r20 (sections above).
 - The project's own checks (`make check-own`): scan shift through every
   chain, a four-state reset simulation, BIST on the netlist, utilization,
   decap share, spare groups, pad sides, supply current density over every
   segment of the project's grid, and signal routing below Metal5, each shown
   failing on a bad input by `make test-own-checks`. `make clock-figures`
   gives the clock tree figures of each corner, and is shown failing too.
+  `make hold-pairs` reports where the hold cells sit and the deepest clock
+  branch (a report, not a check; `runs/r20_hold_pairs.txt`).
 
-Open, each in `signoff/pending` with its figure (run r19):
+Open, in `signoff/pending` with its figure (run r20):
 
-- Antenna: one net, `scan_enable_buffer_0_230_net` on Metal2 at the scan
-  enable input of spare flop `spare_05_01_flop_1`, ratio 207.22 against at
-  most 200. r18 had none. Not fixed yet; the next step is a diode placed by
-  the ECO stage and a repeated closure run.
-- rtl: the proof of the final netlist against the RTL left 2508 of 8744
-  registers and 753 of 2762 macro inputs unproved. The multiply-add's top
-  bit (`w_cell[7]` of each bank) is undecided at the check's solver limit,
-  3 registers differ and 825 registers are left without a partner (the
-  banks' announce and clear address registers, the projection's credit
-  counters), which r18 paired and proved in full. The cause of the lost
-  pairing is not traced. equiv (6 of 6) and the bench on the final netlist
-  (22 of 22) pass.
 - The bond pads' TopMetal2 ports, which the routing check counts as signal
   nets above Metal5. This is a fault of the check, listed as `tool:`;
-  `make check-top-layer` stands in for it and passes (r19). Tried
-  again with signoff 1.6d in r16, r18 and r19.
+  `make check-top-layer` stands in for it and passes (r20). Tried again
+  with signoff 1.6d in r16, r18 and on r19's and r20's layouts.
 
 Setup at the slow corner, pending through r18 after six flow attempts, is
-closed by the rebuilt merge stage (r19: +0.512 ns, the worst path now from
-a bank queue head to its SRAM's memory enable).
+closed by the rebuilt merge stage (r19: +0.512 ns; r20: +0.479 ns, the
+worst path now in the projection's header engine). The antenna and rtl
+misses of r19 are closed in r20.
 
 Known weaknesses:
 
-- The hold repair after the tree still puts about 1,000 delay cells in,
-  mostly on scan inputs at the fast corner; the cause is not traced.
-- A routed hold miss of a few ps reopens the routed database (r19: 12 nets
-  rerouted). Each antenna round there costs a full detailed-route pass.
+- The hold repair after the tree still puts about 900 delay cells in (994
+  hold cells in all in r20). `make hold-pairs` traced them: 625 sit on scan
+  inputs and 235 on data inputs, between registers that copy one another
+  with little logic (W into the history, the distribution hop into the
+  bank queues, the queue into D, and the scan hops between them), whose
+  capture clock comes 0.08 to 0.21 ns late in banks 4, 6 and 7
+  (`runs/r20.rst`, section 5). The tree is not redesigned.
+- A routed hold miss of a few ps, or an antenna miss, reopens the routed
+  database (r19: 12 nets rerouted; r20: unchanged). Each antenna round
+  there costs a full detailed-route pass.
 - The bank 4 registers below the macro stack arrive later than most, since
   their clock comes round the row; the repeaters mend the slew only.
 - Decap is spread evenly over free sites rather than by the drop map,
   because the kit's insert_decap stopped or crashed at this size.
 - The queue depth is 8, above the depth nearest the 32,000-cell target,
   because depth 4 paused the port (see the specification). The rebuilt
-  merge stage added 3,421 logic cells (40,954 in r19).
+  merge stage added 3,421 logic cells (40,954 in r19) and its registered
+  blend terms 645 more (41,599 in r20).
 - The select bits of the merge stage serve both the source word and the
   cell gather, so synthesis merged the cell's own copy into them and the
   worst merge path after the tree spends 1.3 ns in their fanout buffers
@@ -300,13 +320,14 @@ Known weaknesses:
   observation inside an SRAM model, which the sign-off design check refuses
   in a bench (item bench/inside), and the older history entry's valid bit
   changes no output (verification plan, section 6).
-- The clock buffer procedure repeats the buffer-at-centre lines of
-  `gad_buffer_tree` in `flow/lib/util.tcl`.
 - Sign-off's lock check compares with the locked limits only from the
   development checkout; from a clone elsewhere it reads N/A (r8, r13, r18,
-  r19).
-- The power record and the supply figures of the integration notes are
-  from r13, not renewed from r19.
+  r19, r20).
+- The cause inside the rtl check, by which an undecided product also cost
+  the pairing of registers far from it, was not traced; the fix avoids the
+  two-product cone.
+- The ECO stage's pin diode was seen to mend only r19's miss, on a copy of
+  its build; r20 needed no diode there.
 
 ## Running
 
@@ -318,17 +339,19 @@ database with its failing cases, and `signoff run --early` on the placed
 database. It ends with a line `ci: N passed, N failed`.
 
 `make signoff` rebuilds the chip from a clean checkout to the GDS, runs the
-sign-off command, the own checks and the clock figures, regenerates the pad
+sign-off command, the own checks, the clock figures and the hold-pair report, regenerates the pad
 list, and writes the hand-off views (GDS, LEF, Liberty at the slow, typical
 and fast corners, netlists with and without physical cells, SPEF, SDC) to
 `build/handoff` and reads each back, and ends with `make test-own-checks`. The flow takes about 100 minutes on 8
-threads (76 in r16) and the sign-off command about 60 to 100 (r13, r8); the command
-needs about 13 GB of memory, so two of them do not fit beside a flow on a
-47 GB machine (r13). With `SIGNOFF_ARGS=--record` it renews
+threads (76 in r16, 82 in r20) and the sign-off command about 60 to 100 (r13, r8); the command
+needs about 13 GB of memory and its DRC decks several more, so two of them
+do not fit on a 47 GB machine: beside a flow in r13, and beside each other
+in r20, where the kernel stopped one. Run the release run after the
+sign-off command, not beside it. With `SIGNOFF_ARGS=--record` it renews
 `runs/signoff.csv`, which the sign-off command's record check compares
 against. Other targets: `make place`, `make cts`, `make route`,
 `make eco`, `make final` (flow stages), `make handoff`, `make check-own`,
-`make test-own-checks`, `make clock-figures`, `make pads-doc`, `make model`
+`make test-own-checks`, `make clock-figures`, `make hold-pairs`, `make pads-doc`, `make model`
 (protocol models) and `make check-floorplan`.
 
 ## Tools
