@@ -168,3 +168,10 @@ reason = "running flags of the ingress FIFO ends and of the overflow toggle, syn
 
 [power]
 workload = "test=workload"
+# Power is judged over the workload run's traffic, from the first video line
+# at full rate to the end of the readout that streams behind it: the
+# specification holds drop and current density at 1.25 times the power of
+# the sustained full-rate workload, not of a run that also holds reset,
+# register set-up and idle time.
+from_ns  = "traffic_start_ns"
+to_ns    = "traffic_end_ns"
