@@ -21,6 +21,17 @@ proc gad_finish {} {
 }
 
 # ----------------------------------------------------------------------------
+# Targets of the clk_core tree
+# ----------------------------------------------------------------------------
+
+# Judged at the slow corner only. The fast corner keeps to the report.
+set target_dummies   0      ;# r20 left 558 dummy loads
+set target_levels    12     ;# r20 registers sat 12 to 18 levels deep
+set target_spread    0.300  ;# ns, r20 spread 0.619 ns over the registers
+set target_insertion 2.818  ;# ns, the mean arrival must fall below r20's
+set target_buffers   1533   ;# buffers and dummy loads, 30% under r20's 2,191 buffers
+
+# ----------------------------------------------------------------------------
 # Corner and inputs
 # ----------------------------------------------------------------------------
 
@@ -358,7 +369,7 @@ foreach clock_name {clk_core clk_video clk_spi} {
 }
 
 # ----------------------------------------------------------------------------
-# Report
+# Tree targets
 # ----------------------------------------------------------------------------
 
 # Least, mean, median and greatest of a list
@@ -371,6 +382,50 @@ proc gad_stats {values} {
   return [list [lindex $sorted 0] [expr {$sum / [llength $sorted]}] \
     [lindex $sorted [expr {[llength $sorted] / 2}]] [lindex $sorted end]]
 }
+
+set judged {}
+
+proc gad_judge {item passed text} {
+  lappend ::judged [list $item [expr {$passed ? "PASS" : "FAIL"}] $text]
+  if {!$passed} {
+    gad_fail $item $text
+  }
+}
+
+if {$corner == "slow"} {
+  lassign [dict get $trees clk_core] core_buffers core_dummies
+  gad_judge dummies [expr {$core_dummies <= $target_dummies}] \
+    "$core_dummies dummy loads on the clk_core tree, target at most $target_dummies"
+  set core_cells [expr {$core_buffers + $core_dummies}]
+  gad_judge buffers [expr {$core_cells <= $target_buffers}] \
+    "$core_cells clk_core tree buffers and dummy loads ($core_buffers and $core_dummies), target at most $target_buffers"
+
+  if {[dict exists $groups {clk_core registers}]} {
+    set entries [dict get $groups {clk_core registers}]
+    set deepest [lindex [lsort -integer -index 1 $entries] end]
+    set deep 0
+    foreach entry $entries {
+      incr deep [expr {[lindex $entry 1] > $target_levels}]
+    }
+    gad_judge levels [expr {$deep == 0}] \
+      "$deep of [llength $entries] clk_core registers deeper than $target_levels levels, up to [lindex $deepest 1] at [lindex $deepest 2]"
+
+    lassign [gad_stats [lmap entry $entries {lindex $entry 0}]] least mean - most
+    gad_judge spread [expr {$most - $least <= $target_spread}] \
+      [format "clk_core registers arrive %.3f to %.3f ns, spread %.3f ns, target at most %.3f ns" \
+        $least $most [expr {$most - $least}] $target_spread]
+    gad_judge insertion [expr {$mean < $target_insertion}] \
+      [format "mean arrival of the clk_core registers %.4f ns, target below %.3f ns" $mean $target_insertion]
+  } else {
+    foreach item {levels spread insertion} {
+      gad_judge $item 0 "no clk_core registers to judge"
+    }
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Report
+# ----------------------------------------------------------------------------
 
 # Paths of least setup skew, greatest hold skew, worst setup and hold slack
 proc gad_path_stats {path_kinds} {
@@ -433,6 +488,17 @@ foreach {group clock_name path_kinds} $rows {
   lappend lines [format "%-19s %5d %7.3f %7.3f %7.3f %7.3f %7s %7s %4d %4d %4d %7s %6s %6s" $group \
     [llength $entries] $least $mean $most [expr {$most - $least}] [gad_value $setup 1] \
     [gad_value $hold 1] $depth_least $depth_typical $depth_most {*}$tree]
+}
+
+lappend lines ""
+if {$corner == "slow"} {
+  lappend lines "Targets of the clk_core tree"
+  lappend lines ""
+  foreach entry $judged {
+    lappend lines [format "%-10s %-5s %s" {*}$entry]
+  }
+} else {
+  lappend lines "Targets of the clk_core tree: judged at the slow corner only"
 }
 
 lappend lines ""

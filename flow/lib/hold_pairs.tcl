@@ -3,16 +3,18 @@
 # Where the hold cells sit, and the deepest branches of the clk_core tree
 # ============================================================================
 
-# A report for the run record, not a check: on the final database with the
-# fast corner's parasitics, each chain of hold delay cells is traced back to
-# the pin that drives it and forward to the pins that it feeds, and its
-# register pair is given with the clock arrivals of both. The clk_core
-# sinks are traced back to the port, and the deepest branch is printed cell
-# by cell. Inputs come from the environment: GAD_HOLD_ODB, GAD_HOLD_SPEF
-# (fast corner), GAD_HOLD_SDC and GAD_HOLD_REPORT. A missing input or a
-# failed step exits with 1.
+# On the final database with the fast corner's parasitics, each chain of
+# hold delay cells is traced back to the pin that drives it and forward to
+# the pins that it feeds, and its register pair is given with the clock
+# arrivals of both. The clk_core sinks are traced back to the port, and the
+# deepest branch is printed cell by cell. Inputs come from the environment:
+# GAD_HOLD_ODB, GAD_HOLD_SPEF (fast corner), GAD_HOLD_SDC and
+# GAD_HOLD_REPORT. A missing input or a failed step exits with 1, and so
+# does a hold cell count over its target, once the report is written.
 
 source [file join [file dirname [info script]] util.tcl]
+
+set target_hold_cells 300  ;# r20 placed 994 hold cells
 
 proc gad_stop {text} {
   puts "FAIL  hold_pairs  $text"
@@ -37,6 +39,8 @@ foreach path [concat $libraries [list $::env(GAD_HOLD_ODB) $::env(GAD_HOLD_SPEF)
     gad_stop "missing $path"
   }
 }
+
+if {[catch {
 
 foreach library $libraries {
   read_liberty $library
@@ -364,5 +368,21 @@ foreach inst $cells {
   puts $report [format "  %-48s %-22s %9.1f %9.1f" [$inst getName] [[$inst getMaster] getName] \
     [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
 }
+
+# ----------------------------------------------------------------------------
+# Hold cell target
+# ----------------------------------------------------------------------------
+
+set hold_verdict [expr {$hold_cells <= $target_hold_cells ? "PASS" : "FAIL"}]
+set hold_text "$hold_cells hold cells in $chains chains, target at most $target_hold_cells"
+puts $report ""
+puts $report "Hold cells: $hold_verdict, $hold_text"
 close $report
 puts "hold_pairs: $hold_cells hold cells in $chains chains; report $::env(GAD_HOLD_REPORT)"
+
+} error]} {
+  gad_stop "error: $error"
+}
+
+puts "$hold_verdict  hold_cells  $hold_text"
+exit [expr {$hold_verdict == "FAIL"}]

@@ -1,0 +1,531 @@
+# ============================================================================
+# clock_gating.py
+# Clock gating of clk_core from the sign-off activity
+# ============================================================================
+
+# Run as: openroad -no_init -no_splash -exit -python clock_gating.py SIGNOFF_FOLDER --odb DATABASE --out RST
+# A copy of the activity for a failing case needs no database:
+#         python3 clock_gating.py SIGNOFF_FOLDER --write-dropped FILE --drop CASE
+
+import argparse
+import re
+import sys
+import textwrap
+from collections import defaultdict
+from pathlib import Path
+
+CLOCK_PORT = "clk_i"
+CORE_PIN = "p2c"
+
+BUFFER = re.compile(r"^sg13g2_(buf|inv)_\d+$")
+GATE = re.compile(r"^sg13g2_slgcp_\d+$")
+MUX = re.compile(r"^sg13g2_mux2_\d+$")
+REGISTER = re.compile(r"^sg13g2_s?df")
+
+ENTRY_GATE = re.compile(r"^(u_bank\d+)\.u_queue\.g_entry\[(\d+)\]\.u_clock_gate\.u_cell$")
+HISTORY_GATE = re.compile(r"^(u_bank\d+)\.u_history_gate\.u_cell$")
+
+ACTIVITY_LINE = re.compile(r'^set "::so::activity\(((?:[^"\\]|\\.)+)\)" \{(\S+) (\S+)\}$')
+TCL_ESCAPE = re.compile(r"\\(.)")
+POWER_HEADER = ["instance", "cell", "internal_w", "switching_w", "leakage_w", "total_w"]
+
+
+class CheckError(Exception):
+    def __init__(self, item, text):
+        super().__init__(text)
+        self.item = item
+
+
+def plain(name):
+    """Name as the activity and power files spell it, without escapes."""
+    return name.replace("\\", "")
+
+
+def pin_name(iterm):
+    return f"{plain(iterm.getInst().getName())}.{iterm.getMTerm().getName()}"
+
+
+# ============================================================================
+# Activity
+# ============================================================================
+
+def unescape(text, where):
+    def replace(match):
+        if match.group(1) not in '[]\\$"{}':
+            raise CheckError("activity", f"{where}: escape \\{match.group(1)} is not read")
+        return match.group(1)
+    return TCL_ESCAPE.sub(replace, text)
+
+
+def read_activity(path):
+    """Density (transitions per second) and duty of every pin and port."""
+    if not Path(path).is_file():
+        raise CheckError("input", f"missing {path}")
+    activity = {}
+    depth = 0
+    block = 0
+    for number, line in enumerate(Path(path).read_text().splitlines(), 1):
+        where = f"{path}:{number}"
+
+        # The closing loop applies the values and is the only command besides set.
+        if depth or line.startswith("foreach "):
+            depth += line.count("{") - line.count("}")
+            if depth < 0:
+                raise CheckError("activity", f"{where}: unbalanced braces")
+            block += not depth
+            continue
+        if not line.strip():
+            continue
+        match = ACTIVITY_LINE.match(line)
+        if not match:
+            raise CheckError("activity", f"{where}: cannot read '{line[:120]}'")
+        name = unescape(match.group(1), where)
+        try:
+            density, duty = float(match.group(2)), float(match.group(3))
+        except ValueError:
+            raise CheckError("activity", f"{where}: density or duty is not a number in '{line[:120]}'")
+        if density < 0 or not 0 <= duty <= 1:
+            raise CheckError("activity", f"{where}: density {density:g} or duty {duty:g} out of range")
+        if name in activity:
+            raise CheckError("activity", f"{where}: second line for {name}")
+        activity[name] = (density, duty)
+    if depth:
+        raise CheckError("activity", f"{path}: file ends inside the closing loop")
+    if not activity:
+        raise CheckError("activity", f"no activity line in {path}")
+    return activity
+
+
+def read_dropped(case):
+    """Pins of a failing case, 'drop PIN'."""
+    pins = []
+    for number, line in enumerate(Path(case).read_text().splitlines(), 1):
+        line = line.strip()
+        if not line or line.startswith("#"):
+            continue
+        fields = line.split()
+        if len(fields) != 2 or fields[0] != "drop":
+            raise CheckError("case", f"{case}:{number}: expected 'drop PIN', found '{line}'")
+        pins.append(fields[1])
+    if not pins:
+        raise CheckError("case", f"no 'drop' line in {case}")
+    return pins
+
+
+def write_dropped(source, case, target):
+    pins = set(read_dropped(case))
+    found = set()
+    kept = []
+    for line in Path(source).read_text().splitlines(keepends=True):
+        match = ACTIVITY_LINE.match(line.rstrip("\n"))
+        if match and unescape(match.group(1), source) in pins:
+            found.add(unescape(match.group(1), source))
+            continue
+        kept.append(line)
+    missing = pins - found
+    if missing:
+        raise CheckError("case", f"no line for {', '.join(sorted(missing))} in {source}")
+    Path(target).parent.mkdir(parents=True, exist_ok=True)
+    Path(target).write_text("".join(kept))
+    print(f"{target}: {source} without {', '.join(sorted(pins))}")
+
+
+def read_window(path):
+    """Start and end of the counted activity in ns, or None for the whole run."""
+    if not Path(path).is_file():
+        raise CheckError("input", f"missing {path}")
+    text = Path(path).read_text()
+    start = re.search(r"\+so_from_ns=(\S+)", text)
+    end = re.search(r"\+so_to_ns=(\S+)", text)
+    if not start and not end:
+        return None
+    try:
+        return float(start.group(1)), float(end.group(1))
+    except (AttributeError, ValueError):
+        raise CheckError("input", f"{path}: window bounds not read")
+
+
+# ============================================================================
+# Power
+# ============================================================================
+
+def read_power(path):
+    """Cell and power in W of every instance."""
+    if not Path(path).is_file():
+        raise CheckError("input", f"missing {path}")
+    power = {}
+    with open(path) as handle:
+        header = handle.readline().rstrip("\n").split("\t")
+        if header != POWER_HEADER:
+            raise CheckError("power", f"{path}: columns {','.join(header)}, expected {','.join(POWER_HEADER)}")
+        for number, line in enumerate(handle, 2):
+            fields = line.rstrip("\n").split("\t")
+            if len(fields) != len(POWER_HEADER):
+                raise CheckError("power", f"{path}:{number}: {len(fields)} fields where the header has 6")
+            try:
+                values = [float(field) for field in fields[2:]]
+            except ValueError:
+                raise CheckError("power", f"{path}:{number}: cannot read '{line.strip()[:120]}'")
+            if fields[0] in power:
+                raise CheckError("power", f"{path}:{number}: second row for {fields[0]}")
+            power[fields[0]] = (fields[1], *values)
+    if not power:
+        raise CheckError("power", f"no instance in {path}")
+    return power
+
+
+# ============================================================================
+# Clock tree
+# ============================================================================
+
+class Tree:
+    """Cells of clk_core from the pad's core pin down to the registers."""
+
+    def __init__(self, path):
+        import odb
+
+        database = odb.read_db(odb.dbDatabase.create(), str(path))
+        if database is None or database.getChip() is None:
+            raise CheckError("input", f"cannot read {path}")
+        self.block = database.getChip().getBlock()
+        self.registers = {}
+        self.gates = {}
+        self.buffers = {}
+        self.loads = []
+        self.muxes = []
+        self.memories = []
+        self.gated_pins = set()
+        self.children = defaultdict(list)
+        self.root = self.core_net()
+        self.trace()
+
+    def core_net(self):
+        port = self.block.findBTerm(CLOCK_PORT)
+        if port is None or port.getNet() is None:
+            raise CheckError("trace", f"no connected port {CLOCK_PORT}")
+        pads = [iterm.getInst() for iterm in port.getNet().getITerms()
+                if iterm.getInst().getMaster().findMTerm(CORE_PIN) is not None]
+        if len(pads) != 1:
+            raise CheckError("trace", f"{len(pads)} pads with a {CORE_PIN} pin on {CLOCK_PORT}")
+        self.pad = pads[0]
+        net = self.pad.findITerm(CORE_PIN).getNet()
+        if net is None:
+            raise CheckError("trace", f"{self.pad.getName()}.{CORE_PIN} is not connected")
+        return net
+
+    def trace(self):
+        # Each entry is a net, the cell that drives it and the gate above it.
+        pending = [(self.root, None, None)]
+        seen = set()
+        while pending:
+            net, parent, gate = pending.pop()
+            if net.getName() in seen:
+                raise CheckError("trace", f"net {net.getName()} reached twice")
+            seen.add(net.getName())
+            if gate is not None:
+                self.gated_pins.update(pin_name(iterm) for iterm in net.getITerms() if iterm.isOutputSignal())
+            for iterm in net.getITerms():
+                if not iterm.isInputSignal():
+                    continue
+                inst = iterm.getInst()
+                name = plain(inst.getName())
+                master = inst.getMaster()
+                cell = master.getName()
+                pin = iterm.getMTerm().getName()
+                if gate is not None:
+                    self.gated_pins.add(pin_name(iterm))
+                if master.getType().startswith("BLOCK"):
+                    self.memories.append(pin_name(iterm))
+                    self.children[parent].append(pin_name(iterm))
+                    continue
+                if MUX.match(cell):
+                    self.muxes.append(pin_name(iterm))
+                    self.children[parent].append(pin_name(iterm))
+                    continue
+                if BUFFER.match(cell) or GATE.match(cell):
+                    expected = "CLK" if GATE.match(cell) else "A"
+                    if pin != expected:
+                        raise CheckError("trace", f"clock reaches {name} ({cell}) at {pin}")
+                    outputs = [out for out in inst.getITerms() if out.isOutputSignal() and out.getNet() is not None]
+                    self.children[parent].append(name)
+                    if GATE.match(cell):
+                        self.gates[name] = (gate, inst)
+                        for out in outputs:
+                            pending.append((out.getNet(), name, name))
+                    elif not outputs:
+                        self.loads.append((name, gate))
+                    else:
+                        self.buffers[name] = gate
+                        for out in outputs:
+                            pending.append((out.getNet(), name, gate))
+                    continue
+                if REGISTER.match(cell):
+                    if pin != "CLK":
+                        raise CheckError("trace", f"clock reaches {name} ({cell}) at {pin}")
+                    self.registers[name] = gate
+                    self.children[parent].append(name)
+                    continue
+                raise CheckError("trace", f"clock reaches {name} ({cell}) at {pin}, a cell of no known kind")
+        if not self.registers:
+            raise CheckError("trace", f"no register on {self.root.getName()}")
+
+    def feeds(self):
+        """Ungated buffers whose every load leads to one gate, by gate."""
+        owners = {}
+        loads = {name for name, _ in self.loads}
+
+        def sinks(name):
+            below = set()
+            for child in self.children.get(name, ()):
+                if child in self.buffers:
+                    below |= sinks(child)
+                elif child not in loads:
+                    below.add(child)
+            owners[name] = below
+            return below
+
+        sinks(None)
+        found = {}
+        for name, gate in self.buffers.items():
+            below = owners.get(name, set())
+            if gate is None and len(below) == 1 and next(iter(below)) in self.gates:
+                found[name] = next(iter(below))
+        return found
+
+    def gate_pins(self, name):
+        inst = self.gates[name][1]
+        return [pin_name(iterm) for iterm in inst.getITerms()
+                if (iterm.isInputSignal() or iterm.isOutputSignal()) and iterm.getNet() is not None]
+
+
+# ============================================================================
+# Groups
+# ============================================================================
+
+def group_of(gate):
+    """(order, label) of a gate's row."""
+    entry = ENTRY_GATE.match(gate)
+    if entry:
+        return (int(entry.group(1)[6:]), 0, entry.group(1)), f"{entry.group(1)} queue entries"
+    history = HISTORY_GATE.match(gate)
+    if history:
+        return (int(history.group(1)[6:]), 1, history.group(1)), f"{history.group(1)} history"
+    return (1 << 30, 2, gate), gate
+
+
+def owner(tree, gate):
+    """Outermost gate above a nested one."""
+    while tree.gates[gate][0] is not None:
+        gate = tree.gates[gate][0]
+    return gate
+
+
+def need(activity, pin):
+    if pin not in activity:
+        raise CheckError("activity", f"{pin} has no activity line")
+    return activity[pin]
+
+
+def total_mw(power, names):
+    missing = [name for name in names if name not in power]
+    if missing:
+        raise CheckError("power", f"{len(missing)} clock cells have no row in instances.tsv, first {missing[0]}")
+    return 1e3 * sum(power[name][4] for name in names)
+
+
+# ============================================================================
+# Report
+# ============================================================================
+
+def table(header, rows, right):
+    widths = [max(len(str(line[column])) for line in [header] + rows) for column in range(len(header))]
+    rule = "  ".join("=" * width for width in widths)
+
+    def format_line(line):
+        cells = [str(text).rjust(width) if column in right and line is not header else str(text).ljust(width)
+                 for column, (text, width) in enumerate(zip(line, widths))]
+        return "  ".join(cells).rstrip()
+
+    return [rule, format_line(header), rule] + [format_line(line) for line in rows] + [rule]
+
+
+def section(title, paragraphs):
+    lines = ["", title, "=" * len(title), ""]
+    for paragraph in paragraphs:
+        lines += textwrap.wrap(paragraph, 90, break_on_hyphens=False) + [""]
+    return lines
+
+
+def document(args, tree, activity, power, window):
+    clock_density, _ = need(activity, CLOCK_PORT)
+    if clock_density <= 0:
+        raise CheckError("activity", f"{CLOCK_PORT} does not toggle")
+    need(activity, f"{plain(tree.pad.getName())}.{CORE_PIN}")
+    for gate in tree.gates:
+        for pin in tree.gate_pins(gate):
+            need(activity, pin)
+    for pin in sorted(tree.gated_pins):
+        need(activity, pin)
+
+    # Cells by gate
+    feeds = tree.feeds()
+    members = defaultdict(lambda: {"registers": [], "branch": [], "feed": []})
+    for name, gate in tree.registers.items():
+        if gate is not None:
+            members[owner(tree, gate)]["registers"].append(name)
+    for gate in tree.gates:
+        members[owner(tree, gate)]["branch"].append(gate)
+    for name, gate in list(tree.buffers.items()) + tree.loads:
+        if gate is not None:
+            members[owner(tree, gate)]["branch"].append(name)
+    for name, gate in feeds.items():
+        members[owner(tree, gate)]["feed"].append(name)
+
+    # Rows by group
+    groups = defaultdict(list)
+    for gate in tree.gates:
+        if tree.gates[gate][0] is None:
+            groups[group_of(gate)].append(gate)
+    rows = []
+    spread = 0.0
+    for (order, label), gates in sorted(groups.items()):
+        duties = [need(activity, f"{gate}.GATE")[1] for gate in gates]
+        passed = [need(activity, f"{gate}.GCLK")[0] / clock_density for gate in gates]
+        registers = [name for gate in gates for name in members[gate]["registers"]]
+        branch = [name for gate in gates for name in members[gate]["branch"]]
+        feed = [name for gate in gates for name in members[gate]["feed"]]
+        spread = max(spread, max(duties) - min(duties))
+        rows.append([label, len(gates), f"{len(registers):,}", f"{100 * sum(duties) / len(duties):.2f}",
+                     f"{100 * sum(passed) / len(passed):.2f}", f"{total_mw(power, registers):.3f}",
+                     f"{total_mw(power, branch):.3f}", f"{total_mw(power, feed):.3f}"])
+
+    # Totals by kind
+    gated = [name for name, gate in tree.registers.items() if gate is not None]
+    ungated = [name for name, gate in tree.registers.items() if gate is None]
+    shared = [name for name, gate in tree.buffers.items() if gate is None and name not in feeds]
+    branch = [name for name, gate in tree.buffers.items() if gate is not None]
+    loads = [name for name, _ in tree.loads]
+    kinds = [
+        ("registers behind gates", gated),
+        ("ungated registers", ungated),
+        ("tree buffers above the gates", shared),
+        ("gate feed buffers", list(feeds)),
+        ("gated branch buffers", branch),
+        ("balancing loads", loads),
+        ("clock gates", list(tree.gates)),
+    ]
+    totals = [[kind, f"{len(names):,}", f"{total_mw(power, names):.3f}",
+               f"{1e3 * total_mw(power, names) / len(names):.2f}" if names else "-"] for kind, names in kinds]
+    every = [name for _, names in kinds for name in names]
+    totals.append(["clk_core network and registers", f"{len(every):,}", f"{total_mw(power, every):.3f}", ""])
+    chip = 1e3 * sum(row[4] for row in power.values())
+
+    # Clock edges that reach registers
+    edges = len(ungated) + sum(need(activity, f"{gate}.GCLK")[0] / clock_density * len(members[gate]["registers"])
+                               for gate in tree.gates if tree.gates[gate][0] is None)
+    share = len(gated) / len(tree.registers)
+    run = f" of run {args.run}" if args.run else ""
+    title = f"Clock gating of clk_core{run}"
+    span = (f"from {window[0]:,.0f} to {window[1]:,.0f} ns of the workload run "
+            f"({(window[1] - window[0]) / 1e3:,.1f} us)" if window else "over the whole workload run")
+
+    lines = [
+        f".. Generated by flow/lib/clock_gating.py (make clock-gating) from the sign-off output{run}.",
+        ".. Do not edit by hand.",
+        ".. ============================================================================",
+        ".. clock_gating.rst",
+        ".. Clock gating of clk_core over the workload",
+        ".. ============================================================================",
+        "",
+        "=" * len(title),
+        title,
+        "=" * len(title),
+    ]
+    lines += section("1 Registers", [
+        f"The figures come from the power check of the sign-off command in {args.signoff}, with "
+        f"the activity counted {span}. The clock port {CLOCK_PORT} reads {clock_density:.6g} "
+        f"transitions per second there, a clock of {clock_density / 2e6:.1f} MHz.",
+        f"The clk_core registers are those reached from {plain(tree.pad.getName())}.{CORE_PIN} "
+        "through buffers, inverters and clock gates. The tracing stops at the inputs of the clock "
+        f"multiplexers ({len(tree.muxes)}), which lead to the other clocks. Of "
+        f"{len(tree.registers):,} clk_core registers, {len(gated):,} ({100 * share:.2f}%) sit behind "
+        f"{len(tree.gates)} clock gates. The same tree also clocks {len(tree.memories)} memory clock pins.",
+        "Counting each ungated register at every cycle and each gated one at the cycles that its "
+        f"gate passes, the registers see {100 * edges / len(tree.registers):.1f}% of the clock edges "
+        "that they would see without gates.",
+    ])
+    lines += section("2 Gate groups", [
+        "The groups of gates are given in the following table. The enable duty is the share of "
+        "time that the GATE pin of a gate is high. The passed share is the transition density of "
+        f"its GCLK over that of {CLOCK_PORT}, the share of cycles that reach the registers. A row of "
+        "queue entries gives the mean of the bank's gates, whose enable duties differ by at "
+        f"most {100 * spread:.3f} points.",
+        "The branch column holds the power of the gates and of the buffers and balancing loads "
+        "below them. The feed column holds the delay buffers that drive one gate alone; they run "
+        "at the full clock rate.",
+    ])
+    lines += table(["Group", "Gates", "Registers", "Enable duty (%)", "Passed (%)", "Registers (mW)",
+                    "Branch (mW)", "Feed (mW)"], rows, right={1, 2, 3, 4, 5, 6, 7})
+    lines += section("3 Power by kind", [
+        "The power of the clk_core registers and clock cells is given by kind in the following "
+        "table, with the mean of one cell. Balancing loads are the buffers and inverters without "
+        f"a load that the clock tree adds to even out its nets. The whole chip takes {chip:.2f} mW "
+        "over the same activity.",
+    ])
+    lines += table(["Kind", "Cells", "Power (mW)", "Per cell (uW)"], totals, right={1, 2, 3})
+    text = re.sub(r"\n{3,}", "\n\n", "\n".join(lines))
+    return text.rstrip("\n") + "\n", share, rows
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Clock gating report of clk_core from the sign-off activity.")
+    parser.add_argument("signoff", help="sign-off output folder with activity/ and power/")
+    parser.add_argument("--odb", help="final database")
+    parser.add_argument("--out", help="RST fragment to write")
+    parser.add_argument("--activity", help="activity file in place of SIGNOFF/activity/activity.tcl")
+    parser.add_argument("--power", help="power table in place of SIGNOFF/power/instances.tsv")
+    parser.add_argument("--run", default="", help="run name for the title")
+    parser.add_argument("--write-dropped", help="write a copy of the activity without the case's pins and stop")
+    parser.add_argument("--drop", help="case file with 'drop PIN' lines for --write-dropped")
+    args = parser.parse_args(sys.argv[1:])
+
+    folder = Path(args.signoff)
+    activity_path = Path(args.activity) if args.activity else folder / "activity" / "activity.tcl"
+    out = Path(args.out) if args.out else None
+    try:
+        if args.write_dropped:
+            if not args.drop:
+                raise CheckError("case", "--write-dropped needs --drop")
+            if not activity_path.is_file():
+                raise CheckError("input", f"missing {activity_path}")
+            write_dropped(activity_path, args.drop, args.write_dropped)
+            return 0
+
+        # A stale fragment must not outlive a failed run.
+        if out is None or not args.odb:
+            raise CheckError("input", "--out and --odb are needed")
+        if out.exists():
+            out.unlink()
+        window = read_window(folder / "activity" / "run.log.cmd")
+        activity = read_activity(activity_path)
+        power = read_power(Path(args.power) if args.power else folder / "power" / "instances.tsv")
+        if not Path(args.odb).is_file():
+            raise CheckError("input", f"missing {args.odb}")
+        tree = Tree(args.odb)
+        text, share, rows = document(args, tree, activity, power, window)
+    except CheckError as error:
+        print(f"FAIL  {error.item}  {error}")
+        return 1
+
+    out.parent.mkdir(parents=True, exist_ok=True)
+    out.write_text(text)
+    print(f"PASS  clock_gating  {100 * share:.2f}% of clk_core registers behind gates, {len(rows)} groups, {out}")
+    return 0
+
+
+try:
+    status = main()
+except Exception as error:
+    print(f"FAIL  clock_gating  {type(error).__name__}: {error}")
+    status = 1
+sys.exit(status)
