@@ -74,6 +74,8 @@ FLOW_cts_INPUTS       = $(FLOW_STAMPS)/detailed.hash \
                         flow/gadolinite/config_route.mk \
                         flow/gadolinite/clock.tcl \
                         flow/gadolinite/clock_repair.tcl \
+                        flow/gadolinite/scan_order.tcl \
+                        flow/lib/clock_tree.tcl \
                         flow/gadolinite/readout_delay.tcl \
                         flow/lib/forwarded.tcl \
                         flow/lib/clock_fix.tcl \
@@ -96,7 +98,7 @@ FLOW_final_INPUTS     = $(FLOW_STAMPS)/eco.hash \
                         flow/lib/density_fill.py
 
 .PHONY: synth floorplan place-global place cts grt route eco final flow-ci flow-check flow-images \
-        flow-timing flow-clean check-floorplan test-check-floorplan
+        flow-timing flow-clean check-floorplan test-check-floorplan clock-image
 
 synth:        $(FLOW_STAMPS)/synth.done
 floorplan:    $(FLOW_STAMPS)/floorplan.done
@@ -218,6 +220,15 @@ flow-images:
 	  GAD_IMAGE_BASE=$(abspath $(FLOW_REPORTS))/$(basename $(FLOW_IMAGE_ODB)) > /dev/null
 	ls $(FLOW_REPORTS)/$(basename $(FLOW_IMAGE_ODB))_*.png
 
+# The core clock tree's wires and buffers over the layout
+CLOCK_IMAGE_ODB ?= $(FLOW_RESULTS)/6_final.odb
+CLOCK_IMAGE_PNG ?= $(FLOW_REPORTS)/clock_tree.png
+clock-image:
+	mkdir -p $(FLOW_REPORTS)
+	QT_QPA_PLATFORM=offscreen GAD_IMAGE_ODB=$(abspath $(CLOCK_IMAGE_ODB)) GAD_IMAGE_DIR=$(abspath $(FLOW_REPORTS)) \
+	  GAD_IMAGE_PNG=$(abspath $(CLOCK_IMAGE_PNG)) $(FLOW_OPENROAD) -no_init -no_splash -exit flow/lib/clock_image.tcl > /dev/null
+	ls $(CLOCK_IMAGE_PNG)
+
 # Floorplan and scan targets on the placed design
 FLOW_FLOORPLAN_CHECK = $(FLOW_OPENROAD) -no_init -no_splash -exit -python signoff/check_floorplan.py \
   --odb $(FLOW_RESULTS)/3_place.odb --config $(FLOW_CONFIG) --pads flow/gadolinite/pads.csv
@@ -258,7 +269,7 @@ SIGNOFF_OUT    = build/signoff/gadolinite
 # A deciding run renews runs/signoff.csv with SIGNOFF_ARGS=--record.
 SIGNOFF_ARGS  ?=
 HANDOFF        = build/handoff
-SIGNOFF_STEPS  = signoff-run check-own clock-figures hold-pairs pads-doc handoff test-own-checks
+SIGNOFF_STEPS  = signoff-run check-own clock-figures hold-pairs clock-gating pads-doc handoff test-own-checks
 
 .PHONY: signoff signoff-run handoff $(SIGNOFF_STEPS)
 

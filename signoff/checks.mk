@@ -14,7 +14,7 @@ CHECK_MAKE      = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 
 # Inputs
 CHECK_SCAN_NETLIST       ?= $(CHECK_RESULTS)/6_final.v
-CHECK_SCAN_CHAINS        ?= $(CHECK_RESULTS)/3_scan_chains.txt
+CHECK_SCAN_CHAINS        ?= $(CHECK_RESULTS)/4_scan_chains.txt
 CHECK_FOUR_STATE_NETLIST ?= $(CHECK_RESULTS)/6_final.v
 CHECK_BIST_NETLIST       ?= $(CHECK_RESULTS)/6_final.v
 CHECK_LAYOUT_ODB         ?= $(CHECK_RESULTS)/6_final.odb
@@ -103,7 +103,7 @@ clock-figures:
 	if [ -n "$$failed" ]; then echo "clock-figures: failed:$$failed"; exit 1; fi
 
 # Where the hold cells sit and why the deepest clk_core branch is deep, at
-# the fast corner (a report for the run record).
+# the fast corner. Fails when the hold cells are over their target.
 HOLD_PAIRS_ODB    ?= $(CHECK_RESULTS)/6_final.odb
 HOLD_PAIRS_SPEF   ?= $(CHECK_SIGNOFF)/parasitics/fast_1p32V_m40C.spef
 HOLD_PAIRS_REPORT ?= $(CHECK_BUILD)/hold_pairs.txt
@@ -126,7 +126,8 @@ CHECK_CASES = $(CHECK_BUILD)/cases
 
 # The hand-off readback needs the views of make handoff and fails without them.
 CHECK_CASE_TARGETS = $(addprefix test-own-,scan_shift four_state bist_netlist layout_bare layout_pads \
-                       current_density current_density_unjudged top_layer clock_figures) \
+                       current_density current_density_unjudged top_layer clock_figures clock_figures_targets \
+                       hold_pairs clock_gating) \
                      test-handoff-read
 
 define CHECK_EXPECT
@@ -208,9 +209,55 @@ test-own-current_density_unjudged:
 	@$(call CHECK_EXPECT,current_density_unjudged,$(CHECK_MAKE) check-current-density \
 	  CHECK_CURRENT_DIR=$(CHECK_CASES)/current_unjudged,tests/cases/check_current_density_unjudged.txt)
 
+.PHONY: test-own-clock_figures_targets test-own-hold_pairs
+
+test-own-clock_figures_targets:
+	@mkdir -p $(CHECK_CASES)
+	@$(CHECK_OPENROAD) -no_init -no_splash -exit -threads $(CHECK_THREADS) -python $(CHECK_DIR)/database_fault.py \
+	  $(CLOCK_FIGURES_ODB) tests/cases/check_clock_figures_targets.txt $(CHECK_CASES)/clock_figures_targets.odb
+	@$(call CHECK_EXPECT,clock_figures_targets,$(CHECK_MAKE) clock-figures CLOCK_FIGURES_CORNERS=slow \
+	  CLOCK_FIGURES_ODB=$(CHECK_CASES)/clock_figures_targets.odb \
+	  CLOCK_FIGURES_BUILD=$(CHECK_CASES)/clock_figures_targets,tests/cases/check_clock_figures_targets.txt)
+
+test-own-hold_pairs:
+	@mkdir -p $(CHECK_CASES)
+	@$(CHECK_OPENROAD) -no_init -no_splash -exit -threads $(CHECK_THREADS) -python $(CHECK_DIR)/database_fault.py \
+	  $(HOLD_PAIRS_ODB) tests/cases/check_hold_pairs_cells.txt $(CHECK_CASES)/hold_pairs_cells.odb
+	@$(call CHECK_EXPECT,hold_pairs,$(CHECK_MAKE) hold-pairs HOLD_PAIRS_ODB=$(CHECK_CASES)/hold_pairs_cells.odb \
+	  HOLD_PAIRS_REPORT=$(CHECK_CASES)/hold_pairs_cells.txt,tests/cases/check_hold_pairs_cells.txt)
+
 .PHONY: test-own-clock_figures
 
 test-own-clock_figures:
 	@mkdir -p $(CHECK_CASES)
 	@$(call CHECK_EXPECT,clock_figures,$(CHECK_MAKE) clock-figures CLOCK_FIGURES_CORNERS=slow \
 	  CLOCK_FIGURES_ODB=$(CHECK_LAYOUT_BARE_ODB) CLOCK_FIGURES_BUILD=$(CHECK_CASES)/clock_figures,tests/cases/check_clock_figures_placed.txt)
+
+# ============================================================================
+# Clock gating
+# ============================================================================
+
+# Gated share of the clk_core registers, enable duty and power of each gate
+# group, from the activity and power of the sign-off's power check.
+CLOCK_GATING_SIGNOFF  ?= $(CHECK_SIGNOFF)
+CLOCK_GATING_ACTIVITY ?= $(CLOCK_GATING_SIGNOFF)/activity/activity.tcl
+CLOCK_GATING_POWER    ?= $(CLOCK_GATING_SIGNOFF)/power/instances.tsv
+CLOCK_GATING_ODB      ?= $(CHECK_RESULTS)/6_final.odb
+CLOCK_GATING_REPORT   ?= $(CHECK_BUILD)/clock_gating.rst
+CLOCK_GATING_RUN      ?=
+
+.PHONY: clock-gating test-own-clock_gating
+
+clock-gating:
+	$(CHECK_OPENROAD) -no_init -no_splash -exit -threads $(CHECK_THREADS) \
+	  -python flow/lib/clock_gating.py $(CLOCK_GATING_SIGNOFF) --activity $(CLOCK_GATING_ACTIVITY) \
+	  --power $(CLOCK_GATING_POWER) --odb $(CLOCK_GATING_ODB) --out $(CLOCK_GATING_REPORT) \
+	  $(if $(CLOCK_GATING_RUN),--run $(CLOCK_GATING_RUN))
+
+test-own-clock_gating:
+	@mkdir -p $(CHECK_CASES)
+	@$(CHECK_PYTHON) flow/lib/clock_gating.py $(CLOCK_GATING_SIGNOFF) --activity $(CLOCK_GATING_ACTIVITY) \
+	  --write-dropped $(CHECK_CASES)/clock_gating_activity.tcl --drop tests/cases/check_clock_gating_missing.txt
+	@$(call CHECK_EXPECT,clock_gating,$(CHECK_MAKE) clock-gating \
+	  CLOCK_GATING_ACTIVITY=$(CHECK_CASES)/clock_gating_activity.tcl \
+	  CLOCK_GATING_REPORT=$(CHECK_CASES)/clock_gating.rst,tests/cases/check_clock_gating_missing.txt)

@@ -14,12 +14,13 @@ gad_corner_rc
 
 source $::env(GAD_BLOCK_DIR)/readout_delay.tcl
 
-# Leaf drivers back beside their sinks, far sinks on buffers of their own,
-# and a delay cell on each input that only test modes time as a same-clock
-# path (clock_fix.tcl gives the reasons).
+# Scan chains in the order of the finished trees
+source $::env(GAD_BLOCK_DIR)/scan_order.tcl
+
+# Leaf drivers back beside their sinks, and a delay cell on each input that
+# only test modes time as a same-clock path (clock_fix.tcl gives the
+# reasons).
 gad_move_clock_drivers 100
-gad_repeat_far_tree_sinks 100 500 300 sg13g2_buf_16
-gad_split_far_clock_sinks 100 sg13g2_buf_8
 
 # The scan-enable pad drove the four roots of its tree across the die
 # (r8: 2.10 ns of slew on the pad's core pin, limit 1.2), and the
@@ -30,15 +31,6 @@ gad_buffer_pad_input test_mode_i sg13g2_buf_16 test_mode_root
 gad_join_strip
 detailed_placement
 gad_cross_domain_delay sg13g2_dlygate4sd3_1
-
-# Gated branches brought level with the register tree
-estimate_parasitics -placement
-if {[gad_balance_gated_clocks sg13g2_buf_8 0.12 6] > 0} {
-  gad_join_strip
-  detailed_placement
-  estimate_parasitics -placement
-  gad_balance_gated_clocks sg13g2_buf_8 0.12 0
-}
 
 # The tree builder can leave more than eight sinks on the root of a gated
 # branch, over the kit's fanout limit.
@@ -84,11 +76,11 @@ utl::info FLW 895 "Hold repair added [expr {[llength [[ord::get_db_block] getIns
 gad_join_strip
 detailed_placement
 # Legalization after repair moves some registers again.
-if {[gad_move_clock_drivers 100] + [gad_split_far_clock_sinks 100 sg13g2_buf_8] > 0} {
+if {[gad_move_clock_drivers 100] > 0} {
   gad_join_strip
   detailed_placement
 }
-check_placement
+check_placement -verbose
 global_connect
 
 source $::env(GAD_LIB_DIR)/clock_report.tcl

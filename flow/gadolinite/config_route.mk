@@ -8,6 +8,7 @@
 # ============================================================================
 
 export PRE_CTS_TCL          = $(GAD_BLOCK_DIR)/clock.tcl
+export GAD_CLOCK_LAYERS     = Metal4 Metal5
 
 # Timing is repaired in POST_CTS_TCL, after the tree, on propagated clocks
 # and with the forwarded ports' hold left to sign-off.

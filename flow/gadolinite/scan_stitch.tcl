@@ -138,20 +138,7 @@ foreach port $ports {
   }
   set order [concat $falling $rising]
 
-  # No chain may end on the first stage of a synchronizer.
-  set last [expr {[llength $order] - 1}]
-  for {set index $last} {$index >= 0} {incr index -1} {
-    if {![string match "*.stage1*" [[lindex $order $index] getName]]} {
-      break
-    }
-  }
-  if {$index < 0} {
-    utl::error FLW 851 "Chain $chain holds only synchronizer first stages."
-  }
-  if {$index != $last} {
-    set tail [lindex $order $index]
-    set order [concat [lreplace $order $index $index] [list $tail]]
-  }
+  set order [gad_chain_tail $order $chain]
 
   # Stitch
   set previous [gad_pad_core_net $in_pad p2c]

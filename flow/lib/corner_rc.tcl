@@ -41,7 +41,33 @@ proc gad_corner_rc {} {
   if {$count == 0} {
     utl::error FLW 898 "No wire models set per corner from $::env(PLATFORM_DIR)/setRC.tcl."
   }
-  utl::info FLW 899 "Wire capacitance scaled per corner: $::gad_corner_cap_scale."
+
+  # Clock nets are routed on the layers of GAD_CLOCK_LAYERS only, so their
+  # wire model is the mean of those layers', not the platform's clock wire,
+  # which has about the resistance of Metal2.
+  set resistance 0.0
+  set capacitance 0.0
+  foreach layer $::env(GAD_CLOCK_LAYERS) {
+    set found 0
+    foreach line $lines {
+      if {[regexp "^\\s*set_layer_rc\\s+-layer\\s+$layer\\s+-resistance\\s+(\\S+)\\s+-capacitance\\s+(\\S+)" $line -> r c]} {
+        set resistance [expr {$resistance + $r}]
+        set capacitance [expr {$capacitance + $c}]
+        set found 1
+      }
+    }
+    if {!$found} {
+      utl::error FLW 897 "No wire model for clock layer $layer in $::env(PLATFORM_DIR)/setRC.tcl."
+    }
+  }
+  set layers [llength $::env(GAD_CLOCK_LAYERS)]
+  foreach {corner scale} $::gad_corner_cap_scale {
+    if {$corner in $corners} {
+      set_wire_rc -corner $corner -clock -resistance [expr {$resistance / $layers}] \
+        -capacitance [expr {$capacitance / $layers * $scale}]
+    }
+  }
+  utl::info FLW 899 "Wire capacitance scaled per corner: $::gad_corner_cap_scale; clock wires as $::env(GAD_CLOCK_LAYERS)."
 }
 
 # Copies of one SPEF file with the capacitance unit of each corner, read

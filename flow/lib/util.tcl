@@ -100,6 +100,24 @@ proc gad_net_driver {net} {
   return NULL
 }
 
+# A chain's flops with the last one that is not the first stage of a
+# synchronizer moved to the end, since no chain may end on such a stage
+proc gad_chain_tail {order chain} {
+  set last [expr {[llength $order] - 1}]
+  for {set index $last} {$index >= 0} {incr index -1} {
+    if {![string match "*.stage1*" [[lindex $order $index] getName]]} {
+      break
+    }
+  }
+  if {$index < 0} {
+    utl::error FLW 851 "Chain $chain holds only synchronizer first stages."
+  }
+  if {$index == $last} {
+    return $order
+  }
+  return [concat [lreplace $order $index $index] [list [lindex $order $index]]]
+}
+
 # Location of an instance's centre in dbu
 proc gad_inst_center {inst} {
   set box [$inst getBBox]

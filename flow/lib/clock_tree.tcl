@@ -1,0 +1,379 @@
+# ============================================================================
+# clock_tree.tcl
+# Core clock tree built level by level from the floorplan
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Places
+# ----------------------------------------------------------------------------
+
+# The nearest free point, on a row. Rows are cut a halo wide around the
+# macros and left out of narrow gaps between them, so a point off the rows
+# is searched for on squares around it, 10 um apart.
+proc gad_tree_rows {} {
+  set rows [[ord::get_db_block] getRows]
+  set height [[[lindex $rows 0] getSite] getHeight]
+  set bottom [tcl::mathfunc::min {*}[lmap row $rows {[$row getBBox] yMin}]]
+  set spans {}
+  foreach row $rows {
+    set box [$row getBBox]
+    dict lappend spans [expr {([$box yMin] - $bottom) / $height}] [list [$box xMin] [$box xMax]]
+  }
+  set ::gad_tree_row_origin [list $bottom $height]
+  set ::gad_tree_row_spans $spans
+}
+
+proc gad_tree_is_free {x y} {
+  set margin [ord::microns_to_dbu 4]
+  lassign $::gad_tree_row_origin bottom height
+  set index [expr {int(floor(double($y - $bottom) / $height))}]
+  if {![dict exists $::gad_tree_row_spans $index]} {
+    return 0
+  }
+  foreach span [dict get $::gad_tree_row_spans $index] {
+    lassign $span x1 x2
+    if {$x >= $x1 + $margin && $x <= $x2 - $margin} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc gad_tree_free_point {x y} {
+  if {[gad_tree_is_free $x $y]} {
+    return [list $x $y]
+  }
+  set step [ord::microns_to_dbu 10]
+  for {set ring 1} {$ring <= 100} {incr ring} {
+    set best {}
+    set reach [expr {$ring * $step}]
+    for {set offset -$reach} {$offset <= $reach} {incr offset $step} {
+      foreach {dx dy} [list $offset -$reach $offset $reach -$reach $offset $reach $offset] {
+        set candidate_x [expr {$x + $dx}]
+        set candidate_y [expr {$y + $dy}]
+        if {[gad_tree_is_free $candidate_x $candidate_y]} {
+          set distance [expr {hypot($dx, $dy)}]
+          if {$best == {} || $distance < [lindex $best 0]} {
+            set best [list $distance $candidate_x $candidate_y]
+          }
+        }
+      }
+    }
+    if {$best != {}} {
+      return [lrange $best 1 2]
+    }
+  }
+  utl::error FLW 903 "No free place for a clock buffer within 1 mm of ($x, $y)."
+}
+
+# ----------------------------------------------------------------------------
+# Items
+# ----------------------------------------------------------------------------
+
+# An item is an input pin to be clocked: {iterm x y}, in dbu.
+proc gad_tree_item {iterm} {
+  lassign [gad_inst_center [$iterm getInst]] x y
+  return [list $iterm $x $y]
+}
+
+# Items split into groups of at most fanout. Where the items leave an
+# empty band wider than gap across one axis, as a macro row does, the cut
+# goes there, so that no group spans a macro. Elsewhere they are halved
+# along the longer side of their box, which keeps each group compact.
+proc gad_tree_split {items fanout gap} {
+  set count [llength $items]
+  if {$count <= $fanout} {
+    return [list $items]
+  }
+  set best 0
+  foreach axis {1 2} {
+    set sorted [lsort -integer -index $axis $items]
+    for {set index 1} {$index < $count} {incr index} {
+      set width [expr {[lindex $sorted $index $axis] - [lindex $sorted [expr {$index - 1}] $axis]}]
+      if {$width > $best} {
+        set best $width
+        set cut [list $axis $index]
+      }
+    }
+  }
+  if {$best > $gap} {
+    lassign $cut axis index
+    set sorted [lsort -integer -index $axis $items]
+    return [concat [gad_tree_split [lrange $sorted 0 [expr {$index - 1}]] $fanout $gap] \
+                   [gad_tree_split [lrange $sorted $index end] $fanout $gap]]
+  }
+  set xs [lmap item $items {lindex $item 1}]
+  set ys [lmap item $items {lindex $item 2}]
+  set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set sorted [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $items]
+  set groups [expr {($count + $fanout - 1) / $fanout}]
+  set low [expr {int(round(double($count) * ($groups / 2) / $groups))}]
+  return [concat [gad_tree_split [lrange $sorted 0 [expr {$low - 1}]] $fanout $gap] \
+                 [gad_tree_split [lrange $sorted $low end] $fanout $gap]]
+}
+
+# A buffer at the centre of its group's box, or at place, moved onto a row,
+# driving the group on a net of its own. Returns the buffer's input item.
+proc gad_tree_buffer {group master name {place {}}} {
+  set block [ord::get_db_block]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  set net [odb::dbNet_create $block "${name}_net"]
+  $net setSigType CLOCK
+  set xs {}
+  set ys {}
+  foreach item $group {
+    lassign $item iterm x y
+    lappend xs $x
+    lappend ys $y
+    $iterm disconnect
+    $iterm connect $net
+  }
+  [$buffer findITerm X] connect $net
+  set x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
+  set y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
+  if {$place != {}} {
+    lassign $place x y
+  }
+  lassign [gad_tree_free_point $x $y] x y
+  set site [[lindex [$block getRows] 0] getSite]
+  set box [[$buffer getMaster] getWidth]
+  $buffer setLocation [expr {$x - $box / 2 - ($x - $box / 2) % [$site getWidth]}] \
+                      [expr {$y - $y % [$site getHeight]}]
+  $buffer setPlacementStatus PLACED
+  dict set ::gad_tree_places $name [list $x $y]
+  incr ::gad_tree_buffers
+  return [list [$buffer findITerm A] $x $y]
+}
+
+# One level: items in groups of at most fanout, a buffer over each group
+proc gad_tree_level {items fanout master prefix} {
+  set inputs {}
+  set index 0
+  foreach group [gad_tree_split $items $fanout $::gad_tree_gap] {
+    lappend inputs [gad_tree_buffer $group $master "${prefix}_$index"]
+    incr index
+  }
+  return $inputs
+}
+
+# ----------------------------------------------------------------------------
+# Sinks of the core clock
+# ----------------------------------------------------------------------------
+
+# Loads of the core clock's root net by kind: registers, clock gates,
+# memory clock pins by macro, and the test side of the clock multiplexers.
+proc gad_tree_sinks {net} {
+  set sinks [dict create register {} gate {} memory {} mux {}]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    set name [$master getName]
+    if {[$master getType] == "BLOCK"} {
+      dict lappend sinks memory $iterm
+    } elseif {[string match "sg13g2_slgcp_*" $name]} {
+      dict lappend sinks gate $iterm
+    } elseif {[string match "sg13g2_mux2_*" $name]} {
+      dict lappend sinks mux $iterm
+    } elseif {[string match "sg13g2_sdf*" $name]} {
+      dict lappend sinks register $iterm
+    } else {
+      utl::error FLW 900 "Core clock load [$inst getName] ($name) is of no known kind."
+    }
+  }
+  return $sinks
+}
+
+# ----------------------------------------------------------------------------
+# Tree
+# ----------------------------------------------------------------------------
+
+# Every register of the core clock sits the same number of stages below the
+# root. The top is an H-tree over the core: each node halves its box, across
+# x and y by turns, and drives the nodes at the centres of the two halves,
+# so that the branches of one level are equally long. Below each of its
+# leaf boxes the sinks are clustered level by level up to a fixed height,
+# and the leaf node drives those local roots.
+#
+# Items are grouped by their height, the stages from their input pin down
+# to the registers. A gated branch enters as high as it is deep. Its clock
+# gate drives one buffer beside it: driving the branch itself, the gate of
+# a history register file took 0.8 ns with a 0.86 ns slew (trial t21).
+# Memory clock pins get a buffer of their own that enters two stages above
+# the registers, which keeps their lead.
+proc gad_build_core_tree {root_net cells fanout prefix depth local_height} {
+  set ::gad_tree_buffers 0
+  set ::gad_tree_places {}
+  gad_tree_rows
+  set ::gad_tree_gap [ord::microns_to_dbu 150]
+  set sinks [gad_tree_sinks $root_net]
+  set items [lmap iterm [dict get $sinks register] {concat [gad_tree_item $iterm] 0}]
+
+  # Gated branches
+  foreach iterm [dict get $sinks gate] {
+    set gate [$iterm getInst]
+    set gated [[$gate findITerm GCLK] getNet]
+    set loads {}
+    foreach load [$gated getITerms] {
+      if {[$load isInputSignal]} {
+        lappend loads [gad_tree_item $load]
+      }
+    }
+    set height 0
+    while {[llength $loads] > $fanout} {
+      set master [lindex $cells [expr {min($height, [llength $cells] - 1)}]]
+      set loads [gad_tree_level $loads $fanout $master "${prefix}_gate[$gate getId]_$height"]
+      incr height
+    }
+    lassign [gad_inst_center $gate] x y
+    set driver [gad_tree_buffer $loads [lindex $cells 1] "${prefix}_gate[$gate getId]_driver" [list $x $y]]
+    [lindex $driver 0] connect $gated
+    lappend items [concat [gad_tree_item $iterm] [expr {$height + 2}]]
+  }
+
+  # Memory clock pins, one buffer for each macro beside its pins
+  set by_macro {}
+  foreach iterm [dict get $sinks memory] {
+    lassign [$iterm getAvgXY] found x y
+    dict lappend by_macro [[$iterm getInst] getName] [list $iterm $x $y]
+  }
+  set index 0
+  dict for {macro pins} $by_macro {
+    lappend items [concat [gad_tree_buffer $pins [lindex $cells 1] "${prefix}_memory_$index"] 3]
+    incr index
+  }
+
+  # Test side of the clock multiplexers, level with the memories
+  foreach iterm [dict get $sinks mux] {
+    lappend items [concat [gad_tree_item $iterm] 3]
+  }
+
+  set core [[ord::get_db_block] getCoreArea]
+  set box [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]]
+  set ::gad_tree_local {}
+  set root [gad_tree_node $box $items 0 $depth $cells $fanout $local_height "${prefix}_h"]
+  dict for {height count} $::gad_tree_local {
+    utl::info FLW 906 "Core clock tree local height $height: $count buffers."
+  }
+  utl::info FLW 901 "Core clock tree: $::gad_tree_buffers buffers, [expr {$depth + $local_height + 1}] stages from root to registers."
+  return $root
+}
+
+# One node of the H-tree over box. Returns the input item of its buffer, or
+# nothing for a box without sinks.
+proc gad_tree_node {box items level depth cells fanout local_height name} {
+  if {[llength $items] == 0} {
+    return {}
+  }
+  lassign $box x1 y1 x2 y2
+  if {$level == $depth} {
+    set children [gad_tree_local $items $cells $fanout $local_height $name]
+  } else {
+    set axis [expr {$level % 2 == 0 ? 1 : 2}]
+    set middle [expr {$axis == 1 ? ($x1 + $x2) / 2 : ($y1 + $y2) / 2}]
+    set low {}
+    set high {}
+    foreach item $items {
+      if {[lindex $item $axis] < $middle} {
+        lappend low $item
+      } else {
+        lappend high $item
+      }
+    }
+    set boxes [expr {$axis == 1 ? [list [list $x1 $y1 $middle $y2] [list $middle $y1 $x2 $y2]] \
+                                : [list [list $x1 $y1 $x2 $middle] [list $x1 $middle $x2 $y2]]}]
+    set children {}
+    foreach half [list $low $high] half_box $boxes suffix {0 1} {
+      set child [gad_tree_node $half_box $half [expr {$level + 1}] $depth $cells $fanout $local_height $name$suffix]
+      if {$child != {}} {
+        lappend children $child
+      }
+    }
+  }
+
+  # The node stands at its box's centre, whatever the spread of its loads,
+  # so that sibling branches keep their length.
+  return [gad_tree_buffer $children [lindex $cells end] $name \
+            [list [expr {($x1 + $x2) / 2}] [expr {($y1 + $y2) / 2}]]]
+}
+
+# Sinks of one leaf box clustered level by level up to local_height. Returns
+# the items at that height, at most fanout of them.
+proc gad_tree_local {items cells fanout local_height name} {
+  set heights {}
+  foreach item $items {
+    dict lappend heights [lindex $item 3] [lrange $item 0 2]
+  }
+  for {set height 0} {$height < $local_height} {incr height} {
+    if {![dict exists $heights $height]} {
+      continue
+    }
+    set master [lindex $cells [expr {min($height, [llength $cells] - 1)}]]
+    set buffers [gad_tree_level [dict get $heights $height] $fanout $master "${name}_[expr {$height + 1}]"]
+    dict incr ::gad_tree_local [expr {$height + 1}] [llength $buffers]
+    dict lappend heights [expr {$height + 1}] {*}$buffers
+  }
+  set roots [dict get $heights $local_height]
+  if {[llength $roots] > $fanout} {
+    utl::error FLW 907 "Clock tree box $name has [llength $roots] local roots, over the fanout of $fanout."
+  }
+  return $roots
+}
+
+# Trunk from the clock pad to the root: repeaters along the pad's column
+# down to the root's row and then across, at most step apart.
+proc gad_build_trunk {pad_net root master step_um prefix} {
+  set block [ord::get_db_block]
+  lassign $root root_pin root_x root_y
+  lassign [[gad_net_driver $pad_net] getAvgXY] found pad_x pad_y
+  set step [ord::microns_to_dbu $step_um]
+  set length [expr {abs($pad_y - $root_y) + abs($pad_x - $root_x)}]
+  set count [expr {max(1, int(ceil(double($length) / $step)) - 1)}]
+  set points {}
+  for {set index 1} {$index <= $count} {incr index} {
+    set along [expr {$length * $index / ($count + 1)}]
+    set down [expr {abs($pad_y - $root_y)}]
+    if {$along <= $down} {
+      set x $pad_x
+      set y [expr {$pad_y + ($root_y < $pad_y ? -$along : $along)}]
+    } else {
+      set x [expr {$pad_x + ($root_x < $pad_x ? -1 : 1) * ($along - $down)}]
+      set y $root_y
+    }
+    lappend points [list $x $y]
+  }
+
+  # From the root back to the pad: each repeater drives the one after it
+  set input $root
+  set index [llength $points]
+  foreach point [lreverse $points] {
+    lassign $point x y
+    incr index -1
+    set input [gad_tree_buffer [list [list [lindex $input 0] $x $y]] $master "${prefix}_$index"]
+  }
+  [lindex $input 0] disconnect
+  [lindex $input 0] connect $pad_net
+  utl::info FLW 902 "Clock trunk: $count repeaters over [format %.0f [ord::dbu_to_microns $length]] um."
+}
+
+# Clock buffers that legalization moved far from their planned place
+proc gad_tree_moves {limit_um} {
+  set block [ord::get_db_block]
+  set limit [ord::microns_to_dbu $limit_um]
+  set moves {}
+  dict for {name place} $::gad_tree_places {
+    lassign $place x y
+    lassign [gad_inst_center [$block findInst $name]] placed_x placed_y
+    set distance [expr {abs($placed_x - $x) + abs($placed_y - $y)}]
+    if {$distance > $limit} {
+      lappend moves [list $name [ord::dbu_to_microns $distance] [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+    }
+  }
+  foreach move [lsort -real -decreasing -index 1 $moves] {
+    utl::warn FLW 905 [format "Clock buffer %s moved %.1f um from (%.1f, %.1f) in legalization." {*}$move]
+  }
+  return [llength $moves]
+}

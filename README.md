@@ -275,9 +275,13 @@ Closed:
   decap share, spare groups, pad sides, supply current density over every
   segment of the project's grid, and signal routing below Metal5, each shown
   failing on a bad input by `make test-own-checks`. `make clock-figures`
-  gives the clock tree figures of each corner, and is shown failing too.
-  `make hold-pairs` reports where the hold cells sit and the deepest clock
-  branch (a report, not a check; `runs/r20_hold_pairs.txt`).
+  gives the clock tree figures of each corner and, at the slow corner,
+  judges the clk_core tree against its targets (no dummy loads, at most 12
+  levels, spread at most 0.300 ns, mean arrival below 2.818 ns, at most
+  1,533 buffers and dummy loads). `make hold-pairs` reports where the hold
+  cells sit and the deepest clock branch (`runs/r20_hold_pairs.txt`), and
+  fails above 300 hold cells. Both are shown failing too; r20's build misses
+  all of these targets except the mean arrival.
 
 Open, in `signoff/pending` with its figure (run r20):
 
