@@ -314,39 +314,55 @@ The timer's own clock skew report gives the register to memory pair of
 greatest skew plus the setup uncertainty (1.79 ns at the slow corner), which
 is the intended memory lead and not a spread of the register tree.
 
-7.3 Gated branches
-------------------
+7.3 Structure of the clk_core tree
+----------------------------------
 
-Hold repair pays for the lead of the gated registers. Every path from a
-gated register into an ungated one needs delay cells, and the hold repair
-after the tree put in 1,778 of them on the r8 placement (trial r10, with the
-capacitance of each corner). The flow therefore puts a chain of buffers in
-front of each clock gate's clock pin, one buffer for each 0.12 ns of lead,
-at most six. The lead is the mean arrival of the ungated clk_core registers
-less that of the gate's own registers, read after the tree on placement
-parasitics at the slow corner. In trial r12 this placed 166 buffers in front
-of the 72 gates, and the gated registers then arrived at 3.395 ns against
-3.481 ns for the ungated ones, with 1,296 hold cells. The memory clock pins
-keep their lead. The tree figures of the final database are in the run
-record of each full run.
+From commit 5374b98 on, the flow builds the clk_core tree itself
+(``flow/lib/clock_tree.tcl``), and the tree builder of the flow builds only
+the clk_video and clk_spi trees below their multiplexers. The tree has the
+following parts, from the pad.
 
-7.4 Far sinks of the trunk
---------------------------
+- A trunk of three ``sg13g2_buf_16`` repeaters, at most 450 um apart, from
+  the core pin of the clock pad on the north edge down through the gap
+  between banks 0 and 1 to the centre of the core.
+- An H-tree of four levels over the core. Each node halves its box, across
+  x and y by turns, and drives the two nodes at the centres of the halves,
+  so that the branches of one level are equally long (650, 650, 325 and
+  325 um). A node that falls on a macro or its halo is moved to the nearest
+  row. Its sixteen leaf boxes are about 650 um square.
+- Below each leaf box, the sinks in the box clustered in four levels of at
+  most 8, the kit's fanout limit (``sg13g2_buf_4`` at the registers,
+  ``sg13g2_buf_8`` above them, ``sg13g2_buf_16`` higher up). A group is cut
+  first at any empty band over 150 um wide, so that no group spans a macro,
+  and otherwise halved along the longer side of its box. Each buffer stands
+  at the centre of its group's box.
 
-The tree builder places each branch buffer at the centre of its sinks, and
-where that centre falls inside a macro row, legalization takes the buffer
-to the row's far side. After the tree of run r16 the last trunk buffers
-above the bank 3 and age plane row drove leaf buffers 700 to 1,340 um away
-below bank 4, whose stages then took 0.36 to 0.41 ns where most take 0.15
-ns, and the bank 0 BIST collar flip-flop hung on a trunk buffer 500 um away
-(the clock slew of 210 ps at the typical corner in runs r8, r13 and r16,
-limit 150 ps). The flow now gives each group of far sinks of an inner
-clock net (buffers beyond 500 um, registers beyond 200 um, each group
-within 300 um) a repeater at its centre, so that the long wire carries one
-load, and it moves leaf drivers to their sinks whether or not the tree
-builder hung a dummy load on them. In trial r17 this put 48 repeaters in
-and moved 53 leaf drivers (25 before); clock stages over 0.3 ns fell from
-44 to 16, hold cells after the tree from 1,296 to 1,042, and the worst
-clock slew at sign-off from 210.75 to 61.2 ps. The bank 4 registers below
-the macro stack still arrive later than most, since their clock comes
-round the row: the repeaters mend the slew, not the length of the trunk.
+Every ungated register is 12 buffers from the port. A gated branch enters
+the tree as high as it is deep, so that it stays level with the rest. Its
+gate drives one buffer beside it, and gate and buffer count as two stages.
+Driving its branch itself, the ``sg13g2_slgcp_1`` of a history register
+file took 0.79 ns with a slew of 0.86 ns. Each memory has a buffer beside
+its clock pins that enters the tree two stages above the registers, which
+keeps a lead of about 0.3 ns for the read paths. The test side of the two
+clock multiplexers enters at the same height. No dummy load is used.
+
+Clock nets are routed on Metal4 and Metal5 only (``GAD_CLOCK_LAYERS``),
+whose resistance is about a quarter of Metal2's, so that the 650 um
+branches need no repeaters. The flow's clock wire model is their mean.
+
+The scan chains are stitched again after the tree in its order, depth first
+from the pad and nearest first from the last register, so that a hop joins
+two registers of one leaf or of neighbouring leaves. The trials that led to
+this structure are recorded in the run record of trial t21.
+
+7.4 Earlier trees
+-----------------
+
+Up to run r20 the tree builder of the flow built the whole clk_core tree
+with buffers at most 200 um apart. It put the clock gates and the memories
+on a shallow branch, so the flow put a chain of up to six buffers in front
+of each gate to bring its registers level. Legalization took some of its
+branch buffers across macro rows, so the flow also gave far sinks repeaters
+of their own. In r20 the clk_core registers sat 12 to 18 levels from the
+port, on 2,191 tree buffers and 558 dummy loads, with an arrival spread of
+0.619 ns at the slow corner, and the hold repair put in 994 delay cells.
