@@ -269,7 +269,7 @@ SIGNOFF_OUT    = build/signoff/gadolinite
 # A deciding run renews runs/signoff.csv with SIGNOFF_ARGS=--record.
 SIGNOFF_ARGS  ?=
 HANDOFF        = build/handoff
-SIGNOFF_STEPS  = signoff-run check-own clock-figures hold-pairs clock-gating pads-doc handoff test-own-checks
+SIGNOFF_STEPS  = signoff-run check-own clock-figures hold-pairs clock-gating cell-area pads-doc handoff test-own-checks
 
 .PHONY: signoff signoff-run handoff $(SIGNOFF_STEPS)
 

@@ -234,6 +234,18 @@ test-own-clock_figures:
 	  CLOCK_FIGURES_ODB=$(CHECK_LAYOUT_BARE_ODB) CLOCK_FIGURES_BUILD=$(CHECK_CASES)/clock_figures,tests/cases/check_clock_figures_placed.txt)
 
 # ============================================================================
+# Cell area
+# ============================================================================
+
+# Standard-cell area of the clock tree buffers, hold cells and all cells
+CELL_AREA_ODB ?= $(CHECK_RESULTS)/6_final.odb
+
+.PHONY: cell-area
+
+cell-area:
+	$(CHECK_OPENROAD) -no_init -no_splash -exit -threads $(CHECK_THREADS) -python flow/lib/cell_area.py $(CELL_AREA_ODB)
+
+# ============================================================================
 # Clock gating
 # ============================================================================
 
