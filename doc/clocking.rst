@@ -327,9 +327,13 @@ following parts, from the pad.
   between banks 0 and 1 to the centre of the core.
 - An H-tree of four levels over the core. Each node halves its box, across
   x and y by turns, and drives the two nodes at the centres of the halves,
-  so that the branches of one level are equally long (650, 650, 325 and
-  325 um). A node that falls on a macro or its halo is moved to the nearest
-  row. Its sixteen leaf boxes are about 650 um square.
+  so that the branches of one level are about equally long (650, 650, 325
+  and 325 um). Where a macro row lies in the middle half of a box, the box
+  is cut along that row instead, so the south strip and the corridors get
+  boxes of their own. A node that falls on a macro or its halo is moved to
+  the nearest row, and a node whose branch would cross a macro row is
+  moved sideways to a gap in that row, because Metal4 may not cross a
+  memory and Metal5 runs across. There are sixteen leaf boxes.
 - Below each leaf box, the sinks in the box clustered in four levels of at
   most 8, the kit's fanout limit (``sg13g2_buf_4`` at the registers,
   ``sg13g2_buf_8`` above them, ``sg13g2_buf_16`` higher up). A group is cut
@@ -337,14 +341,16 @@ following parts, from the pad.
   and otherwise halved along the longer side of its box. Each buffer stands
   at the centre of its group's box.
 
-Every ungated register is 12 buffers from the port. A gated branch enters
+Every ungated register is 12 buffers and inverters from the port. A gated branch enters
 the tree as high as it is deep, so that it stays level with the rest. Its
 gate drives one buffer beside it, and gate and buffer count as two stages.
 Driving its branch itself, the ``sg13g2_slgcp_1`` of a history register
 file took 0.79 ns with a slew of 0.86 ns. Each memory has a buffer beside
 its clock pins that enters the tree two stages above the registers, which
 keeps a lead of about 0.3 ns for the read paths. The test side of the two
-clock multiplexers enters at the same height. No dummy load is used.
+clock multiplexers enters four stages above the registers, because in
+shift the multiplexer and the video or SPI tree come below it. No dummy
+load is used.
 
 Clock nets are routed on Metal4 and Metal5 only (``GAD_CLOCK_LAYERS``),
 whose resistance is about a quarter of Metal2's, so that the 650 um
@@ -352,7 +358,9 @@ branches need no repeaters. The flow's clock wire model is their mean.
 
 The scan chains are stitched again after the tree in its order, depth first
 from the pad and nearest first from the last register, so that a hop joins
-two registers of one leaf or of neighbouring leaves. The trials that led to
+two registers of one leaf or of neighbouring leaves. The order is cut into
+four equal pieces, each piece goes to the chain whose pads lie nearest to
+it, and each chain starts at the end of its piece nearer its input pad. The trials that led to
 this structure are recorded in the run record of trial t21.
 
 7.4 Earlier trees

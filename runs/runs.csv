@@ -30,3 +30,5 @@ t2,2026-12-24,dc22614+,cts,0.470,0.000,0.035,,,1084592,"trial: cell gathered by 
 t3,2026-12-24,248ad79,cts,0.500,0.000,0.013,,,1086483,"trial of the committed merge stage (t2 with one register bit for the write source of another lane): 40954 logic cells, worst merge path +0.50 ns after the tree (r18 database, same script: -0.220 ns), own utilization 53.3%"
 r19,2026-12-24,ecbd11a,signoff,0.512,0.000,0.022,0,0,1137251,"make signoff SIGNOFF_ARGS=--record from a clean clone, rebuilt merge stage: SIGNOFF FAIL, 25 checks pass incl. slack (setup +0.512 ns, hold +0.022 ns), drc, lvs, ir 0.75/0.74%, power 80.18 mW, gatesim, equiv, mutants, coverage; failed antenna (1 net, 207.22) and rtl (2508 registers unproved, 825 unpaired); own checks, clock figures, pad list, hand-off and test-own-checks pass; release run on the same build: SIGNOFF FAIL (rtl, routing, antenna, record)"
 r20,2026-12-24,ef7429f,signoff,0.479,0.000,0.022,0,0,1152291,"make signoff SIGNOFF_ARGS=--record from a clean clone, blend terms registered in D and ECO pin diodes: the sign-off step was stopped by the kernel (out of memory, release run beside it) and repeated alone on the same build with --record: SIGNOFF OPEN, 27 checks pass incl. rtl 6/6, antenna, slack (setup +0.479 ns, hold +0.022 ns), drc, lvs, ir 0.71/0.75%, power 81.54 mW; open only routing (tool: row); own checks, clock figures, pad list, hand-off 14/14 and test-own-checks pass; release run on the same build: SIGNOFF FAIL (routing, record)"
+t21f,2026-12-24,5374b98,grt,-0.338,-2.100,-0.060,0,,,"tree trial on r20's placement: H-tree over the core, gate buffers, clock nets on Metal4 and Metal5, chains in tree order; 1,387 tree buffers, no dummy load, 63 hold cells after the tree (r20: 902); trials a to e in runs/t21.rst"
+r21,2026-12-25,5374b98,signoff,0.514,0.000,0.017,0,0,1059301,"make signoff SIGNOFF_ARGS=--record from a clean clone, floorplan clock tree, power over the full-rate window: SIGNOFF FAIL, 26 checks pass incl. slack, drc, lvs, ir 0.61/0.63%, power 74.03 mW (clock network 12.73 mW); failed clocks (shift port skew 1.243 ns, limit 1.2) and open routing (tool: row); clock figures: spread 0.675 ns missed, other tree targets met; 219 hold cells; no release taken"

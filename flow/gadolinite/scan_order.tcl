@@ -162,6 +162,19 @@ foreach port $ports piece $pieces {
   lassign $port chain in_pad out_pad
   set members [lindex $piece 0]
 
+  # A chain starts at the end of its piece nearer its input pad, so that the
+  # pad's net is short.
+  set head 0
+  while {$head < [llength $members] && [lsearch -exact $falling [lindex $members $head]] >= 0} {
+    incr head
+  }
+  set rising_part [lrange $members $head end]
+  lassign [gad_inst_center $in_pad] pad_x pad_y
+  lassign [gad_inst_center [lindex $rising_part 0]] first_x first_y
+  lassign [gad_inst_center [lindex $rising_part end]] last_x last_y
+  if {abs($last_x - $pad_x) + abs($last_y - $pad_y) < abs($first_x - $pad_x) + abs($first_y - $pad_y)} {
+    set members [concat [lrange $members 0 [expr {$head - 1}]] [lreverse $rising_part]]
+  }
   set members [gad_chain_tail $members $chain]
 
   # Stitch

@@ -82,7 +82,7 @@ proc gad_tree_item {iterm} {
 # along the longer side of their box, which keeps each group compact.
 proc gad_tree_split {items fanout gap} {
   set count [llength $items]
-  if {$count <= $fanout} {
+  if {$count <= 1} {
     return [list $items]
   }
   set best 0
@@ -101,6 +101,9 @@ proc gad_tree_split {items fanout gap} {
     set sorted [lsort -integer -index $axis $items]
     return [concat [gad_tree_split [lrange $sorted 0 [expr {$index - 1}]] $fanout $gap] \
                    [gad_tree_split [lrange $sorted $index end] $fanout $gap]]
+  }
+  if {$count <= $fanout} {
+    return [list $items]
   }
   set xs [lmap item $items {lindex $item 1}]
   set ys [lmap item $items {lindex $item 2}]
@@ -194,7 +197,10 @@ proc gad_tree_sinks {net} {
 # Every register of the core clock sits the same number of stages below the
 # root. The top is an H-tree over the core: each node halves its box, across
 # x and y by turns, and drives the nodes at the centres of the two halves,
-# so that the branches of one level are equally long. Below each of its
+# so that the branches of one level are about equally long. A box is cut at
+# a macro row rather than at its middle where the row lies in its middle
+# half, which keeps the south strip and each corridor in boxes of their
+# own (trial t22). Below each of its
 # leaf boxes the sinks are clustered level by level up to a fixed height,
 # and the leaf node drives those local roots.
 #
@@ -246,9 +252,12 @@ proc gad_build_core_tree {root_net cells fanout prefix depth local_height} {
     incr index
   }
 
-  # Test side of the clock multiplexers, level with the memories
+  # Test side of the clock multiplexers, as high as a local tree goes. In
+  # shift the multiplexer and the video or SPI tree below it come on top,
+  # and entered at height 3 the falling-edge SPI flip-flop arrived 1.243 ns
+  # after the clk_core mean (run r21, port skew limit 1.2 ns).
   foreach iterm [dict get $sinks mux] {
-    lappend items [concat [gad_tree_item $iterm] 3]
+    lappend items [concat [gad_tree_item $iterm] 4]
   }
 
   set core [[ord::get_db_block] getCoreArea]
@@ -264,16 +273,23 @@ proc gad_build_core_tree {root_net cells fanout prefix depth local_height} {
 
 # One node of the H-tree over box. Returns the input item of its buffer, or
 # nothing for a box without sinks.
-proc gad_tree_node {box items level depth cells fanout local_height name} {
+proc gad_tree_node {box items level depth cells fanout local_height name {parent {}}} {
   if {[llength $items] == 0} {
     return {}
   }
+  # The node stands at its box's centre, whatever the spread of its loads,
+  # so that sibling branches keep their length, moved onto a row and, where
+  # its branch would cross a macro row, sideways to a gap in that row.
   lassign $box x1 y1 x2 y2
+  set place [gad_tree_free_point [expr {($x1 + $x2) / 2}] [expr {($y1 + $y2) / 2}]]
+  if {$parent != {}} {
+    set place [gad_tree_free_point {*}[gad_tree_reachable $place $parent]]
+  }
   if {$level == $depth} {
     set children [gad_tree_local $items $cells $fanout $local_height $name]
   } else {
     set axis [expr {$level % 2 == 0 ? 1 : 2}]
-    set middle [expr {$axis == 1 ? ($x1 + $x2) / 2 : ($y1 + $y2) / 2}]
+    set middle [gad_tree_band_cut $items $axis [expr {$axis == 1 ? $x1 : $y1}] [expr {$axis == 1 ? $x2 : $y2}]]
     set low {}
     set high {}
     foreach item $items {
@@ -287,17 +303,60 @@ proc gad_tree_node {box items level depth cells fanout local_height name} {
                                 : [list [list $x1 $y1 $x2 $middle] [list $x1 $middle $x2 $y2]]}]
     set children {}
     foreach half [list $low $high] half_box $boxes suffix {0 1} {
-      set child [gad_tree_node $half_box $half [expr {$level + 1}] $depth $cells $fanout $local_height $name$suffix]
+      set child [gad_tree_node $half_box $half [expr {$level + 1}] $depth $cells $fanout $local_height $name$suffix $place]
       if {$child != {}} {
         lappend children $child
       }
     }
   }
 
-  # The node stands at its box's centre, whatever the spread of its loads,
-  # so that sibling branches keep their length.
-  return [gad_tree_buffer $children [lindex $cells end] $name \
-            [list [expr {($x1 + $x2) / 2}] [expr {($y1 + $y2) / 2}]]]
+  return [gad_tree_buffer $children [lindex $cells end] $name $place]
+}
+
+# Where a box spans a band without sinks wider than the gap, a macro row,
+# the box is cut there rather than at its middle, provided the band lies in
+# the middle half.
+proc gad_tree_band_cut {items axis low high} {
+  set middle [expr {($low + $high) / 2}]
+  set quarter [expr {($high - $low) / 4}]
+  set values [lsort -integer [lmap item $items {lindex $item $axis}]]
+  set best 0
+  set cut $middle
+  foreach a [lrange $values 0 end-1] b [lrange $values 1 end] {
+    set band_low  [expr {max($a, $middle - $quarter)}]
+    set band_high [expr {min($b, $middle + $quarter)}]
+    if {$b - $a > $::gad_tree_gap && $band_high > $band_low && $b - $a > $best} {
+      set best [expr {$b - $a}]
+      set cut [expr {($a + $b) / 2}]
+    }
+  }
+  return $cut
+}
+
+# A node below or above its parent across a macro row moves sideways to
+# the nearest gap in the row, since Metal4 may not cross a memory.
+proc gad_tree_reachable {place parent} {
+  lassign $place x y
+  lassign $parent parent_x parent_y
+  set low  [expr {min($y, $parent_y)}]
+  set high [expr {max($y, $parent_y)}]
+  set step [ord::microns_to_dbu 10]
+  for {set offset 0} {$offset < [ord::microns_to_dbu 1500]} {incr offset $step} {
+    foreach candidate [list [expr {$x - $offset}] [expr {$x + $offset}]] {
+      set clear 1
+      foreach macro [gad_macros] {
+        set box [$macro getBBox]
+        if {$candidate > [$box xMin] && $candidate < [$box xMax] && $high > [$box yMin] && $low < [$box yMax]} {
+          set clear 0
+          break
+        }
+      }
+      if {$clear} {
+        return [list $candidate $y]
+      }
+    }
+  }
+  return $place
 }
 
 # Sinks of one leaf box clustered level by level up to local_height. Returns

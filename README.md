@@ -10,22 +10,28 @@ BIST. The chip is IHP SG13G2, 41,599 logic cells, ten SRAM macros and 76 pads,
 with a 105 MHz core clock, signed off flat as one level, `gadolinite`, in the
 modes `func`, `shift` and `bist`.
 
-![Routed layout, run r20](runs/r20_layout.png)
+![Routed layout, run r21](runs/r21_layout.png)
 
-The picture is the routed layout of run r20: four macro rows, two logic
-corridors and the south strip inside the pad ring.
+The picture is the routed layout of run r21: four macro rows, two logic
+corridors and the south strip inside the pad ring. `runs/r21_clock_tree.png`
+shows the clk_core tree's wires over it, and `runs/r20_clock_tree.png` the
+tree of r20 that it replaced.
 
-**Status: not signed off.** Run r20 is `make signoff` from a clean
-checkout of commit `ef7429f`, which fixed at their causes the two checks
-that reopened in r19, rtl and antenna (sections "RTL freeze" and "Closure
-run r20 and release 1.1" below). Its sign-off command, repeated alone on
-the same build after the kernel had stopped the first for want of memory,
-ended SIGNOFF OPEN: 27 checks pass, setup is met at every corner in every
-mode (+0.479 ns at the slow corner), rtl and antenna among them. Only the
-routing check is open, on its `tool:` row: the check counts the bond pads'
-own TopMetal2 pins as signal nets, and `make check-top-layer` stands in for
-it and passes. The run record is `runs/r20.rst`. Release 1.1 was taken from
-r20's build and is not signed off, since `--release` counts the `tool:` row.
+**Status: not signed off.** Run r21 is `make signoff` from a clean checkout
+of commit `5374b98`, the first with the clk_core tree built from the
+floorplan and the power check over the workload's full-rate window
+(section "Clock tree and power at full rate: runs r21 and t22"). Its
+sign-off command ended SIGNOFF FAIL: 26 checks pass, setup is met at every
+corner in every mode (+0.514 ns at the slow corner) and hold at +0.017 ns,
+but the clocks check failed one port skew of the shift mode by 43 ps, a
+class that r20 met. The routing check's `tool:` row is open as before.
+The tree meets its targets but one, the spread of insertion, and takes the
+clock network's power from 33.04 to 12.73 mW on the window. The flow of
+the landed head carries the changes of trial t22: the clocks check then
+passes and the spread falls to 0.47 to 0.52 ns (target 0.300 ns), but a
+chain head misses hold by 0.041 ns at the fast corner in func and bist
+(sign-off with `--only`). No full sign-off has been run on it. Release 1.2
+has not been taken; release 1.1 (r20) is the latest.
 
 ## RTL freeze
 
@@ -67,39 +73,45 @@ of each that decided something.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Bench runs on the RTL | 11 of 11 pass | 11 of 11 (bench check 16 of 16 items) | r20 |
-| Throughput, bench_accepted_pct | 100 | 100.0 | r20 |
+| Bench runs on the RTL | 11 of 11 pass | 11 of 11 (bench check 16 of 16 items) | r21 |
+| Throughput, bench_accepted_pct | 100 | 100.0 | r21 |
 | Merge arithmetic against the interface specification | every case | 33,554,432 of 33,554,432 (`make check-merge`) | CI, `ea1e05b` |
-| Coverage | 90% of lines and branches | lines 99.6%, branches 99.4% | r20 |
-| Mutants | 85% over all modules, 70% in control | 26 of 30 (86.7%), 16 of 20 (80%) | r20 |
-| Bench on the synthesized and final netlists | every run, four starts | 22 of 22 | r20 |
-| Final netlist against the RTL | proved | equiv 6 of 6, rtl 6 of 6 | r20 |
-| Logic cells (without buffers and ties) | about 32,000, queue depth 4 to 12 | 41,599 at depth 8 (37,533 before the merge changes, r18) | r20 |
-| Die area (locked goal) | at most 10,758,400 um2 | 10,758,400 um2 (3,280 um square) | r20 |
-| Utilization | 53% | 53.61% | r20, own check |
-| Setup, func and bist, slow corner | 0 ns or better | +0.479 ns | r20 |
-| Setup, func, typical and fast corners | 0 ns or better | +3.84 ns, +5.62 ns | r20 |
-| Recovery and removal | 0 ns or better | met | r20 |
-| Hold, every mode, every corner | 0 ns or better | met, +0.022 ns at the fast corner | r20 |
-| Shift mode, every corner | met | met | r20 |
-| Slew, capacitance, fanout | Liberty's limits | met (the 27 board-facing pad pins are not judged) | r20 |
-| Clock slew at typical | 150 ps | 88.0 ps | r20 |
-| Power of the workload | estimated 80 to 100 mW at typical | 81.54 mW | r20 |
-| Static IR drop | 1.6% at the workload's power | 0.71% on VDD, 0.75% on VSS | r20 |
-| Supply current density | under 70% of the DC limit at 1.25 times the workload | 62.1% worst (Metal1), every grid segment judged | r20, own check |
-| DRC | clean | clean: 863 KLayout rules and density, no marker | r20 |
-| LVS | clean | 26 of 26 | r20 |
-| Antennas | none | none | r20 |
-| Routing overflow, detailed-route violations | none | 0, 0 | r20 |
-| Signal routing on Metal1 to Metal5 | only the bond pads above | met (own check, stand-in for the tool: row) | r20, own check |
-| Decap | at least 5% of row area | 6.00% | r20, own check |
-| Spare groups | one per 150 um square with rows | 224 of 224 squares | r20, own check |
-| Scan chains | four of equal length, shifted on the netlist | 4 x 2,241, shift passes | r20, own check |
-| Four-state reset, BIST on the netlist | pass | pass | r20, own checks |
+| Coverage | 90% of lines and branches | lines 99.6%, branches 99.4% | r21 |
+| Mutants | 85% over all modules, 70% in control | 26 of 30 (86.7%), 16 of 20 (80%) | r21 |
+| Bench on the synthesized and final netlists | every run, four starts | 22 of 22 | r21 |
+| Final netlist against the RTL | proved | equiv 6 of 6, rtl 6 of 6 | r21 |
+| Logic cells (without buffers and ties) | about 32,000, queue depth 4 to 12 | 41,599 at depth 8 (37,533 before the merge changes, r18) | r21 |
+| Die area (locked goal) | at most 10,758,400 um2 | 10,758,400 um2 (3,280 um square) | r21 |
+| Utilization | 53% | 52.23% (53.61% in r20) | r21, own check |
+| Setup, func and bist, slow corner | 0 ns or better | +0.514 ns | r21 |
+| Setup, func, typical and fast corners | 0 ns or better | +3.89 ns, +5.64 ns | r21 |
+| Recovery and removal | 0 ns or better | met | r21 |
+| Hold, every mode, every corner | 0 ns or better | met, +0.017 ns at the fast corner | r21 |
+| Shift mode, every corner | met | setup and hold met; port skew 1.243 ns on one register, limit 1.2 ns (**missed**) | r21 |
+| Slew, capacitance, fanout | Liberty's limits | met (the 27 board-facing pad pins are not judged) | r21 |
+| Clock slew at typical | 150 ps | 119.9 ps (88.0 ps in r20) | r21 |
+| Power of the workload, full-rate window | estimated 80 to 100 mW at typical | 74.03 mW (r20: 94.65 mW on the same window, 81.54 mW over the whole run) | r21 |
+| Static IR drop, full-rate window | 1.6% at the workload's power | 0.61% on VDD, 0.63% on VSS | r21 |
+| Supply current density, full-rate window | under 70% of the DC limit at 1.25 times the workload | 41.7% worst (Metal1), every grid segment judged | r21, own check |
+| DRC | clean | clean: 863 KLayout rules and density, no marker | r21 |
+| LVS | clean | 26 of 26 | r21 |
+| Antennas | none | none | r21 |
+| Routing overflow, detailed-route violations | none | 0, 0 | r21 |
+| Signal routing on Metal1 to Metal5 | only the bond pads above | met (own check, stand-in for the tool: row) | r21, own check |
+| Decap | at least 5% of row area | 6.00% | r21, own check |
+| Spare groups | one per 150 um square with rows | 224 of 224 squares | r21, own check |
+| Scan chains | four of equal length, shifted on the netlist | 4 x 2,241 in tree order, shift passes | r21, own check |
+| Four-state reset, BIST on the netlist | pass | pass | r21, own checks |
+| clk_core dummy loads | none | 0 (558 in r20) | r21, clock figures |
+| clk_core levels from the port | at most 12 | 11 to 12 (12 to 18 in r20) | r21, clock figures |
+| clk_core insertion spread, slow corner | at most 0.30 ns | 0.675 ns (**missed**; t22: 0.470 ns; r20: 0.619 ns) | r21, clock figures |
+| clk_core mean insertion, slow corner | below r20's 2.818 ns | 2.653 ns | r21, clock figures |
+| clk_core tree buffers and dummy loads | at most 1,533 | 1,390 (2,191 and 558 in r20) | r21, clock figures |
+| Clock network power, full-rate window | 20% below r20's 33.04 mW | 12.73 mW, 61% below | r21 |
+| Hold cells | at most 300 | 219 (994 in r20) | r21, hold pairs |
 
-The figures of r20 come from the repeat of its sign-off command on its
-build (section "Closure run r20 and release 1.1"); the release run on the
-same build read the same.
+The figures of r21 come from its `make signoff`; the clock figures are those
+of `make clock-figures` on the sign-off's parasitics at the slow corner.
 
 ## Release 1.0
 
@@ -243,6 +255,69 @@ integration notes' supply and scan figures and the power record
 `runs/power_r20.rst` are from r20. BIST and the scan shift through all
 four chains (4 x 2,241) pass on r20's final netlist.
 
+## Clock tree and power at full rate: runs r21 and t22
+
+The power check now counts the workload run's full-rate traffic only
+(`[power]` `from_ns = "traffic_start_ns"`, `to_ns = "traffic_end_ns"`,
+0.515 to 0.986 ms): the video port takes a word every cycle and the readout
+streams through the window (`runs/power_r21.rst`, section 2). On r20's
+build that window reads 94.65 mW against 81.54 mW over the whole run, with
+0.83% and 0.87% of static drop and 61.5% of the current-density limit, so
+the grid needed no change.
+
+The clk_core tree is now built by the flow itself (`flow/lib/clock_tree.tcl`;
+clocking notes, section 7.3): a trunk of three repeaters from the north
+clock pad, an H-tree of four levels over the core, and below each of its
+leaf boxes the sinks clustered in levels of at most 8. Gated branches enter
+the tree as high as they are deep, each gate drives one buffer beside it,
+and no dummy load is used. Clock nets are routed on Metal4 and Metal5. The
+scan chains are stitched again after the tree in its order. Trials t21a to
+t21f on r20's placement led there (`runs/t21.rst`).
+
+Run r21 is `make signoff SIGNOFF_ARGS=--record PADS_DOC_RUN=r21
+FLOW_CORES=8 SIGNOFF_CORES=8` from a clean clone of `5374b98` (from 23:01;
+not pulled into or fast-forwarded; record `runs/r21.rst`). Its sign-off
+command ended:
+
+    SIGNOFF FAIL gadolinite (not signed off): 26 passed; failed: clocks; open: routing; not applicable: lock, frozen, rebuilt, levels, faults, record
+
+The clocks check failed one item, the port skew of the shift mode at the
+slow corner: the falling-edge SPI flip-flop at the head of chain 1, clocked
+in shift through the SPI clock multiplexer and tree, arrived 1.243 ns after
+the clk_core mean, over the limit of 1.2 ns. r20 met it (its mean was
+0.17 ns later). Of the other `make signoff` steps, the own checks, hold
+pairs (219 hold cells), clock gating, pad list, hand-off (14 of 14 read
+back) and test-own-checks pass, and clock-figures fails on the spread:
+`signoff: 6 passed, 2 failed`.
+
+Against r20, on the full-rate window: clock network 33.04 to 12.73 mW, all
+power 94.65 to 74.03 mW, clock tree buffers 2,191 and 558 dummy loads to
+1,390 and none, hold cells 994 to 219, levels 12-18 to 11-12, mean
+insertion 2.818 to 2.653 ns. The standard-cell area (`make cell-area`) is
+given in the following table.
+
+| Cells | r20 | r21 |
+|---|---|---|
+| clock tree buffers and inverters, every clock | 2,277, 100,153 um2 | 1,469, 28,105 um2 |
+| dummy loads | 570, 8,299 um2 | 0 |
+| hold cells | 994, 16,232 um2 | 219, 3,576 um2 |
+| all cells without decap and fill | 1,152,291 um2 | 1,059,301 um2 |
+| utilization (own check) | 53.61% | 52.23% |
+
+The spread of insertion over the clk_core registers is 0.675 ns (target
+0.300 ns, r20 0.619 ns). Trial t22 (`runs/t22.rst`) found its cause in r21:
+the boxes that joined the south strip with corridor B across the memory
+row of banks 5 to 7 arrived 0.4 ns late, because clock nets on Metal4 and
+Metal5 can cross a memory only through the gaps between banks. The flow
+after r21 cuts the H-tree's boxes at macro rows, moves nodes to the gaps,
+enters the clock multiplexers one stage higher (which mends the port
+skew) and starts each chain at its end nearer its input pad. T22's spread
+is 0.470 ns and t22c's 0.515 ns; both leave the head of chain 0 0.04 to
+0.06 ns short of hold after the ECO stage, which repaired it on estimated
+parasitics of its new nets.
+
+Release 1.2 was not taken: its closure run has not read SIGNOFF OPEN.
+
 ## What is closed and what is open
 
 Closed:
@@ -255,21 +330,30 @@ Closed:
 - Full-size RTL of every unit, and the self-checking bench, which passes all
   eleven runs on the RTL, the synthesized and the final netlist.
 - The flow from RTL to GDS (`make final`): pads, macro rows, power grid, scan
-  flops, spare groups on the 150 um grid, four stitched chains of equal
-  length, clock tree with the gated branches brought level and far trunk
-  sinks repeated, repair with each corner's wire capacitance as sign-off
+  flops, spare groups on the 150 um grid, four chains of equal length
+  stitched again in clock tree order, a clk_core tree built from the
+  floorplan (trunk, H-tree, clusters of at most 8, gated branches level,
+  no dummy loads) with its nets on Metal4 and Metal5, repair with each
+  corner's wire capacitance as sign-off
   extracts it, slew repair after the global-route setup repair, antenna
   diodes for the south strip, decap, routing, antenna repair, an ECO stage
   that repairs hold on the routed database, seal ring and density fill.
-- `make signoff` from a clean checkout (r13, r18, r19, r20) and the release runs (r13, r19, r20);
+- `make signoff` from a clean checkout (r13, r18, r19, r20, r21) and the release runs (r13, r19, r20);
   `make handoff` builds and reads back every view.
 - The flow reads the same slack as sign-off on the same layout (r11: -0.611
   ns and -0.004 ns in both; r17 and r18: -0.466 ns in both; r19: +0.512 ns
-  in both; r20: +0.479 ns in both).
+  in both; r20: +0.479 ns in both; r21: +0.514 ns in both), and the flow's
+  clock figures on its own extraction equal sign-off's (r21).
 - Setup at every corner (since r19), hold in every mode and corner, slew,
-  capacitance and fanout, clock slew (88 ps at typical in r20, 211 ps in
-  r13), antennas and rtl (again since r20), and the other checks that pass
-  in r20 (sections above).
+  capacitance and fanout, clock slew (119.9 ps at typical in r21, 88 ps in
+  r20), antennas and rtl, and the other checks that pass in r21 (sections
+  above).
+- Power, drop and current density judged on the workload's full-rate
+  window (r21: 74.03 mW, 0.61%/0.63%, 41.7%), and the clock gating report
+  (`make clock-gating`, `runs/clock_gating_r21.rst`).
+- The clk_core tree targets but the spread (r21: no dummy loads, 11 to 12
+  levels, mean insertion 2.653 ns, 1,390 buffers, clock network power 61%
+  below r20's on the same window, 219 hold cells).
 - The project's own checks (`make check-own`): scan shift through every
   chain, a four-state reset simulation, BIST on the netlist, utilization,
   decap share, spare groups, pad sides, supply current density over every
@@ -279,16 +363,43 @@ Closed:
   judges the clk_core tree against its targets (no dummy loads, at most 12
   levels, spread at most 0.300 ns, mean arrival below 2.818 ns, at most
   1,533 buffers and dummy loads). `make hold-pairs` reports where the hold
-  cells sit and the deepest clock branch (`runs/r20_hold_pairs.txt`), and
-  fails above 300 hold cells. Both are shown failing too; r20's build misses
-  all of these targets except the mean arrival.
+  cells sit and the deepest clock branch (`runs/r21_hold_pairs.txt`), and
+  fails above 300 hold cells. Both are shown failing on faulted copies of the
+  database, and `make clock-gating` on a missing activity line.
 
-Open, in `signoff/pending` with its figure (run r20):
+Open, in `signoff/pending` with its figure:
 
 - The bond pads' TopMetal2 ports, which the routing check counts as signal
   nets above Metal5. This is a fault of the check, listed as `tool:`;
-  `make check-top-layer` stands in for it and passes (r20). Tried again
-  with signoff 1.6d in r16, r18 and on r19's and r20's layouts.
+  `make check-top-layer` stands in for it and passes (r21). Tried again
+  with signoff 1.6d in r16, r18, r21 and on r19's and r20's layouts.
+
+Open, not in `signoff/pending`:
+
+- The port skew of the shift mode in r21, 1.243 ns against 1.2 ns, on the
+  falling-edge SPI flip-flop at the head of chain 1 (sign-off's clocks
+  check). The flow of the landed head enters the clock multiplexers one
+  stage higher; trials t22 and t22c read the clocks check as passing (27 of
+  27) with `--only`, but no full closure run has been made with it. It is
+  not listed as pending, so the next closure run shows whether it is
+  closed.
+- Hold at the head of chain 0 with the flow of the landed head: -0.041 ns
+  at the fast corner in func and bist (t22c, sign-off with `--only`),
+  from `scan_in_i[0]`, whose input delay is 0 in those modes. The ECO
+  stage repairs it on estimated parasitics of its new cells' nets, which
+  came out faster once routed. r21's flow met it (+0.017 ns). The next step
+  is a second ECO round on the extracted routes.
+- The spread of insertion over the clk_core registers, 0.675 ns in r21
+  (`make clock-figures`, an own check) against 0.300 ns, missed by three
+  attempts: bottom-up clustering (t21a to t21e, about 1 ns), the H-tree
+  (r21, 0.675 ns) and the H-tree cut at the macro rows (t22, 0.470 ns, best
+  figure). What limits it in t22: leaf boxes of 16 to 1,190 registers under
+  one level of the H-tree, whose local trees of lightly loaded single
+  buffers run about 0.2 ns faster than full trees of eight, and the history
+  registers behind a gate and its buffer, the latest by about 0.1 ns. A
+  delay-driven balance of the boxes (sizing, or a local height that follows
+  the box's size) is the next step.
+- Release 1.2: no closure run has read SIGNOFF OPEN with this tree.
 
 Setup at the slow corner, pending through r18 after six flow attempts, is
 closed by the rebuilt merge stage (r19: +0.512 ns; r20: +0.479 ns, the
@@ -297,20 +408,17 @@ misses of r19 are closed in r20.
 
 Known weaknesses:
 
-- The hold repair after the tree still puts about 900 delay cells in (994
-  hold cells in all in r20). `make hold-pairs` traced them: 625 sit on scan
-  inputs and 235 on data inputs, between registers that copy one another
-  with little logic (W into the history, the distribution hop into the
-  bank queues, the queue into D, and the scan hops between them), whose
-  capture clock comes 0.08 to 0.21 ns late in banks 4, 6 and 7
-  (`runs/r20.rst`, section 5). The tree is not redesigned.
-- A routed hold miss of a few ps, or an antenna miss, reopens the routed
-  database (r19: 12 nets rerouted; r20: unchanged). Each antenna round
-  there costs a full detailed-route pass.
-- The bank 4 registers below the macro stack arrive later than most, since
-  their clock comes round the row; the repeaters mend the slew only.
-- Decap is spread evenly over free sites rather than by the drop map,
-  because the kit's insert_decap stopped or crashed at this size.
+- A routed hold miss reopens the routed database (r21: 108 endpoints, 130
+  delay cells, 260 nets rerouted; r20: unchanged). The misses of r21 were
+  copies into `w_base` in banks 5 and 7, beside the late boxes of the tree.
+- The chain heads take their scan input from the pads with no input delay
+  in the flow's constraints, which time scan inputs in func, so each head
+  gets about four delay cells that only func and bist need.
+- Clock slew at typical rose from 88 to 119.9 ps (limit 150 ps) with the
+  longer, lighter branches of the H-tree.
+- Decap is spread evenly over free sites rather than by the drop map: the
+  drop at the full-rate window is under half the limit, and the map calls
+  for none at a particular place.
 - The queue depth is 8, above the depth nearest the 32,000-cell target,
   because depth 4 paused the port (see the specification). The rebuilt
   merge stage added 3,421 logic cells (40,954 in r19) and its registered
@@ -326,12 +434,15 @@ Known weaknesses:
   changes no output (verification plan, section 6).
 - Sign-off's lock check compares with the locked limits only from the
   development checkout; from a clone elsewhere it reads N/A (r8, r13, r18,
-  r19, r20).
+  r19, r20, r21).
 - The cause inside the rtl check, by which an undecided product also cost
   the pairing of registers far from it, was not traced; the fix avoids the
   two-product cone.
 - The ECO stage's pin diode was seen to mend only r19's miss, on a copy of
-  its build; r20 needed no diode there.
+  its build; r20 and r21 needed no diode there.
+- Clock nets are kept on Metal4 and Metal5, which cannot cross a memory
+  except through the gaps between macros; the trunk and branches are not
+  shielded and have no non-default rule.
 
 ## Running
 
@@ -343,11 +454,12 @@ database with its failing cases, and `signoff run --early` on the placed
 database. It ends with a line `ci: N passed, N failed`.
 
 `make signoff` rebuilds the chip from a clean checkout to the GDS, runs the
-sign-off command, the own checks, the clock figures and the hold-pair report, regenerates the pad
+sign-off command, the own checks, the clock figures, the hold-pair, clock gating and cell area
+reports, regenerates the pad
 list, and writes the hand-off views (GDS, LEF, Liberty at the slow, typical
 and fast corners, netlists with and without physical cells, SPEF, SDC) to
 `build/handoff` and reads each back, and ends with `make test-own-checks`. The flow takes about 100 minutes on 8
-threads (76 in r16, 82 in r20) and the sign-off command about 60 to 100 (r13, r8); the command
+threads (76 in r16, 82 in r20, 56 with the ECO stage in r21) and the sign-off command about 60 to 120 (r13, r8, r21); the command
 needs about 13 GB of memory and its DRC decks several more, so two of them
 do not fit on a 47 GB machine: beside a flow in r13, and beside each other
 in r20, where the kernel stopped one. Run the release run after the
@@ -355,7 +467,8 @@ sign-off command, not beside it. With `SIGNOFF_ARGS=--record` it renews
 `runs/signoff.csv`, which the sign-off command's record check compares
 against. Other targets: `make place`, `make cts`, `make route`,
 `make eco`, `make final` (flow stages), `make handoff`, `make check-own`,
-`make test-own-checks`, `make clock-figures`, `make hold-pairs`, `make pads-doc`, `make model`
+`make test-own-checks`, `make clock-figures`, `make hold-pairs`, `make clock-gating`,
+`make cell-area`, `make clock-image` (the clock tree over the layout), `make pads-doc`, `make model`
 (protocol models) and `make check-floorplan`.
 
 ## Tools
