@@ -32,3 +32,5 @@ r19,2026-12-24,ecbd11a,signoff,0.512,0.000,0.022,0,0,1137251,"make signoff SIGNO
 r20,2026-12-24,ef7429f,signoff,0.479,0.000,0.022,0,0,1152291,"make signoff SIGNOFF_ARGS=--record from a clean clone, blend terms registered in D and ECO pin diodes: the sign-off step was stopped by the kernel (out of memory, release run beside it) and repeated alone on the same build with --record: SIGNOFF OPEN, 27 checks pass incl. rtl 6/6, antenna, slack (setup +0.479 ns, hold +0.022 ns), drc, lvs, ir 0.71/0.75%, power 81.54 mW; open only routing (tool: row); own checks, clock figures, pad list, hand-off 14/14 and test-own-checks pass; release run on the same build: SIGNOFF FAIL (routing, record)"
 t21f,2026-12-24,5374b98,grt,-0.338,-2.100,-0.060,0,,,"tree trial on r20's placement: H-tree over the core, gate buffers, clock nets on Metal4 and Metal5, chains in tree order; 1,387 tree buffers, no dummy load, 63 hold cells after the tree (r20: 902); trials a to e in runs/t21.rst"
 r21,2026-12-25,5374b98,signoff,0.514,0.000,0.017,0,0,1059301,"make signoff SIGNOFF_ARGS=--record from a clean clone, floorplan clock tree, power over the full-rate window: SIGNOFF FAIL, 26 checks pass incl. slack, drc, lvs, ir 0.61/0.63%, power 74.03 mW (clock network 12.73 mW); failed clocks (shift port skew 1.243 ns, limit 1.2) and open routing (tool: row); clock figures: spread 0.675 ns missed, other tree targets met; 219 hold cells; no release taken"
+t22,2026-12-25,67cab88,signoff-only,0.520,0.000,-0.064,0,,,"clock tree cut at macro rows, nodes at row gaps, multiplexers one stage higher, on r21's placement: spread 0.470 ns (r21 0.675), 1,454 tree buffers, 82 hold cells after the tree; signoff --only: clocks pass, hold -0.064 ns at the head of chain 0 after the ECO stage"
+t22c,2026-12-25,67cab88,signoff-only,0.483,0.000,-0.041,0,,,"t22 with chains starting nearer their input pads: spread 0.515 ns; signoff --only: clocks pass, hold -0.041 ns at the head of chain 0; this is the flow of 67cab88"
