@@ -170,18 +170,29 @@ $(FLOW_STAMPS)/route.done: $(FLOW_STAMPS)/route.hash $(FLOW_STAMPS)/grt.done
 
 # The ECO stage times the routed database with extracted parasitics,
 # mends the last hold, slew and antenna misses on it, and passes it on to
-# the final stage.
+# the final stage. A round repairs on the extracted routes of the round
+# before and estimates only its own new nets; the next round starts from
+# their extraction. Trial t22c: one round left the head of chain 0 at
+# -0.041 ns of hold at the fast corner, where it had read +0.020 ns on the
+# estimate. Rounds stop when one finds nothing to mend.
+FLOW_ECO_ROUNDS = 3
 $(FLOW_STAMPS)/eco.done: $(FLOW_STAMPS)/eco.hash $(FLOW_STAMPS)/route.done
-	rm -f $(FLOW_ORFS_REPORTS)/5_eco.rpt
+	rm -f $(FLOW_ORFS_REPORTS)/5_eco.rpt $(FLOW_RESULTS)/5_eco_*.odb
 	$(FLOW_ORFS) run RUN_SCRIPT=$(abspath flow/gadolinite/eco_extract.tcl) RUN_LOG_NAME_STEM=5_4_extract \
 	  GAD_ECO_ODB=5_routed.odb GAD_ECO_LABEL=routed
-	$(FLOW_ORFS) run RUN_SCRIPT=$(abspath flow/gadolinite/eco.tcl) RUN_LOG_NAME_STEM=5_5_eco || { \
-	  echo "ECO FAILED, see $(FLOW_LOGS)/5_5_eco.log" | tee -a $(FLOW_ORFS_REPORTS)/5_eco.rpt; \
-	  exit 1; }
-	$(FLOW_ORFS) run RUN_SCRIPT=$(abspath flow/gadolinite/eco_extract.tcl) RUN_LOG_NAME_STEM=5_6_extract \
-	  GAD_ECO_ODB=5_eco.odb GAD_ECO_LABEL=repaired
+	db=5_routed; \
+	for round in $$(seq 1 $(FLOW_ECO_ROUNDS)); do \
+	  $(FLOW_ORFS) run RUN_SCRIPT=$(abspath flow/gadolinite/eco.tcl) RUN_LOG_NAME_STEM=5_5_eco_$$round \
+	    GAD_ECO_ROUND=$$round GAD_ECO_IN=$$db GAD_ECO_OUT=5_eco_$$round || { \
+	    echo "ECO FAILED, see $(FLOW_LOGS)/5_5_eco_$$round.log" | tee -a $(FLOW_ORFS_REPORTS)/5_eco.rpt; \
+	    exit 1; }; \
+	  if grep -q "^round $$round unchanged" $(FLOW_ORFS_REPORTS)/5_eco.rpt; then break; fi; \
+	  $(FLOW_ORFS) run RUN_SCRIPT=$(abspath flow/gadolinite/eco_extract.tcl) RUN_LOG_NAME_STEM=5_6_extract_$$round \
+	    GAD_ECO_ODB=5_eco_$$round.odb GAD_ECO_LABEL=eco_$$round || exit 1; \
+	  db=5_eco_$$round; \
+	done; \
+	cp $(FLOW_RESULTS)/$$db.odb $(FLOW_RESULTS)/5_route.odb
 	cat $(FLOW_ORFS_REPORTS)/5_eco.rpt
-	cp $(FLOW_RESULTS)/5_eco.odb $(FLOW_RESULTS)/5_route.odb
 	touch $@
 
 # The GDS from the database, then the seal ring and density fill, which

@@ -3,21 +3,26 @@
 # Extracted timing of the routed database, and its last repairs
 # ============================================================================
 
+# One round: GAD_ECO_IN (a routed database in the results folder, with its
+# extraction GAD_ECO_IN.spef) is repaired into GAD_ECO_OUT.odb, and the
+# report gets the line 'round GAD_ECO_ROUND repaired' or 'unchanged'.
+
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(GAD_LIB_DIR)/corner_rc.tcl
 source $::env(GAD_LIB_DIR)/strip.tcl
 source $::env(GAD_LIB_DIR)/pin_antenna.tcl
 erase_non_stage_variables route
-load_design 5_routed.odb 5_route.sdc
+set eco_round $::env(GAD_ECO_ROUND)
+load_design $::env(GAD_ECO_IN).odb 5_route.sdc
 set_propagated_clock [all_clocks]
 source $::env(GAD_BLOCK_DIR)/route_global.tcl
 
 set report [open $::env(REPORTS_DIR)/5_eco.rpt a]
-gad_read_corner_spef $::env(RESULTS_DIR)/5_routed.spef
+gad_read_corner_spef $::env(RESULTS_DIR)/$::env(GAD_ECO_IN).spef
 set hold_slack [sta::worst_slack -min]
 set slew_count [sta::max_slew_violation_count]
-set antenna_count [check_antennas -report_file $::env(REPORTS_DIR)/5_eco_antennas_routed.log]
-set antenna_pins [gad_antenna_report_pins $::env(REPORTS_DIR)/5_eco_antennas_routed.log]
+set antenna_count [check_antennas -report_file $::env(REPORTS_DIR)/5_eco_antennas_$::env(GAD_ECO_IN).log]
+set antenna_pins [gad_antenna_report_pins $::env(REPORTS_DIR)/5_eco_antennas_$::env(GAD_ECO_IN).log]
 if {[llength $antenna_pins] < $antenna_count} {
   utl::error FLW 916 "check_antennas counts $antenna_count nets, its report names [llength $antenna_pins] pins."
 }
@@ -129,7 +134,7 @@ if {$hold_slack < $hold_target || $antenna_count > 0} {
   utl::info FLW 896 "ECO: [dict size $touched] nets rerouted."
   global_route -end_incremental
 
-  set route_args [list -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1]
+  set route_args [list -output_drc $::env(REPORTS_DIR)/5_eco_drc_$eco_round.rpt -verbose 1]
   if {[env_var_exists_and_non_empty OR_SEED]} {
     lappend route_args -or_seed $::env(OR_SEED)
   }
@@ -142,10 +147,10 @@ if {$hold_slack < $hold_target || $antenna_count > 0} {
   global_connect
   check_placement
 
-  puts $report "repaired  [dict size $touched] nets rerouted, [llength $antenna_pins] antenna diodes beside gate pins"
+  puts $report "round $eco_round repaired  [dict size $touched] nets rerouted, [llength $antenna_pins] antenna diodes beside gate pins"
 } else {
-  puts $report "unchanged"
+  puts $report "round $eco_round unchanged"
 }
 
 close $report
-write_db $::env(RESULTS_DIR)/5_eco.odb
+write_db $::env(RESULTS_DIR)/$::env(GAD_ECO_OUT).odb
