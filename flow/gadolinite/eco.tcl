@@ -17,9 +17,84 @@ load_design $::env(GAD_ECO_IN).odb 5_route.sdc
 set_propagated_clock [all_clocks]
 source $::env(GAD_BLOCK_DIR)/route_global.tcl
 
+# Endpoints that miss hold on the extracted routes: a dict of pin name to
+# {pin, worst hold slack, worst setup slack}, over every corner.
+proc gad_eco_hold_misses {limit} {
+  set misses {}
+  foreach path [find_timing_paths -path_delay min -slack_max $limit \
+                  -group_path_count 100000 -endpoint_path_count 1] {
+    set pin [get_property $path endpoint]
+    set name [get_full_name $pin]
+    set slack [get_property $path slack]
+    if {[dict exists $misses $name] && [lindex [dict get $misses $name] 1] <= $slack} {
+      continue
+    }
+    dict set misses $name [list $pin $slack [get_property $pin slack_max]]
+  }
+  return $misses
+}
+
+# The net on each missed endpoint's pin, to tell afterwards which ones the
+# resizer left alone.
+proc gad_eco_endpoint_nets {misses} {
+  set nets {}
+  dict for {name info} $misses {
+    set net [[sta::sta_to_db_pin [lindex $info 0]] getNet]
+    dict set nets $name [expr {$net == "NULL" ? "" : [$net getName]}]
+  }
+  return $nets
+}
+
+# One delay cell in front of each missed endpoint whose net the resizer left
+# as it was: its estimate of new nets' parasitics read such endpoints as
+# met (t22c). The cell is the smallest of the kit's delay cells whose fast
+# delay at light load covers the miss and the target (the largest when none
+# does; the next round adds to it), and only where the endpoint's setup
+# slack covers the cell's slow delay with 0.3 ns to spare.
+proc gad_eco_delay_cells {misses nets_before target round} {
+  # Cell, fast delay at light load, slow delay at a moderate load (ns,
+  # from the kit's Liberty).
+  set cells {{sg13g2_dlygate4sd1_1 0.078 0.35} {sg13g2_dlygate4sd2_1 0.116 0.43}
+             {sg13g2_dlygate4sd3_1 0.240 0.73}}
+  set block [ord::get_db_block]
+  set inserted {}
+  set index 0
+  dict for {name info} $misses {
+    lassign $info pin slack setup
+    set iterm [sta::sta_to_db_pin $pin]
+    set net [$iterm getNet]
+    if {$net == "NULL" || ([dict exists $nets_before $name] &&
+                           [dict get $nets_before $name] ne [$net getName])} {
+      continue
+    }
+    set need [expr {$target - $slack}]
+    set choice [lindex $cells end]
+    foreach cell $cells {
+      if {[lindex $cell 1] >= $need} {
+        set choice $cell
+        break
+      }
+    }
+    lassign $choice master fast slow
+    if {$setup eq "" || $setup < $slow + 0.3} {
+      lappend inserted [list $name left $slack $setup]
+      continue
+    }
+    lassign [[$iterm getInst] getLocation] x y
+    set buffer "eco${round}_hold_$index"
+    incr index
+    insert_buffer -buffer_cell $master -load_pins [list $name] \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+      -buffer_name $buffer -net_name "${buffer}_net"
+    lappend inserted [list $name $master $slack $setup]
+  }
+  return $inserted
+}
+
 set report [open $::env(REPORTS_DIR)/5_eco.rpt a]
 gad_read_corner_spef $::env(RESULTS_DIR)/$::env(GAD_ECO_IN).spef
 set hold_slack [sta::worst_slack -min]
+set hold_misses [gad_eco_hold_misses 0.0]
 set slew_count [sta::max_slew_violation_count]
 set antenna_count [check_antennas -report_file $::env(REPORTS_DIR)/5_eco_antennas_$::env(GAD_ECO_IN).log]
 set antenna_pins [gad_antenna_report_pins $::env(REPORTS_DIR)/5_eco_antennas_$::env(GAD_ECO_IN).log]
@@ -75,8 +150,15 @@ if {$hold_slack < $hold_target || $antenna_count > 0} {
   # fanout with buf_1 cells, and the path from the reset synchronizer to
   # u_registers.rsp_data went to -0.704 ns at the slow corner.
   global_route -start_incremental
+  set delay_cells {}
   if {$hold_slack < $hold_target} {
+    set nets_before [gad_eco_endpoint_nets $hold_misses]
     repair_timing -hold -verbose -hold_margin $hold_target -setup_margin 0.0
+    set delay_cells [gad_eco_delay_cells $hold_misses $nets_before $hold_target $eco_round]
+    foreach entry $delay_cells {
+      puts $report [format "round %d hold miss %.3f ns, setup slack %s ns: %s at %s" \
+        $eco_round [lindex $entry 2] [lindex $entry 3] [lindex $entry 1] [lindex $entry 0]]
+    }
   }
 
   # A diode beside each gate pin that is over the antenna ratio
