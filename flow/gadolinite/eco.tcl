@@ -18,7 +18,9 @@ set_propagated_clock [all_clocks]
 source $::env(GAD_BLOCK_DIR)/route_global.tcl
 
 # Endpoints that miss hold on the extracted routes: a dict of pin name to
-# {pin, worst hold slack, worst setup slack}, over every corner.
+# {pin, worst hold slack, worst setup slack}, over every corner. The path
+# ends are read before any other timing query, which would free them
+# (a pin's slack_max between two of them crashed the session).
 proc gad_eco_hold_misses {limit} {
   set misses {}
   foreach path [find_timing_paths -path_delay min -slack_max $limit \
@@ -26,10 +28,12 @@ proc gad_eco_hold_misses {limit} {
     set pin [get_property $path endpoint]
     set name [get_full_name $pin]
     set slack [get_property $path slack]
-    if {[dict exists $misses $name] && [lindex [dict get $misses $name] 1] <= $slack} {
-      continue
+    if {![dict exists $misses $name] || $slack < [lindex [dict get $misses $name] 1]} {
+      dict set misses $name [list $pin $slack]
     }
-    dict set misses $name [list $pin $slack [get_property $pin slack_max]]
+  }
+  dict for {name info} $misses {
+    dict set misses $name [list {*}$info [get_property [lindex $info 0] slack_max]]
   }
   return $misses
 }
