@@ -51,10 +51,11 @@ proc gad_eco_endpoint_nets {misses} {
 
 # One delay cell in front of each missed endpoint whose net the resizer left
 # as it was: its estimate of new nets' parasitics read such endpoints as
-# met (t22c). The cell is the smallest of the kit's delay cells whose fast
-# delay at light load covers the miss and the target (the largest when none
-# does; the next round adds to it), and only where the endpoint's setup
-# slack covers the cell's slow delay with 0.3 ns to spare.
+# met (t22c). The cell goes beside the pin, and is the smallest of the
+# kit's delay cells whose fast delay at light load covers the miss and the
+# target (the largest when none does; the next round adds to it), and only
+# where the endpoint's setup slack covers the cell's slow delay with 0.3 ns
+# to spare.
 proc gad_eco_delay_cells {misses nets_before target round} {
   # Cell, fast delay at light load, slow delay at a moderate load (ns,
   # from the kit's Liberty).
@@ -84,7 +85,13 @@ proc gad_eco_delay_cells {misses nets_before target round} {
       lappend inserted [list $name left $slack $setup]
       continue
     }
-    lassign [[$iterm getInst] getLocation] x y
+    # At the pin: a memory's origin lies hundreds of um from its pins
+    # (t22d: a delay cell there drove A_ADDR[1] of bank 6 at 0.644 ns of
+    # slew, over the pin's 0.595 ns).
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} {
+      lassign [[$iterm getInst] getLocation] x y
+    }
     set buffer "eco${round}_hold_$index"
     incr index
     insert_buffer -buffer_cell $master -load_pins [list $name] \
