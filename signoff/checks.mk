@@ -225,6 +225,10 @@ test-own-hold_pairs:
 	  $(HOLD_PAIRS_ODB) tests/cases/check_hold_pairs_cells.txt $(CHECK_CASES)/hold_pairs_cells.odb
 	@$(call CHECK_EXPECT,hold_pairs,$(CHECK_MAKE) hold-pairs HOLD_PAIRS_ODB=$(CHECK_CASES)/hold_pairs_cells.odb \
 	  HOLD_PAIRS_REPORT=$(CHECK_CASES)/hold_pairs_cells.txt,tests/cases/check_hold_pairs_cells.txt)
+	@$(CHECK_OPENROAD) -no_init -no_splash -exit -threads $(CHECK_THREADS) -python $(CHECK_DIR)/database_fault.py \
+	  $(HOLD_PAIRS_ODB) tests/cases/check_hold_pairs_eco.txt $(CHECK_CASES)/hold_pairs_eco.odb
+	@$(call CHECK_EXPECT,hold_pairs_eco,$(CHECK_MAKE) hold-pairs HOLD_PAIRS_ODB=$(CHECK_CASES)/hold_pairs_eco.odb \
+	  HOLD_PAIRS_REPORT=$(CHECK_CASES)/hold_pairs_eco.txt,tests/cases/check_hold_pairs_eco.txt)
 
 .PHONY: test-own-clock_figures
 

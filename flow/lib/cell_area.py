@@ -13,7 +13,7 @@ import odb
 KINDS = [
     ("clock tree buffers", "driver of a clock net, buffer or inverter"),
     ("dummy loads", "clock buffer or inverter whose output drives nothing"),
-    ("hold cells", "hold* and cross_hold* delay cells"),
+    ("hold cells", "hold*, cross_hold* and eco*_hold_* delay cells"),
     ("decap", "sg13g2_decap_*"),
     ("fill", "sg13g2_fill_* and sg13g2_filler*"),
     ("other cells", "every other standard cell"),
@@ -28,7 +28,7 @@ def fail(text):
 def kind(inst):
     master = inst.getMaster().getName()
     name = inst.getName()
-    if re.match(r"(hold|cross_hold)", name):
+    if re.match(r"(hold|cross_hold|eco\d+_hold_)", name):
         return "hold cells"
     if master.startswith("sg13g2_decap"):
         return "decap"

@@ -21,6 +21,8 @@ BUFFER = re.compile(r"^sg13g2_(buf|inv)_\d+$")
 GATE = re.compile(r"^sg13g2_slgcp_\d+$")
 MUX = re.compile(r"^sg13g2_mux2_\d+$")
 REGISTER = re.compile(r"^sg13g2_s?df")
+# The router's antenna repair may put a diode on a clock net (r22: one).
+DIODE = re.compile(r"^sg13g2_antennanp$")
 
 ENTRY_GATE = re.compile(r"^(u_bank\d+)\.u_queue\.g_entry\[(\d+)\]\.u_clock_gate\.u_cell$")
 HISTORY_GATE = re.compile(r"^(u_bank\d+)\.u_history_gate\.u_cell$")
@@ -194,6 +196,7 @@ class Tree:
         self.loads = []
         self.muxes = []
         self.memories = []
+        self.diodes = []
         self.gated_pins = set()
         self.children = defaultdict(list)
         self.root = self.core_net()
@@ -237,6 +240,11 @@ class Tree:
                 if master.getType().startswith("BLOCK"):
                     self.memories.append(pin_name(iterm))
                     self.children[parent].append(pin_name(iterm))
+                    continue
+                if DIODE.match(cell):
+                    if pin != "A":
+                        raise CheckError("trace", f"clock reaches {name} ({cell}) at {pin}")
+                    self.diodes.append(pin_name(iterm))
                     continue
                 if MUX.match(cell):
                     self.muxes.append(pin_name(iterm))
@@ -449,7 +457,8 @@ def document(args, tree, activity, power, window):
         "through buffers, inverters and clock gates. The tracing stops at the inputs of the clock "
         f"multiplexers ({len(tree.muxes)}), which lead to the other clocks. Of "
         f"{len(tree.registers):,} clk_core registers, {len(gated):,} ({100 * share:.2f}%) sit behind "
-        f"{len(tree.gates)} clock gates. The same tree also clocks {len(tree.memories)} memory clock pins.",
+        f"{len(tree.gates)} clock gates. The same tree also clocks {len(tree.memories)} memory clock pins, "
+        f"and carries {len(tree.diodes)} antenna diode{'' if len(tree.diodes) == 1 else 's'}.",
         "Counting each ungated register at every cycle and each gated one at the cycles that its "
         f"gate passes, the registers see {100 * edges / len(tree.registers):.1f}% of the clock edges "
         "that they would see without gates.",

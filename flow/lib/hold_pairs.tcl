@@ -70,9 +70,11 @@ proc gad_passes {inst} {
   return [regexp {^sg13g2_(buf|dlygate)} [[$inst getMaster] getName]]
 }
 
+# Names: the resizer's hold*, the cross-domain step's cross_hold* and the
+# ECO rounds' eco<round>_hold_* (since r22).
 proc gad_is_hold {inst} {
   return [expr {[string match sg13g2_dlygate* [[$inst getMaster] getName]] &&
-                [regexp {^(hold|cross_hold)} [$inst getName]]}]
+                [regexp {^(hold|cross_hold|eco[0-9]+_hold_)} [$inst getName]]}]
 }
 
 # The first signal output or input of a cell
@@ -228,7 +230,7 @@ foreach inst [$block getInsts] {
   }
 }
 
-puts $report "$hold_cells hold cells (names hold* and cross_hold*, delay cells) in $chains chains."
+puts $report "$hold_cells hold cells (names hold*, cross_hold* and eco*_hold_*, delay cells) in $chains chains."
 puts $report "A chain is a run of buffers and delay cells that holds one or more hold cells."
 puts $report "Each chain is given with the worst hold path through its first hold cell: the"
 puts $report "endpoint's pin, launch and capture register, the number of chains and hold cells,"

@@ -16,7 +16,7 @@ TREE_CELL  = re.compile(r"sg13g2_(buf|inv|slgcp)_\d+")
 REGISTER   = re.compile(r"sg13g2_sdf\w+")
 BUFFER     = "sg13g2_buf_1"
 DELAY      = "sg13g2_dlygate4sd3_1"
-FAULTS     = ("dummies", "chain", "root", "hold")
+FAULTS     = ("dummies", "chain", "root", "hold", "eco_hold")
 
 
 class FaultError(Exception):
@@ -133,13 +133,16 @@ def plant(database, block, faults):
         notes.append(f"{faults['root']} delay cells ({DELAY}) after the {CLOCK_PORT} pad, "
                      f"ahead of every load of {root.getName()}")
 
-    # Named as the hold repair names its cells, so that they count as hold cells.
-    if "hold" in faults:
+    # Named as the hold repair and the ECO stage's rounds name their cells,
+    # so that they count as hold cells.
+    for fault, prefix, kind in (("hold", "hold_case", "hold"), ("eco_hold", "eco9_hold_case", "ECO-named")):
+        if fault not in faults:
+            continue
         data = register.findITerm("D")
         if data is None or data.getNet() is None:
             raise FaultError(f"{register.getName()}/D is not connected")
-        insert_chain(block, delay, "hold_case", faults["hold"], [data], register)
-        notes.append(f"{faults['hold']} hold delay cells ({DELAY}) ahead of {register.getName()}/D")
+        insert_chain(block, delay, prefix, faults[fault], [data], register)
+        notes.append(f"{faults[fault]} {kind} delay cells ({DELAY}) ahead of {register.getName()}/D")
     return notes
 
 
@@ -164,7 +167,7 @@ def read_case(path):
 def main():
     parser = argparse.ArgumentParser(description="Write a database copy with the cells that a case plants.")
     parser.add_argument("database")
-    parser.add_argument("case", help="lines 'dummies N', 'chain N', 'root N' or 'hold N'")
+    parser.add_argument("case", help="lines 'dummies N', 'chain N', 'root N', 'hold N' or 'eco_hold N'")
     parser.add_argument("output")
     args = parser.parse_args(sys.argv[1:])
 
