@@ -227,7 +227,7 @@ south    vdd_s0               vss_s0               iovdd_s0     iovss_s0
 west     vdd_w0               vss_w0               iovdd_w0     iovss_w0
 =======  ===================  ===================  ===========  ===========
 
-The supply current of run r21 is given in the following table, at the
+The supply current of run r22 is given in the following table, at the
 typical corner over the sustained full-rate part of the workload bench run
 (0.47 ms of video at full rate with readout streaming), and at 1.25 times
 that power, which the supply limits are set for. The per-pad figures are the
@@ -236,12 +236,12 @@ currents into the grid at each pad in the static drop analysis.
 ================================  ==================  ==================
 Figure                            Full-rate workload  1.25 x workload
 ================================  ==================  ==================
-core power, VDD                   58.1 mW             72.6 mW
-core current, all five VDD pads   48.4 mA             60.5 mA
-largest VDD pad (vdd_e0)          16.0 mA             20.0 mA
-largest VSS pad (vss_w0)          17.4 mA             21.8 mA
-static drop on VDD                7.37 mV (0.61%)     9.21 mV (0.77%)
-static drop on VSS                7.51 mV (0.63%)     9.39 mV (0.78%)
+core power, VDD                   58.9 mW             73.6 mW
+core current, all five VDD pads   49.1 mA             61.4 mA
+largest VDD pad (vdd_e0)          16.3 mA             20.4 mA
+largest VSS pad (vss_w0)          17.6 mA             22.0 mA
+static drop on VDD                7.40 mV (0.62%)     9.25 mV (0.77%)
+static drop on VSS                7.61 mV (0.63%)     9.51 mV (0.79%)
 pad cells                         16.0 mW             19.9 mW
 ================================  ==================  ==================
 
@@ -249,7 +249,7 @@ The drop limit is 2% of 1.2 V on each rail at 1.25 times the workload. The
 pad cells' power is split between IOVDD and VDD in their Liberty views, and
 the sign-off reports it as one figure and analyses neither IO rail. The drop
 map and the per-pad currents are given in the power integrity record of run
-r21.
+r22.
 
 6 Board timing
 ==============
@@ -415,17 +415,17 @@ is ignored. The sequence is described in the Gadolinite-RSC control units
 ============
 
 Every flip-flop of the chip, the spare flip-flops included, is a scan
-flip-flop on one of four chains of exactly 2,241 flip-flops (8,964 in all, run r21),
+flip-flop on one of four chains of exactly 2,241 flip-flops (8,964 in all, run r22),
 from ``scan_in_i[n]`` to ``scan_out_o[n]``. With ``test_mode_i`` at 1 the
 video and SPI domains take ``clk_i``, and every reset comes straight from
 ``rst_n_i``, which must be held high. ``scan_en_i`` at 1 selects shift.
 Shift runs on ``clk_i`` at 25 MHz (40 ns). The chains follow the order of
 the clock tree, so that each hop joins registers of one leaf or of
-neighbouring leaves. In run r21 the shift mode met setup and hold at every
-corner (hold +0.017 ns at the fast corner), but the clock arrival of the
-falling-edge SPI flip-flop at the head of chain 1 lay 1.243 ns after the
-mean of the clk_core registers, over the sign-off's port skew limit of 1.2
-ns. The flow of the following commit moves it earlier (trial t22).
+neighbouring leaves. In run r22 the shift mode met setup and hold at every
+corner (hold +0.022 ns at the fast corner), and the clock arrival of the
+falling-edge SPI flip-flop at the head of chain 1 lay 1.022 ns after the
+mean of the clk_core registers, within the sign-off's port skew limit of
+1.2 ns (r21: 1.243 ns).
 
 The tester timing of the shift mode is given in the following table,
 against the rising edge of ``clk_i`` at its pin. It applies to every signal
@@ -441,7 +441,7 @@ every output              holds until at least the rising edge
 
 Chain 1 begins with the SPI unit's MISO flip-flop, which is clocked on the
 falling edge, so ``scan_in_i[1]`` is taken 20 ns after the rising edge. The
-scan margins of run r21 are given in the last table of section 6.1. The
+scan margins of run r22 are given in the last table of section 6.1. The
 capture cycle (``test_mode_i`` at 1, ``scan_en_i`` at 0) is not one of the
 signed-off modes, so its timing is unchecked, hold between the former clock
 domains in particular. No test patterns are delivered. The project's own
@@ -458,20 +458,21 @@ checkout that made each view.
 ==============================  ================================================================  ==========
 View                            Content                                                           Run
 ==============================  ================================================================  ==========
-GDS                             the whole die with seal ring and metal fill, top cell gadolinite  r21
-LEF abstract                    a 3,280 um square block, its pins on the TopMetal2 bond pads      r21
-Liberty, slow and fast          timing of the chip at each corner, one corner per session         r21
-Liberty, typical                timing of the chip at the typical corner                          r21
-netlist                         the final netlist without fill, decap and tap cells               r21
-netlist with physical cells     the final netlist with every cell and the supply connections      r21
-SPEF                            parasitics of the sign-off extraction, one file per corner        r21
-SDC                             the constraints of func, shift and bist, one file a mode          r21
-pad list                        the Gadolinite-RSC pad list, generated from the final database    r21
+GDS                             the whole die with seal ring and metal fill, top cell gadolinite  r22
+LEF abstract                    a 3,280 um square block, its pins on the TopMetal2 bond pads      r22
+Liberty, slow and fast          timing of the chip at each corner, one corner per session         r22
+Liberty, typical                timing of the chip at the typical corner                          r22
+netlist                         the final netlist without fill, decap and tap cells               r22
+netlist with physical cells     the final netlist with every cell and the supply connections      r22
+SPEF                            parasitics of the sign-off extraction, one file per corner        r22
+SDC                             the constraints of func, shift and bist, one file a mode          r22
+pad list                        the Gadolinite-RSC pad list, generated from the final database    r22
 ==============================  ================================================================  ==========
 
 The LEF abstract holds the 58 signal pins and the four supply nets, each
 supply net with a port on every one of its pads, and obstructs the rest of
 the die. Each SDC of the hand-off is one file with the shared constraints
 written in. Each view was read back once by the tool that takes it in, and
-run r21's record gives what each read found. The layout of r21 is not
-signed off.
+run r22's record gives what each read found. The layout of r22 is not
+signed off: its sign-off reads SIGNOFF OPEN with the routing check's
+``tool:`` row open.

@@ -106,3 +106,41 @@ parasitics,slack,clocks,electrical,corners``, was::
     FAIL  slack        55 of 57 items passed, 146 s
             fail hold/func/fast_1p32V_m40C: -0.041257 ns (at least 0), scan_in_i[0] to u_projection.u_sites.table_north[29]$_DFFE_PN0P_/SCD; 1 of 19495 endpoints miss, by 0.04126 ns in all
     PASS  clocks       27 of 27 items passed, 259 s
+
+5 t22d: the ECO stage in rounds
+===============================
+
+Trial t22d ran the ECO stage of commit 3f8fa65 on t22c's routed database,
+in the same copy, with 8 threads, and then the final stage and the
+sign-off command with ``--only parasitics,slack,clocks,electrical`` and
+4 threads. The ECO stage now repairs in rounds, each on the extraction
+of the round before, and ends at the first round that finds nothing to
+mend. In front of each endpoint that misses hold on the extracted routes
+and whose net the resizer left as it was, a round puts one of the kit's
+delay cells beside the pin: the smallest whose fast delay covers the miss
+and the 0.02 ns target, where the endpoint's setup slack leaves 0.3 ns
+over the cell's slow delay. On t22c's routed database the resizer inserted
+5 cells on the endpoints of its margin and left the four true misses
+alone, as in t22c, which the first round's report shows::
+
+    routed    fast  setup_wns_ns    5.725  setup_tns_ns     0.000  hold_wns_ns   -0.104
+    round 1 hold miss -0.104 ns, setup slack 7.533691 ns: sg13g2_dlygate4sd3_1 at u_bank7.recent_data[24]$_DFF_P_/SCD
+    round 1 hold miss -0.041 ns, setup slack 7.365533 ns: sg13g2_dlygate4sd1_1 at u_projection.u_sites.table_north[29]$_DFFE_PN0P_/SCD
+    round 1 hold miss -0.005 ns, setup slack 6.899547 ns: sg13g2_dlygate4sd1_1 at u_bank6.u_sram.u_macro/A_DIN[38]
+    round 1 hold miss -0.001 ns, setup slack 4.400631 ns: sg13g2_dlygate4sd1_1 at u_bank6.u_sram.u_macro/A_ADDR[1]
+    round 1 repaired  20 nets rerouted, 0 antenna diodes beside gate pins
+    eco_1     fast  setup_wns_ns    5.725  setup_tns_ns     0.000  hold_wns_ns    0.022
+    round 2 unchanged
+
+An earlier version placed each delay cell at its endpoint cell's origin;
+for the memory pin that put it 700 um away, and its net broke the pin's
+slew limit (0.644 ns against 0.595 ns), so the cell now goes beside the
+pin. The sign-off command then read::
+
+    PASS  parasitics   3 of 3 items passed, 165 s
+    PASS  electrical   28 of 28 items passed, 165 s
+    PASS  slack        57 of 57 items passed, 166 s
+    PASS  clocks       27 of 27 items passed, 283 s
+    figures: period_ns=9.523 setup_slack_ns=0.48346 hold_slack_ns=0.021628
+
+This is the flow of the closure run r22 (``runs/r22.rst``).

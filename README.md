@@ -10,28 +10,26 @@ BIST. The chip is IHP SG13G2, 41,599 logic cells, ten SRAM macros and 76 pads,
 with a 105 MHz core clock, signed off flat as one level, `gadolinite`, in the
 modes `func`, `shift` and `bist`.
 
-![Routed layout, run r21](runs/r21_layout.png)
+![Routed layout, run r22](runs/r22_layout.png)
 
-The picture is the routed layout of run r21: four macro rows, two logic
-corridors and the south strip inside the pad ring. `runs/r21_clock_tree.png`
+The picture is the routed layout of run r22: four macro rows, two logic
+corridors and the south strip inside the pad ring. `runs/r22_clock_tree.png`
 shows the clk_core tree's wires over it, and `runs/r20_clock_tree.png` the
 tree of r20 that it replaced.
 
-**Status: not signed off.** Run r21 is `make signoff` from a clean checkout
-of commit `5374b98`, the first with the clk_core tree built from the
-floorplan and the power check over the workload's full-rate window
-(section "Clock tree and power at full rate: runs r21 and t22"). Its
-sign-off command ended SIGNOFF FAIL: 26 checks pass, setup is met at every
-corner in every mode (+0.514 ns at the slow corner) and hold at +0.017 ns,
-but the clocks check failed one port skew of the shift mode by 43 ps, a
-class that r20 met. The routing check's `tool:` row is open as before.
-The tree meets its targets but one, the spread of insertion, and takes the
-clock network's power from 33.04 to 12.73 mW on the window. The flow of
-the landed head carries the changes of trial t22: the clocks check then
-passes and the spread falls to 0.47 to 0.52 ns (target 0.300 ns), but a
-chain head misses hold by 0.041 ns at the fast corner in func and bist
-(sign-off with `--only`). No full sign-off has been run on it. Release 1.2
-has not been taken; release 1.1 (r20) is the latest.
+**Status: not signed off.** Run r22 is `make signoff` from a clean checkout
+of commit `3f8fa65` (section "Closure run r22 and release 1.2"). Its
+sign-off command ended SIGNOFF OPEN: 27 checks pass, and only the routing
+check's `tool:` row is open, for which the own check `make
+check-top-layer` stands in and passes. Setup is met at every corner in
+every mode (+0.483 ns at the slow corner), hold at +0.022 ns, and power,
+drop and current density are judged on the workload's full-rate window
+(74.88 mW, 0.62%/0.63%, 43.2%). The clk_core tree built from the floorplan
+meets its targets but one: the spread of insertion is 0.515 ns against
+0.300 ns, missed after three attempts. The clock network takes 13.58 mW on
+the window against r20's 33.04 mW, with 121 hold cells against 994.
+Release 1.2 is commit `3f8fa65`, built by r22; its release run's verdict
+is given in that section.
 
 ## RTL freeze
 
@@ -73,45 +71,48 @@ of each that decided something.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Bench runs on the RTL | 11 of 11 pass | 11 of 11 (bench check 16 of 16 items) | r21 |
-| Throughput, bench_accepted_pct | 100 | 100.0 | r21 |
+| Bench runs on the RTL | 11 of 11 pass | 11 of 11 (bench check 16 of 16 items) | r22 |
+| Throughput, bench_accepted_pct | 100 | 100.0 | r22 |
 | Merge arithmetic against the interface specification | every case | 33,554,432 of 33,554,432 (`make check-merge`) | CI, `ea1e05b` |
-| Coverage | 90% of lines and branches | lines 99.6%, branches 99.4% | r21 |
-| Mutants | 85% over all modules, 70% in control | 26 of 30 (86.7%), 16 of 20 (80%) | r21 |
-| Bench on the synthesized and final netlists | every run, four starts | 22 of 22 | r21 |
-| Final netlist against the RTL | proved | equiv 6 of 6, rtl 6 of 6 | r21 |
-| Logic cells (without buffers and ties) | about 32,000, queue depth 4 to 12 | 41,599 at depth 8 (37,533 before the merge changes, r18) | r21 |
-| Die area (locked goal) | at most 10,758,400 um2 | 10,758,400 um2 (3,280 um square) | r21 |
-| Utilization | 53% | 52.23% (53.61% in r20) | r21, own check |
-| Setup, func and bist, slow corner | 0 ns or better | +0.514 ns | r21 |
-| Setup, func, typical and fast corners | 0 ns or better | +3.89 ns, +5.64 ns | r21 |
-| Recovery and removal | 0 ns or better | met | r21 |
-| Hold, every mode, every corner | 0 ns or better | met, +0.017 ns at the fast corner | r21 |
-| Shift mode, every corner | met | setup and hold met; port skew 1.243 ns on one register, limit 1.2 ns (**missed**) | r21 |
-| Slew, capacitance, fanout | Liberty's limits | met (the 27 board-facing pad pins are not judged) | r21 |
-| Clock slew at typical | 150 ps | 119.9 ps (88.0 ps in r20) | r21 |
-| Power of the workload, full-rate window | estimated 80 to 100 mW at typical | 74.03 mW (r20: 94.65 mW on the same window, 81.54 mW over the whole run) | r21 |
-| Static IR drop, full-rate window | 1.6% at the workload's power | 0.61% on VDD, 0.63% on VSS | r21 |
-| Supply current density, full-rate window | under 70% of the DC limit at 1.25 times the workload | 41.7% worst (Metal1), every grid segment judged | r21, own check |
-| DRC | clean | clean: 863 KLayout rules and density, no marker | r21 |
-| LVS | clean | 26 of 26 | r21 |
-| Antennas | none | none | r21 |
-| Routing overflow, detailed-route violations | none | 0, 0 | r21 |
-| Signal routing on Metal1 to Metal5 | only the bond pads above | met (own check, stand-in for the tool: row) | r21, own check |
-| Decap | at least 5% of row area | 6.00% | r21, own check |
-| Spare groups | one per 150 um square with rows | 224 of 224 squares | r21, own check |
-| Scan chains | four of equal length, shifted on the netlist | 4 x 2,241 in tree order, shift passes | r21, own check |
-| Four-state reset, BIST on the netlist | pass | pass | r21, own checks |
-| clk_core dummy loads | none | 0 (558 in r20) | r21, clock figures |
-| clk_core levels from the port | at most 12 | 11 to 12 (12 to 18 in r20) | r21, clock figures |
-| clk_core insertion spread, slow corner | at most 0.30 ns | 0.675 ns (**missed**; t22: 0.470 ns; r20: 0.619 ns) | r21, clock figures |
-| clk_core mean insertion, slow corner | below r20's 2.818 ns | 2.653 ns | r21, clock figures |
-| clk_core tree buffers and dummy loads | at most 1,533 | 1,390 (2,191 and 558 in r20) | r21, clock figures |
-| Clock network power, full-rate window | 20% below r20's 33.04 mW | 12.73 mW, 61% below | r21 |
-| Hold cells | at most 300 | 219 (994 in r20) | r21, hold pairs |
+| Coverage | 90% of lines and branches | lines 99.6%, branches 99.4% | r22 |
+| Mutants | 85% over all modules, 70% in control | 26 of 30 (86.7%), 16 of 20 (80%) | r22 |
+| Bench on the synthesized and final netlists | every run, four starts | 22 of 22 | r22 |
+| Final netlist against the RTL | proved | equiv 6 of 6, rtl 6 of 6 | r22 |
+| Logic cells (without buffers and ties) | about 32,000, queue depth 4 to 12 | 41,599 at depth 8 (37,533 before the merge changes, r18) | r22 |
+| Die area (locked goal) | at most 10,758,400 um2 | 10,758,400 um2 (3,280 um square) | r22 |
+| Utilization | 53% | 52.25% (53.61% in r20) | r22, own check |
+| Setup, func and bist, slow corner | 0 ns or better, and at least +0.3 ns for the tree (r20: +0.479 ns) | +0.483 ns | r22 |
+| Setup, func, typical and fast corners | 0 ns or better | +3.85 ns, +5.63 ns | r22 |
+| Recovery and removal | 0 ns or better | met | r22 |
+| Hold, every mode, every corner, 50 ps of uncertainty | 0 ns or better | met, +0.022 ns at the fast corner | r22 |
+| Shift mode, every corner | met | setup and hold met; port skew 1.022 ns, limit 1.2 ns (r21: 1.243 ns, missed) | r22 |
+| Slew, capacitance, fanout | Liberty's limits | met (the 27 board-facing pad pins are not judged) | r22 |
+| Clock slew at typical | 150 ps | 123.3 ps (88.0 ps in r20) | r22 |
+| Power of the workload, full-rate window | estimated 80 to 100 mW at typical | 74.88 mW (r20: 94.65 mW on the same window, 81.54 mW over the whole run) | r22 |
+| Static IR drop, full-rate window | 1.6% at the workload's power | 0.62% on VDD, 0.63% on VSS | r22 |
+| Supply current density, full-rate window | under 70% of the DC limit at 1.25 times the workload | 43.2% worst (Metal1), every grid segment judged | r22, own check |
+| Interface margins | positive | all positive (`doc/interface_margins.rst`) | r22 |
+| DRC | clean | clean: 863 KLayout rules and density, no marker | r22 |
+| LVS | clean | 26 of 26 | r22 |
+| Antennas | none | none | r22 |
+| Routing overflow, detailed-route violations | none | 0, 0 | r22 |
+| Signal routing on Metal1 to Metal5 | only the bond pads above | met (own check, stand-in for the tool: row) | r22, own check |
+| Decap | at least 5% of row area | 6.00% | r22, own check |
+| Spare groups | one per 150 um square with rows | 224 of 224 squares | r22, own check |
+| Scan chains | four of equal length, shifted on the netlist | 4 x 2,241 in tree order, shift passes | r22, own check |
+| Four-state reset, BIST on the netlist | pass | pass | r22, own checks |
+| clk_core dummy loads | none | 0 (558 in r20) | r22, clock figures |
+| clk_core levels from the port | at most 12 | 11 to 12 (12 to 18 in r20) | r22, clock figures |
+| clk_core insertion spread, slow corner | at most 0.30 ns | 0.515 ns (**missed**; best 0.470 ns in t22; r20: 0.619 ns) | r22, clock figures |
+| clk_core mean insertion, slow corner | below r20's 2.818 ns | 2.608 ns | r22, clock figures |
+| clk_core tree buffers and dummy loads | at most 1,533 (30% below r20's 2,191) | 1,454 (2,191 and 558 in r20) | r22, clock figures |
+| Clock network power, full-rate window | 20% below r20's 33.04 mW | 13.58 mW, 59% below | r22 |
+| Hold cells | at most 300 | 121 (994 in r20) | r22, hold pairs |
 
-The figures of r21 come from its `make signoff`; the clock figures are those
-of `make clock-figures` on the sign-off's parasitics at the slow corner.
+The figures of r22 come from its `make signoff`; the clock figures are those
+of `make clock-figures` on the sign-off's parasitics at the slow corner, and
+the hold cells those of `make hold-pairs` after the correction of its count
+(section "Closure run r22 and release 1.2").
 
 ## Release 1.0
 
@@ -316,7 +317,67 @@ is 0.470 ns and t22c's 0.515 ns; both leave the head of chain 0 0.04 to
 0.06 ns short of hold after the ECO stage, which repaired it on estimated
 parasitics of its new nets.
 
-Release 1.2 was not taken: its closure run has not read SIGNOFF OPEN.
+## Closure run r22 and release 1.2
+
+The ECO stage now works in rounds (trial t22d, `runs/t22.rst`, section 5):
+each round repairs hold on the extraction of the round before, and in
+front of each endpoint that misses hold on the extracted routes and that
+the resizer left alone, it puts one of the kit's delay cells beside the
+pin, where setup has room. On t22c's routed database the resizer, which
+estimates the parasitics of its new nets, had left all four true misses
+alone; one round mended them (hold -0.104 to +0.022 ns) and the second
+found nothing to do.
+
+Run r22 is `make signoff SIGNOFF_ARGS=--record PADS_DOC_RUN=r22
+FLOW_CORES=8 SIGNOFF_CORES=8` from a clean clone of `3f8fa65` (from 04:13;
+not pulled into or fast-forwarded; record `runs/r22.rst`). Its sign-off
+command (05:14 to 07:09) ended:
+
+    SIGNOFF OPEN gadolinite (not signed off): 27 passed; open: routing; not applicable: lock, frozen, rebuilt, levels, faults, record
+
+Only the routing check's `tool:` row is open. The clocks check passes
+(shift port skew 1.022 ns, limit 1.2 ns), hold is met in every mode at
+every corner (+0.022 ns), and setup at the slow corner is +0.483 ns. The
+other `make signoff` steps ended `signoff: 6 passed, 3 failed`:
+clock-figures on the spread (0.515 ns, target 0.300 ns), and clock-gating
+and test-own-checks on a fault of the clock gating script, which stopped
+at a router's antenna diode on a clock net. The script now counts such
+diodes, and on r22's sign-off output it passes (`runs/clock_gating_r22.rst`)
+and its test case fails as it should. hold-pairs and cell-area counted 117
+hold cells, leaving out the ECO rounds' four (named eco1_hold_*); both now
+count them, 121, and a faulted copy with 301 such cells fails hold-pairs.
+check-own (scan shift through all four chains and BIST on the final
+netlist among them), pads-doc and handoff (14 of 14 views read back) pass.
+
+Against r20 on the full-rate window: clock network 33.04 to 13.58 mW, all
+power 94.65 to 74.88 mW, clock tree buffers 2,191 and 558 dummy loads to
+1,454 and none, hold cells 994 to 121, levels 12-18 to 11-12, mean
+insertion 2.818 to 2.608 ns, setup +0.479 to +0.483 ns, clock slew 88.0 to
+123.3 ps (limit 150). The power record is `runs/power_r22.rst`, with r20's
+average, r20's window, r21's window and r22's window. The standard-cell
+area (`make cell-area`, corrected count) is given in the following table.
+
+| Cells | r20 | r21 | r22 |
+|---|---|---|---|
+| clock tree buffers and inverters, every clock | 2,277, 100,153 um2 | 1,469, 28,105 um2 | 1,533, 30,874 um2 |
+| dummy loads | 570, 8,299 um2 | 0 | 0 |
+| hold cells | 994, 16,232 um2 | 219, 3,576 um2 | 121, 1,970 um2 |
+| all cells without decap and fill | 1,152,291 um2 | 1,059,301 um2 | 1,060,497 um2 |
+| utilization (own check) | 53.61% | 52.23% | 52.25% |
+
+The interface margins (`doc/interface_margins.rst`), the pad list
+(`doc/pads.rst`), the integration notes' supply, scan and hand-off figures
+(`doc/integration.rst`) and the pictures `runs/r22_layout.png` and
+`runs/r22_clock_tree.png` are from r22. Every interface margin is
+positive; the video inputs keep 6.381 ns of setup and 0.791 ns of hold at
+the slow corner against their board budget.
+
+Release 1.2 is commit `3f8fa65`, built by r22. `signoff run
+signoff/gadolinite.toml --release -j 8 --out build/signoff/release` was
+started on r22's build at 07:09, after `make signoff` had ended. Its
+verdict had not been read when this section was written, so none is
+recorded here; `--release` counts every open row, the `tool:` row among
+them, against the release (r20's release run read FAIL on it).
 
 ## What is closed and what is open
 
@@ -337,23 +398,26 @@ Closed:
   corner's wire capacitance as sign-off
   extracts it, slew repair after the global-route setup repair, antenna
   diodes for the south strip, decap, routing, antenna repair, an ECO stage
-  that repairs hold on the routed database, seal ring and density fill.
-- `make signoff` from a clean checkout (r13, r18, r19, r20, r21) and the release runs (r13, r19, r20);
+  that repairs hold on the routed database in rounds on extracted
+  parasitics, seal ring and density fill.
+- `make signoff` from a clean checkout (r13, r18, r19, r20, r21, r22) and the release runs (r13, r19, r20; r22's verdict is not recorded);
   `make handoff` builds and reads back every view.
 - The flow reads the same slack as sign-off on the same layout (r11: -0.611
   ns and -0.004 ns in both; r17 and r18: -0.466 ns in both; r19: +0.512 ns
-  in both; r20: +0.479 ns in both; r21: +0.514 ns in both), and the flow's
-  clock figures on its own extraction equal sign-off's (r21).
+  in both; r20: +0.479 ns in both; r21: +0.514 ns in both; r22: +0.483 ns
+  and hold +0.022 ns in both), and the flow's clock figures on its own
+  extraction equal sign-off's (r21).
 - Setup at every corner (since r19), hold in every mode and corner, slew,
-  capacitance and fanout, clock slew (119.9 ps at typical in r21, 88 ps in
-  r20), antennas and rtl, and the other checks that pass in r21 (sections
-  above).
+  capacitance and fanout, clock slew (123.3 ps at typical in r22, 88 ps in
+  r20), the shift mode's port skew (1.022 ns in r22), antennas and rtl, and
+  the other checks that pass in r22: its sign-off reads SIGNOFF OPEN with
+  only the `tool:` row open.
 - Power, drop and current density judged on the workload's full-rate
-  window (r21: 74.03 mW, 0.61%/0.63%, 41.7%), and the clock gating report
-  (`make clock-gating`, `runs/clock_gating_r21.rst`).
-- The clk_core tree targets but the spread (r21: no dummy loads, 11 to 12
-  levels, mean insertion 2.653 ns, 1,390 buffers, clock network power 61%
-  below r20's on the same window, 219 hold cells).
+  window (r22: 74.88 mW, 0.62%/0.63%, 43.2%), and the clock gating report
+  (`make clock-gating`, `runs/clock_gating_r22.rst`).
+- The clk_core tree targets but the spread (r22: no dummy loads, 11 to 12
+  levels, mean insertion 2.608 ns, 1,454 buffers, clock network power 59%
+  below r20's on the same window, 121 hold cells).
 - The project's own checks (`make check-own`): scan shift through every
   chain, a four-state reset simulation, BIST on the netlist, utilization,
   decap share, spare groups, pad sides, supply current density over every
@@ -363,43 +427,36 @@ Closed:
   judges the clk_core tree against its targets (no dummy loads, at most 12
   levels, spread at most 0.300 ns, mean arrival below 2.818 ns, at most
   1,533 buffers and dummy loads). `make hold-pairs` reports where the hold
-  cells sit and the deepest clock branch (`runs/r21_hold_pairs.txt`), and
-  fails above 300 hold cells. Both are shown failing on faulted copies of the
-  database, and `make clock-gating` on a missing activity line.
+  cells sit and the deepest clock branch (`runs/r22_hold_pairs.txt`), and
+  fails above 300 hold cells, counting the ECO rounds' cells too. Both are
+  shown failing on faulted copies of the database (hold-pairs twice, with
+  the resizer's names and with the ECO rounds'), and `make clock-gating` on
+  a missing activity line.
 
 Open, in `signoff/pending` with its figure:
 
 - The bond pads' TopMetal2 ports, which the routing check counts as signal
   nets above Metal5. This is a fault of the check, listed as `tool:`;
-  `make check-top-layer` stands in for it and passes (r21). Tried again
-  with signoff 1.6d in r16, r18, r21 and on r19's and r20's layouts.
+  `make check-top-layer` stands in for it and passes (r22). Tried again
+  with signoff 1.6d in r16, r18, r21, r22 and on the layouts of r19, r20
+  and t22c.
 
 Open, not in `signoff/pending`:
 
-- The port skew of the shift mode in r21, 1.243 ns against 1.2 ns, on the
-  falling-edge SPI flip-flop at the head of chain 1 (sign-off's clocks
-  check). The flow of the landed head enters the clock multiplexers one
-  stage higher; trials t22 and t22c read the clocks check as passing (27 of
-  27) with `--only`, but no full closure run has been made with it. It is
-  not listed as pending, so the next closure run shows whether it is
-  closed.
-- Hold at the head of chain 0 with the flow of the landed head: -0.041 ns
-  at the fast corner in func and bist (t22c, sign-off with `--only`),
-  from `scan_in_i[0]`, whose input delay is 0 in those modes. The ECO
-  stage repairs it on estimated parasitics of its new cells' nets, which
-  came out faster once routed. r21's flow met it (+0.017 ns). The next step
-  is a second ECO round on the extracted routes.
-- The spread of insertion over the clk_core registers, 0.675 ns in r21
-  (`make clock-figures`, an own check) against 0.300 ns, missed by three
-  attempts: bottom-up clustering (t21a to t21e, about 1 ns), the H-tree
-  (r21, 0.675 ns) and the H-tree cut at the macro rows (t22, 0.470 ns, best
-  figure). What limits it in t22: leaf boxes of 16 to 1,190 registers under
-  one level of the H-tree, whose local trees of lightly loaded single
-  buffers run about 0.2 ns faster than full trees of eight, and the history
-  registers behind a gate and its buffer, the latest by about 0.1 ns. A
-  delay-driven balance of the boxes (sizing, or a local height that follows
-  the box's size) is the next step.
-- Release 1.2: no closure run has read SIGNOFF OPEN with this tree.
+- The spread of insertion over the clk_core registers, 0.515 ns in r22
+  (`make clock-figures`, an own check, which fails on it) against 0.300 ns,
+  missed by three attempts: bottom-up clustering (t21a to t21e, about 1
+  ns), the H-tree (r21, 0.675 ns) and the H-tree cut at the macro rows
+  (t22, 0.470 ns, best figure; t22c and r22, 0.515 ns). What limits it:
+  leaf boxes of 16 to 1,190 registers under one level of the H-tree, whose
+  local trees of lightly loaded single buffers run about 0.2 ns faster than
+  full trees of eight (the earliest registers of r22 are spare flip-flops
+  at 2.356 ns), and the history registers behind a gate and its buffer,
+  the latest by about 0.1 ns (bank 3, 2.871 ns). A delay-driven balance of
+  the boxes (sizing, or a local height that follows the box's size) is the
+  next step.
+- Release 1.2: the verdict of its release run on r22's build is not
+  recorded (section "Closure run r22 and release 1.2").
 
 Setup at the slow corner, pending through r18 after six flow attempts, is
 closed by the rebuilt merge stage (r19: +0.512 ns; r20: +0.479 ns, the
@@ -408,14 +465,23 @@ misses of r19 are closed in r20.
 
 Known weaknesses:
 
-- A routed hold miss reopens the routed database (r21: 108 endpoints, 130
-  delay cells, 260 nets rerouted; r20: unchanged). The misses of r21 were
-  copies into `w_base` in banks 5 and 7, beside the late boxes of the tree.
+- A routed hold miss reopens the routed database (r22: 4 endpoints, 9
+  delay cells, 20 nets rerouted; r21: 108 endpoints, 130 cells, 260 nets;
+  r20: unchanged). The resizer in the ECO stage estimates its new nets'
+  parasitics and read r22's four true misses as met; the ECO rounds' own
+  delay cells mend them, and they are sized from a table of the kit's
+  delay cells, not timed before they are placed. A miss that the next
+  round still finds gets another cell, for at most three rounds; a miss
+  left after the third goes to sign-off as it is.
 - The chain heads take their scan input from the pads with no input delay
   in the flow's constraints, which time scan inputs in func, so each head
   gets about four delay cells that only func and bist need.
-- Clock slew at typical rose from 88 to 119.9 ps (limit 150 ps) with the
+- Clock slew at typical rose from 88 to 123.3 ps (limit 150 ps) with the
   longer, lighter branches of the H-tree.
+- Spare flip-flops are clk_core registers of the tree and the earliest of
+  them (r22); they need no balance, but the spread counts them.
+- The router's antenna repair put a diode on a clock net in r22
+  (`ANTENNA_31`); the clock tree is not kept free of diodes.
 - Decap is spread evenly over free sites rather than by the drop map: the
   drop at the full-rate window is under half the limit, and the map calls
   for none at a particular place.
@@ -434,12 +500,12 @@ Known weaknesses:
   changes no output (verification plan, section 6).
 - Sign-off's lock check compares with the locked limits only from the
   development checkout; from a clone elsewhere it reads N/A (r8, r13, r18,
-  r19, r20, r21).
+  r19, r20, r21, r22).
 - The cause inside the rtl check, by which an undecided product also cost
   the pairing of registers far from it, was not traced; the fix avoids the
   two-product cone.
 - The ECO stage's pin diode was seen to mend only r19's miss, on a copy of
-  its build; r20 and r21 needed no diode there.
+  its build; r20, r21 and r22 needed no diode there.
 - Clock nets are kept on Metal4 and Metal5, which cannot cross a memory
   except through the gaps between macros; the trunk and branches are not
   shielded and have no non-default rule.
@@ -459,7 +525,7 @@ reports, regenerates the pad
 list, and writes the hand-off views (GDS, LEF, Liberty at the slow, typical
 and fast corners, netlists with and without physical cells, SPEF, SDC) to
 `build/handoff` and reads each back, and ends with `make test-own-checks`. The flow takes about 100 minutes on 8
-threads (76 in r16, 82 in r20, 56 with the ECO stage in r21) and the sign-off command about 60 to 120 (r13, r8, r21); the command
+threads (76 in r16, 82 in r20, 56 with the ECO stage in r21, 61 in r22) and the sign-off command about 60 to 120 (r13, r8, r21); the command
 needs about 13 GB of memory and its DRC decks several more, so two of them
 do not fit on a 47 GB machine: beside a flow in r13, and beside each other
 in r20, where the kernel stopped one. Run the release run after the
