@@ -145,6 +145,23 @@ ns, 11 levels, behind their clock gate). The
 memory clock pins lead the register mean by 0.31 to 0.52 ns. The picture
 ``runs/r22_clock_tree.png`` shows the tree's wires over the layout.
 
+A probe script outside the repository read the late rising arrivals at the
+slow corner on the same parasitics, by the leaf box of the H-tree above
+each register and by the kind of branch:
+
+- the six boxes of 12 to 122 registers arrive at a mean of 2.550 to 2.659
+  ns, the ten of 221 to 1,190 registers at 2.597 to 2.815 ns;
+- inside a large box the registers spread over up to 0.21 ns (2.624 to
+  2.833 ns in the box of 768 registers);
+- the ungated registers arrive at 2.501 to 2.858 ns, the queue entries
+  behind their gates at 2.678 to 2.910 ns and the history registers at
+  2.736 to 3.042 ns.
+
+So the spread is made of the boxes' means (about 0.27 ns), the spread
+inside the large boxes (about 0.2 ns) and the clock gates' delay (up to
+0.18 ns at the latest), and a balance of the boxes alone would not reach
+0.30 ns.
+
 5 Hold cells and area
 =====================
 

@@ -28,8 +28,8 @@ drop and current density are judged on the workload's full-rate window
 meets its targets but one: the spread of insertion is 0.515 ns against
 0.300 ns, missed after three attempts. The clock network takes 13.58 mW on
 the window against r20's 33.04 mW, with 121 hold cells against 994.
-Release 1.2 is commit `3f8fa65`, built by r22; its release run's verdict
-is given in that section.
+Release 1.2 is commit `3f8fa65`, built by r22; the verdict of its release
+run on r22's build is not recorded yet (that section says so).
 
 ## RTL freeze
 
@@ -452,9 +452,12 @@ Open, not in `signoff/pending`:
   local trees of lightly loaded single buffers run about 0.2 ns faster than
   full trees of eight (the earliest registers of r22 are spare flip-flops
   at 2.356 ns), and the history registers behind a gate and its buffer,
-  the latest by about 0.1 ns (bank 3, 2.871 ns). A delay-driven balance of
-  the boxes (sizing, or a local height that follows the box's size) is the
-  next step.
+  the latest by about 0.1 ns (bank 3, 2.871 ns). Read by box on r22
+  (`runs/r22.rst`, section 4), the boxes' means differ by about 0.27 ns,
+  the large boxes spread inside by about 0.2 ns and the gates add up to
+  0.18 ns, so a balance of the boxes alone would not reach 0.30 ns: the
+  next attempt needs the box means, the local trees of the large boxes and
+  the gated branches balanced together, by delay.
 - Release 1.2: the verdict of its release run on r22's build is not
   recorded (section "Closure run r22 and release 1.2").
 
