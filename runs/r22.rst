@@ -183,8 +183,20 @@ load (r20 570, 8,299 um2), 121 hold cells (1,970 um2; r20 16,232, r21
 
 ``signoff run signoff/gadolinite.toml --release -j 8 --out
 build/signoff/release`` ran on r22's build after ``make signoff`` had
-ended, from 07:09. Its verdict is given in the README's section on release
-1.2.
+ended, from 07:09 to 07:43, and ended::
+
+    FAIL  routing      5 of 6 items passed
+    PASS  drc          3 of 3 items passed, 1887 s
+            note: the kit's extra rules were not run: this is a release of over 10,000 cells
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF FAIL gadolinite (not signed off): 28 passed; failed: routing; not applicable: lock, frozen, rebuilt, levels, faults
+
+``--release`` counts the pending ``tool:`` row of the routing check as a
+failure; every other check passed, and the record check found r22's
+figures as its ``--record`` had written them to ``runs/signoff.csv``. The
+drc check of the release left out the kit's extra rules, which the
+sign-off command of section 3 ran (drc 6,135 s, clean). Release 1.2 is
+commit 3f8fa65, built by r22, and is not signed off.
 
 7 Not done
 ==========
@@ -192,4 +204,5 @@ ended, from 07:09. Its verdict is given in the README's section on release
 - The spread target is missed after three attempts (``runs/t21.rst`` and
   ``runs/t22.rst``); r22 reads 0.515 ns.
 - The ``tool:`` routing row stays open; it was tried again with signoff
-  1.6d on this layout and on t22c's, with the same result.
+  1.6d on this layout and on t22c's, with the same result, and fails the
+  release run.

@@ -28,8 +28,9 @@ drop and current density are judged on the workload's full-rate window
 meets its targets but one: the spread of insertion is 0.515 ns against
 0.300 ns, missed after three attempts. The clock network takes 13.58 mW on
 the window against r20's 33.04 mW, with 121 hold cells against 994.
-Release 1.2 is commit `3f8fa65`, built by r22; the verdict of its release
-run on r22's build is not recorded yet (that section says so).
+Release 1.2 is commit `3f8fa65`, built by r22; its release run reads
+SIGNOFF FAIL on the routing check's `tool:` row alone, which `--release`
+counts against it (28 checks pass).
 
 ## RTL freeze
 
@@ -372,12 +373,21 @@ The interface margins (`doc/interface_margins.rst`), the pad list
 positive; the video inputs keep 6.381 ns of setup and 0.791 ns of hold at
 the slow corner against their board budget.
 
-Release 1.2 is commit `3f8fa65`, built by r22. `signoff run
-signoff/gadolinite.toml --release -j 8 --out build/signoff/release` was
-started on r22's build at 07:09, after `make signoff` had ended. Its
-verdict had not been read when this section was written, so none is
-recorded here; `--release` counts every open row, the `tool:` row among
-them, against the release (r20's release run read FAIL on it).
+Release 1.2 is commit `3f8fa65`, built by r22. **It is not signed off.**
+`signoff run signoff/gadolinite.toml --release -j 8 --out
+build/signoff/release` ran on r22's build after `make signoff` had ended
+(07:09 to 07:43), and ended:
+
+    SIGNOFF FAIL gadolinite (not signed off): 28 passed; failed: routing; not applicable: lock, frozen, rebuilt, levels, faults
+
+`--release` counts every open row against the release, and the routing
+check's `tool:` row is the only failure: the bond pads' TopMetal2 pins,
+for which `make check-top-layer` stands in and passes. Its record check
+compared r22's figures with the `runs/signoff.csv` that r22's `--record`
+wrote and passed 20 of 20. Its drc check noted that the kit's extra rules
+are not run in a release of over 10,000 cells; the extra rules ran and
+passed in r22's own sign-off command (drc 6,135 s). The release record is
+`runs/r22.rst`, section 6.
 
 ## What is closed and what is open
 
@@ -400,7 +410,7 @@ Closed:
   diodes for the south strip, decap, routing, antenna repair, an ECO stage
   that repairs hold on the routed database in rounds on extracted
   parasitics, seal ring and density fill.
-- `make signoff` from a clean checkout (r13, r18, r19, r20, r21, r22) and the release runs (r13, r19, r20; r22's verdict is not recorded);
+- `make signoff` from a clean checkout (r13, r18, r19, r20, r21, r22) and the release runs (r13, r19, r20, r22);
   `make handoff` builds and reads back every view.
 - The flow reads the same slack as sign-off on the same layout (r11: -0.611
   ns and -0.004 ns in both; r17 and r18: -0.466 ns in both; r19: +0.512 ns
@@ -458,8 +468,8 @@ Open, not in `signoff/pending`:
   0.18 ns, so a balance of the boxes alone would not reach 0.30 ns: the
   next attempt needs the box means, the local trees of the large boxes and
   the gated branches balanced together, by delay.
-- Release 1.2: the verdict of its release run on r22's build is not
-  recorded (section "Closure run r22 and release 1.2").
+- Release 1.2 (r22) reads SIGNOFF FAIL under `--release` on the `tool:`
+  routing row alone, as release 1.1 did; it is not signed off.
 
 Setup at the slow corner, pending through r18 after six flow attempts, is
 closed by the rebuilt merge stage (r19: +0.512 ns; r20: +0.479 ns, the
