@@ -27,6 +27,12 @@ DIODE = re.compile(r"^sg13g2_antennanp$")
 ENTRY_GATE = re.compile(r"^(u_bank\d+)\.u_queue\.g_entry\[(\d+)\]\.u_clock_gate\.u_cell$")
 HISTORY_GATE = re.compile(r"^(u_bank\d+)\.u_history_gate\.u_cell$")
 
+ANONYMOUS = re.compile(r"^_\d+_$")
+SPARE = re.compile(r"^spare_\d+_\d+_flop_\d+$")
+SUFFIX = re.compile(r"\$_[A-Z0-9_]+$")
+INDICES = re.compile(r"(\[\d+\])+$")
+BANK = re.compile(r"^(u_bank\d+|g_bank\[\d+\])$")
+
 ACTIVITY_LINE = re.compile(r'^set "::so::activity\(((?:[^"\\]|\\.)+)\)" \{(\S+) (\S+)\}$')
 TCL_ESCAPE = re.compile(r"\\(.)")
 POWER_HEADER = ["instance", "cell", "internal_w", "switching_w", "leakage_w", "total_w"]
@@ -191,6 +197,7 @@ class Tree:
             raise CheckError("input", f"cannot read {path}")
         self.block = database.getChip().getBlock()
         self.registers = {}
+        self.register_cells = {}
         self.gates = {}
         self.buffers = {}
         self.loads = []
@@ -271,6 +278,7 @@ class Tree:
                     if pin != "CLK":
                         raise CheckError("trace", f"clock reaches {name} ({cell}) at {pin}")
                     self.registers[name] = gate
+                    self.register_cells[name] = inst
                     self.children[parent].append(name)
                     continue
                 raise CheckError("trace", f"clock reaches {name} ({cell}) at {pin}, a cell of no known kind")
@@ -321,6 +329,28 @@ def group_of(gate):
     return (1 << 30, 2, gate), gate
 
 
+def register_group(tree, name):
+    """(unit, register) of the RTL register that a flop belongs to."""
+    if ANONYMOUS.match(name):
+        # Synthesis left some flops without a name; their Q net still carries the RTL one.
+        net = tree.register_cells[name].findITerm("Q").getNet()
+        if net is None or ANONYMOUS.match(plain(net.getName())):
+            return "", "unnamed flops"
+        name = plain(net.getName())
+    if SPARE.match(name):
+        return "", "spare flops"
+    base = SUFFIX.sub("", name)
+    base = INDICES.sub("", base)
+    base = re.sub(r"_reg$", "", base)
+    unit, _, register = base.rpartition(".")
+    return unit, register
+
+
+def bank_row(unit):
+    """Unit of a row, the eight banks folded into one."""
+    return ".".join(re.sub(r"\d+", "*", part) if BANK.match(part) else part for part in unit.split("."))
+
+
 def owner(tree, gate):
     """Outermost gate above a nested one."""
     while tree.gates[gate][0] is not None:
@@ -339,6 +369,67 @@ def total_mw(power, names):
     if missing:
         raise CheckError("power", f"{len(missing)} clock cells have no row in instances.tsv, first {missing[0]}")
     return 1e3 * sum(power[name][4] for name in names)
+
+
+def ungated_rows(tree, activity, power, clock_density, ungated, shared):
+    """Rows of ungated registers by group, with the buffers that serve one row alone."""
+    groups = defaultdict(list)
+    for name in ungated:
+        groups[register_group(tree, name)].append(name)
+
+    # A flop's Q changes at most once a cycle.
+    cycles = clock_density / 2
+    bounds = {}
+    for key, names in groups.items():
+        shares = [need(activity, f"{name}.Q")[0] / cycles for name in names]
+        bounds[key] = (max(shares), min(1.0, sum(shares)))
+
+    # Buffers by the rows below them
+    row_of = {name: (bank_row(key[0]), key[1]) for key, names in groups.items() for name in names}
+    loads = {name for name, _ in tree.loads}
+    below = {}
+
+    def rows_below(node):
+        found = set()
+        for child in tree.children.get(node, ()):
+            if child in tree.buffers:
+                found |= rows_below(child)
+            elif child not in loads:
+                found.add(row_of.get(child))
+        below[node] = found
+        return found
+
+    rows_below(None)
+    buffers = defaultdict(list)
+    for name in shared:
+        found = below.get(name, set())
+        if len(found) == 1 and None not in found:
+            buffers[next(iter(found))].append(name)
+
+    members = defaultdict(list)
+    for key in groups:
+        members[(bank_row(key[0]), key[1])].append(key)
+    rows = []
+    spread = (0.0, ("", ""))
+    for row, keys in members.items():
+        registers = [name for key in keys for name in groups[key]]
+        low = [bounds[key][0] for key in keys]
+        high = [bounds[key][1] for key in keys]
+        spread = max(spread, (max(low) - min(low), row))
+        register_mw = total_mw(power, registers)
+        buffer_mw = total_mw(power, buffers[row])
+        rows.append((register_mw + buffer_mw, row, len(registers), sum(low) / len(low), sum(high) / len(high),
+                     register_mw, len(buffers[row]), buffer_mw))
+    rows.sort(key=lambda line: (-line[0], line[1]))
+    return rows, [name for names in buffers.values() for name in names], spread
+
+
+def shown_path(path):
+    """Folder as seen from the root of its clone."""
+    parts = Path(path).parts
+    if "build" in parts:
+        return str(Path(*parts[len(parts) - 1 - parts[::-1].index("build"):]))
+    return str(path)
 
 
 # ============================================================================
@@ -428,6 +519,17 @@ def document(args, tree, activity, power, window):
     totals.append(["clk_core network and registers", f"{len(every):,}", f"{total_mw(power, every):.3f}", ""])
     chip = 1e3 * sum(row[4] for row in power.values())
 
+    # Ungated registers by group
+    breakdown, served, bank_spread = ungated_rows(tree, activity, power, clock_density, ungated, shared)
+    groups = [[f"{unit or '(top)'}", register, f"{count:,}", f"{100 * low:.2f}", f"{100 * high:.2f}",
+               f"{register_mw:.3f}", f"{buffer_count:,}", f"{buffer_mw:.3f}", f"{clock_mw:.3f}"]
+              for clock_mw, (unit, register), count, low, high, register_mw, buffer_count, buffer_mw in breakdown]
+    ungated_mw = total_mw(power, ungated)
+    widest = ".".join(bank_spread[1])
+    served_mw = total_mw(power, served)
+    groups.append(["total", f"{len(breakdown)} rows", f"{len(ungated):,}", "", "", f"{ungated_mw:.3f}",
+                   f"{len(served):,}", f"{served_mw:.3f}", f"{ungated_mw + served_mw:.3f}"])
+
     # Clock edges that reach registers
     edges = len(ungated) + sum(need(activity, f"{gate}.GCLK")[0] / clock_density * len(members[gate]["registers"])
                                for gate in tree.gates if tree.gates[gate][0] is None)
@@ -450,7 +552,7 @@ def document(args, tree, activity, power, window):
         "=" * len(title),
     ]
     lines += section("1 Registers", [
-        f"The figures come from the power check of the sign-off command in {args.signoff}, with "
+        f"The figures come from the power check of the sign-off command in {shown_path(args.signoff)}, with "
         f"the activity counted {span}. The clock port {CLOCK_PORT} reads {clock_density:.6g} "
         f"transitions per second there, a clock of {clock_density / 2e6:.1f} MHz.",
         f"The clk_core registers are those reached from {plain(tree.pad.getName())}.{CORE_PIN} "
@@ -482,6 +584,28 @@ def document(args, tree, activity, power, window):
         "over the same activity.",
     ])
     lines += table(["Kind", "Cells", "Power (mW)", "Per cell (uW)"], totals, right={1, 2, 3})
+    lines += section("4 Ungated registers", [
+        f"The {len(ungated):,} ungated clk_core registers are given by RTL register in the following "
+        "table, in order of clock power. A register group is the instance path of its unit and the "
+        "register name without bit indices and synthesis suffixes. One row holds a group of all "
+        "eight banks (u_bank* and g_bank[*]), with the sums of the banks' registers and power "
+        "and the mean of the duties of the banks that have the group. The lower bounds of the "
+        f"banks differ by at most {100 * bank_spread[0]:.2f} points (in {widest}). Flops without "
+        "a name are grouped by the net of their Q pin.",
+        "The load duty is the share of clock cycles in which a group takes a new value. A flop's "
+        "output changes at most once a cycle, so the transition density of its Q pin over the "
+        "cycle rate is the share of cycles in which that bit changes. A group changes in at least "
+        "as many cycles as its busiest bit (low column) and at most in as many as all its bits "
+        "together (high column, capped at 100%). A load of an unchanged value does not show on Q, "
+        "so a clock gate on the group's load enable can pass more cycles than these.",
+        "The clock power is that of the registers and of the clock buffers that drive the row's "
+        f"registers and nothing else. Of the {len(shared):,} tree buffers above the gates "
+        f"({total_mw(power, shared):.3f} mW), {len(served):,} ({served_mw:.3f} mW) serve a single "
+        "row in this way. The others also serve other rows, gates or memories. The registers "
+        "of the total line are the ungated registers of section 3.",
+    ])
+    lines += table(["Unit", "Register", "Registers", "Duty low (%)", "Duty high (%)", "Registers (mW)",
+                    "Buffers", "Buffers (mW)", "Clock (mW)"], groups, right={2, 3, 4, 5, 6, 7, 8})
     text = re.sub(r"\n{3,}", "\n\n", "\n".join(lines))
     return text.rstrip("\n") + "\n", share, rows
 
