@@ -109,7 +109,8 @@ was stopped by the kernel for want of memory at about 17:32, after 21 of
 its checks had passed and routing had read open on the ``tool:`` row: the
 release run had been started beside it, and two sign-off commands with
 their DRC decks took more than the machine's 47 GB, as the README warned
-after r13. ``make signoff`` went on with its other steps, which passed
+after r13 (now ``runs/history.rst``, section 11). ``make signoff`` went on
+with its other steps, which passed
 (``signoff: 5 passed, 1 failed``, the failed step being the stopped
 command): check-own (chains 4 x 2,241 shifted on the final netlist,
 four-state reset, BIST on the netlist with three planted faults,
