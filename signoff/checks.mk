@@ -127,7 +127,7 @@ CHECK_CASES = $(CHECK_BUILD)/cases
 # The hand-off readback needs the views of make handoff and fails without them.
 CHECK_CASE_TARGETS = $(addprefix test-own-,scan_shift four_state bist_netlist layout_bare layout_pads \
                        current_density current_density_unjudged top_layer clock_figures clock_figures_targets \
-                       hold_pairs clock_gating) \
+                       hold_pairs clock_gating clock_gating_open) \
                      test-handoff-read
 
 define CHECK_EXPECT
@@ -254,26 +254,41 @@ cell-area:
 # ============================================================================
 
 # Gated share of the clk_core registers, enable duty and power of each gate
-# group, from the activity and power of the sign-off's power check.
+# group, from the activity and power of the sign-off's power check. Every gate
+# is judged against its planned duty, which clock-gate-plan measures on the RTL.
 CLOCK_GATING_SIGNOFF  ?= $(CHECK_SIGNOFF)
 CLOCK_GATING_ACTIVITY ?= $(CLOCK_GATING_SIGNOFF)/activity/activity.tcl
 CLOCK_GATING_POWER    ?= $(CLOCK_GATING_SIGNOFF)/power/instances.tsv
 CLOCK_GATING_ODB      ?= $(CHECK_RESULTS)/6_final.odb
+CLOCK_GATING_PLAN     ?= signoff/clock_gates.csv
 CLOCK_GATING_REPORT   ?= $(CHECK_BUILD)/clock_gating.rst
 CLOCK_GATING_RUN      ?=
 
-.PHONY: clock-gating test-own-clock_gating
+.PHONY: clock-gating clock-gate-plan test-own-clock_gating test-own-clock_gating_open
 
 clock-gating:
 	$(CHECK_OPENROAD) -no_init -no_splash -exit -threads $(CHECK_THREADS) \
 	  -python flow/lib/clock_gating.py $(CLOCK_GATING_SIGNOFF) --activity $(CLOCK_GATING_ACTIVITY) \
-	  --power $(CLOCK_GATING_POWER) --odb $(CLOCK_GATING_ODB) --out $(CLOCK_GATING_REPORT) \
-	  $(if $(CLOCK_GATING_RUN),--run $(CLOCK_GATING_RUN))
+	  --power $(CLOCK_GATING_POWER) --odb $(CLOCK_GATING_ODB) --plan $(CLOCK_GATING_PLAN) \
+	  --out $(CLOCK_GATING_REPORT) $(if $(CLOCK_GATING_RUN),--run $(CLOCK_GATING_RUN))
+
+# Renews the committed plan after a change of the RTL, the bench or the gates
+clock-gate-plan:
+	cd $(CHECK_DIR) && $(CHECK_PYTHON) clock_gate_plan.py --out $(abspath $(CLOCK_GATING_PLAN)) \
+	  --build $(abspath $(CHECK_BUILD))/clock_gate_plan --threads $(CHECK_THREADS)
 
 test-own-clock_gating:
 	@mkdir -p $(CHECK_CASES)
 	@$(CHECK_PYTHON) flow/lib/clock_gating.py $(CLOCK_GATING_SIGNOFF) --activity $(CLOCK_GATING_ACTIVITY) \
-	  --write-dropped $(CHECK_CASES)/clock_gating_activity.tcl --drop tests/cases/check_clock_gating_missing.txt
+	  --write-case $(CHECK_CASES)/clock_gating_activity.tcl --case tests/cases/check_clock_gating_missing.txt
 	@$(call CHECK_EXPECT,clock_gating,$(CHECK_MAKE) clock-gating \
 	  CLOCK_GATING_ACTIVITY=$(CHECK_CASES)/clock_gating_activity.tcl \
 	  CLOCK_GATING_REPORT=$(CHECK_CASES)/clock_gating.rst,tests/cases/check_clock_gating_missing.txt)
+
+test-own-clock_gating_open:
+	@mkdir -p $(CHECK_CASES)
+	@$(CHECK_PYTHON) flow/lib/clock_gating.py $(CLOCK_GATING_SIGNOFF) --activity $(CLOCK_GATING_ACTIVITY) \
+	  --write-case $(CHECK_CASES)/clock_gating_open_activity.tcl --case tests/cases/check_clock_gating_open.txt
+	@$(call CHECK_EXPECT,clock_gating_open,$(CHECK_MAKE) clock-gating \
+	  CLOCK_GATING_ACTIVITY=$(CHECK_CASES)/clock_gating_open_activity.tcl \
+	  CLOCK_GATING_REPORT=$(CHECK_CASES)/clock_gating_open.rst,tests/cases/check_clock_gating_open.txt)

@@ -3,9 +3,10 @@
 # Clock gating of clk_core from the sign-off activity
 # ============================================================================
 
-# Run as: openroad -no_init -no_splash -exit -python clock_gating.py SIGNOFF_FOLDER --odb DATABASE --out RST
+# Run as: openroad -no_init -no_splash -exit -python clock_gating.py SIGNOFF_FOLDER --odb DATABASE
+#             --plan signoff/clock_gates.csv --out RST
 # A copy of the activity for a failing case needs no database:
-#         python3 clock_gating.py SIGNOFF_FOLDER --write-dropped FILE --drop CASE
+#         python3 clock_gating.py SIGNOFF_FOLDER --write-case FILE --case CASE
 
 import argparse
 import re
@@ -36,6 +37,8 @@ BANK = re.compile(r"^(u_bank\d+|g_bank\[\d+\])$")
 ACTIVITY_LINE = re.compile(r'^set "::so::activity\(((?:[^"\\]|\\.)+)\)" \{(\S+) (\S+)\}$')
 TCL_ESCAPE = re.compile(r"\\(.)")
 POWER_HEADER = ["instance", "cell", "internal_w", "switching_w", "leakage_w", "total_w"]
+PLAN_HEADER = ["gate", "enabled_cycles", "window_cycles", "planned_pct", "margin_pct"]
+PLAN_WINDOW = re.compile(r"^# Window (\S+) to (\S+) ns\b")
 
 
 class CheckError(Exception):
@@ -104,38 +107,55 @@ def read_activity(path):
     return activity
 
 
-def read_dropped(case):
-    """Pins of a failing case, 'drop PIN'."""
-    pins = []
+def read_case(case):
+    """Edits of a failing case, 'drop PIN' or 'open GATE'."""
+    if not Path(case).is_file():
+        raise CheckError("case", f"missing {case}")
+    edits = []
     for number, line in enumerate(Path(case).read_text().splitlines(), 1):
         line = line.strip()
         if not line or line.startswith("#"):
             continue
         fields = line.split()
-        if len(fields) != 2 or fields[0] != "drop":
-            raise CheckError("case", f"{case}:{number}: expected 'drop PIN', found '{line}'")
-        pins.append(fields[1])
-    if not pins:
-        raise CheckError("case", f"no 'drop' line in {case}")
-    return pins
+        if len(fields) != 2 or fields[0] not in ("drop", "open"):
+            raise CheckError("case", f"{case}:{number}: expected 'drop PIN' or 'open GATE', found '{line}'")
+        edits.append((fields[0], fields[1]))
+    if not edits:
+        raise CheckError("case", f"no 'drop' or 'open' line in {case}")
+    return edits
 
 
-def write_dropped(source, case, target):
-    pins = set(read_dropped(case))
-    found = set()
-    kept = []
+def tcl_name(name):
+    return re.sub(r'([\[\]\\$"{}])', r"\\\1", name)
+
+
+def write_case(source, case, target):
+    edits = read_case(case)
+    activity = read_activity(source)
+    clock = need(activity, CLOCK_PORT)
+
+    # An open gate has its enable tied high and passes every clock edge.
+    dropped = {pin for kind, pin in edits if kind == "drop"}
+    changed = {}
+    for kind, gate in edits:
+        if kind == "open":
+            changed[f"{gate}.GATE"] = (0.0, 1.0)
+            changed[f"{gate}.GCLK"] = clock
+    missing = sorted((dropped | set(changed)) - set(activity))
+    if missing:
+        raise CheckError("case", f"no line for {', '.join(missing)} in {source}")
+    lines = []
     for line in Path(source).read_text().splitlines(keepends=True):
         match = ACTIVITY_LINE.match(line.rstrip("\n"))
-        if match and unescape(match.group(1), source) in pins:
-            found.add(unescape(match.group(1), source))
+        name = unescape(match.group(1), source) if match else None
+        if name in dropped:
             continue
-        kept.append(line)
-    missing = pins - found
-    if missing:
-        raise CheckError("case", f"no line for {', '.join(sorted(missing))} in {source}")
+        if name in changed:
+            line = f'set "::so::activity({tcl_name(name)})" {{{changed[name][0]:g} {changed[name][1]:g}}}\n'
+        lines.append(line)
     Path(target).parent.mkdir(parents=True, exist_ok=True)
-    Path(target).write_text("".join(kept))
-    print(f"{target}: {source} without {', '.join(sorted(pins))}")
+    Path(target).write_text("".join(lines))
+    print(f"{target}: {source} with {', '.join(f'{kind} {name}' for kind, name in edits)}")
 
 
 def read_window(path):
@@ -151,6 +171,53 @@ def read_window(path):
         return float(start.group(1)), float(end.group(1))
     except (AttributeError, ValueError):
         raise CheckError("input", f"{path}: window bounds not read")
+
+
+def read_plan(path):
+    """Window in ns and the planned enable duty and margin in % of every gate."""
+    if not Path(path).is_file():
+        raise CheckError("input", f"missing {path}")
+    window = None
+    plan = {}
+    header = None
+    for number, line in enumerate(Path(path).read_text().splitlines(), 1):
+        where = f"{path}:{number}"
+        if line.startswith("#"):
+            match = PLAN_WINDOW.match(line)
+            if match:
+                try:
+                    window = float(match.group(1)), float(match.group(2))
+                except ValueError:
+                    raise CheckError("plan", f"{where}: window bounds not read")
+            continue
+        if not line.strip():
+            continue
+        fields = line.split(",")
+        if header is None:
+            header = fields
+            if header != PLAN_HEADER:
+                raise CheckError("plan", f"{where}: columns {line}, expected {','.join(PLAN_HEADER)}")
+            continue
+        if len(fields) != len(PLAN_HEADER):
+            raise CheckError("plan", f"{where}: {len(fields)} fields where the header has {len(PLAN_HEADER)}")
+        try:
+            planned, margin = float(fields[3]), float(fields[4])
+        except ValueError:
+            raise CheckError("plan", f"{where}: cannot read '{line[:120]}'")
+        if not 0 <= planned <= 100 or margin <= 0:
+            raise CheckError("plan", f"{where}: plan {planned:g}% or margin {margin:g} points out of range")
+        # A gate whose margin reaches 100% could be tied open unnoticed.
+        if planned + margin >= 100:
+            raise CheckError("plan", f"{where}: {fields[0]} planned at {planned:g}% within {margin:g} points "
+                             "cannot be told from a gate tied open")
+        if fields[0] in plan:
+            raise CheckError("plan", f"{where}: second row for {fields[0]}")
+        plan[fields[0]] = (planned, margin)
+    if window is None:
+        raise CheckError("plan", f"no '# Window FROM to TO ns' line in {path}")
+    if not plan:
+        raise CheckError("plan", f"no gate in {path}")
+    return window, plan
 
 
 # ============================================================================
@@ -455,7 +522,34 @@ def section(title, paragraphs):
     return lines
 
 
-def document(args, tree, activity, power, window):
+def gate_order(name):
+    return [int(part) if part.isdigit() else part for part in re.split(r"(\d+)", name)]
+
+
+def judge(args, tree, activity, clock_density, plan):
+    """Rows of the gates against their plan, and the misses."""
+    rows = []
+    misses = []
+    for gate in sorted(plan, key=gate_order):
+        planned, margin = plan[gate]
+        if gate not in tree.gates:
+            misses.append(("database", f"{gate} of the plan is no clock gate of clk_core in {args.odb}"))
+            rows.append([gate, f"{planned:.2f}", f"{margin:.2f}", "-", "-", "missing", 0.0])
+            continue
+        duty = 100 * need(activity, f"{gate}.GATE")[1]
+        passed = 100 * need(activity, f"{gate}.GCLK")[0] / clock_density
+        verdict = "pass" if abs(passed - planned) <= margin else "miss"
+        if verdict == "miss":
+            misses.append(("gate", f"{gate} passes {passed:.2f}% of the clock edges, planned "
+                                   f"{planned:.2f}% within {margin:.2f} points"))
+        rows.append([gate, f"{planned:.2f}", f"{margin:.2f}", f"{duty:.2f}", f"{passed:.2f}", verdict,
+                     abs(passed - planned)])
+    for gate in sorted(set(tree.gates) - set(plan), key=gate_order):
+        misses.append(("plan", f"clock gate {gate} has no planned duty in {args.plan}"))
+    return rows, misses
+
+
+def document(args, tree, activity, power, window, plan):
     clock_density, _ = need(activity, CLOCK_PORT)
     if clock_density <= 0:
         raise CheckError("activity", f"{CLOCK_PORT} does not toggle")
@@ -531,8 +625,17 @@ def document(args, tree, activity, power, window):
                    f"{len(served):,}", f"{served_mw:.3f}", f"{ungated_mw + served_mw:.3f}"])
 
     # Clock edges that reach registers
-    edges = len(ungated) + sum(need(activity, f"{gate}.GCLK")[0] / clock_density * len(members[gate]["registers"])
-                               for gate in tree.gates if tree.gates[gate][0] is None)
+    gated_edges = sum(need(activity, f"{gate}.GCLK")[0] / clock_density * len(members[gate]["registers"])
+                      for gate in tree.gates if tree.gates[gate][0] is None)
+    edges = len(ungated) + gated_edges
+
+    # Gates against their plan
+    plan_window, planned = plan
+    if window is None or max(abs(plan_window[0] - window[0]), abs(plan_window[1] - window[1])) > 1:
+        counted = f"{window[0]:.0f} to {window[1]:.0f} ns" if window else "the whole run"
+        raise CheckError("plan", f"{args.plan} is planned over {plan_window[0]:.0f} to {plan_window[1]:.0f} ns, "
+                                 f"the activity counted over {counted}")
+    verdicts, misses = judge(args, tree, activity, clock_density, planned)
     share = len(gated) / len(tree.registers)
     run = f" of run {args.run}" if args.run else ""
     title = f"Clock gating of clk_core{run}"
@@ -606,8 +709,25 @@ def document(args, tree, activity, power, window):
     ])
     lines += table(["Unit", "Register", "Registers", "Duty low (%)", "Duty high (%)", "Registers (mW)",
                     "Buffers", "Buffers (mW)", "Clock (mW)"], groups, right={2, 3, 4, 5, 6, 7, 8})
+    passes = sum(row[5] == "pass" for row in verdicts)
+    widest = max((row[6] for row in verdicts), default=0.0)
+    verdicts = [row[:6] for row in verdicts]
+    lines += section("5 Gates against plan", [
+        f"Every clock gate of {args.plan} is judged in the following table. Its planned duty is "
+        "the share of clk_i cycles with the gate's enable high in the RTL simulation of the same "
+        "workload window (make clock-gate-plan). The measured figures are those of section 2. A "
+        "gate passes when its passed share lies within the margin of its plan. A plan whose "
+        "margin reaches 100% is refused, so a gate tied open always fails.",
+        f"{passes} of {len(verdicts)} gates pass, and the passed share differs from the plan by "
+        f"at most {widest:.3f} points. The {len(gated):,} registers behind gates "
+        f"({100 * share:.2f}% of the clk_core registers) see "
+        f"{100 * gated_edges / len(gated) if gated else 0:.1f}% of the clock edges, and all "
+        f"registers together {100 * edges / len(tree.registers):.1f}%.",
+    ])
+    lines += table(["Gate", "Planned (%)", "Margin (points)", "Enable duty (%)", "Passed (%)", "Verdict"],
+                   verdicts, right={1, 2, 3, 4})
     text = re.sub(r"\n{3,}", "\n\n", "\n".join(lines))
-    return text.rstrip("\n") + "\n", share, rows
+    return text.rstrip("\n") + "\n", share, rows, misses
 
 
 def main():
@@ -617,42 +737,48 @@ def main():
     parser.add_argument("--out", help="RST fragment to write")
     parser.add_argument("--activity", help="activity file in place of SIGNOFF/activity/activity.tcl")
     parser.add_argument("--power", help="power table in place of SIGNOFF/power/instances.tsv")
+    parser.add_argument("--plan", help="planned enable duty of every gate (make clock-gate-plan)")
     parser.add_argument("--run", default="", help="run name for the title")
-    parser.add_argument("--write-dropped", help="write a copy of the activity without the case's pins and stop")
-    parser.add_argument("--drop", help="case file with 'drop PIN' lines for --write-dropped")
+    parser.add_argument("--write-case", help="write a copy of the activity edited by the case and stop")
+    parser.add_argument("--case", help="case file with 'drop PIN' and 'open GATE' lines for --write-case")
     args = parser.parse_args(sys.argv[1:])
 
     folder = Path(args.signoff)
     activity_path = Path(args.activity) if args.activity else folder / "activity" / "activity.tcl"
     out = Path(args.out) if args.out else None
     try:
-        if args.write_dropped:
-            if not args.drop:
-                raise CheckError("case", "--write-dropped needs --drop")
-            if not activity_path.is_file():
-                raise CheckError("input", f"missing {activity_path}")
-            write_dropped(activity_path, args.drop, args.write_dropped)
+        if args.write_case:
+            if not args.case:
+                raise CheckError("case", "--write-case needs --case")
+            write_case(activity_path, args.case, args.write_case)
             return 0
 
         # A stale fragment must not outlive a failed run.
-        if out is None or not args.odb:
-            raise CheckError("input", "--out and --odb are needed")
+        if out is None or not args.odb or not args.plan:
+            raise CheckError("input", "--out, --odb and --plan are needed")
         if out.exists():
             out.unlink()
         window = read_window(folder / "activity" / "run.log.cmd")
+        plan = read_plan(args.plan)
         activity = read_activity(activity_path)
         power = read_power(Path(args.power) if args.power else folder / "power" / "instances.tsv")
         if not Path(args.odb).is_file():
             raise CheckError("input", f"missing {args.odb}")
         tree = Tree(args.odb)
-        text, share, rows = document(args, tree, activity, power, window)
+        text, share, rows, misses = document(args, tree, activity, power, window, plan)
     except CheckError as error:
         print(f"FAIL  {error.item}  {error}")
         return 1
 
+    # The report is written on a miss too, because it shows the verdict of every gate.
     out.parent.mkdir(parents=True, exist_ok=True)
     out.write_text(text)
-    print(f"PASS  clock_gating  {100 * share:.2f}% of clk_core registers behind gates, {len(rows)} groups, {out}")
+    for item, message in misses:
+        print(f"FAIL  {item}  {message}")
+    if misses:
+        return 1
+    print(f"PASS  clock_gating  {100 * share:.2f}% of clk_core registers behind gates, {len(rows)} groups, "
+          f"{len(plan[1])} gates within plan, {out}")
     return 0
 
 
