@@ -237,6 +237,9 @@ proc gad_build_core_tree {root_net cells fanout prefix depth local_height} {
     lassign [gad_inst_center $gate] x y
     set driver [gad_tree_buffer $loads [lindex $cells 1] "${prefix}_gate[$gate getId]_driver" [list $x $y]]
     [lindex $driver 0] connect $gated
+    if {$height + 2 > $local_height} {
+      utl::error FLW 908 "Clock gate [$gate getName] has [llength [$gated getITerms]] loads, too many to enter a local tree of height $local_height."
+    }
     lappend items [concat [gad_tree_item $iterm] [expr {$height + 2}]]
   }
 
