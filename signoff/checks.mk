@@ -125,9 +125,9 @@ hold-pairs:
 CHECK_CASES = $(CHECK_BUILD)/cases
 
 # The hand-off readback needs the views of make handoff and fails without them.
-CHECK_CASE_TARGETS = $(addprefix test-own-,scan_shift four_state bist_netlist layout_bare layout_pads \
-                       current_density current_density_unjudged top_layer clock_figures clock_figures_targets \
-                       hold_pairs clock_gating clock_gating_open) \
+CHECK_CASE_TARGETS = $(addprefix test-own-,scan_shift four_state bist_netlist bist_netlist_runs layout_bare \
+                       layout_pads current_density current_density_unjudged top_layer clock_figures \
+                       clock_figures_targets hold_pairs clock_gating clock_gating_open) \
                      test-handoff-read
 
 define CHECK_EXPECT
@@ -148,8 +148,8 @@ test-own-checks:
 	if [ -n "$$failed" ]; then echo "test-own-checks: not shown failing:$$failed"; exit 1; fi; \
 	echo "test-own-checks: every check failed on its bad input"
 
-.PHONY: test-own-scan_shift test-own-four_state test-own-bist_netlist test-own-layout_bare \
-        test-own-layout_pads test-own-current_density
+.PHONY: test-own-scan_shift test-own-four_state test-own-bist_netlist test-own-bist_netlist_runs \
+        test-own-layout_bare test-own-layout_pads test-own-current_density
 
 test-own-scan_shift:
 	@mkdir -p $(CHECK_CASES)
@@ -170,6 +170,17 @@ test-own-bist_netlist:
 	@$(call CHECK_EXPECT,bist_netlist,cd $(CHECK_DIR) && $(CHECK_PYTHON) bist_netlist.py \
 	  $(abspath $(CHECK_BIST_NETLIST)) --build $(abspath $(CHECK_BUILD))/bist_netlist --threads $(CHECK_THREADS) \
 	  --stuck $$(sed -n 's/^stuck //p' $(abspath tests/cases/check_bist_netlist_stuck.txt)),tests/cases/check_bist_netlist_stuck.txt)
+
+# The stuck cell is held in the first of the two BISTs, while the check
+# expects its fail bit after the second only.
+BIST_RUNS_CASE = tests/cases/check_bist_netlist_first_run.txt
+
+test-own-bist_netlist_runs:
+	@mkdir -p $(CHECK_CASES)
+	@$(call CHECK_EXPECT,bist_netlist_runs,cd $(CHECK_DIR) && $(CHECK_PYTHON) bist_netlist.py \
+	  $(abspath $(CHECK_BIST_NETLIST)) --build $(abspath $(CHECK_BUILD))/bist_netlist --threads $(CHECK_THREADS) \
+	  --two-runs-stuck $$(sed -n 's/^stuck //p' $(abspath $(BIST_RUNS_CASE))) \
+	  --two-runs-stuck-in $$(sed -n 's/^run //p' $(abspath $(BIST_RUNS_CASE))),$(BIST_RUNS_CASE))
 
 test-own-layout_bare:
 	@mkdir -p $(CHECK_CASES)
