@@ -160,9 +160,10 @@ configuration.
 5 Timing exceptions
 ===================
 
-The constraints hold no false path inside one clock. The only multicycle paths
-are the readout port's, between clk_core and the clk_readout that is derived
-from it. Every exception is listed in the following table with its reason and the check
+The only false paths inside one clock are those from the scan inputs in func
+and bist, where the chains never shift. The only multicycle paths are the
+readout port's, between clk_core and the clk_readout that is derived from it.
+Every exception is listed in the following table with its reason and the check
 that covers it.
 
 ==================================================  ==========  ==============================================  ==========================
@@ -178,6 +179,8 @@ multicycle 2, clk_core to the readout outputs       func, bist  output registers
                                                                 rising edge                                     readout pins
 multicycle 2, rd_ready_i to clk_core                func, bist  ready register loads only on the rd_clk_o       bench ``readout_ready``
                                                                 rising edge
+false path from scan_in_i to clk_core               func, bist  reaches only SCD pins of flops whose SCE        ``make check-scan-ports``
+                                                                follows scan_en_i, which is held low
 ==================================================  ==========  ==============================================  ==========================
 
 Each crossing bound is one core period and ignores clock latency. It keeps the
@@ -185,6 +188,37 @@ skew between the bits of a Gray pointer below the shorter period of the two
 domains, and lets a held bundle settle before its toggle can be seen on the
 other side. Hold between unrelated clocks has no meaning and is cut, while
 setup keeps the bound. No clock groups are used.
+
+The scan ports keep their budgets of section 4, and shift still times them.
+In func and bist ``scan_en_i`` is low, so every flop loads its D input and
+ignores SCD. The paths from ``scan_in_i`` into clk_core are therefore cut. The
+first flop of chain 1 (``u_spi.spi_miso``) is clocked by clk_spi, so its path
+keeps the crossing bound of 9.5 ns. Each ``scan_out_o`` is the AND of a
+chain's last flop with ``test_mode_i``, which is low as well, so the timer
+finds no path to it and no exception is needed there.
+
+The own check ``make check-scan-ports`` proves this structure on the final
+database. Each ``scan_in_i`` pad must reach nothing but SCD pins, through
+buffers, inverters and delay cells, and each of those flops must take SCE
+from the ``scan_en_i`` pad through buffers without inversion. The net between
+each gate and its output pad must be read by nothing inside the chip, and
+both test inputs must be held at 0 by the func and bist constraints. The
+check fails on a copy of the database with a scan input wired to a D pin, a
+scan enable moved to ``test_mode_i`` and a gated scan output read by a flop.
+
+Without the cut, hold repair and the ECO stage met the input delay of 0.0 ns
+with delay cells ahead of the first flop of three chains. Their count in run
+r22 is given in the following table. The check's report lists these cells for
+every run.
+
+=====  ==================================  ===========  ===========
+Chain  First flop                          Head cells   Tail cells
+=====  ==================================  ===========  ===========
+0      u_projection.u_sites.table_north    4            0
+1      u_spi.spi_miso (falling edge)       0            0
+2      u_bank7.recent_data                 5            0
+3      u_bank7.older_data                  4            0
+=====  ==================================  ===========  ===========
 
 6 Clock domain crossings
 ========================

@@ -25,8 +25,13 @@ CHECK_CURRENT_DIR        ?= $(CHECK_SIGNOFF)/ir
 CHECK_CURRENT_ODB        ?= $(CHECK_RESULTS)/6_final.odb
 CHECK_TECH_LEF           ?= $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
 CHECK_TOP_LAYER_ODB      ?= $(CHECK_RESULTS)/6_final.odb
+CHECK_SCAN_PORTS_ODB     ?= $(CHECK_RESULTS)/6_final.odb
+CHECK_SCAN_PORTS_CHAINS  ?= $(CHECK_RESULTS)/4_scan_chains.txt
+CHECK_SCAN_PORTS_MODES   ?= flow/gadolinite/func.sdc flow/gadolinite/bist.sdc
+CHECK_SCAN_PORTS_REPORT  ?= $(CHECK_BUILD)/scan_ports.txt
 
-CHECK_TARGETS = check-scan-shift check-four-state check-bist-netlist check-layout-figures check-current-density check-top-layer
+CHECK_TARGETS = check-scan-shift check-four-state check-bist-netlist check-layout-figures check-current-density check-top-layer \
+                check-scan-ports
 
 .PHONY: check-own test-own-checks $(CHECK_TARGETS)
 
@@ -58,6 +63,13 @@ check-current-density:
 check-top-layer:
 	$(CHECK_OPENROAD) -no_init -no_splash -exit -threads $(CHECK_THREADS) \
 	  -python $(CHECK_DIR)/top_layer.py $(CHECK_TOP_LAYER_ODB)
+
+# Proof of the scan input exception of func and bist, with the delay cells
+# at the chain ends listed in its report
+check-scan-ports:
+	$(CHECK_OPENROAD) -no_init -no_splash -exit -threads $(CHECK_THREADS) \
+	  -python $(CHECK_DIR)/scan_ports.py $(CHECK_SCAN_PORTS_ODB) --modes $(CHECK_SCAN_PORTS_MODES) \
+	  --chains $(CHECK_SCAN_PORTS_CHAINS) --report $(CHECK_SCAN_PORTS_REPORT)
 
 # Every check runs even when an earlier one fails.
 check-own:
@@ -127,7 +139,7 @@ CHECK_CASES = $(CHECK_BUILD)/cases
 # The hand-off readback needs the views of make handoff and fails without them.
 CHECK_CASE_TARGETS = $(addprefix test-own-,scan_shift four_state bist_netlist bist_netlist_runs layout_bare \
                        layout_pads current_density current_density_unjudged top_layer clock_figures \
-                       clock_figures_targets hold_pairs clock_gating clock_gating_open) \
+                       clock_figures_targets hold_pairs clock_gating clock_gating_open scan_ports) \
                      test-handoff-read
 
 define CHECK_EXPECT
@@ -219,6 +231,17 @@ test-own-current_density_unjudged:
 	  --write-scaled $(CHECK_CASES)/current_unjudged --add tests/cases/check_current_density_unjudged.txt
 	@$(call CHECK_EXPECT,current_density_unjudged,$(CHECK_MAKE) check-current-density \
 	  CHECK_CURRENT_DIR=$(CHECK_CASES)/current_unjudged,tests/cases/check_current_density_unjudged.txt)
+
+.PHONY: test-own-scan_ports
+
+test-own-scan_ports:
+	@mkdir -p $(CHECK_CASES)
+	@$(CHECK_OPENROAD) -no_init -no_splash -exit -threads $(CHECK_THREADS) -python $(CHECK_DIR)/scan_ports.py \
+	  $(CHECK_SCAN_PORTS_ODB) --write-faulted $(CHECK_CASES)/scan_ports_wired.odb \
+	  --faults tests/cases/check_scan_ports_wired.txt
+	@$(call CHECK_EXPECT,scan_ports,$(CHECK_MAKE) check-scan-ports \
+	  CHECK_SCAN_PORTS_ODB=$(CHECK_CASES)/scan_ports_wired.odb \
+	  CHECK_SCAN_PORTS_REPORT=$(CHECK_CASES)/scan_ports_wired.txt,tests/cases/check_scan_ports_wired.txt)
 
 .PHONY: test-own-clock_figures_targets test-own-hold_pairs
 
