@@ -37,6 +37,7 @@ BANK = re.compile(r"^(u_bank\d+|g_bank\[\d+\])$")
 ACTIVITY_LINE = re.compile(r'^set "::so::activity\(((?:[^"\\]|\\.)+)\)" \{(\S+) (\S+)\}$')
 TCL_ESCAPE = re.compile(r"\\(.)")
 POWER_HEADER = ["instance", "cell", "internal_w", "switching_w", "leakage_w", "total_w"]
+CLONE = re.compile(r"_clone\d+$")
 PLAN_HEADER = ["gate", "enabled_cycles", "window_cycles", "planned_pct", "margin_pct"]
 PLAN_WINDOW = re.compile(r"^# Window (\S+) to (\S+) ns\b")
 
@@ -387,6 +388,7 @@ class Tree:
 
 def group_of(gate):
     """(order, label) of a gate's row."""
+    gate = CLONE.sub("", gate)
     entry = ENTRY_GATE.match(gate)
     if entry:
         return (int(entry.group(1)[6:]), 0, entry.group(1)), f"{entry.group(1)} queue entries"
@@ -531,11 +533,15 @@ def judge(args, tree, activity, clock_density, plan):
     rows = []
     misses = []
     for gate in sorted(plan, key=gate_order):
-        planned, margin = plan[gate]
         if gate not in tree.gates:
+            planned, margin = plan[gate]
             misses.append(("database", f"{gate} of the plan is no clock gate of clk_core in {args.odb}"))
             rows.append([gate, f"{planned:.2f}", f"{margin:.2f}", "-", "-", "missing", 0.0])
+    # A clone that the clock tree made of a large gate is judged against its original's plan.
+    for gate in sorted(tree.gates, key=gate_order):
+        if CLONE.sub("", gate) not in plan:
             continue
+        planned, margin = plan[CLONE.sub("", gate)]
         duty = 100 * need(activity, f"{gate}.GATE")[1]
         passed = 100 * need(activity, f"{gate}.GCLK")[0] / clock_density
         verdict = "pass" if abs(passed - planned) <= margin else "miss"
@@ -544,7 +550,7 @@ def judge(args, tree, activity, clock_density, plan):
                                    f"{planned:.2f}% within {margin:.2f} points"))
         rows.append([gate, f"{planned:.2f}", f"{margin:.2f}", f"{duty:.2f}", f"{passed:.2f}", verdict,
                      abs(passed - planned)])
-    for gate in sorted(set(tree.gates) - set(plan), key=gate_order):
+    for gate in sorted((gate for gate in tree.gates if CLONE.sub("", gate) not in plan), key=gate_order):
         misses.append(("plan", f"clock gate {gate} has no planned duty in {args.plan}"))
     return rows, misses
 

@@ -190,6 +190,37 @@ proc gad_tree_sinks {net} {
   return $sinks
 }
 
+# A copy of a clock gate on the same enable, test enable and clock, placed
+# among the loads that it takes over. Returns its clock input.
+proc gad_clone_gate {gate loads clock_net name} {
+  set block [ord::get_db_block]
+  set clone [odb::dbInst_create $block [$gate getMaster] $name]
+  foreach pin {GATE SCE} {
+    [$clone findITerm $pin] connect [[$gate findITerm $pin] getNet]
+  }
+  [$clone findITerm CLK] connect $clock_net
+  set net [odb::dbNet_create $block "${name}_clk"]
+  $net setSigType CLOCK
+  [$clone findITerm GCLK] connect $net
+  set xs {}
+  set ys {}
+  foreach item $loads {
+    lassign $item load x y
+    lappend xs $x
+    lappend ys $y
+    $load disconnect
+    $load connect $net
+  }
+  set x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
+  set y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
+  lassign [gad_tree_free_point $x $y] x y
+  set site [[lindex [$block getRows] 0] getSite]
+  $clone setLocation [expr {$x - $x % [$site getWidth]}] [expr {$y - $y % [$site getHeight]}]
+  $clone setPlacementStatus PLACED
+  incr ::gad_tree_clones
+  return [$clone findITerm CLK]
+}
+
 # ----------------------------------------------------------------------------
 # Tree
 # ----------------------------------------------------------------------------
@@ -212,22 +243,42 @@ proc gad_tree_sinks {net} {
 # the registers, which keeps their lead.
 proc gad_build_core_tree {root_net cells fanout prefix depth local_height} {
   set ::gad_tree_buffers 0
+  set ::gad_tree_clones 0
+  set ::gad_tree_split_boxes {}
   set ::gad_tree_places {}
   gad_tree_rows
   set ::gad_tree_gap [ord::microns_to_dbu 150]
   set sinks [gad_tree_sinks $root_net]
   set items [lmap iterm [dict get $sinks register] {concat [gad_tree_item $iterm] 0}]
 
-  # Gated branches
+  # Gated branches. A gate of more registers than two levels take is cloned,
+  # so that no branch enters above the local roots.
+  set gates {}
   foreach iterm [dict get $sinks gate] {
     set gate [$iterm getInst]
-    set gated [[$gate findITerm GCLK] getNet]
     set loads {}
-    foreach load [$gated getITerms] {
+    foreach load [[[$gate findITerm GCLK] getNet] getITerms] {
       if {[$load isInputSignal]} {
         lappend loads [gad_tree_item $load]
       }
     }
+    if {[llength $loads] <= $fanout * $fanout} {
+      lappend gates [list $iterm $loads]
+      continue
+    }
+    set groups [gad_tree_split $loads [expr {$fanout * $fanout}] $::gad_tree_gap]
+    lappend gates [list $iterm [lindex $groups 0]]
+    set index 1
+    foreach group [lrange $groups 1 end] {
+      lappend gates [list [gad_clone_gate $gate $group $root_net "[$gate getName]_clone$index"] $group]
+      incr index
+    }
+  }
+
+  foreach entry $gates {
+    lassign $entry iterm loads
+    set gate [$iterm getInst]
+    set gated [[$gate findITerm GCLK] getNet]
     set height 0
     while {[llength $loads] > $fanout} {
       set master [lindex $cells [expr {min($height, [llength $cells] - 1)}]]
@@ -266,16 +317,23 @@ proc gad_build_core_tree {root_net cells fanout prefix depth local_height} {
   set core [[ord::get_db_block] getCoreArea]
   set box [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]]
   set ::gad_tree_local {}
-  set root [gad_tree_node $box $items 0 $depth $cells $fanout $local_height "${prefix}_h"]
+  set root [lindex [gad_tree_node $box $items 0 $depth $cells $fanout $local_height "${prefix}_h"] 0]
   dict for {height count} $::gad_tree_local {
     utl::info FLW 906 "Core clock tree local height $height: $count buffers."
+  }
+  utl::info FLW 909 "Core clock tree: $::gad_tree_clones clock gates cloned."
+  dict for {box count} $::gad_tree_split_boxes {
+    utl::info FLW 911 "Clock tree box $box: local roots under $count buffers."
   }
   utl::info FLW 901 "Core clock tree: $::gad_tree_buffers buffers, [expr {$depth + $local_height + 1}] stages from root to registers."
   return $root
 }
 
-# One node of the H-tree over box. Returns the input item of its buffer, or
-# nothing for a box without sinks.
+# One node of the H-tree over box. Returns the input items of its buffers:
+# one, none for a box without sinks, or for a leaf box with more local roots
+# than the fanout, one for each group of roots. Those buffers stand side by
+# side at the box's centre and hang from the parent node, so their branches
+# keep the depth of the others.
 proc gad_tree_node {box items level depth cells fanout local_height name {parent {}}} {
   if {[llength $items] == 0} {
     return {}
@@ -290,6 +348,16 @@ proc gad_tree_node {box items level depth cells fanout local_height name {parent
   }
   if {$level == $depth} {
     set children [gad_tree_local $items $cells $fanout $local_height $name]
+    if {[llength $children] > $fanout} {
+      set inputs {}
+      set index 0
+      foreach group [gad_tree_split $children $fanout $::gad_tree_gap] {
+        lappend inputs [gad_tree_buffer $group [lindex $cells end] "${name}_$index" $place]
+        incr index
+      }
+      dict incr ::gad_tree_split_boxes $name [llength $inputs]
+      return $inputs
+    }
   } else {
     set axis [expr {$level % 2 == 0 ? 1 : 2}]
     set middle [gad_tree_band_cut $items $axis [expr {$axis == 1 ? $x1 : $y1}] [expr {$axis == 1 ? $x2 : $y2}]]
@@ -306,14 +374,15 @@ proc gad_tree_node {box items level depth cells fanout local_height name {parent
                                 : [list [list $x1 $y1 $x2 $middle] [list $x1 $middle $x2 $y2]]}]
     set children {}
     foreach half [list $low $high] half_box $boxes suffix {0 1} {
-      set child [gad_tree_node $half_box $half [expr {$level + 1}] $depth $cells $fanout $local_height $name$suffix $place]
-      if {$child != {}} {
-        lappend children $child
-      }
+      lappend children {*}[gad_tree_node $half_box $half [expr {$level + 1}] $depth $cells $fanout $local_height \
+                                            $name$suffix $place]
+    }
+    if {[llength $children] > $fanout} {
+      utl::error FLW 910 "Clock tree node $name has [llength $children] children, over the fanout of $fanout."
     }
   }
 
-  return [gad_tree_buffer $children [lindex $cells end] $name $place]
+  return [list [gad_tree_buffer $children [lindex $cells end] $name $place]]
 }
 
 # Where a box spans a band without sinks wider than the gap, a macro row,
@@ -363,7 +432,7 @@ proc gad_tree_reachable {place parent} {
 }
 
 # Sinks of one leaf box clustered level by level up to local_height. Returns
-# the items at that height, at most fanout of them.
+# the items at that height.
 proc gad_tree_local {items cells fanout local_height name} {
   set heights {}
   foreach item $items {
@@ -378,11 +447,7 @@ proc gad_tree_local {items cells fanout local_height name} {
     dict incr ::gad_tree_local [expr {$height + 1}] [llength $buffers]
     dict lappend heights [expr {$height + 1}] {*}$buffers
   }
-  set roots [dict get $heights $local_height]
-  if {[llength $roots] > $fanout} {
-    utl::error FLW 907 "Clock tree box $name has [llength $roots] local roots, over the fanout of $fanout."
-  }
-  return $roots
+  return [dict get $heights $local_height]
 }
 
 # Trunk from the clock pad to the root: repeaters along the pad's column
