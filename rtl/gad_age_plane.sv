@@ -7,6 +7,7 @@ module gad_age_plane (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        mem_disable,
+  input  logic        scan_enable,
 
   // Stamps from the projection
   input  logic        stamp_valid,
@@ -105,10 +106,20 @@ module gad_age_plane (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (age_request) begin
-      queue_word[queue_tail] <= age_word;
-    end
+  logic queue_word_load;
+  logic queue_word_clk;
+
+  assign queue_word_load = age_request;
+
+  gad_clock_gate u_queue_word_gate (
+    .clk         (clk),
+    .enable      (queue_word_load),
+    .test_enable (scan_enable),
+    .gated_clk   (queue_word_clk)
+  );
+
+  always_ff @(posedge queue_word_clk) begin
+    queue_word[queue_tail] <= age_word;
   end
 
   // --------------------------------------------------------------------------
@@ -268,6 +279,7 @@ module gad_age_plane (
   gad_bist_collar_2p u_bist_collar (
     .clk           (clk),
     .rst_n         (rst_n),
+    .scan_enable   (scan_enable),
     .mem_disable   (mem_disable),
     .bist_bus      (bist_bus),
     .bist_fail     (bist_fail),
@@ -289,8 +301,27 @@ module gad_age_plane (
   // --------------------------------------------------------------------------
 
   // Captured at the macro pins with no logic in front, for the 7.35 ns
-  // clock to output of the macro.
+  // clock to output of the macro. B_DOUT changes only on an edge that reads
+  // port B, for the readout, the scrubber or the BIST, so the capture is
+  // clocked on the edge after each such read and holds exactly that word.
+  logic b_read;
+  logic read_capture_load;
+  logic read_capture_clk;
+
+  assign b_read = bist_enable ? (b_bist_enable & b_bist_read) : b_active;
+
   always_ff @(posedge clk) begin
+    read_capture_load <= b_read;
+  end
+
+  gad_clock_gate u_read_capture_gate (
+    .clk         (clk),
+    .enable      (read_capture_load),
+    .test_enable (scan_enable),
+    .gated_clk   (read_capture_clk)
+  );
+
+  always_ff @(posedge read_capture_clk) begin
     read_capture <= b_q;
   end
 

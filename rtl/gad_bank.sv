@@ -93,6 +93,11 @@ module gad_bank #(
     end
   end
 
+  // The address stages stay on the free clock. They are the same in every
+  // bank, and synthesis keeps one copy of them for all eight, which a gate
+  // in each bank would split.
+  logic [1:0] readout_delay;
+
   always_ff @(posedge clk) begin
     announce_address[1] <= rd_address;
     for (int stage = 2; stage <= 7; stage++) begin
@@ -217,6 +222,7 @@ module gad_bank #(
   // ==========================================================================
 
   logic [63:0] sram_q;
+  logic        sram_enable;
   logic        bist_enable;
   logic        bist_memory_enable;
   logic        bist_write;
@@ -226,7 +232,7 @@ module gad_bank #(
 
   gad_sram_1p_1024x64 u_sram (
     .clk                (clk),
-    .enable             (port_enable & ~bist_block & ~mem_disable),
+    .enable             (sram_enable),
     .write              (port_write),
     .read               (~port_write),
     .address            (port_address),
@@ -242,12 +248,42 @@ module gad_bank #(
     .bist_mask          ('1)
   );
 
+  assign sram_enable = port_enable & ~bist_block & ~mem_disable;
+
   // D: registers at the macro pins with no logic in front, for the 7.35 ns
-  // clock to output of the macro
-  always_ff @(posedge clk) begin
+  // clock to output of the macro. The macro changes its output only at an
+  // edge that samples a read (A_MEN with A_REN, from the port or the BIST
+  // pins), and holds it through writes and while disabled. The capture
+  // therefore loads in the cycle after each read, which keeps the word that
+  // the merge, the return chain and the BIST compare read.
+  logic memory_read;
+  logic capture_load;
+  logic capture_clk;
+
+  assign memory_read = (sram_enable & ~port_write) | (bist_memory_enable & bist_read);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      capture_load <= 1'b0;
+    end else begin
+      capture_load <= memory_read;
+    end
+  end
+
+  gad_clock_gate u_capture_gate (
+    .clk         (clk),
+    .enable      (capture_load),
+    .test_enable (scan_enable),
+    .gated_clk   (capture_clk)
+  );
+
+  always_ff @(posedge capture_clk) begin
     capture <= sram_q;
   end
 
+  // The collar stays on the free clock. Its bus registers are the same in
+  // every collar, and synthesis keeps one copy of them for all, which a
+  // gate in each bank would split.
   gad_bist_collar #(
     .DATA_WIDTH (64)
   ) u_bist_collar (
@@ -282,7 +318,22 @@ module gad_bank #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  // D, M and W load through one gate. The queue head stands in for the pop,
+  // whose cone is too deep for the gate's setup, and D loads the head in
+  // cycles without a pop, which nothing reads while d_valid is low.
+  logic pipe_load;
+  logic pipe_clk;
+
+  assign pipe_load = head_valid | d_valid | m_valid;
+
+  gad_clock_gate u_pipe_gate (
+    .clk         (clk),
+    .enable      (pipe_load),
+    .test_enable (scan_enable),
+    .gated_clk   (pipe_clk)
+  );
+
+  always_ff @(posedge pipe_clk) begin
     d_word   <= head_entry[29:20];
     d_lane   <= head_entry[19:17];
     d_sample <= head_entry[16:9];
@@ -422,8 +473,6 @@ module gad_bank #(
 
   // The reserved read of port cycle a + 4 + p is in the D registers two
   // cycles later and leaves on the chain in cycle a + 7 + p.
-  logic [1:0] readout_delay;
-
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       readout_delay <= '0;
@@ -434,7 +483,21 @@ module gad_bank #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  // The data register loads with every valid word. Between words it holds
+  // the last one, which the gather at the chain end does not store.
+  logic return_load;
+  logic return_clk;
+
+  assign return_load = ret_in_valid | readout_delay[1];
+
+  gad_clock_gate u_return_gate (
+    .clk         (clk),
+    .enable      (return_load),
+    .test_enable (scan_enable),
+    .gated_clk   (return_clk)
+  );
+
+  always_ff @(posedge return_clk) begin
     ret_out_data <= readout_delay[1] ? capture : ret_in_data;
   end
 

@@ -6,6 +6,7 @@
 module gad_bist (
   input  logic        clk_core,
   input  logic        rst_core_n,
+  input  logic        scan_enable,
   input  logic        bist_start,
   output logic        bist_busy,
   output logic        bist_done,
@@ -96,7 +97,23 @@ module gad_bist (
   // Sequencer
   // --------------------------------------------------------------------------
 
-  always_ff @(posedge clk_core or negedge rst_core_n) begin
+  // Sequencer and bus registers run from one gated clock. In idle only the
+  // edge that ends the done pulse changes them (done falls and wait_count
+  // clears), so done is part of the enable. The reset term clocks them while
+  // a power-up reset is held.
+  logic sequencer_load;
+  logic sequencer_clk;
+
+  assign sequencer_load = bist_start | bist_busy | bist_done | !rst_core_n;
+
+  gad_clock_gate u_sequencer_gate (
+    .clk         (clk_core),
+    .enable      (sequencer_load),
+    .test_enable (scan_enable),
+    .gated_clk   (sequencer_clk)
+  );
+
+  always_ff @(posedge sequencer_clk or negedge rst_core_n) begin
     if (!rst_core_n) begin
       state      <= BIST_IDLE;
       element    <= '0;
@@ -165,7 +182,7 @@ module gad_bist (
 
   assign running = state == BIST_RUN;
 
-  always_ff @(posedge clk_core or negedge rst_core_n) begin
+  always_ff @(posedge sequencer_clk or negedge rst_core_n) begin
     if (!rst_core_n) begin
       bist_bus <= '0;
     end else begin

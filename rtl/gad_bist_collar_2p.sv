@@ -6,6 +6,7 @@
 module gad_bist_collar_2p (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_enable,
   input  logic        mem_disable,
   input  logic [16:0] bist_bus,
   output logic        bist_fail,
@@ -32,15 +33,36 @@ module gad_bist_collar_2p (
   // Bus register
   // --------------------------------------------------------------------------
 
+  // The controller drives every bus bit low while the enable bit is low, so
+  // the bus register is clocked only while the incoming or the registered
+  // enable is high. The second term loads the idle bus after the last access,
+  // and the reset term clocks the register while a power-up reset is held.
   logic [16:0] bus;
   logic        enable_delayed;
+  logic        bus_load;
+  logic        bus_clk;
+
+  assign bus_load = bist_bus[0] | bus[0] | !rst_n;
+
+  gad_clock_gate u_bus_gate (
+    .clk         (clk),
+    .enable      (bus_load),
+    .test_enable (scan_enable),
+    .gated_clk   (bus_clk)
+  );
+
+  always_ff @(posedge bus_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bus <= '0;
+    end else begin
+      bus <= bist_bus;
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      bus            <= '0;
       enable_delayed <= 1'b0;
     end else begin
-      bus            <= bist_bus;
       enable_delayed <= bus[0];
     end
   end
@@ -78,10 +100,28 @@ module gad_bist_collar_2p (
   // --------------------------------------------------------------------------
 
   // Captured at the macro pins with no logic in front, for the 7.35 ns
-  // clock to output of the macro.
+  // clock to output of the macro. The functional port A only writes, so
+  // A_DOUT changes only on a BIST read of port A (a write with read enable
+  // included), and the capture is clocked on the edge after each one.
   logic [31:0] a_capture;
+  logic        a_read;
+  logic        a_capture_load;
+  logic        a_capture_clk;
+
+  assign a_read = bist_enable & a_bist_enable & a_bist_read;
 
   always_ff @(posedge clk) begin
+    a_capture_load <= a_read;
+  end
+
+  gad_clock_gate u_a_capture_gate (
+    .clk         (clk),
+    .enable      (a_capture_load),
+    .test_enable (scan_enable),
+    .gated_clk   (a_capture_clk)
+  );
+
+  always_ff @(posedge a_capture_clk) begin
     a_capture <= a_q;
   end
 

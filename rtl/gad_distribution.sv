@@ -6,6 +6,7 @@
 module gad_distribution (
   input  logic             clk_core,
   input  logic             rst_core_n,
+  input  logic             scan_enable,
 
   // From the projection
   input  logic             upd_valid,
@@ -36,10 +37,20 @@ module gad_distribution (
       end
     end
 
-    always_ff @(posedge clk_core) begin
-      if (select) begin
-        bank_upd_entry[bank] <= upd_entry;
-      end
+    logic entry_load;
+    logic entry_clk;
+
+    assign entry_load = select;
+
+    gad_clock_gate u_entry_gate (
+      .clk         (clk_core),
+      .enable      (entry_load),
+      .test_enable (scan_enable),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      bank_upd_entry[bank] <= upd_entry;
     end
   end
 

@@ -9,6 +9,7 @@ module gad_projection #(
   input  logic         clk_core,
   input  logic         rst_core_n,
   input  logic         mem_disable,
+  input  logic         scan_enable,
 
   // Ingress FIFO head
   input  logic         word_valid,
@@ -57,20 +58,21 @@ module gad_projection #(
   logic [7:0]  site_weight;
 
   gad_projection_sites u_sites (
-    .clk_core   (clk_core),
-    .rst_core_n (rst_core_n),
-    .cfg_write  (cfg_write),
-    .cfg_addr   (cfg_addr),
-    .cfg_data   (cfg_data),
-    .cfg_rdata  (cfg_rdata),
-    .lookup     (word_valid),
-    .site       (word_data[14:12]),
-    .origin_x   (site_origin_x),
-    .origin_y   (site_origin_y),
-    .scale      (site_scale),
-    .north      (site_north),
-    .mode       (site_mode),
-    .weight     (site_weight)
+    .clk_core    (clk_core),
+    .rst_core_n  (rst_core_n),
+    .scan_enable (scan_enable),
+    .cfg_write   (cfg_write),
+    .cfg_addr    (cfg_addr),
+    .cfg_data    (cfg_data),
+    .cfg_rdata   (cfg_rdata),
+    .lookup      (word_valid),
+    .site        (word_data[14:12]),
+    .origin_x    (site_origin_x),
+    .origin_y    (site_origin_y),
+    .scale       (site_scale),
+    .north       (site_north),
+    .mode        (site_mode),
+    .weight      (site_weight)
   );
 
   // ==========================================================================
@@ -167,6 +169,7 @@ module gad_projection #(
   gad_projection_header u_header (
     .clk_core     (clk_core),
     .rst_core_n   (rst_core_n),
+    .scan_enable  (scan_enable),
     .start        (header_start),
     .azimuth      (word_data[11:0]),
     .north        (site_north),
@@ -203,6 +206,7 @@ module gad_projection #(
   gad_projection_stepper u_stepper (
     .clk_core    (clk_core),
     .rst_core_n  (rst_core_n),
+    .scan_enable (scan_enable),
     .load        (sweep_word),
     .load_start  (sweep_start),
     .load_data   (word_data),
@@ -271,10 +275,25 @@ module gad_projection #(
   always_ff @(posedge clk_core) begin
     if (sine_request) begin
       sram_address <= sine_addr;
-      sram_data    <= sine_wdata;
     end else if (header_start) begin
       sram_address <= engine_address;
     end
+  end
+
+  logic sram_data_load;
+  logic sram_data_clk;
+
+  assign sram_data_load = sine_request;
+
+  gad_clock_gate u_sram_data_gate (
+    .clk         (clk_core),
+    .enable      (sram_data_load),
+    .test_enable (scan_enable),
+    .gated_clk   (sram_data_clk)
+  );
+
+  always_ff @(posedge sram_data_clk) begin
+    sram_data <= sine_wdata;
   end
 
   assign sine_rdata = sine_capture;
@@ -313,8 +332,27 @@ module gad_projection #(
     .bist_mask          ('1)
   );
 
-  // Captured at the macro pins with no logic in front
+  // Captured at the macro pins with no logic in front. q changes only on an
+  // edge that reads, from the functional or the BIST pins, so the capture is
+  // clocked on the edge after each read and holds exactly the macro's q.
+  logic sine_read;
+  logic sine_capture_load;
+  logic sine_capture_clk;
+
+  assign sine_read = bist_enable ? (bist_memory_enable & bist_read) : (memory_enable & !sram_write);
+
   always_ff @(posedge clk_core) begin
+    sine_capture_load <= sine_read;
+  end
+
+  gad_clock_gate u_sine_capture_gate (
+    .clk         (clk_core),
+    .enable      (sine_capture_load),
+    .test_enable (scan_enable),
+    .gated_clk   (sine_capture_clk)
+  );
+
+  always_ff @(posedge sine_capture_clk) begin
     sine_capture <= sram_q;
   end
 

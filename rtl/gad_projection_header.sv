@@ -6,6 +6,7 @@
 module gad_projection_header (
   input  logic               clk_core,
   input  logic               rst_core_n,
+  input  logic               scan_enable,
 
   // Header word 0 and the site it names
   input  logic               start,
@@ -53,7 +54,19 @@ module gad_projection_header (
   assign corrected    = {1'b0, azimuth[9:0]} + {1'b0, north[9:0]};
   assign sine_address = corrected[9:0];
 
-  always_ff @(posedge clk_core) begin
+  // One gate serves every header stage. Each register keeps its own load
+  // condition, so the gate only removes the idle cycles.
+  logic header_load;
+  logic header_clk;
+
+  gad_clock_gate u_header_gate (
+    .clk         (clk_core),
+    .enable      (header_load),
+    .test_enable (scan_enable),
+    .gated_clk   (header_clk)
+  );
+
+  always_ff @(posedge header_clk) begin
     if (start) begin
       azimuth_high <= azimuth[11:10];
       north_high   <= north[11:10];
@@ -79,6 +92,7 @@ module gad_projection_header (
   logic [15:0] start_range_q;
 
   assign advance_five = stage[5] & range_valid;
+  assign header_load  = start | range_load | stage[3] | stage[4] | stage[5] | stage[6];
 
   always_ff @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n) begin
@@ -101,7 +115,7 @@ module gad_projection_header (
     end
   end
 
-  always_ff @(posedge clk_core) begin
+  always_ff @(posedge header_clk) begin
     if (range_load) begin
       start_range_q <= start_range;
     end
@@ -174,27 +188,18 @@ module gad_projection_header (
   assign ceiling  = 17'((33'(product) + 33'h0ffff) >> 16);
   assign step     = negative ? -$signed(ceiling) : $signed({1'b0, product[31:16]});
 
-  always_ff @(posedge clk_core) begin
+  always_ff @(posedge header_clk) begin
     if (stage[3]) begin
       magnitude_y_q <= magnitude_y;
       negative_x    <= quadrant[1];
       negative_y    <= !(quadrant[1] ^ quadrant[0]);
     end
-  end
-
-  always_ff @(posedge clk_core) begin
-    if (stage[3] || stage[4]) begin
+    if (stage[3] | stage[4]) begin
       product <= position[31:0];
     end
-  end
-
-  always_ff @(posedge clk_core) begin
     if (stage[4]) begin
       step_x <= step;
     end
-  end
-
-  always_ff @(posedge clk_core) begin
     if (stage[5]) begin
       step_y <= step;
     end
@@ -204,13 +209,10 @@ module gad_projection_header (
   // Stages 5 and 6: start position
   // ==========================================================================
 
-  always_ff @(posedge clk_core) begin
+  always_ff @(posedge header_clk) begin
     if (advance_five) begin
       start_x <= position;
     end
-  end
-
-  always_ff @(posedge clk_core) begin
     if (stage[6]) begin
       start_y <= position;
     end

@@ -6,6 +6,7 @@
 module gad_projection_sites (
   input  logic        clk_core,
   input  logic        rst_core_n,
+  input  logic        scan_enable,
 
   // Register access
   input  logic        cfg_write,
@@ -53,12 +54,28 @@ module gad_projection_sites (
   // Table
   // ==========================================================================
 
+  // The table is clocked only by configuration writes that hit it. Every
+  // gated group with an asynchronous reset also takes a clock while its
+  // reset is low, because a reset held low from power-up has no falling
+  // edge and simulation then applies it only on a clock edge.
+  logic table_load;
+  logic table_clk;
+
+  assign table_load = (cfg_write & hit) | !rst_core_n;
+
+  gad_clock_gate u_table_gate (
+    .clk         (clk_core),
+    .enable      (table_load),
+    .test_enable (scan_enable),
+    .gated_clk   (table_clk)
+  );
+
   for (genvar index = 0; index < 8; index++) begin : g_site
     logic selected;
 
     assign selected = cfg_write & hit & (access_site == 3'(index));
 
-    always_ff @(posedge clk_core or negedge rst_core_n) begin
+    always_ff @(posedge table_clk or negedge rst_core_n) begin
       if (!rst_core_n) begin
         table_origin_x[index] <= '0;
         table_origin_y[index] <= '0;

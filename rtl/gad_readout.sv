@@ -9,6 +9,7 @@ module gad_readout #(
   input  logic        clk,
   input  logic        rst_n,
   input  logic        rst_por_n,
+  input  logic        scan_enable,
 
   // Registers
   input  logic        readout_enable,
@@ -69,6 +70,7 @@ module gad_readout #(
   gad_readout_address u_address (
     .clk            (clk),
     .rst_n          (rst_n),
+    .scan_enable    (scan_enable),
     .readout_enable (readout_enable),
     .hold           (hold),
     .space          (space),
@@ -86,6 +88,7 @@ module gad_readout #(
   gad_readout_gather u_gather (
     .clk         (clk),
     .rst_n       (rst_n),
+    .scan_enable (scan_enable),
     .ret_a_valid (ret_a_valid),
     .ret_a_data  (ret_a_data),
     .ret_b_valid (ret_b_valid),
@@ -109,6 +112,7 @@ module gad_readout #(
   ) u_fifo (
     .clk          (clk),
     .rst_n        (rst_n),
+    .scan_enable  (scan_enable),
     .reserve      (announce),
     .reserve_sof  (announce_sof),
     .reserve_half (announce_half),
@@ -129,19 +133,20 @@ module gad_readout #(
   );
 
   gad_readout_output u_output (
-    .clk        (clk),
-    .rst_n      (rst_n),
-    .launch     (launch),
-    .head_ready (head_ready),
-    .head_data  (head_data),
-    .head_sof   (head_sof),
-    .head_stale (head_stale),
-    .pop        (pop),
-    .rd_data    (rd_data),
-    .rd_valid   (rd_valid),
-    .rd_sof     (rd_sof),
-    .rd_stale   (rd_stale),
-    .rd_ready   (rd_ready)
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .scan_enable (scan_enable),
+    .launch      (launch),
+    .head_ready  (head_ready),
+    .head_data   (head_data),
+    .head_sof    (head_sof),
+    .head_stale  (head_stale),
+    .pop         (pop),
+    .rd_data     (rd_data),
+    .rd_valid    (rd_valid),
+    .rd_sof      (rd_sof),
+    .rd_stale    (rd_stale),
+    .rd_ready    (rd_ready)
   );
 
 endmodule

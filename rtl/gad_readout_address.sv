@@ -6,6 +6,7 @@
 module gad_readout_address (
   input  logic       clk,
   input  logic       rst_n,
+  input  logic       scan_enable,
   input  logic       readout_enable,
   input  logic       hold,
 
@@ -92,10 +93,29 @@ module gad_readout_address (
     end else begin
       rd_request  <= announce ? (8'd1 << bank) : 8'd0;
       age_request <= announce;
-      if (announce) begin
-        rd_address <= word;
-        age_word   <= {line[7:2], tile_x[5:2]};
-      end
+    end
+  end
+
+  logic address_load;
+  logic address_clk;
+
+  // The reset term clocks the group while a power-up reset is held
+  assign address_load = announce | !rst_n;
+
+  gad_clock_gate u_address_gate (
+    .clk         (clk),
+    .enable      (address_load),
+    .test_enable (scan_enable),
+    .gated_clk   (address_clk)
+  );
+
+  always_ff @(posedge address_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rd_address <= '0;
+      age_word   <= '0;
+    end else begin
+      rd_address <= word;
+      age_word   <= {line[7:2], tile_x[5:2]};
     end
   end
 

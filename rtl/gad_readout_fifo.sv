@@ -9,6 +9,7 @@ module gad_readout_fifo #(
 ) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_enable,
 
   // Reservation when a read is announced
   input  logic        reserve,
@@ -79,7 +80,7 @@ module gad_readout_fifo #(
     end
   end
 
-  // Tags at reservation, data and stale flag as they arrive
+  // Tags at reservation and stale flag as it arrives
   always_ff @(posedge clk) begin
     for (int i = 0; i < DEPTH; i++) begin
       if (reserve && (reserve_pointer == 3'(i))) begin
@@ -87,13 +88,32 @@ module gad_readout_fifo #(
         entry_half[i] <= reserve_half;
         entry_lane[i] <= reserve_lane;
       end
-      if (fill_valid && (fill_pointer == 3'(i))) begin
-        entry_data[i] <= entry_half[i] ? fill_data[63:32] : fill_data[31:0];
-      end
       if (judge_valid && (judge_pointer == 3'(i))) begin
         entry_stale[i] <= judge_stale;
       end
     end
+  end
+
+  // Data as it arrives, one register and one gate an entry
+  for (genvar index = 0; index < DEPTH; index++) begin : g_entry
+    logic [31:0] data;
+    logic        entry_data_load;
+    logic        entry_data_clk;
+
+    assign entry_data_load = fill_valid & (fill_pointer == 3'(index));
+
+    gad_clock_gate u_entry_data_gate (
+      .clk         (clk),
+      .enable      (entry_data_load),
+      .test_enable (scan_enable),
+      .gated_clk   (entry_data_clk)
+    );
+
+    always_ff @(posedge entry_data_clk) begin
+      data <= entry_half[index] ? fill_data[63:32] : fill_data[31:0];
+    end
+
+    assign entry_data[index] = data;
   end
 
   // Flags are cleared at pop, so an empty FIFO never shows an old entry

@@ -6,6 +6,7 @@
 module gad_readout_gather (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_enable,
   input  logic        ret_a_valid,
   input  logic [63:0] ret_a_data,
   input  logic        ret_b_valid,
@@ -31,8 +32,35 @@ module gad_readout_gather (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Each word loads only with its valid, and fill_data is used only with
+  // fill_valid, so the held word of the idle chain is never taken.
+  logic a_data_load;
+  logic b_data_load;
+  logic a_data_clk;
+  logic b_data_clk;
+
+  assign a_data_load = ret_a_valid;
+  assign b_data_load = ret_b_valid;
+
+  gad_clock_gate u_a_data_gate (
+    .clk         (clk),
+    .enable      (a_data_load),
+    .test_enable (scan_enable),
+    .gated_clk   (a_data_clk)
+  );
+
+  gad_clock_gate u_b_data_gate (
+    .clk         (clk),
+    .enable      (b_data_load),
+    .test_enable (scan_enable),
+    .gated_clk   (b_data_clk)
+  );
+
+  always_ff @(posedge a_data_clk) begin
     a_data <= ret_a_data;
+  end
+
+  always_ff @(posedge b_data_clk) begin
     b_data <= ret_b_data;
   end
 

@@ -6,6 +6,7 @@
 module gad_readout_output (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_enable,
   input  logic        launch,
 
   // Head entry of the output FIFO, two transfers
@@ -23,7 +24,8 @@ module gad_readout_output (
   input  logic        rd_ready
 );
 
-  // Every register here changes only on the core edge that raises rd_clk_o.
+  // Every register here changes only on the core edge that raises rd_clk_o,
+  // so all of them run from a clock gated by launch.
   // rd_ready_i is sampled on that edge and decides the transfer at the next
   // one, so the input has the whole rd_clk_o cycle.
   logic ready;
@@ -35,7 +37,20 @@ module gad_readout_output (
   assign load    = advance & head_ready;
   assign pop     = load & second;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic output_load;
+  logic output_clk;
+
+  // The reset term clocks the group while a power-up reset is held
+  assign output_load = launch | !rst_n;
+
+  gad_clock_gate u_output_gate (
+    .clk         (clk),
+    .enable      (output_load),
+    .test_enable (scan_enable),
+    .gated_clk   (output_clk)
+  );
+
+  always_ff @(posedge output_clk or negedge rst_n) begin
     if (!rst_n) begin
       ready    <= 1'b0;
       second   <= 1'b0;
@@ -44,9 +59,7 @@ module gad_readout_output (
       rd_sof   <= 1'b0;
       rd_stale <= 1'b0;
     end else begin
-      if (launch) begin
-        ready <= rd_ready;
-      end
+      ready <= rd_ready;
       if (advance) begin
         rd_valid <= head_ready;
       end

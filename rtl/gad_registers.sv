@@ -7,6 +7,7 @@ module gad_registers (
   input  logic        clk_core,
   input  logic        rst_core_n,
   input  logic        rst_por_n,
+  input  logic        scan_enable,
 
   // SPI requests and replies
   input  logic        req_toggle,
@@ -166,22 +167,45 @@ module gad_registers (
     end
   end
 
-  always_ff @(posedge clk_core or negedge rst_por_n) begin
+  // One gate serves the command, the reply and the settings. Each register
+  // keeps its own load condition, so the gate only removes the idle cycles.
+  // Its enable is assigned with the settings below.
+  logic register_load;
+  logic register_clk;
+
+  gad_clock_gate u_register_gate (
+    .clk         (clk_core),
+    .enable      (register_load),
+    .test_enable (scan_enable),
+    .gated_clk   (register_clk)
+  );
+
+  logic command_load;
+
+  assign command_load = (handler_state == HANDLER_IDLE) & request_new;
+
+  always_ff @(posedge register_clk or negedge rst_por_n) begin
     if (!rst_por_n) begin
-      handler_state   <= HANDLER_IDLE;
       request_seen    <= 1'b0;
       command_write   <= 1'b0;
       command_address <= '0;
       command_data    <= '0;
+    end else if (command_load) begin
+      request_seen    <= request_sync;
+      command_write   <= req_write;
+      command_address <= req_address;
+      command_data    <= req_data;
+    end
+  end
+
+  always_ff @(posedge clk_core or negedge rst_por_n) begin
+    if (!rst_por_n) begin
+      handler_state <= HANDLER_IDLE;
     end else begin
       case (handler_state)
         HANDLER_IDLE: begin
           if (request_new) begin
-            request_seen    <= request_sync;
-            command_write   <= req_write;
-            command_address <= req_address;
-            command_data    <= req_data;
-            handler_state   <= HANDLER_EXECUTE;
+            handler_state <= HANDLER_EXECUTE;
           end
         end
         HANDLER_EXECUTE: begin
@@ -203,7 +227,7 @@ module gad_registers (
   end
 
   // Reply and dropped-write flag
-  always_ff @(posedge clk_core or negedge rst_por_n) begin
+  always_ff @(posedge register_clk or negedge rst_por_n) begin
     if (!rst_por_n) begin
       rsp_toggle        <= 1'b0;
       rsp_data          <= '0;
@@ -263,8 +287,14 @@ module gad_registers (
 
   logic [1:0] control;
   logic [9:0] sine_address;
+  logic       settings_load;
 
-  always_ff @(posedge clk_core or negedge rst_core_n) begin
+  // The reset terms clock the group while a power-up reset is held
+  assign settings_load = write_control | write_age_tick | write_stale_limit |
+                         write_sine_addr | sine_done;
+  assign register_load = command_load | reply_now | settings_load | !rst_por_n | !rst_core_n;
+
+  always_ff @(posedge register_clk or negedge rst_core_n) begin
     if (!rst_core_n) begin
       control      <= '0;
       age_tick     <= AGE_TICK_RESET;

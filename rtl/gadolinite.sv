@@ -353,6 +353,7 @@ module gadolinite (
     .clk_core      (clk_core),
     .rst_core_n    (rst_core_n),
     .mem_disable   (mem_disable),
+    .scan_enable   (scan_en),
     .word_valid    (word_valid),
     .word_data     (word_data),
     .word_hdr      (word_hdr),
@@ -388,6 +389,7 @@ module gadolinite (
   gad_distribution u_distribution (
     .clk_core       (clk_core),
     .rst_core_n     (rst_core_n),
+    .scan_enable    (scan_en),
     .upd_valid      (upd_valid),
     .upd_bank       (upd_bank),
     .upd_entry      (upd_entry),
@@ -622,6 +624,7 @@ module gadolinite (
     .clk         (clk_core),
     .rst_n       (rst_core_n),
     .mem_disable (mem_disable),
+    .scan_enable (scan_en),
     .age_tick    (age_tick),
     .epoch       (epoch),
     .stamp_valid (stamp_valid),
@@ -649,6 +652,7 @@ module gadolinite (
     .clk            (clk_core),
     .rst_n          (rst_core_n),
     .rst_por_n      (rst_por_n),
+    .scan_enable    (scan_en),
     .readout_enable (readout_enable),
     .hold           (hold),
     .idle           (readout_idle),
@@ -712,6 +716,7 @@ module gadolinite (
     .clk_core          (clk_core),
     .rst_core_n        (rst_core_n),
     .rst_por_n         (rst_por_n),
+    .scan_enable       (scan_en),
     .req_toggle        (req_toggle),
     .req_write         (req_write),
     .req_address       (req_address),
@@ -753,12 +758,13 @@ module gadolinite (
   );
 
   gad_bist u_bist (
-    .clk_core   (clk_core),
-    .rst_core_n (rst_core_n),
-    .bist_start (bist_start),
-    .bist_busy  (bist_busy),
-    .bist_done  (bist_done),
-    .bist_bus   (bist_bus)
+    .clk_core    (clk_core),
+    .rst_core_n  (rst_core_n),
+    .scan_enable (scan_en),
+    .bist_start  (bist_start),
+    .bist_busy   (bist_busy),
+    .bist_done   (bist_done),
+    .bist_bus    (bist_bus)
   );
 
 endmodule
