@@ -206,7 +206,6 @@ module gad_projection #(
   gad_projection_stepper u_stepper (
     .clk_core    (clk_core),
     .rst_core_n  (rst_core_n),
-    .scan_enable (scan_enable),
     .load        (sweep_word),
     .load_start  (sweep_start),
     .load_data   (word_data),

@@ -6,7 +6,6 @@
 module gad_projection_stepper (
   input  logic               clk_core,
   input  logic               rst_core_n,
-  input  logic               scan_enable,
 
   // Data words and, with the first word of a sweep, its header result
   input  logic               load,
@@ -72,42 +71,20 @@ module gad_projection_stepper (
     end
   end
 
-  // The word, the sweep constants, the position and the sample share one
-  // gate. Each register keeps its own load condition, so the gate only
-  // removes the idle cycles.
-  logic sweep_load;
-  logic step_load;
-  logic step_clk;
-
-  assign sweep_load = load & load_start;
-  assign step_load  = load | advance;
-
-  gad_clock_gate u_step_gate (
-    .clk         (clk_core),
-    .enable      (step_load),
-    .test_enable (scan_enable),
-    .gated_clk   (step_clk)
-  );
-
-  always_ff @(posedge step_clk) begin
+  always_ff @(posedge clk_core) begin
     if (load) begin
       word <= load_data;
     end
   end
 
-  always_ff @(posedge step_clk) begin
-    if (sweep_load) begin
+  always_ff @(posedge clk_core) begin
+    if (load && load_start) begin
+      position_x   <= start_x;
+      position_y   <= start_y;
       sweep_step_x <= step_x;
       sweep_step_y <= step_y;
       sweep_mode   <= mode;
       sweep_weight <= weight;
-    end
-  end
-
-  always_ff @(posedge step_clk) begin
-    if (sweep_load) begin
-      position_x <= start_x;
-      position_y <= start_y;
     end else if (advance) begin
       position_x <= position_x + 36'(sweep_step_x);
       position_y <= position_y + 36'(sweep_step_y);
@@ -148,7 +125,7 @@ module gad_projection_stepper (
     end
   end
 
-  always_ff @(posedge step_clk) begin
+  always_ff @(posedge clk_core) begin
     if (advance) begin
       sample_x        <= cell_x;
       sample_y        <= cell_y;
@@ -189,6 +166,12 @@ module gad_projection_stepper (
     end
   end
 
+  always_ff @(posedge clk_core) begin
+    if (issue) begin
+      last_tile <= tile;
+    end
+  end
+
   always_ff @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n) begin
       upd_valid   <= 1'b0;
@@ -200,24 +183,13 @@ module gad_projection_stepper (
   end
 
   // Entry: word address {ty[5:1], tx[5:2], y[1]}, lane {y[0], x[1:0]},
-  // sample, mode, weight. Stamp tile and last tile load with it.
-  logic upd_entry_load;
-  logic upd_entry_clk;
-
-  assign upd_entry_load = issue;
-
-  gad_clock_gate u_upd_entry_gate (
-    .clk         (clk_core),
-    .enable      (upd_entry_load),
-    .test_enable (scan_enable),
-    .gated_clk   (upd_entry_clk)
-  );
-
-  always_ff @(posedge upd_entry_clk) begin
-    upd_bank   <= sample_bank;
-    upd_entry  <= {sample_y[7:3], sample_x[7:4], sample_y[1], sample_y[0], sample_x[1:0], sample_value, sample_mode, sample_weight};
-    stamp_tile <= tile;
-    last_tile  <= tile;
+  // sample, mode, weight
+  always_ff @(posedge clk_core) begin
+    if (issue) begin
+      upd_bank   <= sample_bank;
+      upd_entry  <= {sample_y[7:3], sample_x[7:4], sample_y[1], sample_y[0], sample_x[1:0], sample_value, sample_mode, sample_weight};
+      stamp_tile <= tile;
+    end
   end
 
 endmodule
