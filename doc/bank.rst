@@ -212,7 +212,10 @@ QUEUE_DEPTH    Flops   Combinational  Buffers  Logic cells
 At depth 8 the bank is about 770 cells above its planned 2,300. The merge takes
 about 940 cells, most of them in the 9 x 8 bit product, and the queue about
 750. The queue and history registers load through nine clock gates, which
-saves about 770 cells against enable multiplexers.
+saves about 770 cells against enable multiplexers. Three more gates serve the
+capture, the D, M and W stages and the return data, so that twelve gates
+clock 612 of the bank's registers (the clocking notes, section Clock
+gating).
 
 On the synthesized netlist at the slow corner, with ideal clocks and no wires,
 the merge stage reaches the W registers 6.0 ns after the clock edge, against

@@ -378,6 +378,12 @@ following parts, from the pad.
 Every ungated register is 12 buffers and inverters from the port. A gated branch enters
 the tree as high as it is deep, so that it stays level with the rest. Its
 gate drives one buffer beside it, and gate and buffer count as two stages.
+A gate of more than 64 registers is cloned on the same enable, test enable
+and clock, one clone for each group of at most 64 registers, placed among
+them, so that every gated branch enters at most three stages above the
+registers. A leaf box with more than eight local roots hangs them under
+several buffers side by side at its centre, all of them children of the
+parent node, so that their branches keep the depth of the others.
 Driving its branch itself, the ``sg13g2_slgcp_1`` of a history register
 file took 0.79 ns with a slew of 0.86 ns. Each memory has a buffer beside
 its clock pins that enters the tree two stages above the registers, which
@@ -408,3 +414,136 @@ branch buffers across macro rows, so the flow also gave far sinks repeaters
 of their own. In r20 the clk_core registers sat 12 to 18 levels from the
 port, on 2,191 tree buffers and 558 dummy loads, with an arrival spread of
 0.619 ns at the slow corner, and the hold repair put in 994 delay cells.
+
+8 Clock gating
+==============
+
+8.1 Gated groups
+----------------
+
+Every clk_core register group of 16 or more registers that takes a new value
+in fewer than half of the cycles of the workload's full-rate window is
+clocked through a ``gad_clock_gate`` (``sg13g2_slgcp_1``). The reason is the
+breakdown of the ungated registers in the clock gating report of run r22,
+where 5,434 ungated registers took 23.23 mW of the chip's 74.88 mW. The
+enable of a gate is the existing load condition of its group, so no function
+changes. Stages that copy into each other, or that load from the same decode,
+share one gate whose enable is the OR of their load conditions, and each
+register keeps its own condition inside. The test enable of every gate is
+the core scan enable, so every register is clocked in shift. A group with an
+asynchronous reset also opens its gate while that reset is low. The reset
+needs no clock on silicon, but in the bench a reset held from time 0 has no
+edge and acts only at a clock edge.
+
+A memory capture loads from its macro in every cycle. Its gate is enabled by
+a registered copy of every read of the macro, from the functional, readout,
+SPI and BIST pins alike, because the macro changes its output only on an
+edge that reads and holds it through writes and while disabled. The capture
+therefore holds the word that the macro output holds, for every reader. A
+pass-through register is gated by the valid of the word that it passes.
+
+The gates are listed in the following table. Registers are counted in the
+synthesized netlist, for one bank where the unit is ``u_bank*``. The duty is
+the planned enable duty, the share of cycles of the window in which the
+enable is high on the RTL bench (``make clock-gate-plan``, bank means). The
+saving is estimated from run r22's figures of 4.28 uW for an ungated
+register and 0.31 uW for a gated one, as 3.97 uW a register times the share
+of cycles that the gate removes, for all instances together.
+
+=================================================  =========  ================================================  ========  ===========
+Gate                                               Registers  Enable                                            Duty (%)  Saving (mW)
+=================================================  =========  ================================================  ========  ===========
+``u_bank*.u_capture_gate``                         64         registered read of the macro, functional or BIST      7.20        1.886
+``u_bank*.u_pipe_gate``                            176        queue head valid, D valid or M valid                 19.33        4.509
+``u_bank*.u_return_gate``                          64         return input valid or own readout word                7.81        1.874
+``u_bank*.u_history_gate``                         148        W valid (before this change)                         11.11            -
+``u_bank*.u_queue.g_entry[*].u_clock_gate``        30         push into the entry (before this change)              1.39            -
+``u_distribution.g_bank[*].u_entry_gate``          30         update valid for the bank                            11.10        0.847
+``u_projection.u_sites.u_table_gate``              552        configuration write to the site table                 0.00        2.191
+``u_projection.u_header.u_header_gate``            230        header start, range load or stages 3 to 6             6.69        0.852
+``u_projection.u_sram_data_gate``                  32         sine table write request                              0.00        0.127
+``u_projection.u_sine_capture_gate``               32         registered read of the sine table                     1.13        0.126
+``u_age_plane.u_queue_word_gate``                  20         age request                                          25.00        0.060
+``u_age_plane.u_read_capture_gate``                32         registered read of port B                            50.00        0.064
+``u_age_plane.u_bist_collar.u_bus_gate``           16         BIST enable on the bus or in its register             0.00        0.064
+``u_age_plane.u_bist_collar.u_a_capture_gate``     32         registered BIST read of port A                        0.00        0.127
+``u_readout.u_address.u_address_gate``             11         announcement                                         25.00        0.033
+``u_readout.u_gather.u_a_data_gate``               64         return chain A valid                                 12.56        0.222
+``u_readout.u_gather.u_b_data_gate``               64         return chain B valid                                 12.44        0.222
+``u_readout.u_fifo.g_entry[*].u_entry_data_gate``  32         fill valid at the fill pointer                        5.00        0.603
+``u_readout.u_output.u_output_gate``               21         core edge that raises ``rd_clk_o``                   50.00        0.042
+``u_registers.u_register_gate``                    120        command, reply or settings load                       0.00        0.476
+``u_bist.u_sequencer_gate``                        38         BIST start, busy or done                              0.00        0.151
+=================================================  =========  ================================================  ========  ===========
+
+The estimate adds up to 14.4 mW of the 37.12 mW that the clk_core network
+and registers took in run r22, before any change of the tree. The readout
+output stage and the age plane read capture load in exactly half of the
+cycles, and are gated because the readout output loads only on the core
+edge that raises ``rd_clk_o``.
+
+8.2 Readers while a gate is closed
+----------------------------------
+
+Each group is read in cycles in which its gate is closed. The following
+table names those readers and the bench runs that exercise them, on the RTL
+and on both netlists.
+
+==============================  ================================================================  ==========================================
+Group                           Reader while closed                                               Bench runs
+==============================  ================================================================  ==========================================
+bank capture                    merge in M, return chain, collar compare                          ``workload``, ``forwarding``,
+                                                                                                  ``readout_ready``, ``bist``
+bank D, M and W                 forward and source compares (qualified by the valids), SRAM       ``workload``, ``forwarding``, ``rate``
+                                data pins on idle cycles
+bank return data                next bank's return input, gather (stored only when valid)         ``readout_ready``, ``workload``
+distribution entries            bank queue push (only with the valid)                             ``workload``, ``forwarding``
+site table                      header lookup, SPI read-back                                      ``registers``, ``workload``
+projection header               multiplier, step rounding, stepper load                           ``workload``
+sine table data and capture     sine table write, header, SPI read-back, BIST compare             ``registers``, ``workload``, ``bist``
+age plane queue and capture     port B address, stale judge, scrubber, BIST compare               ``age``, ``workload``, ``bist``
+two-port collar                 macro BIST pins, compare                                          ``bist``
+readout address, gather, FIFO   banks, age plane request, FIFO write and read, output stage       ``readout_ready``, ``workload``, ``framing``
+readout output                  pads ``rd_*_o``                                                   ``readout_ready``, ``workload``
+register file                   decode, table strobes, SPI reply, datapath settings               ``registers``, ``resets``, ``age``
+BIST controller                 collars, register file                                            ``bist``, ``resets``
+==============================  ================================================================  ==========================================
+
+A readout with the input disabled is not run by the bench. The bank's return
+data reads the capture only after the reserved read of its slot, so the word
+does not depend on updates in flight.
+
+8.3 Groups left on the free clock
+---------------------------------
+
+The clk_core groups of 16 or more registers that stay ungated are listed in
+the following table with their reasons.
+
+======================================  =========  =============================================================
+Group                                   Registers  Reason
+======================================  =========  =============================================================
+spare flip-flops                        451        a metal ECO must find a balanced clock at each spare, which a
+                                                   gate tied low would not give
+projection stepper                      169        loads in 93.1% of the cycles (word, sweep, position, sample)
+                                                   and 88.9% (update entry) of the window
+bank announce addresses                 70         the same in all eight banks, so synthesis keeps one copy,
+                                                   which a gate in each bank would split into eight
+bank BIST collars                       22         the bus registers are shared by all collars in the same way
+age plane epoch counter                 24         counts in every cycle
+======================================  =========  =============================================================
+
+The groups on clk_video (ingress capture and FIFO storage) and clk_spi (SPI
+shift and request registers) are not gated, because the power targets are
+those of clk_core.
+
+8.4 Checks
+----------
+
+Each gate's passed share in the window, the density of its gated clock over
+that of ``clk_i``, is judged by ``make clock-gating`` against its planned duty
+within 3 points plus 10% of the plan. A gate tied open passes 100% of the
+edges and breaks that margin for every plan below 88%, and no gate is
+planned above 50%. ``make test-own-checks`` shows the check failing on a copy
+of the activity with one enable tied high. A second BIST after one reset,
+with a stuck cell only in the second, is run on the final netlist by ``make
+check-bist-netlist`` and must report that memory's fail bit.

@@ -70,3 +70,31 @@ SR-5    serious   A clear leaves old words in the forwarding history, races   Cl
 SR-6    minor     The scrubber zeroes a stamp that the projection renewed     A pending scrub write is cancelled when the projection      bench ``age``
                   between the scrub read and its write.                       writes that stamp in between.
 ======  ========  ==========================================================  ==========================================================  ==========================================
+
+3 Review of the clock gating plan
+=================================
+
+The plan to gate the idle clk_core register groups was read once against the
+specification, the bank, control and clocking notes and the RTL. Its findings
+are listed in the following table, with the check or run that covers each.
+
+======  ========  ==========================================================  ==========================================================  ==========================================
+Id      Severity  Failing case                                                Fix                                                         Cover
+======  ========  ==========================================================  ==========================================================  ==========================================
+CG-01   serious   A capture register gated on an update in flight keeps a     Each memory capture is gated by a registered copy of its    bench ``readout_ready``, ``workload``,
+                  stale word for the readout, the SPI read-back and the       memory's read from every source (functional, readout,       ``registers``, ``age``, ``bist`` on the
+                  BIST compare.                                               SPI, BIST); the return data by the valid that it passes.    RTL and both netlists; make
+                                                                                                                                          check-bist-netlist (a stuck cell in one
+                                                                                                                                          memory of each kind)
+CG-02   serious   An enable of BIST running misses the done pulse and the     Each enable covers every cycle in which its group takes a   make check-bist-netlist, item
+                  collar's delayed enable, so a second BIST reports the       new value: start, busy or done in the BIST controller; the  bist_two_runs (two BISTs after one reset,
+                  first result and the block hangs the clear.                 bank collars stay on the free clock.                        stuck cell in the second only)
+CG-03   serious   A gate left open or an enable widened passes every          The clock gating report judges each gate's passed share     make clock-gating; make test-own-checks
+                  function check and shows only in the total power.           against its planned enable duty (make clock-gate-plan)      (case with one enable tied high)
+                                                                              within 3 points plus 10% of the plan.
+CG-04   minor     A spare flip-flop behind a gate tied low has no clock for   The spare flip-flops stay ungated on the tree.              make clock-gating (spare flops row of the
+                  a metal ECO.                                                                                                            ungated registers)
+CG-05   minor     Copies between registers under different gates cost hold    Adjacent stages share a gate (bank D, M and W; projection   make hold-pairs on the placed trial and
+                  cells.                                                      header; register file); the tree clones a gate of more      the closure run (at most 300 hold cells)
+                                                                              than 64 registers beside its loads.
+======  ========  ==========================================================  ==========================================================  ==========================================
