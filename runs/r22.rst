@@ -34,13 +34,13 @@ The flow's slack at each stage is given in the following table, in ns at
 the slow corner for setup and at the fast corner for hold, from the flow's
 logs and ``5_eco.rpt``.
 
-=============================  ==================  ==================
-Stage                          r21                 r22
-=============================  ==================  ==================
-global route, after repair     -0.338              -0.414
-routed, extracted              +0.522, hold -0.111 +0.483, hold -0.104
-after the ECO stage            +0.514, hold +0.017 +0.483, hold +0.022
-=============================  ==================  ==================
+=============================  ===================  ===================
+Stage                          r21                  r22
+=============================  ===================  ===================
+global route, after repair     -0.338               -0.414
+routed, extracted              +0.522, hold -0.111  +0.483, hold -0.104
+after the ECO stage            +0.514, hold +0.017  +0.483, hold +0.022
+=============================  ===================  ===================
 
 The hold repair after the tree added 85 delay cells and the cross-domain
 step 26. On the routed database the fast corner read -0.104 ns of hold on
