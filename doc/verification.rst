@@ -360,6 +360,14 @@ one short of an overflow. The pause rule of the interface specification
 ``clk_i`` to the video period for this segment. The RTL then holds at most 12
 words, and the mutant drops 36.
 
+The extra bench ``gad_idle_tb`` of the sign-off configuration streams one sweep
+whose samples all fall outside the mosaic and requires STATUS.idle to read 0
+over SPI until the sweep has passed, because the projection holds a word in
+every cycle although no update is queued and every credit is home. It exists
+to catch a projection that reports idle on its credits alone, which no run of
+``gadolinite_tb`` reaches, and the sign-off command counts it for coverage and
+mutants but not at a release.
+
 The survivors left are given in the following table with the reason no
 present test reaches them.
 
