@@ -36,3 +36,5 @@ t22,2026-12-25,67cab88,signoff-only,0.520,0.000,-0.064,0,,,"clock tree cut at ma
 t22c,2026-12-25,67cab88,signoff-only,0.483,0.000,-0.041,0,,,"t22 with chains starting nearer their input pads: spread 0.515 ns; signoff --only: clocks pass, hold -0.041 ns at the head of chain 0; this is the flow of 67cab88"
 t22d,2026-12-25,3f8fa65,signoff-only,0.483,0.000,0.022,0,,,"ECO stage in rounds with delay cells beside the pins of true misses that the resizer left, on t22c's routed database: 9 hold cells, hold +0.022 ns; signoff --only: parasitics, electrical, slack and clocks pass"
 r22,2026-12-25,3f8fa65,signoff,0.483,0.000,0.022,0,0,1060497,"make signoff SIGNOFF_ARGS=--record from a clean clone: SIGNOFF OPEN, 27 checks pass, open only the tool: routing row; port skew 1.022 ns (r21 failed at 1.243), hold +0.022 ns after one ECO round with delay cells beside four pins; power 74.88 mW (clock network 13.58 mW), drop 0.62/0.63%, current density 43.2%; spread 0.515 ns missed, other tree targets met; 121 hold cells; release 1.2 on this build: --release reads SIGNOFF FAIL on the tool: routing row alone, 28 passed"
+t23,2026-12-25,d9664c2,global-route,,,,,,,"first clock gated RTL, 202 gates: tree stopped on a leaf box with 14 local roots (FLW-0907), then 10 with clones; built with box splitting: 1700 tree buffers, 165 hold cells after the tree, 556 more flip-flops (announce addresses and collar bus registers split per bank); stopped in global routing"
+t24,2026-12-25,bc34169,global-route,-0.310,-2.500,0.038,0,,,"123 gates (45 clones), 7200 registers behind gates; 1556 tree buffers, arrivals 2.549 to 3.000 ns after the tree, 45 hold cells after the tree; stopped in detailed routing when r23 started"
