@@ -240,6 +240,12 @@ clear           1.45 ms     151,989      1.0 s
 The age run is the longest because the epoch must pass its wrap with
 AGE_TICK at its minimum of 4096 core cycles.
 
+With the clock gates of the clocking notes, section 8, the eleven runs took
+51 s together in the sign-off bench check of commit ``bc34169`` (six runs at
+a time). Each gated clock adds a clock domain to the simulation, and the
+sign-off command notes that runs over 40 s in all slow its gate-level and
+mutant checks.
+
 4 Results on the RTL
 ====================
 
@@ -461,6 +467,18 @@ The following are not verified by the bench at present.
   the fixed draw survive (section 6). Two of them need a fault forced inside
   an SRAM model, which the sign-off design check refuses in a bench, and one
   changes no output.
+* With the clock gates of the clocking notes, section 8, the draw took a
+  projection idle mutant that no run of ``gadolinite_tb`` catches. The extra
+  bench ``gad_idle_tb`` catches it, so the bar over all modules is met at 26
+  of 30, but a release counts the locked bench alone and reads 25 of 30, below
+  the bar (sign-off mutants check of commit 28f8127, with and without the
+  extra bench).
+* A readout with the input disabled is not run, so a capture gated on the
+  updates in flight alone would pass the bench. The gates of the captures
+  use the registered reads of their memories instead.
+* The second of two BISTs after one reset, with a stuck cell in the second
+  only, is run on the final netlist by the own BIST check and not by the
+  bench.
 * The bench enters test mode only with ``scan_en_i`` low. Scan shift is
   verified only by the own scan simulation.
 * The bench samples ``spi_miso_o`` 1 ns before each rising edge of
