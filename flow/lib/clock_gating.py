@@ -395,7 +395,11 @@ def group_of(gate):
     history = HISTORY_GATE.match(gate)
     if history:
         return (int(history.group(1)[6:]), 1, history.group(1)), f"{history.group(1)} history"
-    return (1 << 30, 2, gate), gate
+    # Other gates of the banks, the distribution and the readout FIFO are folded by index.
+    label = re.sub(r"\.u_cell$", "", gate)
+    label = re.sub(r"^u_bank\d+", "u_bank*", label)
+    label = re.sub(r"\[\d+\]", "[*]", label)
+    return (1 << 30, 2, label), label
 
 
 def register_group(tree, name):
@@ -678,8 +682,8 @@ def document(args, tree, activity, power, window, plan):
         "The groups of gates are given in the following table. The enable duty is the share of "
         "time that the GATE pin of a gate is high. The passed share is the transition density of "
         f"its GCLK over that of {CLOCK_PORT}, the share of cycles that reach the registers. A row of "
-        "queue entries gives the mean of the bank's gates, whose enable duties differ by at "
-        f"most {100 * spread:.3f} points.",
+        "queue entries, or a row whose name holds a *, gives the mean of its gates, whose enable "
+        f"duties differ by at most {100 * spread:.3f} points.",
         "The branch column holds the power of the gates and of the buffers and balancing loads "
         "below them. The feed column holds the delay buffers that drive one gate alone; they run "
         "at the full clock rate.",
