@@ -477,7 +477,9 @@ Gate                                               Registers  Enable            
 =================================================  =========  ================================================  ========  ===========
 
 The estimate adds up to 14.4 mW of the 37.12 mW that the clk_core network
-and registers took in run r22, before any change of the tree. The readout
+and registers took in run r22, before any change of the tree. Run r23
+measured them at 18.11 mW, 19.01 mW less, because the leaf buffers of the
+gated registers now run behind their gates as well (``runs/power_r23.rst``). The readout
 output stage and the age plane read capture load in exactly half of the
 cycles, and are gated because the readout output loads only on the core
 edge that raises ``rd_clk_o``.
