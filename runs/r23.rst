@@ -138,7 +138,26 @@ registers of bank 4 behind their gate (2.839 ns).
 5 Release 1.3
 =============
 
-RELEASE_TEXT
+``signoff run signoff/gadolinite.toml --release -j 8 --out
+build/signoff/release`` ran on r23's build after ``make signoff`` had
+ended, from 14:00 to 14:47, and ended::
+
+    FAIL  routing      5 of 6 items passed, 901 s
+    PASS  drc          3 of 3 items passed, 1882 s
+            note: the kit's extra rules were not run: this is a release of over 10,000 cells
+    FAIL  mutants      1 of 2 items passed, 2522 s
+            fail all: 83.333 % (at least 85), 25 of 30 caught (1 others proved equivalent)
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF FAIL gadolinite (not signed off): 27 passed; failed: mutants, routing; not applicable: lock, frozen, rebuilt, levels, faults
+
+``--release`` counts the pending ``tool:`` row of the routing check as a
+failure, and counts the locked bench alone for the mutant bar, which then
+reads 25 of 30: the projection idle mutant that the draw took with the
+clock gates is caught only by the extra bench. Every other check passed,
+and the record check found r23's figures as its ``--record`` had written
+them. The drc check of the release left out the kit's extra rules, which
+the sign-off command of section 3 ran clean. Release 1.3 is commit
+28f8127, built by r23, and is not signed off.
 
 6 Not done
 ==========

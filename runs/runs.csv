@@ -38,4 +38,4 @@ t22d,2026-12-25,3f8fa65,signoff-only,0.483,0.000,0.022,0,,,"ECO stage in rounds 
 r22,2026-12-25,3f8fa65,signoff,0.483,0.000,0.022,0,0,1060497,"make signoff SIGNOFF_ARGS=--record from a clean clone: SIGNOFF OPEN, 27 checks pass, open only the tool: routing row; port skew 1.022 ns (r21 failed at 1.243), hold +0.022 ns after one ECO round with delay cells beside four pins; power 74.88 mW (clock network 13.58 mW), drop 0.62/0.63%, current density 43.2%; spread 0.515 ns missed, other tree targets met; 121 hold cells; release 1.2 on this build: --release reads SIGNOFF FAIL on the tool: routing row alone, 28 passed"
 t23,2026-12-25,d9664c2,global-route,,,,,,,"first clock gated RTL, 202 gates: tree stopped on a leaf box with 14 local roots (FLW-0907), then 10 with clones; built with box splitting: 1700 tree buffers, 165 hold cells after the tree, 556 more flip-flops (announce addresses and collar bus registers split per bank); stopped in global routing"
 t24,2026-12-25,bc34169,global-route,-0.310,-2.500,0.038,0,,,"123 gates (45 clones), 7200 registers behind gates; 1556 tree buffers, arrivals 2.549 to 3.000 ns after the tree, 45 hold cells after the tree; stopped in detailed routing when r23 started"
-r23,2026-12-25,28f8127,signoff,0.413,0.000,0.023,0,0,1062148,"make signoff SIGNOFF_ARGS=--record from a clean clone: SIGNOFF OPEN, 27 checks pass, open only the tool: routing row; 123 clock gates (168 with clones), 84.1% of clk_core registers gated, clk_core network and registers 18.11 mW (r22 37.12), power 55.90 mW, drop 0.46/0.43%, current density 30.2%; 71 hold cells, no chain head delay cell; spread 0.524 ns and 1556 tree buffers missed; mutants 26 of 30 with the extra bench (25 of 30 at a release)"
+r23,2026-12-25,28f8127,signoff,0.413,0.000,0.023,0,0,1062148,"make signoff SIGNOFF_ARGS=--record from a clean clone: SIGNOFF OPEN, 27 checks pass, open only the tool: routing row; 123 clock gates (168 with clones), 84.1% of clk_core registers gated, clk_core network and registers 18.11 mW (r22 37.12), power 55.90 mW, drop 0.46/0.43%, current density 30.2%; 71 hold cells, no chain head delay cell; spread 0.524 ns and 1556 tree buffers missed; mutants 26 of 30 with the extra bench (25 of 30 at a release); release 1.3 on this build: --release reads SIGNOFF FAIL on routing (tool: row) and mutants, 27 passed, record 20 of 20"
