@@ -35,14 +35,13 @@ module gad_bist_collar_2p (
 
   // The controller drives every bus bit low while the enable bit is low, so
   // the bus register is clocked only while the incoming or the registered
-  // enable is high. The second term loads the idle bus after the last access,
-  // and the reset term clocks the register while a power-up reset is held.
+  // enable is high. The second term loads the idle bus after the last access.
   logic [16:0] bus;
   logic        enable_delayed;
   logic        bus_load;
   logic        bus_clk;
 
-  assign bus_load = bist_bus[0] | bus[0] | !rst_n;
+  assign bus_load = bist_bus[0] | bus[0];
 
   gad_clock_gate u_bus_gate (
     .clk         (clk),

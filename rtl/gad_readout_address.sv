@@ -87,9 +87,7 @@ module gad_readout_address (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       rd_request  <= '0;
-      rd_address  <= '0;
       age_request <= 1'b0;
-      age_word    <= '0;
     end else begin
       rd_request  <= announce ? (8'd1 << bank) : 8'd0;
       age_request <= announce;
@@ -99,8 +97,7 @@ module gad_readout_address (
   logic address_load;
   logic address_clk;
 
-  // The reset term clocks the group while a power-up reset is held
-  assign address_load = announce | !rst_n;
+  assign address_load = announce;
 
   gad_clock_gate u_address_gate (
     .clk         (clk),

@@ -40,8 +40,7 @@ module gad_readout_output (
   logic output_load;
   logic output_clk;
 
-  // The reset term clocks the group while a power-up reset is held
-  assign output_load = launch | !rst_n;
+  assign output_load = launch;
 
   gad_clock_gate u_output_gate (
     .clk         (clk),

@@ -1706,10 +1706,13 @@ module gadolinite_tb;
       end
     join_none
 
-    // Power-on reset. rst_n_i falls at 1 ns so that the edge triggers every
-    // asynchronous reset, also of flip-flops whose clock does not run yet
-    // (SPI), whatever state the simulator starts them in.
-    #1.0;
+    // Power-on reset. rst_n_i stays high for 300 ns with the clocks running,
+    // so that every reset synchronizer has risen, and then falls. The edge
+    // then reaches every internal reset, because a register behind a closed
+    // clock gate takes its asynchronous reset in simulation only on an edge,
+    // whereas on silicon the low level alone holds it. The SPI flops take
+    // rst_n_i itself, whose clock does not run yet.
+    #300.0;
     rst_n_i = 1'b0;
     #199.0;
     if (vid_pause_o !== 1'b1) fail($sformatf("vid_pause_o is %b in reset", vid_pause_o));
