@@ -225,9 +225,14 @@ module gadolinite_tb;
     if (check_outputs && $isunknown(vid_pause_o)) fail("vid_pause_o is unknown");
   end
 
-  always @(vid_clk_i) begin
-    #0.5;
-    if (check_outputs && vid_clk_o !== vid_clk_i)
+  // vid_clk_o is compared on falling core edges, skipping those within
+  // 0.1 ns of an edge of vid_clk_i, where the two race. A core period under
+  // 9.8 ns leaves at least one comparison in every half period of vid_clk_i,
+  // without a time step of its own.
+  always @(negedge clk_i) begin
+    realtime since_edge;
+    since_edge = $realtime - VIDEO_PHASE - 10.0 * $floor(($realtime - VIDEO_PHASE) / 10.0);
+    if (check_outputs && since_edge > 0.1 && since_edge < 9.9 && vid_clk_o !== vid_clk_i)
       fail($sformatf("vid_clk_o is %b while vid_clk_i is %b", vid_clk_o, vid_clk_i));
   end
 
