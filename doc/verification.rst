@@ -1,6 +1,6 @@
 .. ============================================================================
 .. verification.rst
-.. Verification plan: bench, reference model, protocol models
+.. Verification plan: bench, reference model, protocol models, lint
 .. ============================================================================
 
 ================================
@@ -458,7 +458,108 @@ cases, and it takes about 6 s with its build. It is a CI step
 (``make check-merge test-check-merge``). The failing case removes the rounding
 row from a copy of the RTL, which gives 8,224,768 mismatches.
 
-8 Not verified yet
+8 RTL lint
+==========
+
+Verilator's lint (``verilator --lint-only -Wall``) reads every file in
+``rtl/`` with ``gadolinite`` as top, together with the kit's Verilog models of
+the standard cells, pad cells and SRAM macros, which are read in place under
+``$PDK_ROOT``. Modules without a timescale get 1 ns / 1 ps. The kit's pad
+models declare the pad pin inout, which Verilator refuses as an error
+(ASSIGNIN) on the input port of ``gad_pad_in``, so ASSIGNIN is lowered to a
+warning and counted with the others. The lint takes about 1 s and is a CI step
+(``make lint test-own-rtl_lint``).
+
+The warnings in the following table mark a fault. Each of them fails the
+target wherever it falls outside the kit's models.
+
+============  ==============================================================
+Warning       Fault
+============  ==============================================================
+MULTIDRIVEN   variable written by more than one process
+LATCH         latch inferred in an ``always_comb`` block
+NOLATCH       ``always_latch`` block without a latch
+COMBDLY       non-blocking assignment in combinational logic
+BLKSEQ        blocking assignment in a clocked block
+WIDTHTRUNC    assignment or port connection that drops upper bits
+UNDRIVEN      signal with no driver
+IMPLICIT      net declared implicitly by a misspelled name
+SELRANGE      select outside the declared range
+UNOPTFLAT     combinational loop
+============  ==============================================================
+
+Verilator reports MULTIDRIVEN for a whole array when one statement in a
+generate loop writes a different element in each iteration, each through its
+own clock gate. When both driving blocks it names are that one statement, the
+warning is counted like the others instead. Note that Verilator does not
+report two ``always_ff`` blocks on the same clock that write one variable.
+
+Every other warning is counted by kind and file, and the target fails when a
+count differs from the following tables, when a warning falls outside them,
+and on any line of Verilator's output that it cannot read. The warnings of the
+RTL are listed in the following table.
+
+============  ========================  =====  ===============================================
+Warning       File                      Count  Reason
+============  ========================  =====  ===============================================
+MULTIDRIVEN   gad_bank_queue.sv         1      ``entries``, one gated clock for each entry
+MULTIDRIVEN   gad_distribution.sv       1      ``bank_upd_entry``, one gated clock for each
+                                               bank
+ASSIGNIN      gad_pad_in.sv             1      input port on the inout pad pin of the kit's
+                                               input pad cell
+PINMISSING    gad_pad_in.sv             4      supply pins of the pad cell, joined by the pad
+                                               ring
+PINMISSING    gad_pad_out.sv            4      supply pins of the pad cell, joined by the pad
+                                               ring
+PINMISSING    gad_pad_supply.sv         16     supply pins of the pad cells, joined by the pad
+                                               ring
+SYNCASYNCNET  gadolinite.sv             1      ``rst_core_n`` is also sampled by the register
+                                               file, to answer SPI requests during a core
+                                               reset
+UNUSEDSIGNAL  gadolinite.sv             1      ``scan_in``, connected when the flow stitches
+                                               the scan chains
+UNUSEDSIGNAL  gad_bank_merge.sv         1      ``total[7:0]``, the fraction below the rounded
+                                               blend
+UNUSEDSIGNAL  gad_bist_collar.sv        1      ``bus[16]``, the port B select of the two-port
+                                               collar
+UNUSEDSIGNAL  gad_projection_sites.sv   1      ``cfg_data[31:24]``, above every field of the
+                                               site tables
+============  ========================  =====  ===============================================
+
+The warnings of the kit's models are listed in the following table. The
+models are read as they are, so their warnings are counted and never fail as
+faults.
+
+============  ================================================  =====  ===============================
+Warning       File                                              Count  Reason
+============  ================================================  =====  ===============================
+SPECIFYIGN    sg13g2_stdcell.v                                  74     specify blocks, not modelled
+SPECIFYIGN    sg13g2_io.v                                       11     specify blocks, not modelled
+SPECIFYIGN    RM_IHPSG13_1P_1024x32_c2_bm_bist.v                1      specify blocks, not modelled
+SPECIFYIGN    RM_IHPSG13_1P_1024x64_c2_bm_bist.v                1      specify blocks, not modelled
+SPECIFYIGN    RM_IHPSG13_2P_1024x32_c2_bm_bist.v                1      specify blocks, not modelled
+UNDRIVEN      sg13g2_stdcell.v                                  1      timing check notifier
+BLKSEQ        sg13g2_udp.v                                      1      user-defined primitive
+BLKSEQ        RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v     2      behavioural memory array
+EOFNEWLINE    RM_IHPSG13_1P_1024x32_c2_bm_bist.v                1      file format of the kit
+EOFNEWLINE    RM_IHPSG13_2P_1024x32_c2_bm_bist.v                1      file format of the kit
+UNUSEDSIGNAL  RM_IHPSG13_1P_1024x32_c2_bm_bist.v                5      timing check notifier and flags
+UNUSEDSIGNAL  RM_IHPSG13_1P_1024x64_c2_bm_bist.v                5      timing check notifier and flags
+UNUSEDSIGNAL  RM_IHPSG13_2P_1024x32_c2_bm_bist.v                9      timing check notifier and flags
+UNUSEDSIGNAL  RM_IHPSG13_1P_core_behavioral_bm_bist.v           1      delayed address, not modelled
+UNUSEDSIGNAL  RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v     4      delayed addresses and times
+UNUSEDPARAM   RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v     3      fault injection parameters
+WIDTHTRUNC    RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v     1      zero default of a parameter
+============  ================================================  =====  ===============================
+
+The counts were taken with Verilator 5.046 on the RTL of commit 5993e4d. On
+that RTL the target fails on ``rd_address`` and ``age_word`` in
+``gad_readout_address``, which the reset branch of its announcement registers
+writes as well as its gated address registers. The failing case plants a
+second writer of the phase register in a copy of ``gad_readout_divider``
+(``make test-own-rtl_lint``).
+
+9 Not verified yet
 ==================
 
 The following are not verified by the bench at present.

@@ -129,6 +129,25 @@ hold-pairs:
 	  $(CHECK_OPENROAD) -no_init -no_splash -exit -threads $(CHECK_THREADS) flow/lib/hold_pairs.tcl
 
 # ============================================================================
+# RTL lint
+# ============================================================================
+
+# Verilator's lint of rtl/ with the kit's models, judged against the fault
+# table and the counted warnings of the verification plan
+LINT_VERILATOR ?= verilator
+LINT_KIT       ?= $(or $(PDK_ROOT),/opt/pdk)/ihp-sg13g2/libs.ref
+LINT_RTL       ?= rtl
+LINT_PLAN      ?= doc/verification.rst
+LINT_BUILD     ?= build/lint
+LINT_CASE       = tests/cases/check_rtl_lint_two_writers.txt
+
+.PHONY: lint test-own-rtl_lint
+
+lint:
+	@$(CHECK_PYTHON) $(CHECK_DIR)/rtl_lint.py --rtl $(LINT_RTL) --kit $(LINT_KIT) --plan $(LINT_PLAN) \
+	  --build $(LINT_BUILD) --verilator $(LINT_VERILATOR)
+
+# ============================================================================
 # Failing cases
 # ============================================================================
 
@@ -139,7 +158,7 @@ CHECK_CASES = $(CHECK_BUILD)/cases
 # The hand-off readback needs the views of make handoff and fails without them.
 CHECK_CASE_TARGETS = $(addprefix test-own-,scan_shift four_state bist_netlist bist_netlist_runs layout_bare \
                        layout_pads current_density current_density_unjudged top_layer clock_figures \
-                       clock_figures_targets hold_pairs clock_gating clock_gating_open scan_ports) \
+                       clock_figures_targets hold_pairs clock_gating clock_gating_open scan_ports rtl_lint) \
                      test-handoff-read
 
 define CHECK_EXPECT
@@ -326,3 +345,14 @@ test-own-clock_gating_open:
 	@$(call CHECK_EXPECT,clock_gating_open,$(CHECK_MAKE) clock-gating \
 	  CLOCK_GATING_ACTIVITY=$(CHECK_CASES)/clock_gating_open_activity.tcl \
 	  CLOCK_GATING_REPORT=$(CHECK_CASES)/clock_gating_open.rst,tests/cases/check_clock_gating_open.txt)
+
+# The case must also name the planted file and signal.
+test-own-rtl_lint:
+	@mkdir -p $(CHECK_CASES)
+	@$(CHECK_PYTHON) $(CHECK_DIR)/rtl_lint.py --rtl $(LINT_RTL) --plant $(LINT_CASE) --write-rtl $(CHECK_CASES)/rtl_lint/rtl
+	@$(call CHECK_EXPECT,rtl_lint,$(CHECK_MAKE) lint LINT_RTL=$(CHECK_CASES)/rtl_lint/rtl \
+	  LINT_BUILD=$(CHECK_CASES)/rtl_lint,$(LINT_CASE))
+	@file=$$(sed -n 's/^file //p' $(LINT_CASE)); signal=$$(sed -n 's/^signal //p' $(LINT_CASE)); \
+	if ! grep -q "^FAIL  MULTIDRIVEN \S*/$$file:[0-9]* $$signal," $(CHECK_CASES)/rtl_lint.log; then \
+	  echo "FAIL  rtl_lint: no MULTIDRIVEN on $$signal in $$file (log $(CHECK_CASES)/rtl_lint.log)"; exit 1; \
+	fi

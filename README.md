@@ -105,7 +105,7 @@ Known weaknesses and misses:
   slows the gate-level and mutant checks. Gated groups with an asynchronous
   reset also open their gate while the reset is low, for the bench.
 - The bench runs no readout with the input disabled, and the two-BIST case
-  runs on the final netlist only (verification plan, section 8).
+  runs on the final netlist only (verification plan, section 9).
 - Clock slew at typical rose from 88 ps (r20) to 123.9 ps (r23, limit 150),
   and decap is spread evenly, not placed by the drop map.
 - The queue depth is 8, not the 4 nearest 32,000 cells, because depth 4
