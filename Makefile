@@ -431,7 +431,7 @@ model-clean-ingress:
 CI_CORES         ?= 8
 CI_SIGNOFF_CORES ?= 6
 CI_PLACED         = $(FLOW_RESULTS)/3_place.odb
-CI_FLOW_STEPS     = ci-merge ci-flow ci-floorplan ci-floorplan-test ci-early
+CI_FLOW_STEPS     = ci-lint ci-merge ci-flow ci-floorplan ci-floorplan-test ci-early
 CI_LOG            = build/ci
 
 .PHONY: ci ci-signoff $(CI_FLOW_STEPS)
@@ -463,6 +463,9 @@ ci:
 ci-signoff:
 	signoff run signoff/gadolinite.toml -j $(CI_SIGNOFF_CORES) --only lock,design,bench,coverage,mutants \
 	  --out build/signoff/ci
+
+ci-lint:
+	$(MAKE) --no-print-directory lint test-own-rtl_lint
 
 ci-merge:
 	$(MAKE) --no-print-directory check-merge test-check-merge
