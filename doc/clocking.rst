@@ -430,10 +430,11 @@ enable of a gate is the existing load condition of its group, so no function
 changes. Stages that copy into each other, or that load from the same decode,
 share one gate whose enable is the OR of their load conditions, and each
 register keeps its own condition inside. The test enable of every gate is
-the core scan enable, so every register is clocked in shift. A group with an
-asynchronous reset also opens its gate while that reset is low. The reset
-needs no clock on silicon, but in the bench a reset held from time 0 has no
-edge and acts only at a clock edge.
+the core scan enable, so every register is clocked in shift. A reset does
+not open a gate, because an asynchronous reset needs no clock. In simulation
+it acts on its falling edge only, so the bench holds rst_n_i high for 300 ns
+with the clocks running before the power-on reset, which gives every
+internal reset that edge.
 
 A memory capture loads from its macro in every cycle. Its gate is enabled by
 a registered copy of every read of the macro, from the functional, readout,
