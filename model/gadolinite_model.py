@@ -963,6 +963,15 @@ def case_registers():
 # Run: bist
 # ----------------------------------------------------------------------------
 
+# The idle sweep starts at range 1024, east of the mosaic, so every sample is
+# dropped and no update is queued while its words stream. STATUS is read
+# between two markers, 100 words after its start and 300 before its end.
+IDLE_SWEEP_START = 1024
+IDLE_SWEEP_WORDS = 4000
+IDLE_READ_FIRST = 100
+IDLE_READ_MARGIN = 300
+
+
 def case_bist():
     rng = random.Random(606)
     sites = reset_sites()
@@ -985,6 +994,29 @@ def case_bist():
     case.frame(1, chip.frame(64))
     chip.clear()
     case.frame(2, chip.frame(64))
+
+    # sweep of dropped samples, with markers for the STATUS.idle reads
+    case.segment(2)
+    words = sweep_words(0, AZ_EAST, IDLE_SWEEP_START, nonzero_samples(rng, 2 * IDLE_SWEEP_WORDS))
+    assert not chip.feed(words), "a sample of the idle sweep lies inside the mosaic"
+    case.words(words[:IDLE_READ_FIRST])
+    case.marker()
+    case.words(words[IDLE_READ_FIRST:-IDLE_READ_MARGIN])
+    case.marker()
+    case.words(words[-IDLE_READ_MARGIN:])
+
+    # traffic before and after a second BIST
+    case.segment(3)
+    for words in general_sweeps(rng, 12):
+        case.words(words)
+        chip.feed(words)
+    chip.clear()
+
+    case.segment(4)
+    for words in general_sweeps(rng, 12):
+        case.words(words)
+        chip.feed(words)
+    case.frame(3, chip.frame(64))
     return case
 
 

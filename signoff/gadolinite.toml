@@ -175,13 +175,3 @@ workload = "test=workload"
 # register set-up and idle time.
 from_ns  = "traffic_start_ns"
 to_ns    = "traffic_end_ns"
-
-# ----------------------------------------------------------------------------
-# Extra bench
-# ----------------------------------------------------------------------------
-
-# STATUS.idle while a sweep of dropped samples streams through the projection
-[[extra_bench]]
-top      = "gad_idle_tb"
-files    = ["tb/gad_tb_spi.sv", "tests/gad_idle_tb.sv"]
-plusargs = ["+test=idle"]

@@ -1405,6 +1405,7 @@ module gadolinite_tb;
     if (!done_seen) fail("BIST did not finish");
     $display("BIST ended after %0d status polls, clear %0s seen running", polls, clear_after_done ? "was" : "not");
     check_status(32'hC, 32'h70F, "after BIST");
+    wait_pause_released("after BIST");
     check_frame(0, FULL_FRAME);
 
     // the sine table is reloaded after BIST
@@ -1425,6 +1426,8 @@ module gadolinite_tb;
       if (polls > 2 && !status[STATUS_CLEAR_BUSY]) break;
     end
     check_frame(2, 4096);
+    check_idle_in_sweep(2);
+    run_second_bist();
 
     // a core reset clears bist_done
     core_soft_reset();
@@ -1433,6 +1436,93 @@ module gadolinite_tb;
     check_status(32'h8, 32'h70F, "after a core reset following BIST");
     spi_check(ADDR_BIST_RESULT, 32'h0, "after a core reset");
     final_status(32'h8);
+  endtask
+
+  // The clear after a BIST must release the pause of an enabled port. The
+  // interface states no bound, and 2 us is far beyond the synchronizers.
+  task automatic wait_pause_released(input string what);
+    for (int guard = 0; vid_pause_o !== 1'b0; guard++) begin
+      if (guard > 100) begin
+        fail($sformatf("vid_pause_o still high 2 us %s with input enabled", what));
+        return;
+      end
+      @(negedge vid_clk_i);
+    end
+  endtask
+
+  // STATUS.idle read between the two markers of a sweep whose samples all
+  // fall outside the mosaic. No update is queued and every credit is home,
+  // but the projection holds a word in every cycle, so idle must read 0.
+  localparam int IDLE_READS_MINIMUM = 10;
+
+  task automatic check_idle_in_sweep(input int number);
+    logic [31:0] status;
+    int          markers;
+    int          reads;
+
+    markers = u_video.marker_count;
+    start(number);
+    wait_marker(markers + 1);
+    reads = 0;
+    while (u_video.marker_count < markers + 2) begin
+      read_status(status);
+      reads++;
+      if (status[STATUS_IDLE] !== 1'b0)
+        fail($sformatf("STATUS reads %08h with idle set while a sweep of dropped samples streams", status));
+    end
+    if (reads < IDLE_READS_MINIMUM)
+      fail($sformatf("bench timing: %0d STATUS reads during the sweep of dropped samples", reads));
+    wait_idle();
+    check_status(32'hC, 32'h70F, "after the sweep of dropped samples");
+    $display("STATUS read %0d times while a sweep of dropped samples streamed", reads);
+  endtask
+
+  // A second BIST after the same reset, on a written raster. bist_done of
+  // the first stays set, and the clear must not start before BIST ends.
+  task automatic run_second_bist();
+    logic [31:0] status;
+    bit          ended;
+    int          polls;
+
+    send(3);
+    wait_idle();
+    spi_write(ADDR_COMMAND, 32'h2);
+    wait_until(clock_48_time() + 300.0);
+    pause_low_at = 0.0;
+    watch_pause  = 1'b1;
+    ended        = 1'b0;
+    for (polls = 0; polls < 600 && !ended; polls++) begin
+      read_status(status);
+      check_paused_at_request(status);
+      if (polls == 0 && status[STATUS_BIST_BUSY] !== 1'b1)
+        fail($sformatf("STATUS right after the second bist_start reads %08h", status));
+      if (status[STATUS_BIST_DONE] !== 1'b1)
+        fail($sformatf("STATUS during the second BIST reads %08h, bist_done of the first lost", status));
+      if (status[STATUS_BIST_BUSY] && status[STATUS_CLEAR_BUSY])
+        fail($sformatf("STATUS during the second BIST reads %08h, clear running before BIST ended", status));
+      ended = !status[STATUS_BIST_BUSY] && !status[STATUS_CLEAR_BUSY] && status[STATUS_IDLE];
+    end
+    watch_pause = 1'b0;
+    if (!ended) fail("second BIST did not finish");
+    $display("second BIST ended after %0d status polls", polls);
+    spi_check(ADDR_BIST_RESULT, 32'h0, "after the second BIST");
+    check_status(32'hC, 32'h70F, "after the second BIST");
+    wait_pause_released("after the second BIST");
+
+    // sine table again, then traffic
+    set_control(32'h0);
+    run_block(0);
+    set_control(32'h3);
+    send(4);
+    wait_idle();
+
+    // Readout with input disabled and rd_ready_i in bursts. The frame also
+    // shows that the clear after the second BIST removed the earlier traffic.
+    set_control(32'h0);
+    wait_until(clock_48_time() + 1000.0);
+    check_pause_high = 1'b1;
+    u_readout.ready_pattern = READY_BURSTY;
+    check_frame(3, 4096);
   endtask
 
   // ==========================================================================
