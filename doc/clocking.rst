@@ -512,9 +512,9 @@ register file                   decode, table strobes, SPI reply, datapath setti
 BIST controller                 collars, register file                                            ``bist``, ``resets``
 ==============================  ================================================================  ==========================================
 
-A readout with the input disabled is not run by the bench. The bank's return
-data reads the capture only after the reserved read of its slot, so the word
-does not depend on updates in flight.
+The bank's return data reads the capture only after the reserved read of its
+slot, so the word does not depend on updates in flight. The ``bist`` run reads
+out a written raster with the input disabled to show this.
 
 8.3 Groups left on the free clock
 ---------------------------------
@@ -547,6 +547,7 @@ that of ``clk_i``, is judged by ``make clock-gating`` against its planned duty
 within 3 points plus 10% of the plan. A gate tied open passes 100% of the
 edges and breaks that margin for every plan below 88%, and no gate is
 planned above 50%. ``make test-own-checks`` shows the check failing on a copy
-of the activity with one enable tied high. A second BIST after one reset,
-with a stuck cell only in the second, is run on the final netlist by ``make
+of the activity with one enable tied high. The ``bist`` run of the bench
+runs a second BIST after one reset on fault-free models. With a stuck cell
+only in the second, it is run on the final netlist by ``make
 check-bist-netlist`` and must report that memory's fail bit.

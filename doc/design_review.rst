@@ -88,7 +88,8 @@ CG-01   serious   A capture register gated on an update in flight keeps a     Ea
                                                                                                                                           memory of each kind)
 CG-02   serious   An enable of BIST running misses the done pulse and the     Each enable covers every cycle in which its group takes a   make check-bist-netlist, item
                   collar's delayed enable, so a second BIST reports the       new value: start, busy or done in the BIST controller; the  bist_two_runs (two BISTs after one reset,
-                  first result and the block hangs the clear.                 bank collars stay on the free clock.                        stuck cell in the second only)
+                  first result and the block hangs the clear.                 bank collars stay on the free clock.                        stuck cell in the second only); bench
+                                                                                                                                          ``bist`` (two BISTs after one reset)
 CG-03   serious   A gate left open or an enable widened passes every          The clock gating report judges each gate's passed share     make clock-gating; make test-own-checks
                   function check and shows only in the total power.           against its planned enable duty (make clock-gate-plan)      (case with one enable tied high)
                                                                               within 3 points plus 10% of the plan.

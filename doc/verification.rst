@@ -183,10 +183,13 @@ registers       3.1, 4.1, 4.2,   DR-07                Reset values, read-write f
                                                       walked, a loaded sine entry in use, words against the pause
                                                       dropped, a header run of three, core registers after a core soft
                                                       reset and the sine table kept through it.
-bist            7.1, 7.2         DR-07                BIST with input enabled and STATUS polled as it ends, pause held
-                                                      while STATUS shows BIST or clear, COMMAND ignored during BIST and
-                                                      during a clear, sine table loaded again, bist_done cleared by a
-                                                      core reset.
+bist            6.4, 7.1, 7.2,   DR-07, CG-01, CG-02  BIST with input enabled and STATUS polled as it ends, pause held
+                8.2                                   while STATUS shows BIST or clear and released after it, COMMAND
+                                                      ignored during BIST and during a clear, sine table loaded again.
+                                                      STATUS.idle read during a sweep of dropped samples. A second BIST
+                                                      after the same reset on a written raster, and the traffic after
+                                                      it read out with input disabled and ``rd_ready_i`` in bursts.
+                                                      bist_done cleared by a core reset.
 forwarding      5.4              DR-01, SR-1          Same-word pairs at distances of 1 to 5 samples in both merge
                                                       modes, isolated and back to back. Words X, A, B, C, D of one bank
                                                       followed by another site's sweep from A, B, C or D. 400 short
@@ -245,6 +248,15 @@ With the clock gates of the clocking notes, section 8, the eleven runs took
 a time). Each gated clock adds a clock domain to the simulation, and the
 sign-off command notes that runs over 40 s in all slow its gate-level and
 mutant checks.
+
+The checks that commit ``48231b8`` adds to the bist run (section 6) take it
+from 139,319 to 190,173 core cycles (1.33 ms to 1.81 ms). The CPU times of
+one run vary by up to a factor of two on the shared machine, so the least of
+four sign-off bench checks of each commit is used. The bist run took 1.39 s
+on commit ``5993e4d`` and 1.94 s on commit ``48231b8``, and the eleven runs
+35.4 s and 38.1 s, of which 0.55 s is the bist run and the rest is the spread
+of the other runs. The sign-off bench check of commit ``48231b8`` with
+coverage and mutants took 39.8 s for the eleven runs.
 
 4 Results on the RTL
 ====================
@@ -320,22 +332,28 @@ over constant part-selects, the merge passes all eleven runs there.
 
 The mutant runs are summarized in the following table. The first was taken
 before the tests of this section were added, the second on commit 577cbf7
-with the same draw, and the third on that commit with another draw. They were
-run with the following commands, the first two with the first::
+with the same draw, and the third on that commit with another draw. The last
+two were taken on commit 48231b8 in both draws, with no extra bench, so their
+figures are those that a release counts. They were run with the following
+commands, the draws of seed 2 with the second::
 
     signoff run signoff/gadolinite.toml -j 4 --only mutants
     signoff run signoff/gadolinite.toml -j 4 --only mutants --seed 2
 
-=================  =======  ======  ========  ==========  ========  ==========  ====
-Draw               Commit   Caught  Survived  Equivalent  Bar       Time        Met
-=================  =======  ======  ========  ==========  ========  ==========  ====
-all modules        88006e7  22      8         1           26 of 30  9 min 49 s  no
-control            88006e7  16      4         2           14 of 20              yes
-all modules        577cbf7  26      4         1           26 of 30  7 min 57 s  yes
-control            577cbf7  16      4         2           14 of 20              yes
-all, seed 2        577cbf7  28      2         0           26 of 30  6 min 18 s  yes
-control, seed 2    577cbf7  17      3         4           14 of 20              yes
-=================  =======  ======  ========  ==========  ========  ==========  ====
+=================  =======  ======  ========  ==========  ========  ===========  ====
+Draw               Commit   Caught  Survived  Equivalent  Bar       Time         Met
+=================  =======  ======  ========  ==========  ========  ===========  ====
+all modules        88006e7  22      8         1           26 of 30  9 min 49 s   no
+control            88006e7  16      4         2           14 of 20               yes
+all modules        577cbf7  26      4         1           26 of 30  7 min 57 s   yes
+control            577cbf7  16      4         2           14 of 20               yes
+all, seed 2        577cbf7  28      2         0           26 of 30  6 min 18 s   yes
+control, seed 2    577cbf7  17      3         4           14 of 20               yes
+all modules        48231b8  26      4         1           26 of 30  11 min 51 s  yes
+control            48231b8  16      4         4           14 of 20               yes
+all, seed 2        48231b8  27      3         0           26 of 30  7 min 34 s   yes
+control, seed 2    48231b8  17      3         3           14 of 20               yes
+=================  =======  ======  ========  ==========  ========  ===========  ====
 
 The bar over all modules is met with no margin in the fixed draw. Most of the
 time goes to the survivors, which run every run and a proof.
@@ -366,13 +384,46 @@ one short of an overflow. The pause rule of the interface specification
 ``clk_i`` to the video period for this segment. The RTL then holds at most 12
 words, and the mutant drops 36.
 
-The extra bench ``gad_idle_tb`` of the sign-off configuration streams one sweep
-whose samples all fall outside the mosaic and requires STATUS.idle to read 0
-over SPI until the sweep has passed, because the projection holds a word in
-every cycle although no update is queued and every credit is home. It exists
-to catch a projection that reports idle on its credits alone, which no run of
-``gadolinite_tb`` reaches, and the sign-off command counts it for coverage and
-mutants but not at a release.
+The clock gates brought three cases that the eleven runs did not reach. Each
+is now a check of the bist run, written from the interface specification.
+
+The idle check streams one sweep of 4000 data words that starts at range
+1024, east of the mosaic, and reads STATUS between two markers of the
+segment, 100 words after its start and 300 before its end. Every sample is
+dropped, so no update is queued and every credit is home, but the projection
+holds a word in every cycle. STATUS.idle must therefore read 0 in each of the
+15 reads, and 1 once the sweep has drained. This was until then the only
+check of an extra bench, ``gad_idle_tb``, which the sign-off command counted
+for mutants but not at a release. On commit ``5993e4d`` the coverage figures
+and the draw of seed 2 read the same with and without it, so that bench is
+removed.
+
+The second BIST is started after the same reset on a written raster. STATUS
+must show bist_busy at once, keep bist_done of the first BIST and never show
+clear_busy together with bist_busy. BIST_RESULT must read 0, and
+``vid_pause_o`` must fall within 2 us after the clear, as after the first
+BIST. The sine table is then loaded again and new traffic written, and 4096
+transfers are read with CONTROL at 0x2 (input disabled, readout on) and
+``rd_ready_i`` bursty, while ``vid_pause_o`` is checked high. The frame is the
+model's, so it also shows that the clear after the second BIST removed the
+traffic written before it.
+
+Each check was seen to fail on a fault planted in a copy of the RTL, on which
+every run of the previous bench (commit ``5993e4d``) passes. The faults are
+given in the following table with the first failing line of each.
+
+===============  ====================================================  ==================================================
+Check            Fault                                                 First failing line
+===============  ====================================================  ==================================================
+idle             projection idle on its credits alone (mutant          ``STATUS reads 0000000c with idle set while a
+                 ``'!stepper_busy'`` stuck at 1)                       sweep of dropped samples streams``, in 7 of the
+                                                                       15 reads
+second BIST      ``bist_done`` left out of the enable of the BIST      ``STATUS during the second BIST reads 0000000f,
+                 sequencer's gate, so done stays high after the first  clear running before BIST ended``
+input disabled   data gate of readout return chain A enabled only      ``frame 3, transfer 40 (x 80, y 0): expected data
+                 while input is enabled                                d9a1 stale 0 (don't care 000), seen data 0000
+                                                                       stale 0``
+===============  ====================================================  ==================================================
 
 The survivors left are given in the following table with the reason no
 present test reaches them.
@@ -423,7 +474,12 @@ all eight banks passes every run.
 In the draw of seed 2 the survivors are two BIST collar mutants, which again
 need a faulty memory, the collision test of the age plane readout queue, the
 request address of the SPI port, and the SRAM disable of bank 7, whose words
-the clear after a core reset sets to 0.
+the clear after a core reset sets to 0. On commit 48231b8 the draw of seed 2
+leaves two BIST collar mutants, the clock of the age plane collar's bus gate
+stuck at 0, the collision test of the age plane readout queue, the request
+address of the SPI port and the SRAM disable of bank 7. With the bus gate
+stuck, the age plane takes no BIST access at all and still reports a pass,
+which only a faulty memory would show.
 
 ``mutants`` can join the CI bench check (``--only lock,design,bench,mutants``)
 now that both bars are met. It takes about 8 minutes at ``-j 4``. The bench
@@ -432,13 +488,13 @@ and pad models come from the command. A surviving mutant is answered with a
 better test, never with a change of the design.
 
 The sign-off coverage check, which CI adds at RTL freeze, passes. Its figures
-over all runs are given in the following table.
+over all runs on commit 48231b8 are given in the following table.
 
 ==========  =======================  ====
 Measure     Covered                  Bar
 ==========  =======================  ====
-lines       1,038 of 1,042 (99.6%)   90%
-branches    479 of 482 (99.4%)       90%
+lines       1,065 of 1,069 (99.6%)   90%
+branches    482 of 485 (99.4%)       90%
 ==========  =======================  ====
 
 The branches left are the fail compare of the two BIST collars, which the
@@ -568,22 +624,11 @@ The following are not verified by the bench at present.
   the fixed draw survive (section 6). Two of them need a fault forced inside
   an SRAM model, which the sign-off design check refuses in a bench, and one
   changes no output.
-* With the clock gates of the clocking notes, section 8, the draw took a
-  projection idle mutant that no run of ``gadolinite_tb`` catches. The extra
-  bench ``gad_idle_tb`` catches it, so the bar over all modules is met at 26
-  of 30, but a release counts the locked bench alone and reads 25 of 30, below
-  the bar (sign-off mutants check of commit 28f8127, with and without the
-  extra bench).
-* A readout with the input disabled is not run, so a capture gated on the
-  updates in flight alone would pass the bench. The gates of the captures
-  use the registered reads of their memories instead.
-* The second of two BISTs after one reset, with a stuck cell in the second
-  only, is run on the final netlist by the own BIST check and not by the
-  bench.
 * The bench enters test mode only with ``scan_en_i`` low. Scan shift is
   verified only by the own scan simulation.
 * The bench samples ``spi_miso_o`` 1 ns before each rising edge of
   ``spi_sclk_i`` and the readout pins half a core cycle before each rising
   edge of ``rd_clk_o``. Pin timing is left to the timing sign-off.
-* BIST is run only on fault-free SRAM models. Fail bits are covered by the
-  own netlist check with stuck SRAM cells.
+* BIST is run only on fault-free SRAM models, also the second of two BISTs
+  after one reset. Fail bits, and a stuck cell in the second BIST only, are
+  covered by the own netlist checks with stuck SRAM cells.

@@ -74,7 +74,7 @@ hold-pairs`, and clock gating from `make clock-gating`.
 ## What is closed and what is open
 
 Every sign-off check but the `tool:` row passes in r23. The RTL with its
-clock gates, the bench and the extra bench, the flow with its floorplan clock
+clock gates, the bench, the flow with its floorplan clock
 tree (`flow/lib/clock_tree.tcl`), the constraints, the documents in `doc/`,
 the hand-off views and the own checks, each shown failing on a bad input, are
 complete. These stay open:
@@ -94,8 +94,9 @@ complete. These stay open:
   and clones drives one buffer beside it, because the kit's only gate cell
   would break the clock slew limit driving its leaves (`runs/r23.rst`,
   section 4). Tried in t24 and r23 only.
-- The mutant bar over all modules is met at 26 of 30 only with the extra
-  bench `tests/gad_idle_tb.sv`, which a release does not count (25 of 30).
+- The mutant bar over all modules was met at 26 of 30 in r23 only with an
+  extra bench, which a release does not count (25 of 30). Its STATUS.idle
+  check is now part of the bench's `bist` run, and the extra bench is removed.
   Of the four survivors, two need a fault inside an SRAM model, which the
   sign-off refuses in a bench, and one changes no output.
 
@@ -104,8 +105,9 @@ Known weaknesses and misses:
 - The eleven bench runs take 47 s of CPU (35 s before the gates), which
   slows the gate-level and mutant checks. Gated groups with an asynchronous
   reset also open their gate while the reset is low, for the bench.
-- The bench runs no readout with the input disabled, and the two-BIST case
-  runs on the final netlist only (verification plan, section 9).
+- The second of two BISTs after one reset runs with a stuck cell on the
+  final netlist only, and on fault-free models in the bench (verification
+  plan, section 6).
 - Clock slew at typical rose from 88 ps (r20) to 123.9 ps (r23, limit 150),
   and decap is spread evenly, not placed by the drop map.
 - The queue depth is 8, not the 4 nearest 32,000 cells, because depth 4
@@ -152,6 +154,6 @@ SIGNOFF PASS is signed off. The project also needs Yosys with `read_slang`,
 OpenROAD, OpenROAD-flow-scripts in `$FLOW_HOME`, Verilator, Icarus Verilog
 (`iverilog`), KLayout, make, python3, the IHP SG13G2 PDK in `$PDK_ROOT`, and
 Debian's `rumur` for the protocol models. The repository holds RTL (`rtl/`),
-bench (`tb/`), extra bench and cases (`tests/`), reference model (`model/`),
+bench (`tb/`), cases (`tests/`), reference model (`model/`),
 protocol models (`formal/`), flow (`flow/`), sign-off setup (`signoff/`),
 notes (`doc/`) and run records (`runs/`).
