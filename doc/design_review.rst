@@ -99,3 +99,25 @@ CG-05   minor     Copies between registers under different gates cost hold    Ad
                   cells.                                                      header; register file); the tree clones a gate of more      the closure run (at most 300 hold cells)
                                                                               than 64 registers beside its loads.
 ======  ========  ==========================================================  ==========================================================  ==========================================
+
+4 Review of the clock-gated RTL
+===============================
+
+The 123 clock gates of release 1.3 were read against their registers'
+next-state logic, the SRAM models' read behaviour and the clocking notes,
+section 8, in ordinary operation and at mode changes. No gate was found to
+miss a load. The SPI, ingress, scrubber, epoch, stale, divider, merge,
+credits and stepper modules were not read. The two findings are listed in
+the following table.
+
+======  ========  ==========================================================  ==========================================================  ==========================================
+Id      Severity  Failing case                                                Fix                                                         Cover
+======  ========  ==========================================================  ==========================================================  ==========================================
+CR-01   minor     ``rd_address`` and ``age_word`` of ``gad_readout_address``  The reset assignments leave the first process, so the       make lint (fails on the file as it stood,
+                  are reset in one ``always_ff`` process and written by the   gated process is the only writer.                           MULTIDRIVEN); rtl and equiv checks of
+                  gated one. Another tool may keep the other writer.                                                                      the final netlist
+CR-02   serious   Readout with the video input disabled, two BISTs after one  The three cases are checks of the bench's ``bist`` run,     bench ``bist``, each check seen failing
+                  reset and STATUS.idle during a streaming sweep are not      and the extra bench is removed, so the mutant check at a    on its planted fault (verification plan,
+                  runs of the main bench, and the last is caught only by an   release counts them.                                        section 6); mutant check at release with
+                  extra bench, which a release does not count.                                                                            the bench alone; coverage
+======  ========  ==========================================================  ==========================================================  ==========================================
