@@ -434,7 +434,9 @@ the core scan enable, so every register is clocked in shift. A reset does
 not open a gate, because an asynchronous reset needs no clock. In simulation
 it acts on its falling edge only, so the bench holds rst_n_i high for 300 ns
 with the clocks running before the power-on reset, which gives every
-internal reset that edge.
+internal reset that edge. The enables of the register file, the site table
+and the BIST sequencer still carry a reset term, which the bench no longer
+needs.
 
 A memory capture loads from its macro in every cycle. Its gate is enabled by
 a registered copy of every read of the macro, from the functional, readout,

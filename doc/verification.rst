@@ -34,7 +34,11 @@ gad_tb_readout.sv      readout receiver, rd_ready_i patterns, transfer rule and 
 ``clk_i`` runs at the period given by ``+period_ns`` (9.523 ns) and
 ``vid_clk_i`` at 20 ns with a phase of 3.217 ns against it, so that the two
 clocks drift through every relative phase. ``spi_sclk_i`` runs only inside a
-frame. Every run starts with ``rst_n_i`` low for 200 ns.
+frame. Every run holds ``rst_n_i`` high for 300 ns with the clocks running
+and then low for 200 ns. The synchronizers have risen by the time it falls,
+so every internal reset sees a falling edge. Simulation applies an
+asynchronous reset only on that edge or at a clock edge, and a register
+behind a closed clock gate has no clock edge.
 
 Every SPI frame is sent by one server process. A test procedure fills in a
 request and waits until it has been served, which keeps each call site small.
@@ -107,6 +111,14 @@ Interface  Check
 The checks of ``vid_clk_o``, ``scan_out_o`` and the readout pins are
 suspended while the resets run holds ``test_mode_i`` high, because the
 interface states them only for functional use.
+
+``vid_clk_o`` is compared with ``vid_clk_i`` on every falling edge of
+``clk_i`` except those within 0.1 ns of a ``vid_clk_i`` edge, where the two
+race. With a core period under 9.8 ns every half period of ``vid_clk_i`` is
+compared at least once. Until commit ``1144f83`` the comparison was made
+0.5 ns after each ``vid_clk_i`` edge, which cost the simulation two time
+steps of its own every video period. A ``vid_clk_o`` planted one core cycle
+late in a copy of the RTL fails both forms of the check.
 
 2 Reference model and cases
 ===========================
@@ -218,45 +230,41 @@ and are covered by the flow and by sign-off, not by the bench.
 3.2 Run time
 ------------
 
-The simulated and measured times of the runs on the present RTL are given in
-the following table. The CPU times are those of the sign-off bench check
-with Verilator 5.046, one thread a run and four runs at a time on a shared
-machine, so they vary by about a third from one pass to the next. Together
-the runs took 25.8 s.
+The core cycles and CPU times of the runs are given in the following table,
+for the bench of commit ``5993e4d`` (release 1.3) and for the present bench.
+Each run was repeated three times with the two benches alternating, one run
+at a time, on a machine shared with a flow run, and the least CPU time of
+each is given. The CPU times were taken from Verilator 5.046's report at the
+end of each run, with the sign-off's build of each bench.
 
-==============  ==========  ===========  ========
-Run             Simulated   Core cycles  CPU time
-==============  ==========  ===========  ========
-workload        1.64 ms     172,711      1.2 s
-resets          2.79 ms     293,367      2.1 s
-reset_min       5.17 ms     543,351      4.0 s
-readout_ready   2.76 ms     290,279      2.0 s
-registers       4.03 ms     423,349      3.1 s
-bist            1.33 ms     139,319      1.0 s
-forwarding      1.31 ms     137,071      1.0 s
-rate            0.96 ms     100,781      0.7 s
-framing         1.68 ms     174,317      1.2 s
-age             11.47 ms    1,204,649    8.5 s
-clear           1.45 ms     151,989      1.0 s
-==============  ==========  ===========  ========
+==============  =============  =============  =============  =============
+Run             Core cycles    Core cycles    CPU time       CPU time
+                ``5993e4d``    present        ``5993e4d``    present
+==============  =============  =============  =============  =============
+workload        172,711        172,744        1.68 s         1.37 s
+resets          293,367        293,292        2.90 s         2.33 s
+reset_min       543,351        543,720        5.14 s         4.61 s
+readout_ready   290,279        290,380        2.93 s         2.27 s
+registers       423,349        423,406        4.05 s         3.31 s
+bist            139,319        190,482        1.31 s         1.46 s
+forwarding      137,071        136,712        1.26 s         1.12 s
+rate            100,781        100,812        0.97 s         0.77 s
+framing         174,317        174,345        1.78 s         1.40 s
+age             1,204,649      1,204,812      11.46 s        8.94 s
+clear           151,989        152,156        1.48 s         1.15 s
+total                                         34.95 s        28.73 s
+==============  =============  =============  =============  =============
 
 The age run is the longest because the epoch must pass its wrap with
-AGE_TICK at its minimum of 4096 core cycles.
-
-With the clock gates of the clocking notes, section 8, the eleven runs took
-51 s together in the sign-off bench check of commit ``bc34169`` (six runs at
-a time). Each gated clock adds a clock domain to the simulation, and the
-sign-off command notes that runs over 40 s in all slow its gate-level and
-mutant checks.
-
-The checks that commit ``48231b8`` adds to the bist run (section 6) take it
-from 139,319 to 190,173 core cycles (1.33 ms to 1.81 ms). The CPU times of
-one run vary by up to a factor of two on the shared machine, so the least of
-four sign-off bench checks of each commit is used. The bist run took 1.39 s
-on commit ``5993e4d`` and 1.94 s on commit ``48231b8``, and the eleven runs
-35.4 s and 38.1 s, of which 0.55 s is the bist run and the rest is the spread
-of the other runs. The sign-off bench check of commit ``48231b8`` with
-coverage and mutants took 39.8 s for the eleven runs.
+AGE_TICK at its minimum of 4096 core cycles. Each gated clock adds a clock
+domain to the simulation, and most of the CPU time goes to evaluating the
+clock triggers at every time step, whatever happens in it. The present bench
+therefore makes no time step of its own where a check can sample at an
+existing one (the ``vid_clk_o`` check, section 1.4), which saved 18% in all.
+No run was shortened, and no check was dropped or moved to a later cycle.
+The bist run grew by 51,163 core cycles with the checks of section 6. The
+sign-off command's own figure (``rtl_simulation_s``) is the sum over a check
+that runs beside others, so it reads higher on a loaded machine.
 
 4 Results on the RTL
 ====================
