@@ -261,7 +261,7 @@ domain to the simulation, and most of the CPU time goes to evaluating the
 clock triggers at every time step, whatever happens in it. The present bench
 therefore makes no time step of its own where a check can sample at an
 existing one (the ``vid_clk_o`` check, section 1.4), which saved 18% in all.
-No run was shortened, and no check was dropped or moved to a later cycle.
+No run was shortened, and no check was dropped.
 The bist run grew by 51,163 core cycles with the checks of section 6. The
 sign-off command's own figure (``rtl_simulation_s``) is the sum over a check
 that runs beside others, so it reads higher on a loaded machine.
