@@ -465,7 +465,7 @@ ci-signoff:
 	  --out build/signoff/ci
 
 ci-lint:
-	$(MAKE) --no-print-directory lint test-own-rtl_lint
+	$(MAKE) --no-print-directory lint test-own-rtl_lint test-own-rtl_lint_same_clock
 
 ci-merge:
 	$(MAKE) --no-print-directory check-merge test-check-merge

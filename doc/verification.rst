@@ -531,8 +531,8 @@ the standard cells, pad cells and SRAM macros, which are read in place under
 ``$PDK_ROOT``. Modules without a timescale get 1 ns / 1 ps. The kit's pad
 models declare the pad pin inout, which Verilator refuses as an error
 (ASSIGNIN) on the input port of ``gad_pad_in``, so ASSIGNIN is lowered to a
-warning and counted with the others. The lint takes about 1 s and is a CI step
-(``make lint test-own-rtl_lint``).
+warning and counted with the others. The lint takes about 2 s and is a CI step
+(``make lint test-own-rtl_lint test-own-rtl_lint_same_clock``).
 
 The warnings in the following table mark a fault. Each of them fails the
 target wherever it falls outside the kit's models.
@@ -557,6 +557,15 @@ generate loop writes a different element in each iteration, each through its
 own clock gate. When both driving blocks it names are that one statement, the
 warning is counted like the others instead. Note that Verilator does not
 report two ``always_ff`` blocks on the same clock that write one variable.
+The target therefore also reads the RTL into Yosys as the flow does
+(``read_slang --compat=vcs``, the kit's cells as black boxes from their
+typical Liberty), runs ``proc`` and ``check -assert``, and fails on every
+problem that the check reports, a variable with two drivers among them
+(DRIVERS). The RTL has none. The case ``test-own-rtl_lint_same_clock``
+plants a second writer of the divider's phase register on the same clock,
+which Verilator passes and the check fails. Yosys does not see the two
+writers of ``gad_readout_address`` as they stood in release 1.3, because
+its front end kept one of them, so the two tools are both needed.
 
 Every other warning is counted by kind and file, and the target fails when a
 count differs from the following tables, when a warning falls outside them,

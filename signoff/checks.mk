@@ -133,15 +133,17 @@ hold-pairs:
 # ============================================================================
 
 # Verilator's lint of rtl/ with the kit's models, judged against the fault
-# table and the counted warnings of the verification plan
+# table and the counted warnings of the verification plan, and Yosys's check
+# for variables with two drivers
 LINT_VERILATOR ?= verilator
 LINT_KIT       ?= $(or $(PDK_ROOT),/opt/pdk)/ihp-sg13g2/libs.ref
 LINT_RTL       ?= rtl
 LINT_PLAN      ?= doc/verification.rst
 LINT_BUILD     ?= build/lint
 LINT_CASE       = tests/cases/check_rtl_lint_two_writers.txt
+LINT_SAME_CASE  = tests/cases/check_rtl_lint_same_clock.txt
 
-.PHONY: lint test-own-rtl_lint
+.PHONY: lint test-own-rtl_lint test-own-rtl_lint_same_clock
 
 lint:
 	@$(CHECK_PYTHON) $(CHECK_DIR)/rtl_lint.py --rtl $(LINT_RTL) --kit $(LINT_KIT) --plan $(LINT_PLAN) \
@@ -158,7 +160,8 @@ CHECK_CASES = $(CHECK_BUILD)/cases
 # The hand-off readback needs the views of make handoff and fails without them.
 CHECK_CASE_TARGETS = $(addprefix test-own-,scan_shift four_state bist_netlist bist_netlist_runs layout_bare \
                        layout_pads current_density current_density_unjudged top_layer clock_figures \
-                       clock_figures_targets hold_pairs clock_gating clock_gating_open scan_ports rtl_lint) \
+                       clock_figures_targets hold_pairs clock_gating clock_gating_open scan_ports rtl_lint \
+                       rtl_lint_same_clock) \
                      test-handoff-read
 
 define CHECK_EXPECT
@@ -355,4 +358,15 @@ test-own-rtl_lint:
 	@file=$$(sed -n 's/^file //p' $(LINT_CASE)); signal=$$(sed -n 's/^signal //p' $(LINT_CASE)); \
 	if ! grep -q "^FAIL  MULTIDRIVEN \S*/$$file:[0-9]* $$signal," $(CHECK_CASES)/rtl_lint.log; then \
 	  echo "FAIL  rtl_lint: no MULTIDRIVEN on $$signal in $$file (log $(CHECK_CASES)/rtl_lint.log)"; exit 1; \
+	fi
+
+test-own-rtl_lint_same_clock:
+	@mkdir -p $(CHECK_CASES)
+	@$(CHECK_PYTHON) $(CHECK_DIR)/rtl_lint.py --rtl $(LINT_RTL) --plant $(LINT_SAME_CASE) \
+	  --write-rtl $(CHECK_CASES)/rtl_lint_same_clock/rtl
+	@$(call CHECK_EXPECT,rtl_lint_same_clock,$(CHECK_MAKE) lint LINT_RTL=$(CHECK_CASES)/rtl_lint_same_clock/rtl \
+	  LINT_BUILD=$(CHECK_CASES)/rtl_lint_same_clock,$(LINT_SAME_CASE))
+	@signal=$$(sed -n 's/^signal //p' $(LINT_SAME_CASE)); \
+	if ! grep -q "^FAIL  DRIVERS \S*\.$$signal:" $(CHECK_CASES)/rtl_lint_same_clock.log; then \
+	  echo "FAIL  rtl_lint_same_clock: no DRIVERS on $$signal (log $(CHECK_CASES)/rtl_lint_same_clock.log)"; exit 1; \
 	fi

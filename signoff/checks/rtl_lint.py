@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 # ============================================================================
 # rtl_lint.py
-# Verilator lint of the RTL against the plan's list
+# Verilator and Yosys lint of the RTL
 # ============================================================================
 
 # Run as: rtl_lint.py --rtl rtl --kit $PDK_ROOT/ihp-sg13g2/libs.ref --plan doc/verification.rst --build DIR
@@ -31,6 +31,17 @@ KIT_MODELS = ["sg13g2_stdcell/verilog/sg13g2_udp.v",
 VERILATOR_OPTIONS = ["--lint-only", "-Wall", "-Wno-fatal", "-Wwarn-ASSIGNIN", "--quiet-stats",
                      "--timescale", "1ns/1ps"]
 SECONDS = 300
+
+# Verilator reports a second writer only when its process has another
+# clocking. Yosys's check after proc finds every variable with two drivers,
+# on the RTL as the flow reads it, with the kit's cells as black boxes.
+KIT_LIBERTY = ["sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib",
+               "sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib",
+               "sg13g2_sram/lib/RM_IHPSG13_1P_1024x64_c2_bm_bist_typ_1p20V_25C.lib",
+               "sg13g2_sram/lib/RM_IHPSG13_1P_1024x32_c2_bm_bist_typ_1p20V_25C.lib",
+               "sg13g2_sram/lib/RM_IHPSG13_2P_1024x32_c2_bm_bist_typ_1p20V_25C.lib"]
+CHECK_SUMMARY = re.compile(r"^Found and reported (\d+) problems\.$")
+CONFLICT = re.compile(r"^Warning: multiple conflicting drivers for (\S+?):?$")
 
 PLAN_SECTION = "RTL lint"
 FAULT_HEADER = ("Warning", "Fault")
@@ -242,15 +253,67 @@ def lint(arguments):
     failures += [f"output unread line: {line}" for line in unread]
     if result.returncode != 0:
         failures.append(f"exit verilator exited with {result.returncode} (log {relative(log)})")
+    failures += drivers_check(arguments, sources, kit, build)
     for row in rows:
         print(f"PASS  {row}")
     for failure in failures:
         print(f"FAIL  {failure}")
     if failures:
-        print(f"lint: {len(failures)} failed, log {relative(log)}")
+        print(f"lint: {len(failures)} failed, logs in {relative(build)}")
         return 1
     print(f"lint: {total} warnings, each counted in the plan's list")
     return 0
+
+
+# ============================================================================
+# Yosys drivers check
+# ============================================================================
+
+def drivers_check(arguments, sources, kit, build):
+    yosys = shutil.which(arguments.yosys)
+    if yosys is None:
+        return [f"yosys {arguments.yosys} not found"]
+    libraries = [kit / name for name in KIT_LIBERTY]
+    missing = [f"yosys missing kit Liberty {library}" for library in libraries if not library.is_file()]
+    if missing:
+        return missing
+    script = [f"read_liberty -lib {library}" for library in libraries]
+    script += [f"read_slang --compat=vcs --top {arguments.top} " + " ".join(map(str, sources)),
+               "proc", "check -assert"]
+    (build / "yosys.ys").write_text("\n".join(script) + "\n")
+    log = build / "yosys.log"
+    try:
+        result = subprocess.run([yosys, "-s", str(build / "yosys.ys")], stdout=subprocess.PIPE,
+                                stderr=subprocess.STDOUT, text=True, errors="replace", timeout=SECONDS, cwd=build)
+    except subprocess.TimeoutExpired:
+        return [f"yosys timed out after {SECONDS} s"]
+    log.write_text(result.stdout)
+
+    lines = result.stdout.splitlines()
+    start = next((index for index, line in enumerate(lines) if "Executing CHECK pass" in line), None)
+    if start is None:
+        return [f"yosys never reached its check (log {relative(log)})"]
+    failures = []
+    problems = None
+    for line in lines[start + 1:]:
+        summary = CHECK_SUMMARY.match(line)
+        if summary:
+            problems = int(summary.group(1))
+            continue
+        conflict = CONFLICT.match(line)
+        if conflict:
+            failures.append(f"DRIVERS {conflict.group(1)}: two processes or assignments drive it")
+        elif line.startswith("Warning:"):
+            failures.append(f"CHECK {line[len('Warning: '):]}")
+    if problems is None:
+        failures.append(f"yosys check gave no count of problems (log {relative(log)})")
+    elif problems != len(failures):
+        failures.append(f"yosys check reported {problems} problems, {len(failures)} read (log {relative(log)})")
+    if result.returncode != 0 and not failures:
+        failures.append(f"exit yosys exited with {result.returncode} (log {relative(log)})")
+    if not failures:
+        print(f"PASS  drivers: one driver for every variable (yosys check, {len(sources)} files)")
+    return failures
 
 
 # ============================================================================
@@ -288,6 +351,7 @@ def main():
     parser.add_argument("--build")
     parser.add_argument("--top", default="gadolinite")
     parser.add_argument("--verilator", default="verilator")
+    parser.add_argument("--yosys", default="yosys")
     parser.add_argument("--plant")
     parser.add_argument("--write-rtl")
     arguments = parser.parse_args()
