@@ -163,8 +163,11 @@ def build(netlist, testbench, top, folder, threads, extra_sources=()):
     cores = sram_cores(folder)
     if (folder / "obj").exists():
         shutil.rmtree(folder / "obj")
+    # Verilator 5.046 stopped on the final netlist of run r24 with an
+    # internal error of its gate optimizer (V3Gate.cpp:968), so that
+    # optimization is off.
     command = [verilator, "--binary", "--timing", "-j", str(threads), "--build-jobs", str(threads),
-               "-Wno-fatal", "-Wno-lint", "-Wno-style", "--x-assign", "unique", "--x-initial", "unique",
+               "-Wno-fatal", "-Wno-lint", "-Wno-style", "-fno-gate", "--x-assign", "unique", "--x-initial", "unique",
                "+define+FUNCTIONAL", f"-I{CHECKS}", "--top-module", top, "--Mdir", str(folder / "obj"), "-o", top,
                str(testbench), *map(str, extra_sources), str(netlist), str(cells),
                *map(str, OWN_MODELS), *map(str, wrappers), *map(str, cores)]
