@@ -190,6 +190,23 @@ proc gad_tree_sinks {net} {
   return $sinks
 }
 
+# Moves a clock gate to the middle of the loads that it drives
+proc gad_place_among {inst loads} {
+  set xs {}
+  set ys {}
+  foreach item $loads {
+    lassign $item load x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
+  set y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
+  lassign [gad_tree_free_point $x $y] x y
+  set site [[lindex [[ord::get_db_block] getRows] 0] getSite]
+  $inst setLocation [expr {$x - $x % [$site getWidth]}] [expr {$y - $y % [$site getHeight]}]
+  $inst setPlacementStatus PLACED
+}
+
 # A copy of a clock gate on the same enable, test enable and clock, placed
 # among the loads that it takes over. Returns its clock input.
 proc gad_clone_gate {gate loads clock_net name} {
@@ -202,21 +219,11 @@ proc gad_clone_gate {gate loads clock_net name} {
   set net [odb::dbNet_create $block "${name}_clk"]
   $net setSigType CLOCK
   [$clone findITerm GCLK] connect $net
-  set xs {}
-  set ys {}
   foreach item $loads {
-    lassign $item load x y
-    lappend xs $x
-    lappend ys $y
-    $load disconnect
-    $load connect $net
+    [lindex $item 0] disconnect
+    [lindex $item 0] connect $net
   }
-  set x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
-  set y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
-  lassign [gad_tree_free_point $x $y] x y
-  set site [[lindex [$block getRows] 0] getSite]
-  $clone setLocation [expr {$x - $x % [$site getWidth]}] [expr {$y - $y % [$site getHeight]}]
-  $clone setPlacementStatus PLACED
+  gad_place_among $clone $loads
   incr ::gad_tree_clones
   return [$clone findITerm CLK]
 }
@@ -266,7 +273,11 @@ proc gad_build_core_tree {root_net cells fanout prefix depth local_height} {
       lappend gates [list $iterm $loads]
       continue
     }
+    # The gate keeps the first group and moves to it, because the placer put
+    # it among all its loads. Left there, the gate of the projection header
+    # drove its branch buffer 463 um away with a slew of 0.75 ns (run r24).
     set groups [gad_tree_split $loads [expr {$fanout * $fanout}] $::gad_tree_gap]
+    gad_place_among $gate [lindex $groups 0]
     lappend gates [list $iterm [lindex $groups 0]]
     set index 1
     foreach group [lrange $groups 1 end] {
