@@ -228,7 +228,7 @@ south    vdd_s0               vss_s0               iovdd_s0     iovss_s0
 west     vdd_w0               vss_w0               iovdd_w0     iovss_w0
 =======  ===================  ===================  ===========  ===========
 
-The supply current of run r23 is given in the following table, at the
+The supply current of run r24 is given in the following table, at the
 typical corner over the sustained full-rate part of the workload bench run
 (0.47 ms of video at full rate with readout streaming), and at 1.25 times
 that power, which the supply limits are set for. The per-pad figures are the
@@ -237,12 +237,12 @@ currents into the grid at each pad in the static drop analysis.
 ================================  ==================  ==================
 Figure                            Full-rate workload  1.25 x workload
 ================================  ==================  ==================
-core power, VDD                   39.9 mW             49.9 mW
-core current, all five VDD pads   33.3 mA             41.6 mA
+core power, VDD                   40.1 mW             50.1 mW
+core current, all five VDD pads   33.4 mA             41.8 mA
 largest VDD pad (vdd_e0)          11.1 mA             13.9 mA
 largest VSS pad (vss_w0)          12.0 mA             15.0 mA
-static drop on VDD                5.57 mV (0.46%)     6.96 mV (0.58%)
-static drop on VSS                5.12 mV (0.43%)     6.40 mV (0.53%)
+static drop on VDD                5.59 mV (0.47%)     6.99 mV (0.58%)
+static drop on VSS                5.17 mV (0.43%)     6.46 mV (0.54%)
 pad cells                         16.0 mW             19.9 mW
 ================================  ==================  ==================
 
@@ -250,7 +250,7 @@ The drop limit is 2% of 1.2 V on each rail at 1.25 times the workload. The
 pad cells' power is split between IOVDD and VDD in their Liberty views, and
 the sign-off reports it as one figure and analyses neither IO rail. The drop
 map and the per-pad currents are given in the power integrity record of run
-r23.
+r24.
 
 6 Board timing
 ==============
@@ -416,15 +416,15 @@ is ignored. The sequence is described in the Gadolinite-RSC control units
 ============
 
 Every flip-flop of the chip, the spare flip-flops included, is a scan
-flip-flop on one of four chains of exactly 2,248 flip-flops (8,992 in all, run r23),
+flip-flop on one of four chains of exactly 2,248 flip-flops (8,992 in all, run r24),
 from ``scan_in_i[n]`` to ``scan_out_o[n]``. With ``test_mode_i`` at 1 the
 video and SPI domains take ``clk_i``, and every reset comes straight from
 ``rst_n_i``, which must be held high. ``scan_en_i`` at 1 selects shift.
 Shift runs on ``clk_i`` at 25 MHz (40 ns). The chains follow the order of
 the clock tree, so that each hop joins registers of one leaf or of
-neighbouring leaves. In run r23 the shift mode met setup and hold at every
-corner (hold +0.023 ns at the fast corner), and the clock arrival of the
-falling-edge SPI flip-flop at the head of chain 1 lay 1.045 ns after the
+neighbouring leaves. In run r24 the shift mode met setup and hold at every
+corner (hold +0.024 ns at the fast corner), and the clock arrival of the
+falling-edge SPI flip-flop at the head of chain 1 lay 1.065 ns after the
 mean of the clk_core registers, within the sign-off's port skew limit of
 1.2 ns (r21: 1.243 ns).
 
@@ -442,7 +442,7 @@ every output              holds until at least the rising edge
 
 Chain 1 begins with the SPI unit's MISO flip-flop, which is clocked on the
 falling edge, so ``scan_in_i[1]`` is taken 20 ns after the rising edge. The
-scan margins of run r23 are given in the last table of section 6.1. The
+scan margins of run r24 are given in the last table of section 6.1. The
 capture cycle (``test_mode_i`` at 1, ``scan_en_i`` at 0) is not one of the
 signed-off modes, so its timing is unchecked, hold between the former clock
 domains in particular. No test patterns are delivered. The project's own
@@ -459,21 +459,21 @@ checkout that made each view.
 ==============================  ================================================================  ==========
 View                            Content                                                           Run
 ==============================  ================================================================  ==========
-GDS                             the whole die with seal ring and metal fill, top cell gadolinite  r23
-LEF abstract                    a 3,280 um square block, its pins on the TopMetal2 bond pads      r23
-Liberty, slow and fast          timing of the chip at each corner, one corner per session         r23
-Liberty, typical                timing of the chip at the typical corner                          r23
-netlist                         the final netlist without fill, decap and tap cells               r23
-netlist with physical cells     the final netlist with every cell and the supply connections      r23
-SPEF                            parasitics of the sign-off extraction, one file per corner        r23
-SDC                             the constraints of func, shift and bist, one file a mode          r23
-pad list                        the Gadolinite-RSC pad list, generated from the final database    r23
+GDS                             the whole die with seal ring and metal fill, top cell gadolinite  r24
+LEF abstract                    a 3,280 um square block, its pins on the TopMetal2 bond pads      r24
+Liberty, slow and fast          timing of the chip at each corner, one corner per session         r24
+Liberty, typical                timing of the chip at the typical corner                          r24
+netlist                         the final netlist without fill, decap and tap cells               r24
+netlist with physical cells     the final netlist with every cell and the supply connections      r24
+SPEF                            parasitics of the sign-off extraction, one file per corner        r24
+SDC                             the constraints of func, shift and bist, one file a mode          r24
+pad list                        the Gadolinite-RSC pad list, generated from the final database    r24
 ==============================  ================================================================  ==========
 
 The LEF abstract holds the 58 signal pins and the four supply nets, each
 supply net with a port on every one of its pads, and obstructs the rest of
 the die. Each SDC of the hand-off is one file with the shared constraints
 written in. Each view was read back once by the tool that takes it in, and
-run r23's record gives what each read found (14 of 14 pass). The layout of
-r23 is not signed off: its sign-off reads SIGNOFF OPEN with the routing
-check's ``tool:`` row open.
+in run r24 each of the 14 reads passed. The layout of r24 is not signed
+off: its sign-off reads SIGNOFF OPEN with the routing check's ``tool:`` row
+open.

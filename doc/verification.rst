@@ -342,7 +342,9 @@ The mutant runs are summarized in the following table. The first was taken
 before the tests of this section were added, the second on commit 577cbf7
 with the same draw, and the third on that commit with another draw. The last
 two were taken on commit 48231b8 in both draws, with no extra bench, so their
-figures are those that a release counts. They were run with the following
+figures are those that a release counts. The fixed draw was taken again by
+the sign-off of run r24 (commit 4801fa6, beside the other checks), and the
+draw of seed 2 on commit d33cecd, whose RTL and bench are those of 4801fa6. They were run with the following
 commands, the draws of seed 2 with the second::
 
     signoff run signoff/gadolinite.toml -j 4 --only mutants
@@ -361,6 +363,10 @@ all modules        48231b8  26      4         1           26 of 30  11 min 51 s 
 control            48231b8  16      4         4           14 of 20               yes
 all, seed 2        48231b8  27      3         0           26 of 30  7 min 34 s   yes
 control, seed 2    48231b8  17      3         3           14 of 20               yes
+all modules        4801fa6  26      4         1           26 of 30  32 min 31 s  yes
+control            4801fa6  16      4         3           14 of 20               yes
+all, seed 2        d33cecd  27      3         0           26 of 30  6 min 58 s   yes
+control, seed 2    d33cecd  17      3         3           14 of 20               yes
 =================  =======  ======  ========  ==========  ========  ===========  ====
 
 The bar over all modules is met with no margin in the fixed draw. Most of the
