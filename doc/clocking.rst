@@ -381,7 +381,10 @@ gate drives one buffer beside it, and gate and buffer count as two stages.
 A gate of more than 64 registers is cloned on the same enable, test enable
 and clock, one clone for each group of at most 64 registers, placed among
 them, so that every gated branch enters at most three stages above the
-registers. A leaf box with more than eight local roots hangs them under
+registers. The gate itself keeps the first group and moves among it, since
+in run r24, left where the placer had put it, the projection header's gate
+drove its branch buffer 463 um away and its registers arrived 0.5 ns after
+all others. A leaf box with more than eight local roots hangs them under
 several buffers side by side at its centre, all of them children of the
 parent node, so that their branches keep the depth of the others.
 Driving its branch itself, the ``sg13g2_slgcp_1`` of a history register
