@@ -42,3 +42,4 @@ r23,2026-12-25,28f8127,signoff,0.413,0.000,0.023,0,0,1062148,"make signoff SIGNO
 t25,2026-12-25,7492b82,final,0.460,0.000,0.024,0,,1061168,"flow trial of the RTL of r24 (CR-01 fix, three reset terms gone): same figures as r24 at every stage; gatesim 22 of 22 with the bench of 4801fa6, rtl and equiv 6 of 6 each on its netlists"
 r24,2026-12-25,4801fa6,signoff,0.460,0.000,0.024,0,0,1061168,"make signoff SIGNOFF_ARGS=--record from a clean clone: SIGNOFF OPEN, 27 checks pass, open only the tool: routing row; bench alone 26 of 30 and 16 of 20 mutants, bench 31.3 s of CPU; clk_core network and registers 18.33 mW, power 56.06 mW, drop 0.47/0.43%, current density 25.7%; 80 hold cells; spread 0.997 ns (projection header gate left 463 um from its group after cloning), 1577 tree buffers; own BIST netlist check stopped on a Verilator internal error, passed from 5771bb1"
 t26,2026-12-25,8343970,cts,,,,,,,"flow trial of the cloned-gate placement fix: clk_core arrivals after the tree 2.561 to 2.997 ns (spread 0.436 ns, r24 0.764 ns, r23 0.451 ns at the same stage), 1567 tree buffers, 53 hold cells; stopped after the tree"
+r25,2026-12-25,559f3fe,signoff,0.445,0.000,0.027,0,0,,"make signoff SIGNOFF_ARGS=--record from a clean clone with the cloned-gate placement fix: SIGNOFF OPEN, 27 checks pass, open only the tool: routing row; make signoff 8 passed, 1 failed (spread 0.498 ns); power 55.92 mW, clk_core network and registers 18.18 mW, 79 hold cells, 1570 tree buffers, mutants 26 of 30 and 16 of 20; no release run"

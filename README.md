@@ -21,7 +21,10 @@ check's `tool:` row open. Release 1.4 was taken from its build and fails on
 that row alone. The bench now reaches the cases that the clock gates put at
 risk, and its mutant figure stands without an extra bench. The clk_core
 insertion spread doubled in r24 to 0.997 ns, for a cause that commit
-`8343970` removes in the flow, without a closure run yet. The history of
+`8343970` removes in the flow. Run r25 (`make signoff` from a clean checkout
+of `559f3fe`, with that fix) also ended SIGNOFF OPEN with only the `tool:`
+row open, its own checks all passing and a spread of 0.498 ns
+(`runs/r25.rst`). The history of
 the RTL freeze, runs r13 to r22 and releases 1.0 to 1.2 is in
 `runs/history.rst`, and r23's and r24's records are `runs/r23.rst` and
 `runs/r24.rst`.
@@ -72,7 +75,7 @@ hold-pairs`, and clock gating from `make clock-gating`.
 | Four-state reset, BIST on the netlist, two BISTs after one reset | pass | four-state pass; BIST checks pass on r24's netlist from `5771bb1` (inside `make signoff` Verilator stopped with an internal error) | r24, own checks | `5771bb1` |
 | clk_core dummy loads | none | 0 | r24, clock figures | `4801fa6` |
 | clk_core levels from the port | at most 12 | 11 to 12 | r24, clock figures | `4801fa6` |
-| clk_core insertion spread, slow corner | at most 0.30 ns | 0.997 ns (**missed**; best 0.470 ns in t22, r23 0.524 ns) | r24, clock figures | `4801fa6` |
+| clk_core insertion spread, slow corner | at most 0.30 ns | 0.997 ns (**missed**); 0.498 ns in r25 at `559f3fe`, best 0.470 ns in t22 | r24, clock figures | `4801fa6` |
 | clk_core mean insertion, slow corner | below r20's 2.818 ns | 2.684 ns | r24, clock figures | `4801fa6` |
 | clk_core tree buffers (a figure, not a target) | - | 1,577: each of the 168 gates and clones drives one buffer, since the kit's gate cell breaks the clock slew limit on its leaves | r24, clock figures | `4801fa6` |
 | Hold cells | at most 300 | 80 (71 in r23) | r24, hold pairs | `4801fa6` |
@@ -94,8 +97,8 @@ checks, each shown failing on a bad input, are complete. These stay open:
   macro rows (t22, 0.470 ns, the best figure). In r24 the projection
   header's clock gate stayed 463 um from the registers it kept after
   cloning, so 64 of them arrived 0.5 ns after all others (`runs/r24.rst`,
-  section 4). Commit `8343970` moves such a gate to its registers; trial
-  t26 built the tree with it, and no closure run has used it yet.
+  section 4). Commit `8343970` moves such a gate to its registers, and r25,
+  built with it, reads 0.498 ns, below r22's 0.515 ns and r23's 0.524 ns.
 
 Known weaknesses and misses:
 
@@ -107,7 +110,8 @@ Known weaknesses and misses:
   section 6).
 - The own BIST netlist check did not build inside r24's `make signoff`
   (Verilator 5.046 internal error), and was passed on r24's build from
-  commit `5771bb1`, which turns that optimization off.
+  commit `5771bb1`, which turns that optimization off. Inside r25's `make
+  signoff` it passed.
 - The enables of the register file, the site table and the BIST sequencer
   keep a reset term that the bench no longer needs.
 - `gad_ingress.sv` uses `pause` before its declaration, which the flow's
