@@ -22,7 +22,7 @@ FLOW_HOME      ?= /opt/orfs/flow
 FLOW_BUILD     ?= build/flow
 FLOW_CORES     ?= 8
 FLOW_CONFIG    := flow/gadolinite/config.mk
-FLOW_SDC       ?= flow/gadolinite/func.sdc
+FLOW_SDC       ?= flow/gadolinite/func_120.sdc
 FLOW_RTL       ?= $(shell $(PYTHON) flow/lib/design_files.py .)
 
 FLOW_STAMPS     = $(FLOW_BUILD)/stamps

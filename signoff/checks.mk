@@ -27,11 +27,11 @@ CHECK_TECH_LEF           ?= $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/ihp-sg13
 CHECK_TOP_LAYER_ODB      ?= $(CHECK_RESULTS)/6_final.odb
 CHECK_SCAN_PORTS_ODB     ?= $(CHECK_RESULTS)/6_final.odb
 CHECK_SCAN_PORTS_CHAINS  ?= $(CHECK_RESULTS)/4_scan_chains.txt
-CHECK_SCAN_PORTS_MODES   ?= flow/gadolinite/func.sdc flow/gadolinite/bist.sdc
+CHECK_SCAN_PORTS_MODES   ?= flow/gadolinite/func_mode.sdc flow/gadolinite/bist_mode.sdc
 CHECK_SCAN_PORTS_REPORT  ?= $(CHECK_BUILD)/scan_ports.txt
 
 CHECK_TARGETS = check-scan-shift check-four-state check-bist-netlist check-layout-figures check-current-density check-top-layer \
-                check-scan-ports
+                check-scan-ports check-grades
 
 .PHONY: check-own test-own-checks $(CHECK_TARGETS)
 
@@ -70,6 +70,9 @@ check-scan-ports:
 	$(CHECK_OPENROAD) -no_init -no_splash -exit -threads $(CHECK_THREADS) \
 	  -python $(CHECK_DIR)/scan_ports.py $(CHECK_SCAN_PORTS_ODB) --modes $(CHECK_SCAN_PORTS_MODES) \
 	  --chains $(CHECK_SCAN_PORTS_CHAINS) --report $(CHECK_SCAN_PORTS_REPORT)
+
+check-grades:
+	$(CHECK_PYTHON) $(CHECK_DIR)/grades.py $(CHECK_GRADES_ARGS)
 
 # Every check runs even when an earlier one fails.
 check-own:
@@ -161,7 +164,7 @@ CHECK_CASES = $(CHECK_BUILD)/cases
 CHECK_CASE_TARGETS = $(addprefix test-own-,scan_shift four_state bist_netlist bist_netlist_runs layout_bare \
                        layout_pads current_density current_density_unjudged top_layer clock_figures \
                        clock_figures_targets hold_pairs clock_gating clock_gating_open scan_ports rtl_lint \
-                       rtl_lint_same_clock) \
+                       rtl_lint_same_clock grades grades_bound) \
                      test-handoff-read
 
 define CHECK_EXPECT
@@ -184,6 +187,10 @@ test-own-checks:
 
 .PHONY: test-own-scan_shift test-own-four_state test-own-bist_netlist test-own-bist_netlist_runs \
         test-own-layout_bare test-own-layout_pads test-own-current_density
+
+test-own-grades test-own-grades_bound: test-own-%:
+	@mkdir -p $(CHECK_CASES)
+	@$(call CHECK_EXPECT,$*,$(CHECK_MAKE) check-grades CHECK_GRADES_ARGS=--plant=tests/cases/check_$*_extra.txt,tests/cases/check_$*_extra.txt)
 
 test-own-scan_shift:
 	@mkdir -p $(CHECK_CASES)

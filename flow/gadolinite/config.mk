@@ -43,13 +43,15 @@ override export DONT_USE_CELLS = sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_sighold sg13
 
 GAD_RTL_FILES          ?= $(shell python3 $(GAD_ROOT)/flow/lib/design_files.py $(GAD_ROOT))
 export VERILOG_FILES   ?= $(GAD_RTL_FILES)
-export GAD_SDC_FILE    ?= $(GAD_BLOCK_DIR)/func.sdc
+# The flow is closed against the 120 MHz grade; the base grade is signed off
+# on the same layout with about 1.2 ns more setup margin.
+export GAD_SDC_FILE    ?= $(GAD_BLOCK_DIR)/func_120.sdc
 export SDC_FILE         = $(GAD_LIB_DIR)/mode.sdc
 
 export SYNTH_HDL_FRONTEND   = slang
 export SYNTH_HIERARCHICAL   = 0
 export ABC_AREA             = 1
-export ABC_CLOCK_PERIOD_IN_PS = 9523
+export ABC_CLOCK_PERIOD_IN_PS = 8333
 export REMOVE_ABC_BUFFERS   = 1
 export SYNTH_MEMORY_MAX_BITS = 4096
 

@@ -109,25 +109,27 @@ set_false_path -hold -from [get_ports rst_n_i]
 
 # Core and video are asynchronous. Between them pass the FIFO Gray pointers,
 # synchronized levels and the FIFO words, which are read only after their
-# pointer has crossed. The bound of one core period keeps the skew between
-# pointer bits under either period.
-set_max_delay -ignore_clock_latency 9.5 -from [get_clocks clk_video] -to [get_clocks clk_core]
-set_max_delay -ignore_clock_latency 9.5 -from [get_clocks clk_core] -to [get_clocks clk_video]
+# pointer has crossed. One bound of 8.0 ns, below the shorter core period of
+# either speed grade (8.333 ns), keeps the skew between pointer bits under a
+# core period, so that the read pointer cannot step twice within it; the
+# same value serves both grades, and it does not follow the grade's period.
+set_max_delay -ignore_clock_latency 8.0 -from [get_clocks clk_video] -to [get_clocks clk_core]
+set_max_delay -ignore_clock_latency 8.0 -from [get_clocks clk_core] -to [get_clocks clk_video]
 # Synchronized crossings: hold against an unrelated edge has no meaning.
 set_false_path -hold -from [get_clocks clk_video] -to [get_clocks clk_core]
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_video]
 
 # SPI and core are asynchronous. Requests and replies are toggles, each with
 # a bundle held steady until the toggle has been synchronized, and the soft
-# reset bits are synchronized levels. Bounded to one core period so that a
-# bundle settles before its toggle can be seen.
-set_max_delay -ignore_clock_latency 9.5 -from [get_clocks clk_spi] -to [get_clocks clk_core]
-set_max_delay -ignore_clock_latency 9.5 -from [get_clocks clk_core] -to [get_clocks clk_spi]
+# reset bits are synchronized levels. Bounded to 8.0 ns, below the shorter
+# core period, so that a bundle settles before its toggle can be seen.
+set_max_delay -ignore_clock_latency 8.0 -from [get_clocks clk_spi] -to [get_clocks clk_core]
+set_max_delay -ignore_clock_latency 8.0 -from [get_clocks clk_core] -to [get_clocks clk_spi]
 # Synchronized crossings: hold against an unrelated edge has no meaning.
 set_false_path -hold -from [get_clocks clk_spi] -to [get_clocks clk_core]
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_spi]
 
 # The video soft reset bit is a level synchronized in the video domain.
-set_max_delay -ignore_clock_latency 9.5 -from [get_clocks clk_spi] -to [get_clocks clk_video]
+set_max_delay -ignore_clock_latency 8.0 -from [get_clocks clk_spi] -to [get_clocks clk_video]
 # Synchronized crossing: hold against an unrelated edge has no meaning.
 set_false_path -hold -from [get_clocks clk_spi] -to [get_clocks clk_video]
