@@ -129,8 +129,6 @@ module gad_bank #(
   logic [8:0]  m_keep;
   source_t     m_source;
   logic        m_select_cell;
-  logic        m_select_neighbour;
-  logic [7:0]  m_lane_select;
 
   logic        w_valid;
   logic [9:0]  w_word;
@@ -157,6 +155,7 @@ module gad_bank #(
   logic [7:0]  select_recent;
   logic [7:0]  select_older;
   logic [7:0]  select_capture;
+  logic [7:0]  lane_select;
 
   // ==========================================================================
   // Issue
@@ -348,14 +347,18 @@ module gad_bank #(
     m_keep              <= d_keep;
     m_source            <= source;
     m_select_cell       <= source.write && (m_lane == d_lane);
-    m_select_neighbour  <= source.write && (m_lane != d_lane);
-    m_lane_select       <= 8'b1 << d_lane;
+    select_write        <= {8{source.write && (m_lane != d_lane)}} & lane_select;
+    select_recent       <= {8{source.recent}} & lane_select;
+    select_older        <= {8{source.older}} & lane_select;
+    select_capture      <= {8{source.capture}} & lane_select;
 
     w_word   <= m_word;
     w_lane   <= m_lane;
     w_base   <= source_word;
     w_cell   <= merged_cell;
   end
+
+  assign lane_select = 8'b1 << d_lane;
 
   // Source for M, chosen in D from what W and the history will hold a cycle
   // later: the youngest older write to the same word, else the D registers.
@@ -377,19 +380,16 @@ module gad_bank #(
   end
 
   // M: merge
-  // Only the cell crosses to the merge logic, gathered by a lane one-hot
-  // registered in D. A cell merged in the previous cycle comes from w_cell,
+  // Only the cell crosses to the merge logic, gathered by one-hot lane
+  // selects of each source, formed in D and registered. With the source and
+  // the lane registered apart, the source bit fanned out to 72 loads ahead
+  // of the gather, and the merge missed the 120 MHz grade by 0.75 ns. A cell merged in the previous cycle comes from w_cell,
   // a register beside the merge logic, and not from the word at the SRAM
   // pins.
   assign source_word = ({64{m_source.write}}   & w_data)
                      | ({64{m_source.recent}}  & recent_data)
                      | ({64{m_source.older}}   & older_data)
                      | ({64{m_source.capture}} & capture);
-
-  assign select_write   = {8{m_select_neighbour}} & m_lane_select;
-  assign select_recent  = {8{m_source.recent}}    & m_lane_select;
-  assign select_older   = {8{m_source.older}}     & m_lane_select;
-  assign select_capture = {8{m_source.capture}}   & m_lane_select;
 
   always_comb begin
     source_cell = {8{m_select_cell}} & w_cell;
