@@ -223,6 +223,33 @@ flow-timing:
 	  GAD_TIMING_REPORT=$(abspath $(FLOW_REPORTS))/$(basename $(FLOW_TIMING_ODB))_timing.rpt > /dev/null
 	head -3 $(FLOW_REPORTS)/$(basename $(FLOW_TIMING_ODB))_timing.rpt
 
+# Setup of a final database at each speed grade, slow corner, with the
+# failing endpoints counted by group (flow/lib/timing_groups.py)
+GRADE_TIMING_ODB   ?= $(FLOW_RESULTS)/6_final.odb
+GRADE_TIMING_SPEF  ?= $(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef
+GRADE_TIMING_DIR   ?= $(FLOW_REPORTS)/grade_timing
+GRADE_TIMING_TITLE ?= Setup by speed grade
+GRADE_TIMING_LIBS   = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+                      $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib \
+                      $(FLOW_HOME)/platforms/ihp-sg13g2/lib/RM_IHPSG13_1P_1024x64_c2_bm_bist_slow_1p08V_125C.lib \
+                      $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_1024x32_c2_bm_bist_slow_1p08V_125C.lib \
+                      $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_1024x32_c2_bm_bist_slow_1p08V_125C.lib
+GRADE_TIMING_MODES  = func bist func_120 bist_120
+
+.PHONY: grade-timing
+grade-timing:
+	mkdir -p $(GRADE_TIMING_DIR)
+	for mode in $(GRADE_TIMING_MODES); do \
+	  GAD_LIBS="$(GRADE_TIMING_LIBS)" GAD_ODB=$(abspath $(GRADE_TIMING_ODB)) GAD_SPEF=$(abspath $(GRADE_TIMING_SPEF)) \
+	    GAD_SDC=$(abspath flow/gadolinite/$$mode.sdc) GAD_REPORT=$(abspath $(GRADE_TIMING_DIR))/$$mode \
+	    $(FLOW_OPENROAD) -no_init -no_splash -threads 2 -exit flow/lib/grade_timing.tcl \
+	    > $(GRADE_TIMING_DIR)/$$mode.log 2>&1 & \
+	done; \
+	status=0; for job in $$(jobs -p); do wait $$job || status=1; done; test $$status -eq 0
+	$(PYTHON) flow/lib/timing_groups.py --title "$(GRADE_TIMING_TITLE)" \
+	  $(foreach mode,$(GRADE_TIMING_MODES),$(mode)=$(GRADE_TIMING_DIR)/$(mode)) --out $(GRADE_TIMING_DIR)/groups.rst
+	head -12 $(GRADE_TIMING_DIR)/groups.rst
+
 FLOW_IMAGE_ODB ?= 3_place.odb
 flow-images:
 	mkdir -p $(FLOW_REPORTS)
@@ -275,14 +302,15 @@ flow-clean:
 # sign-off command and the project's own checks, and writes the hand-off
 # views. Every step runs even when an earlier one fails.
 
-SIGNOFF_CORES ?= 8
+SIGNOFF_CORES ?= 7
 SIGNOFF_OUT    = build/signoff/gadolinite
+SIGNOFF_OUT_120 = build/signoff/gadolinite_120
 # A deciding run renews runs/signoff.csv with SIGNOFF_ARGS=--record.
 SIGNOFF_ARGS  ?=
 HANDOFF        = build/handoff
 SIGNOFF_STEPS  = signoff-run check-own clock-figures hold-pairs clock-gating cell-area pads-doc handoff test-own-checks
 
-.PHONY: signoff signoff-run handoff $(SIGNOFF_STEPS)
+.PHONY: signoff signoff-run signoff-run-base signoff-run-120 handoff $(SIGNOFF_STEPS)
 
 signoff: $(FLOW_STAMPS)/final.done
 	@passed=0; failed=0; \
@@ -297,8 +325,22 @@ signoff: $(FLOW_STAMPS)/final.done
 	echo "signoff: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
+# Both speed grades on the same build, side by side, each with its own
+# folder; the step fails when either run fails.
 signoff-run: $(FLOW_STAMPS)/final.done
+	@status=0; \
+	$(MAKE) --no-print-directory signoff-run-base > $(FLOW_REPORTS)/signoff_base.log 2>&1 & base=$$!; \
+	sleep 60; \
+	$(MAKE) --no-print-directory signoff-run-120 > $(FLOW_REPORTS)/signoff_120.log 2>&1 & grade=$$!; \
+	wait $$base || status=1; wait $$grade || status=1; \
+	tail -n 40 $(FLOW_REPORTS)/signoff_base.log $(FLOW_REPORTS)/signoff_120.log; \
+	exit $$status
+
+signoff-run-base: $(FLOW_STAMPS)/final.done
 	signoff run signoff/gadolinite.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS)
+
+signoff-run-120: $(FLOW_STAMPS)/final.done
+	signoff run signoff/gadolinite_120.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT_120) $(SIGNOFF_ARGS)
 
 -include signoff/handoff.mk
 -include signoff/checks.mk
@@ -431,7 +473,7 @@ model-clean-ingress:
 CI_CORES         ?= 8
 CI_SIGNOFF_CORES ?= 6
 CI_PLACED         = $(FLOW_RESULTS)/3_place.odb
-CI_FLOW_STEPS     = ci-lint ci-merge ci-flow ci-floorplan ci-floorplan-test ci-early
+CI_FLOW_STEPS     = ci-lint ci-grades ci-merge ci-flow ci-floorplan ci-floorplan-test ci-early
 CI_LOG            = build/ci
 
 .PHONY: ci ci-signoff $(CI_FLOW_STEPS)
@@ -463,9 +505,14 @@ ci:
 ci-signoff:
 	signoff run signoff/gadolinite.toml -j $(CI_SIGNOFF_CORES) --only lock,design,bench,coverage,mutants \
 	  --out build/signoff/ci
+	signoff run signoff/gadolinite_120.toml -j $(CI_SIGNOFF_CORES) --only lock,design,bench \
+	  --out build/signoff/ci_120
 
 ci-lint:
 	$(MAKE) --no-print-directory lint test-own-rtl_lint test-own-rtl_lint_same_clock
+
+ci-grades:
+	$(MAKE) --no-print-directory check-grades test-own-grades test-own-grades_bound
 
 ci-merge:
 	$(MAKE) --no-print-directory check-merge test-check-merge

@@ -9,6 +9,7 @@ CHECK_THREADS  ?= 3
 CHECK_BUILD    ?= build/checks
 CHECK_RESULTS  ?= build/flow/results/ihp-sg13g2/gadolinite/base
 CHECK_SIGNOFF  ?= build/signoff/gadolinite
+CHECK_SIGNOFF_120 ?= build/signoff/gadolinite_120
 CHECK_DIR       = signoff/checks
 CHECK_MAKE      = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 
@@ -31,7 +32,7 @@ CHECK_SCAN_PORTS_MODES   ?= flow/gadolinite/func_mode.sdc flow/gadolinite/bist_m
 CHECK_SCAN_PORTS_REPORT  ?= $(CHECK_BUILD)/scan_ports.txt
 
 CHECK_TARGETS = check-scan-shift check-four-state check-bist-netlist check-layout-figures check-current-density check-top-layer \
-                check-scan-ports check-grades
+                check-scan-ports check-grades check-current-density-120
 
 .PHONY: check-own test-own-checks $(CHECK_TARGETS)
 
@@ -59,6 +60,10 @@ check-layout-figures:
 check-current-density:
 	$(CHECK_OPENROAD) -no_init -no_splash -exit -threads $(CHECK_THREADS) \
 	  -python $(CHECK_DIR)/current_density.py $(CHECK_CURRENT_DIR) --lef $(CHECK_TECH_LEF) --odb $(CHECK_CURRENT_ODB)
+
+# The 120 MHz grade's own power, at 1.25 times its workload
+check-current-density-120:
+	$(CHECK_MAKE) check-current-density CHECK_CURRENT_DIR=$(CHECK_SIGNOFF_120)/ir
 
 check-top-layer:
 	$(CHECK_OPENROAD) -no_init -no_splash -exit -threads $(CHECK_THREADS) \

@@ -35,7 +35,7 @@
 HANDOFF_CORES ?= 2
 HANDOFF_WORK  ?= $(FLOW_BUILD)/handoff
 HANDOFF_SPEF  ?= $(SIGNOFF_OUT)/parasitics
-HANDOFF_TOML   = signoff/gadolinite.toml
+HANDOFF_TOMLS  = signoff/gadolinite.toml signoff/gadolinite_120.toml
 
 # ----------------------------------------------------------------------------
 # Corners and modes
@@ -44,9 +44,15 @@ HANDOFF_TOML   = signoff/gadolinite.toml
 # Flow corner and sign-off corner name
 HANDOFF_CORNERS = slow:slow_1p08V_125C typ:typ_1p20V_25C fast:fast_1p32V_m40C
 
+# Both grades' modes: a mode of the 120 MHz grade whose files differ from
+# the base grade's gets the suffix _120 (func_120, bist_120), and shift,
+# which the grades share, is written once.
 HANDOFF_MODES = $(shell $(PYTHON) -c 'import tomllib; \
-  config = tomllib.load(open("$(HANDOFF_TOML)", "rb")); \
-  print(" ".join(mode["name"] + "=" + ",".join(mode["sdc"]) for mode in config["mode"]))')
+  base, grade = (tomllib.load(open(name, "rb"))["mode"] for name in "$(HANDOFF_TOMLS)".split()); \
+  files = {mode["name"]: mode["sdc"] for mode in base}; \
+  modes = [(mode["name"], mode["sdc"]) for mode in base] + \
+          [(mode["name"] + "_120", mode["sdc"]) for mode in grade if files.get(mode["name"]) != mode["sdc"]]; \
+  print(" ".join(name + "=" + ",".join(sdc) for name, sdc in modes))')
 
 # ----------------------------------------------------------------------------
 # Kit views for the readback
