@@ -563,11 +563,14 @@ generate loop writes a different element in each iteration, each through its
 own clock gate. When both driving blocks it names are that one statement, the
 warning is counted like the others instead. Note that Verilator does not
 report two ``always_ff`` blocks on the same clock that write one variable.
-The target therefore also reads the RTL into Yosys as the flow does
-(``read_slang --compat=vcs``, the kit's cells as black boxes from their
-typical Liberty), runs ``proc`` and ``check -assert``, and fails on every
-problem that the check reports, a variable with two drivers among them
-(DRIVERS). The RTL has none. The case ``test-own-rtl_lint_same_clock``
+The target therefore also reads the RTL into Yosys with the flow's front
+end (``read_slang``, the kit's cells as black boxes from their typical
+Liberty), runs ``proc`` and ``check -assert``, and fails on every problem
+that the check reports, a variable with two drivers among them (DRIVERS).
+The RTL has none. The read leaves out the compatibility mode
+(``--compat=vcs``) that the flow's synthesis sets, so a name used before its
+declaration fails the target. On the ``gad_ingress.sv`` of release 1.4 it
+failed on ``pause`` in this way. The case ``test-own-rtl_lint_same_clock``
 plants a second writer of the divider's phase register on the same clock,
 which Verilator passes and the check fails. Yosys does not see the two
 writers of ``gad_readout_address`` as they stood in release 1.3, because

@@ -47,6 +47,7 @@ module gad_ingress #(
   logic        capture_hdr;
   logic        capture_valid;
   logic        capture_late;
+  logic        pause;
   logic [2:0]  pause_count;
 
   always_ff @(posedge clk_video) begin
@@ -107,7 +108,6 @@ module gad_ingress #(
   logic                enable_video;
   logic                hold_video;
   logic [ADDR_WIDTH:0] held;
-  logic                pause;
 
   gad_sync #(
     .WIDTH (2)

@@ -35,6 +35,8 @@ SECONDS = 300
 # Verilator reports a second writer only when its process has another
 # clocking. Yosys's check after proc finds every variable with two drivers,
 # on the RTL as the flow reads it, with the kit's cells as black boxes.
+# read_slang runs without its compatibility mode (--compat=vcs), which the
+# flow's synthesis sets, so that a name used before its declaration fails.
 KIT_LIBERTY = ["sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib",
                "sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib",
                "sg13g2_sram/lib/RM_IHPSG13_1P_1024x64_c2_bm_bist_typ_1p20V_25C.lib",
@@ -278,7 +280,7 @@ def drivers_check(arguments, sources, kit, build):
     if missing:
         return missing
     script = [f"read_liberty -lib {library}" for library in libraries]
-    script += [f"read_slang --compat=vcs --top {arguments.top} " + " ".join(map(str, sources)),
+    script += [f"read_slang --top {arguments.top} " + " ".join(map(str, sources)),
                "proc", "check -assert"]
     (build / "yosys.ys").write_text("\n".join(script) + "\n")
     log = build / "yosys.log"
@@ -292,6 +294,9 @@ def drivers_check(arguments, sources, kit, build):
     lines = result.stdout.splitlines()
     start = next((index for index, line in enumerate(lines) if "Executing CHECK pass" in line), None)
     if start is None:
+        error = next((line for line in lines if re.match(r"^\S+:\d+:\d+: error: ", line)), None)
+        if error:
+            return [f"yosys never reached its check: {error} (log {relative(log)})"]
         return [f"yosys never reached its check (log {relative(log)})"]
     failures = []
     problems = None
