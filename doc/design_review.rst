@@ -121,3 +121,29 @@ CR-02   serious   Readout with the video input disabled, two BISTs after one  Th
                   runs of the main bench, and the last is caught only by an   release counts them.                                        section 6); mutant check at release with
                   extra bench, which a release does not count.                                                                            the bench alone; coverage
 ======  ========  ==========================================================  ==========================================================  ==========================================
+
+5 Review of release 1.4
+=======================
+
+The layout and the RTL of release 1.4 were read, and no flow was run. The
+three findings are listed in the following table.
+
+======  ========  ==========================================================  ==========================================================  ==========================================
+Id      Severity  Failing case                                                Fix                                                         Cover
+======  ========  ==========================================================  ==========================================================  ==========================================
+RR-01   minor     No worst path of a final run is committed, so a slack in a  Short excerpts of each grade's sign-off: the ten worst      run record of the closure run
+                  run record cannot be traced to its path, its clock          setup paths at the slow corner in func and bist, and the
+                  latencies or its endpoint group.                            five worst hold paths at the fast corner, each with launch
+                                                                              and capture clock latency and endpoint group named.
+RR-02   minor     The enables of the register file, the site table and the    The reset terms are removed, as from three other enables    bench on the RTL, rtl and equiv checks of
+                  BIST sequencer keep a reset term, against the clocking      in release 1.4. Every register behind the three gates has   the final netlist, clock gate plan (make
+                  notes, section 8.1, so the three gates stay open while a    an asynchronous reset and none a synchronous one.           clock-gate-plan)
+                  reset is held.
+RR-03   minor     ``gad_ingress`` uses ``pause`` before its declaration,      ``pause`` is declared ahead of its first use.               make lint, which reads the RTL without the
+                  which ``read_slang`` accepts only in its compatibility                                                                  compatibility mode
+                  mode.
+======  ========  ==========================================================  ==========================================================  ==========================================
+
+From a random start the core reset can already be low when ``rst_n_i``
+falls, and it then has no falling edge in simulation. The gated groups of
+RR-02 then keep their start values (clocking notes, section 8.1).
