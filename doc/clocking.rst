@@ -437,17 +437,20 @@ the core scan enable, so every register is clocked in shift. A reset does
 not open a gate, because an asynchronous reset needs no clock. In simulation
 it acts on its falling edge only, so the bench holds rst_n_i high for 300 ns
 with the clocks running before the power-on reset, which gives every
-internal reset that edge from a start of all zeros or all ones. No gate
-enable carries a reset term.
+internal reset that edge from a start of all zeros or all ones.
 
-From a random start the core reset can already be low when rst_n_i falls,
-because the soft reset bit of the SPI port may start at 1, and it then has
-no falling edge in simulation. The site table, the register file settings
-and the BIST sequencer then keep their start values. On the RTL of commit
-``c66bb32`` with Verilator's random start (``+verilator+rand+reset+2``),
-seeds 65, 82 and 144 fail the registers run and seeds 1006 and 2253 fail
-every run, while seeds 1 to 3 and the all-ones start pass. On silicon the
-low level of the reset holds these registers.
+The enables of the register file, the site table and the BIST sequencer
+keep their reset term. From a random start the core reset can already be
+low when rst_n_i falls, because the soft reset bit of the SPI port may
+start at 1, and it then has no falling edge in simulation. Without the
+term, the three groups keep their start values. With the terms taken out
+and Verilator's random start (``+verilator+rand+reset+2``), 46 of 3,000
+seeds gave the core reset no falling edge; seeds 65, 82 and 144 failed the
+registers run and seeds 1006 and 2253 failed every run, while the RTL with
+the terms reset all three groups in all 3,000 seeds and passed those runs.
+The sign-off's gate-level runs start from random states, so the terms stay.
+On silicon the low level of the reset would hold these registers either
+way.
 
 A memory capture loads from its macro in every cycle. Its gate is enabled by
 a registered copy of every read of the macro, from the functional, readout,

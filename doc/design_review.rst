@@ -135,15 +135,17 @@ RR-01   minor     No worst path of a final run is committed, so a slack in a  Sh
                   run record cannot be traced to its path, its clock          setup paths at the slow corner in func and bist, and the
                   latencies or its endpoint group.                            five worst hold paths at the fast corner, each with launch
                                                                               and capture clock latency and endpoint group named.
-RR-02   minor     The enables of the register file, the site table and the    The reset terms are removed, as from three other enables    bench on the RTL, rtl and equiv checks of
-                  BIST sequencer keep a reset term, against the clocking      in release 1.4. Every register behind the three gates has   the final netlist, clock gate plan (make
-                  notes, section 8.1, so the three gates stay open while a    an asynchronous reset and none a synchronous one.           clock-gate-plan)
-                  reset is held.
+RR-02   minor     The enables of the register file, the site table and the    Not taken. With the terms removed, random starts of the     bench on the RTL from 3,000 random starts
+                  BIST sequencer keep a reset term, against the clocking      RTL in which the core reset has no falling edge leave the   (clocking notes, section 8.1)
+                  notes, section 8.1, so the three gates stay open while a    three groups at their start values, and 5 of 3,000 seeds
+                  reset is held.                                              failed bench runs. The terms stay and are listed.
 RR-03   minor     ``gad_ingress`` uses ``pause`` before its declaration,      ``pause`` is declared ahead of its first use.               make lint, which reads the RTL without the
                   which ``read_slang`` accepts only in its compatibility                                                                  compatibility mode
                   mode.
 ======  ========  ==========================================================  ==========================================================  ==========================================
 
 From a random start the core reset can already be low when ``rst_n_i``
-falls, and it then has no falling edge in simulation. The gated groups of
-RR-02 then keep their start values (clocking notes, section 8.1).
+falls, and it then has no falling edge in simulation. Without their reset
+terms the gated groups of RR-02 would keep their start values, which the
+sign-off's gate-level runs from random states could meet (clocking notes,
+section 8.1).
