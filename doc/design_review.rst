@@ -137,8 +137,8 @@ RR-01   minor     No worst path of a final run is committed, so a slack in a  Sh
                                                                               and capture clock latency and endpoint group named.
 RR-02   minor     The enables of the register file, the site table and the    Not taken. With the terms removed, random starts of the     bench on the RTL from 3,000 random starts
                   BIST sequencer keep a reset term, against the clocking      RTL in which the core reset has no falling edge leave the   (clocking notes, section 8.1)
-                  notes, section 8.1, so the three gates stay open while a    three groups at their start values, and 5 of 3,000 seeds
-                  reset is held.                                              failed bench runs. The terms stay and are listed.
+                  notes, section 8.1, so the three gates stay open while a    three groups at their start values, and seeds 65, 82,
+                  reset is held.                                              144, 1006 and 2253 failed bench runs. The terms stay.
 RR-03   minor     ``gad_ingress`` uses ``pause`` before its declaration,      ``pause`` is declared ahead of its first use.               make lint, which reads the RTL without the
                   which ``read_slang`` accepts only in its compatibility                                                                  compatibility mode
                   mode.
