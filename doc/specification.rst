@@ -18,7 +18,9 @@ tile it touched, and streams the mosaic out on a readout port with a stale flag
 per tile. SPI configures the sites, loads the sine table and starts memory BIST.
 
 The chip is implemented flat as one level, ``gadolinite``, in IHP SG13G2 with
-76 pads and ten SRAM macros, at 105 MHz on the core clock. Everything seen at
+76 pads and ten SRAM macros. One die is signed off as two speed grades, with
+the core clock at 105 MHz in the base grade and at 120 MHz in the grade
+``gadolinite_120`` (section 2.1). Everything seen at
 the pins and through the registers is given in the Gadolinite-RSC interface
 specification. Unit boundaries are given in the Gadolinite-RSC integration
 notes. This document gives the architecture behind them, the floorplan and the
@@ -28,17 +30,18 @@ budgets.
 ==================
 
 The clocks are listed in the following table. Their names are those of the
-constraints and of the sign-off limits.
+constraints and of the sign-off limits, and their periods are given for each
+speed grade in section 2.1.
 
-=============  ================  =========  ====================================================
-Clock          Source            Period     Clocks
-=============  ================  =========  ====================================================
-clk_core       pad clk_i         9.523 ns   every core register and all ten SRAMs
-clk_video      pad vid_clk_i     20.0 ns    video capture, FIFO write side, pause
-clk_spi        pad spi_sclk_i    100 ns     SPI shift logic and RESET_CTRL
-clk_readout    port rd_clk_o     19.046 ns  generated, clk_core divided by two
-clk_video_out  port vid_clk_o    20.0 ns    generated, vid_clk_i returned with the pause line
-=============  ================  =========  ====================================================
+=============  ================  ====================================================
+Clock          Source            Clocks
+=============  ================  ====================================================
+clk_core       pad clk_i         every core register and all ten SRAMs
+clk_video      pad vid_clk_i     video capture, FIFO write side, pause
+clk_spi        pad spi_sclk_i    SPI shift logic and RESET_CTRL
+clk_readout    port rd_clk_o     generated, clk_core divided by two
+clk_video_out  port vid_clk_o    generated, vid_clk_i returned with the pause line
+=============  ================  ====================================================
 
 The readout logic runs on clk_core with an enable on every second cycle. No
 register is clocked by the divided clock, and the divider register drives only
@@ -51,6 +54,41 @@ BIST is off. In ``shift`` test_mode_i and scan_en_i are high and clk_i runs at
 40 ns. Clock multiplexers then feed clk_core to the video and SPI domains, so
 every flip-flop shifts on one clock. In ``bist`` the memories' BIST enable pins
 are held at 1 and the BIST paths are timed at clk_core.
+
+2.1 Speed grades
+----------------
+
+The same RTL, netlist and layout are signed off as two speed grades, the base
+grade ``gadolinite`` and the 120 MHz grade ``gadolinite_120``. They differ
+only in the period of clk_core in func and bist, and in the readout clock
+derived from it. The periods of each grade are given in the following table.
+
+=============  =============  ==========  ==========  =============
+Port           Clock          Modes       Base grade  120 MHz grade
+=============  =============  ==========  ==========  =============
+clk_i          clk_core       func, bist  9.523 ns    8.333 ns
+clk_i          clk_core       shift       40.0 ns     40.0 ns
+rd_clk_o       clk_readout    func, bist  19.046 ns   16.666 ns
+vid_clk_i      clk_video      func, bist  20.0 ns     20.0 ns
+vid_clk_o      clk_video_out  func, bist  20.0 ns     20.0 ns
+spi_sclk_i     clk_spi        func, bist  100 ns      100 ns
+=============  =============  ==========  ==========  =============
+
+Everything else is common to the two grades: the pins and their board
+budgets, the board load and input driver, the clock uncertainty, the three
+modes, the outline, the memories and the throughput at the video port. The
+video port rate is set by vid_clk_i, so the 120 MHz grade accepts no more
+video than the base grade, and only the readout streams faster. rd_clk_o runs
+at half the core clock in either grade, and the readout outputs keep their
+output delay budget, so the chip's share of the readout port paths (section
+7) is shorter in the 120 MHz grade by the difference of the two rd_clk_o
+cycles.
+
+The layout is closed against the 120 MHz constraints, so the base grade holds
+with about 1.2 ns more setup margin. Both grades' constraints come from one
+source per mode, and make check-grades proves that they differ only in the
+clk_core period and that every clock crossing bound lies below the shorter
+core period.
 
 3 Units and data flow
 =====================
@@ -96,9 +134,11 @@ logic cells and 136 flip-flops more in synthesis (41,599 logic cells).
 The header engine starts the sine read on header word 0 and forms start range
 times step on word 1, with the other products in parallel. Its latency is at
 most eight core cycles from word 0. About four of those are hidden behind the
-two header words. The rest is made up by the 5% rate headroom, which is 0.1
-cycle a data word, so a sweep of 40 data words recovers the four cycles. This
-gives the minimum sweep length of the interface specification.
+two header words. The rest is made up by the 5% rate headroom of the base
+grade, which is 0.1 cycle a data word, so a sweep of 40 data words recovers the
+four cycles. This gives the minimum sweep length of the interface
+specification. The 120 MHz grade has more headroom, but the header keeps its
+eight cycles, because a ninth would break 40-word sweeps in the base grade.
 
 Each sample leaves the projection as one update to one bank. The projection
 holds a credit counter per bank, loaded with QUEUE_DEPTH, and issues a sample
@@ -130,6 +170,11 @@ cycles. M then takes the word from the youngest older update to that word in W
 or in a history of the last two written words, and from D only when there is
 none. A run of updates to one word therefore merges one cell a cycle, and
 updates to different words alternate reads and writes.
+
+The merge is a one-cycle loop, because an update to the cell just merged takes
+it from ``w_cell`` in the next cycle. A register inside the loop would halve
+the merge rate. A stage can be added only between the cell gather and the
+arithmetic, with the ``w_cell`` bypass after it.
 
 The readout announces each read a fixed number of cycles ahead, and the bank
 admits nothing whose write would land in that slot, so readout latency is
@@ -175,7 +220,8 @@ by horizontal Metal5 straps. The SRAM hold times on data, mask and address pins
 are 0.76 to 1.05 ns at the slow corner, against a register clock to output of
 about 0.35 ns. The SRAM clock pins are therefore clocked about 0.7 ns ahead of
 their registers, which clears most of that hold and adds the same margin to the
-read path.
+read path. The same early clock costs the paths into the SRAM pins 0.6 to
+1.3 ns, and these paths have a budget of their own (section 7).
 
 5 Floorplan
 ===========
@@ -242,8 +288,8 @@ held open in shift. In test mode every reset comes straight from rst_n_i.
 7 Budgets
 =========
 
-The main timing budgets are given in the following table, at the slow corner
-with 5% OCV and 0.3 ns setup uncertainty.
+The main timing budgets of the base grade are given in the following table,
+at the slow corner with 5% OCV and 0.3 ns setup uncertainty.
 
 =========================================  ================================================================
 Path                                       Budget
@@ -252,6 +298,9 @@ SRAM clock to captured data                7.72 ns with derate (7.85 ns for the 
                                            (1.02 ns) for scan-flop setup, wire and skew before the 0.7 ns
                                            early SRAM clock is counted
 merge stage logic                          6 ns
+register to SRAM address, data, mask and   one core cycle less the SRAM setup and the early SRAM clock
+enable pins                                (section 4). A pin that fails is driven from a register beside
+                                           the macro, decided a cycle ahead
 one distribution, credit or return hop     the whole die, about 2.8 mm of buffered wire at 0.6 ns/mm
 video input after the pad clock            7.0 ns (20 ns cycle, 13.0 ns input delay), pad 0.7 to 1.2 ns
 vid_pause_o after vid_clk_o at the pins    7.0 ns
@@ -260,8 +309,16 @@ rd_ready_i to its register at the pad      3.6 ns, after rd_clk_o's own 5.1 ns t
 spi_miso_o after the falling sclk edge     10 ns
 =========================================  ================================================================
 
+The 120 MHz grade takes about 1.2 ns from every path timed in one clk_core
+cycle, and twice that from the readout data and rd_ready_i, which are timed
+over one rd_clk_o cycle. The video, pause and SPI budgets are the same in both
+grades.
+
 The output pads take about 4.3 ns into 10 pF at the slow corner, and the input
 pads 0.7 to 1.2 ns. Power is estimated at 80 to 100 mW at the typical corner, so
 each of the five VDD pads carries about 20 mA at 1.25 times the workload. The
 static IR drop limit is 2% per rail at 1.25 times the workload's power, which is
-1.6% at the workload's power because the drop is linear in current.
+1.6% at the workload's power because the drop is linear in current. Each speed
+grade is judged at its own workload, so the drop and current density of the
+120 MHz grade are taken at 1.25 times its own power. The target of at most
+26.0 mW for the clk_core network and registers is set for the base grade.
