@@ -193,17 +193,22 @@ Each collar compares the read data two cycles after the read and keeps a sticky
 =====================
 
 The chip takes three clocks and returns two. They are listed in the
-following table with the source each needs on the board.
+following table with the source each needs on the board. clk_i runs at
+105 MHz for the base grade ``gadolinite`` and at 120 MHz for the grade
+``gadolinite_120``, and the board must supply the frequency of the grade
+that the part was signed off at. The other clocks are the same in both
+grades.
 
-============  =====  =================  ==============================================================
-Pin           Dir    Frequency          Source and relation
-============  =====  =================  ==============================================================
-clk_i         in     105 MHz, 25 MHz    board oscillator, 105 MHz in use and BIST, 25 MHz in scan shift
-vid_clk_i     in     50 MHz             front-end FPGA, asynchronous to clk_i
-spi_sclk_i    in     at most 10 MHz     SPI master, runs only while spi_cs_n_i is low
-rd_clk_o      out    52.5 MHz           clk_i divided by two, the clock of the readout receiver
-vid_clk_o     out    50 MHz             vid_clk_i returned through its input and output pads
-============  =====  =================  ==============================================================
+============  =====  ======================  ===============================================================
+Pin           Dir    Frequency               Source and relation
+============  =====  ======================  ===============================================================
+clk_i         in     105 or 120 MHz, 25 MHz  board oscillator, at the grade's frequency in use and BIST,
+                                             25 MHz in scan shift
+vid_clk_i     in     50 MHz                  front-end FPGA, asynchronous to clk_i
+spi_sclk_i    in     at most 10 MHz          SPI master, runs only while spi_cs_n_i is low
+rd_clk_o      out    half of clk_i           clk_i divided by two, the clock of the readout receiver
+vid_clk_o     out    50 MHz                  vid_clk_i returned through its input and output pads
+============  =====  ======================  ===============================================================
 
 The constraints give every clock 0.3 ns of setup uncertainty and 0.05 ns of
 hold uncertainty, so the jitter of the board clocks must stay inside them.
@@ -252,6 +257,10 @@ the sign-off reports it as one figure and analyses neither IO rail. The drop
 map and the per-pad currents are given in the power integrity record of run
 r24.
 
+These figures are those of the base grade. The 120 MHz grade is judged at
+its own workload against the same limits, with drop and current density at
+1.25 times its own power.
+
 6 Board timing
 ==============
 
@@ -273,6 +282,12 @@ its margins are the recovery and removal of that reset.
 The smallest margins are the setup of ``spi_miso_o`` and ``rd_ready_i`` at
 the slow corner and the hold of ``vid_pause_o`` at the fast corner. An
 output load above 10 pF takes from the setup margins of the outputs.
+
+The margins are those of the base grade. The board budgets are the same in
+the 120 MHz grade, but the readout outputs and ``rd_ready_i`` are timed over
+one cycle of ``rd_clk_o``, so their setup margins there are smaller by the
+difference of the two ``rd_clk_o`` cycles. Their hold margins and the
+margins of the video and SPI ports do not depend on the grade.
 
 6.2 Video port
 --------------
@@ -339,7 +354,7 @@ started as follows:
    ``vid_clk_i``, and hold ``rst_n_i`` low for at least 100 ns.
 2. Release ``rst_n_i``. The core leaves reset at the second rising edge of
    ``clk_i`` and runs a clear of the mosaic and the age stamps, which takes
-   about 1,100 core cycles (10.5 us).
+   about 1,100 core cycles (10.5 us in the base grade).
 3. Read STATUS until idle (bit 3) is 1 and clear_busy (bit 0) is 0.
 4. Load the sine and site tables (section 8), then AGE_TICK and
    STALE_LIMIT if they differ from their reset values.
@@ -393,8 +408,8 @@ follows:
 
 1. Write COMMAND (0x02) with bist_start (bit 1) set.
 2. Read STATUS until bist_busy (bit 1) is 0 and bist_done (bit 2) is 1.
-   The test takes about 13,330 core cycles (127 us) and the clear after it
-   about 1,100 more.
+   The test takes about 13,330 core cycles (127 us in the base grade) and
+   the clear after it about 1,100 more.
 3. Read BIST_RESULT (0x04). A 1 marks a failing memory, as given in the
    following table.
 4. Read STATUS until clear_busy is 0, then load the sine table again.
@@ -452,7 +467,7 @@ scan check shifts through every chain on the final netlist.
 =================
 
 The hand-off views are given in the following table. ``make handoff``
-writes them from the final database and the sign-off run, and
+writes them from the final database and the base grade's sign-off run, and
 ``make signoff`` runs it. The last column names the full run from a clean
 checkout that made each view.
 
@@ -466,7 +481,8 @@ Liberty, typical                timing of the chip at the typical corner        
 netlist                         the final netlist without fill, decap and tap cells               r24
 netlist with physical cells     the final netlist with every cell and the supply connections      r24
 SPEF                            parasitics of the sign-off extraction, one file per corner        r24
-SDC                             the constraints of func, shift and bist, one file a mode          r24
+SDC, base grade                 the constraints of func, shift and bist, one file a mode          r24
+SDC, 120 MHz grade              the constraints of func and bist at 120 MHz, one file a mode      none yet
 pad list                        the Gadolinite-RSC pad list, generated from the final database    r24
 ==============================  ================================================================  ==========
 
@@ -477,3 +493,31 @@ written in. Each view was read back once by the tool that takes it in, and
 in run r24 each of the 14 reads passed. The layout of r24 is not signed
 off: its sign-off reads SIGNOFF OPEN with the routing check's ``tool:`` row
 open.
+
+One set of views serves both speed grades, and only the constraints differ.
+The files of each grade are given in the following table.
+
+===============================  ==========================================  =============
+View                             Files                                       Grade
+===============================  ==========================================  =============
+GDS                              gadolinite.gds                              both
+LEF abstract                     gadolinite.lef                              both
+timing and physical netlists     gadolinite.v, gadolinite_physical.v         both
+SPEF                             spef/CORNER.spef                            both
+Liberty                          lib/gadolinite_CORNER.lib                   both
+SDC of func and bist             sdc/func.sdc, sdc/bist.sdc                  base grade
+SDC of func and bist             sdc/func_120.sdc, sdc/bist_120.sdc          120 MHz grade
+SDC of shift                     sdc/shift.sdc                               both
+pad list                         pads.csv                                    both
+===============================  ==========================================  =============
+
+The layout is the same for both grades, so the GDS, the LEF abstract, the
+netlists and the parasitics are common. The Liberty models are written by
+the flow's abstract step with the 120 MHz constraints, against which the
+layout is closed. Their arcs do not depend on the clock period, so they
+serve both grades, and the chip is timed at a grade by applying that
+grade's own SDC with them. ``make signoff`` runs the sign-off of the two
+grades side by side on the same build, into ``build/signoff/gadolinite``
+and ``build/signoff/gadolinite_120``. Run r24 predates the speed grades, so
+its hand-off holds the base grade's constraints alone, and its Liberty
+models were written with them.
