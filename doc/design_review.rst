@@ -121,3 +121,37 @@ CR-02   serious   Readout with the video input disabled, two BISTs after one  Th
                   runs of the main bench, and the last is caught only by an   release counts them.                                        section 6); mutant check at release with
                   extra bench, which a release does not count.                                                                            the bench alone; coverage
 ======  ========  ==========================================================  ==========================================================  ==========================================
+
+6 Review of the speed grade plan
+================================
+
+The plan for signing the released die off at 120 MHz was read against the
+requirements, the locked limits, the constraints, the design notes and runs
+r19 to r25. Its five findings are listed in the following table, with the
+check or run that covers each.
+
+======  ========  ==========================================================  ==========================================================  ==========================================
+Id      Severity  Failing case                                                Fix                                                         Cover
+======  ========  ==========================================================  ==========================================================  ==========================================
+SG-01   serious   The merge budget counted the arithmetic alone. The merge    No stage inside the loop. A new stage could go only         placed timing of the merge at 120 MHz
+                  is a one-cycle loop through ``w_cell``, so a stage inside   between the cell gather and the arithmetic, with the        (trial and closure run records); bench
+                  it halves the merge rate, and a ray along y then pauses     ``w_cell`` bypass after it.                                 ``rate`` and ``forwarding`` at 105 MHz
+                  the port at 105 MHz.
+SG-02   serious   A fourth cycle from read to write collides with the         If a fourth cycle is added, the readout announces a cycle   bank pipeline protocol model (make model);
+                  reserved readout read. Pops are blocked from a + 1 + p      earlier or the bank reads at a + 5 + p, the read-skip       bench ``readout_ready``, ``forwarding``
+                  (integration notes, section 3.3) because a pop at t         window and the history widen, and the bank protocol model   and ``rate`` at both grades
+                  writes at t + 3, so with a fourth cycle an unblocked pop    is run again.
+                  writes into the reserved slot.
+SG-03   serious   Paths into the SRAM pins were left out of the budget, and   A budget row for them. Where one fails, the pin is driven   failing endpoints of the trial by group
+                  the early SRAM clock costs them 0.6 to 1.3 ns.              from a register beside the macro, decided a cycle ahead.    (make grade-timing); placed timing of the
+                                                                                                                                          SRAM input paths
+SG-04   serious   An extra header cycle breaks sweeps of 40 data words at     The header keeps eight cycles, and logic is moved between   make check-header-latency (bench
+                  105 MHz.                                                    its stages.                                                 ``workload`` and ``rate`` at 105 MHz fail
+                                                                                                                                          with a ninth header cycle planted in a
+                                                                                                                                          copy of the RTL); bench ``workload`` and
+                                                                                                                                          ``rate`` at both grades
+SG-05   serious   The crossing bounds of 9.5 ns exceed the 8.333 ns period,   One bound of 8.0 ns in both grades, below the shorter core  make check-grades and its failing cases
+                  so the bits of a Gray pointer can skew by more than a core  period.                                                     (test-own-grades, test-own-grades_bound);
+                  period.                                                                                                                 sign-off crossings and exceptions checks
+                                                                                                                                          of both grades
+======  ========  ==========================================================  ==========================================================  ==========================================
