@@ -121,6 +121,29 @@ module gad_projection_header (
     end
   end
 
+  // Operand selects of the multiplier, registered from the next state of
+  // the stages. Taken from the stage bits, they fanned out to some fifty mux
+  // inputs through seven buffers, and the header missed the 120 MHz grade by
+  // 0.55 ns. They have no reset, so that synthesis keeps them apart from
+  // the stage bits, and nothing loads while they differ: in reset the stages
+  // are 0, and the selects follow a cycle later.
+  logic clear_stages;
+  logic select_magnitude_x;
+  logic select_magnitude_y;
+  logic select_step_x;
+  logic select_scale;
+  logic select_origin_y;
+
+  assign clear_stages = abort || take;
+
+  always_ff @(posedge clk_core) begin
+    select_magnitude_x <= !clear_stages && stage[2];
+    select_magnitude_y <= !clear_stages && stage[3];
+    select_step_x      <= !clear_stages && (stage[4] || (stage[5] && !range_valid));
+    select_scale       <= !clear_stages && (stage[2] || stage[3]);
+    select_origin_y    <= !clear_stages && advance_five;
+  end
+
   // The quadrant is first used in stage 3. Its two bits are added in stage 1
   // from the registered carry, which keeps them off the path from the FIFO
   // and the site table through the azimuth adder.
@@ -152,13 +175,14 @@ module gad_projection_header (
   always_comb begin
     factor        = step_y;
     factor_common = $signed({1'b0, start_range_q});
-    if (stage[3]) begin
-      factor        = $signed({1'b0, magnitude_x});
+    if (select_scale) begin
       factor_common = $signed({1'b0, scale_q});
-    end else if (stage[4]) begin
-      factor        = $signed({1'b0, magnitude_y_q});
-      factor_common = $signed({1'b0, scale_q});
-    end else if (stage[5]) begin
+    end
+    if (select_magnitude_x) begin
+      factor = $signed({1'b0, magnitude_x});
+    end else if (select_magnitude_y) begin
+      factor = $signed({1'b0, magnitude_y_q});
+    end else if (select_step_x) begin
       factor = step_x;
     end
   end
@@ -168,7 +192,7 @@ module gad_projection_header (
   logic [15:0]        origin;
   logic signed [35:0] position;
 
-  assign origin   = (stage[3] | stage[4]) ? 16'd0 : (stage[6] ? origin_y_q : origin_x_q);
+  assign origin   = select_scale ? 16'd0 : (select_origin_y ? origin_y_q : origin_x_q);
   assign position = 36'($signed({origin, 8'd0})) + 36'(factor) * 36'(factor_common);
 
   // ==========================================================================
