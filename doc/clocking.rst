@@ -14,15 +14,19 @@ Three clocks enter the chip and two are forwarded. Each is defined on a port,
 so every clock latency inside the chip, the input pad included, is part of the
 chip's timing. The clocks are listed in the following table.
 
-=============  ===========  ===========  ==========  ==============================================
-Clock          Port         func, bist   shift       Source
-=============  ===========  ===========  ==========  ==============================================
-clk_core       clk_i        9.523 ns     40.0 ns     pad
-clk_video      vid_clk_i    20.0 ns      not used    pad, through the test clock multiplexer
-clk_spi        spi_sclk_i   100.0 ns     not used    pad, through the test clock multiplexer
-clk_readout    rd_clk_o     19.046 ns    not used    clk_core divided by two in the readout unit
-clk_video_out  vid_clk_o    20.0 ns      not used    vid_clk_i, from its input pad straight to the output pad
-=============  ===========  ===========  ==========  ==============================================
+=============  ===========  =====================  ==========  ==============================================
+Clock          Port         func, bist             shift       Source
+=============  ===========  =====================  ==========  ==============================================
+clk_core       clk_i        9.523 ns (8.333 ns)    40.0 ns     pad
+clk_video      vid_clk_i    20.0 ns                not used    pad, through the test clock multiplexer
+clk_spi        spi_sclk_i   100.0 ns               not used    pad, through the test clock multiplexer
+clk_readout    rd_clk_o     19.046 ns (16.666 ns)  not used    clk_core divided by two in the readout unit
+clk_video_out  vid_clk_o    20.0 ns                not used    vid_clk_i, from its input pad straight to the output pad
+=============  ===========  =====================  ==========  ==============================================
+
+The periods in parentheses are those of the 120 MHz grade. The grades share
+every other constraint, and each grade's file sets only the clk_core period
+before it reads the mode's constraints (make check-grades).
 
 ``gad_clock_reset`` holds two ``gad_clock_mux`` instances, which pass the pad
 clocks to the video and SPI domains in functional use and ``clk_core`` when
@@ -172,9 +176,9 @@ Exception                                           Modes       Reason          
 case analysis on test_mode_i and scan_en_i          all         selects the mode (section 2)                    the modes themselves
 case analysis on the memories' BIST enables         func, bist  selects functional or BIST memory pins          the modes themselves
 max delay 10.0 ns from rst_n_i, hold cut            func, bist  asynchronous reset, released by synchronizers   sign-off crossings (reset)
-max delay 9.5 ns, clk_core and clk_video, hold cut  func, bist  Gray pointers, synchronized levels, FIFO words  sign-off crossings, bench
-max delay 9.5 ns, clk_core and clk_spi, hold cut    func, bist  toggles with held bundles, soft-reset levels    sign-off crossings, bench
-max delay 9.5 ns, clk_spi to clk_video, hold cut    func, bist  synchronized video soft-reset level             sign-off crossings
+max delay 8.0 ns, clk_core and clk_video, hold cut  func, bist  Gray pointers, synchronized levels, FIFO words  sign-off crossings, bench
+max delay 8.0 ns, clk_core and clk_spi, hold cut    func, bist  toggles with held bundles, soft-reset levels    sign-off crossings, bench
+max delay 8.0 ns, clk_spi to clk_video, hold cut    func, bist  synchronized video soft-reset level             sign-off crossings
 multicycle 2, clk_core to the readout outputs       func, bist  output registers load only on the rd_clk_o      bench assertion on the
                                                                 rising edge                                     readout pins
 multicycle 2, rd_ready_i to clk_core                func, bist  ready register loads only on the rd_clk_o       bench ``readout_ready``
@@ -183,9 +187,10 @@ false path from scan_in_i to clk_core               func, bist  reaches only SCD
                                                                 follows scan_en_i, which is held low
 ==================================================  ==========  ==============================================  ==========================
 
-Each crossing bound is one core period and ignores clock latency. It keeps the
-skew between the bits of a Gray pointer below the shorter period of the two
-domains, and lets a held bundle settle before its toggle can be seen on the
+Each crossing bound is 8.0 ns in both grades, below the 8.333 ns core period
+of the faster grade, and ignores clock latency. It keeps the skew between the
+bits of a Gray pointer below the shorter period of the two domains, so that
+the read pointer cannot step twice within it, and lets a held bundle settle before its toggle can be seen on the
 other side. Hold between unrelated clocks has no meaning and is cut, while
 setup keeps the bound. No clock groups are used.
 
@@ -193,7 +198,7 @@ The scan ports keep their budgets of section 4, and shift still times them.
 In func and bist ``scan_en_i`` is low, so every flop loads its D input and
 ignores SCD. The paths from ``scan_in_i`` into clk_core are therefore cut. The
 first flop of chain 1 (``u_spi.spi_miso``) is clocked by clk_spi, so its path
-keeps the crossing bound of 9.5 ns. Each ``scan_out_o`` is the AND of a
+keeps the crossing bound of 8.0 ns. Each ``scan_out_o`` is the AND of a
 chain's last flop with ``test_mode_i``, which is low as well, so the timer
 finds no path to it and no exception is needed there.
 
