@@ -43,32 +43,6 @@ def bench_run(binary, plusargs, log, seconds):
     return output
 
 
-def build(design, folder, threads):
-    bench = design["bench"]
-    sources = [ROOT / name for name in design["files"]] + [ROOT / name for name in bench["files"]]
-    wrappers = [gatesim.SRAM_MODELS / name for name in gatesim.SRAM_WRAPPERS]
-    cores = [gatesim.SRAM_MODELS / name for name in gatesim.SRAM_CORES]
-    models = [gatesim.CHECKS / "sg13g2_slgcp_1.v", gatesim.CHECKS / "sg13g2_io_stubs.v", *wrappers, *cores]
-    for path in [*sources, *models, COUNTER]:
-        if not path.is_file():
-            raise gatesim.CheckError(f"missing {path}")
-    includes = [f"-I{ROOT / name}" for name in design.get("inc", []) + bench.get("inc", [])]
-
-    folder.mkdir(parents=True, exist_ok=True)
-    cells = gatesim.cell_models(folder)
-    binary = folder / "obj" / "bench"
-    command = [gatesim.tool("verilator"), "--binary", "--timing", "--timescale", "1ns/1ps",
-               "-j", str(threads), "--build-jobs", str(threads), "-Wno-fatal", "-Wno-lint", "-Wno-style",
-               "--x-assign", "unique", "--x-initial", "unique", "+define+FUNCTIONAL", "+define+UNIT_DELAY=",
-               f"-I{ROOT / 'rtl'}", f"-I{ROOT / 'tb'}", *includes, "--top-module", bench["top"],
-               "--Mdir", str(folder / "obj"), "-o", "bench",
-               *map(str, models), str(cells), *map(str, sources), str(COUNTER)]
-    gatesim.run(command, folder / "verilator.log", gatesim.BUILD_SECONDS, cwd=ROOT)
-    if not binary.is_file():
-        raise gatesim.CheckError(f"Verilator left no binary {binary}")
-    return binary
-
-
 def main():
     parser = argparse.ArgumentParser(description="Planned enable duty of every clock gate over the power window.")
     parser.add_argument("--out", required=True, help="table to write")
@@ -84,7 +58,7 @@ def main():
         if len(periods) != 1:
             raise gatesim.CheckError(f"{len(periods)} clocks on {CLOCK_PORT} in design.json")
         folder = Path(args.build).resolve()
-        binary = build(design, folder, args.threads)
+        binary = gatesim.rtl_bench(design, folder, args.threads, extra_sources=[COUNTER])
         plusargs = ["+verilator+seed+1", f"+{power['workload']}", f"+period_ns={periods[0]}"]
 
         # First run for the window, second run to count in it

@@ -178,6 +178,37 @@ def build(netlist, testbench, top, folder, threads, extra_sources=()):
     return binary
 
 
+# The bench of design.json, on rtl/ or on a copy of it
+def rtl_bench(design, folder, threads, rtl=None, extra_sources=()):
+    rtl = Path(rtl) if rtl else ROOT / "rtl"
+    bench = design["bench"]
+    sources = [rtl / Path(name).relative_to("rtl") if Path(name).parts[0] == "rtl" else ROOT / name
+               for name in design["files"]]
+    sources += [ROOT / name for name in bench["files"]]
+    wrappers = [SRAM_MODELS / name for name in SRAM_WRAPPERS]
+    cores = [SRAM_MODELS / name for name in SRAM_CORES]
+    models = [CHECKS / "sg13g2_slgcp_1.v", CHECKS / "sg13g2_io_stubs.v", *wrappers, *cores]
+    for path in [*sources, *models, *map(Path, extra_sources)]:
+        if not path.is_file():
+            raise CheckError(f"missing {path}")
+    includes = [f"-I{ROOT / name}" for name in design.get("inc", []) + bench.get("inc", [])]
+
+    folder = Path(folder)
+    folder.mkdir(parents=True, exist_ok=True)
+    cells = cell_models(folder)
+    binary = folder / "obj" / "bench"
+    command = [tool("verilator"), "--binary", "--timing", "--timescale", "1ns/1ps",
+               "-j", str(threads), "--build-jobs", str(threads), "-Wno-fatal", "-Wno-lint", "-Wno-style",
+               "--x-assign", "unique", "--x-initial", "unique", "+define+FUNCTIONAL", "+define+UNIT_DELAY=",
+               f"-I{rtl}", f"-I{ROOT / 'tb'}", *includes, "--top-module", bench["top"],
+               "--Mdir", str(folder / "obj"), "-o", "bench",
+               *map(str, models), str(cells), *map(str, sources), *map(str, extra_sources)]
+    run(command, folder / "verilator.log", BUILD_SECONDS, cwd=ROOT)
+    if not binary.is_file():
+        raise CheckError(f"Verilator left no binary {binary}")
+    return binary
+
+
 def simulate(binary, plusargs, log, seconds, seed=1):
     command = [str(binary), f"+verilator+seed+{seed}", "+verilator+rand+reset+2", *plusargs]
     return run(command, log, seconds)
