@@ -30,11 +30,14 @@ CHECK_SCAN_PORTS_ODB     ?= $(CHECK_RESULTS)/6_final.odb
 CHECK_SCAN_PORTS_CHAINS  ?= $(CHECK_RESULTS)/4_scan_chains.txt
 CHECK_SCAN_PORTS_MODES   ?= flow/gadolinite/func_mode.sdc flow/gadolinite/bist_mode.sdc
 CHECK_SCAN_PORTS_REPORT  ?= $(CHECK_BUILD)/scan_ports.txt
+CHECK_HEADER_PLANT       ?= signoff/checks/header_latency_plant.txt
+CHECK_HEADER_PERIOD      ?= 9.523
+CHECK_HEADER_BUILD       ?= $(CHECK_BUILD)/header_latency
 
 CHECK_TARGETS = check-scan-shift check-four-state check-bist-netlist check-layout-figures check-current-density check-top-layer \
                 check-scan-ports check-grades check-current-density-120
 
-.PHONY: check-own test-own-checks $(CHECK_TARGETS)
+.PHONY: check-own test-own-checks check-header-latency $(CHECK_TARGETS)
 
 # ============================================================================
 # Checks
@@ -78,6 +81,12 @@ check-scan-ports:
 
 check-grades:
 	$(CHECK_PYTHON) $(CHECK_DIR)/grades.py $(CHECK_GRADES_ARGS)
+
+# The workload and rate runs of the locked bench on rtl/, which must pass,
+# and on a copy with one more header cycle, in which both must fail
+check-header-latency:
+	cd $(CHECK_DIR) && $(CHECK_PYTHON) header_latency.py --plant $(abspath $(CHECK_HEADER_PLANT)) \
+	  --period-ns $(CHECK_HEADER_PERIOD) --build $(abspath $(CHECK_HEADER_BUILD)) --threads $(CHECK_THREADS)
 
 # Every check runs even when an earlier one fails.
 check-own:
