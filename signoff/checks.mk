@@ -178,7 +178,7 @@ CHECK_CASES = $(CHECK_BUILD)/cases
 CHECK_CASE_TARGETS = $(addprefix test-own-,scan_shift four_state bist_netlist bist_netlist_runs layout_bare \
                        layout_pads current_density current_density_unjudged top_layer clock_figures \
                        clock_figures_targets hold_pairs clock_gating clock_gating_open scan_ports rtl_lint \
-                       rtl_lint_same_clock grades grades_bound) \
+                       rtl_lint_same_clock grades grades_bound header_latency) \
                      test-handoff-read
 
 define CHECK_EXPECT
@@ -285,6 +285,15 @@ test-own-scan_ports:
 	@$(call CHECK_EXPECT,scan_ports,$(CHECK_MAKE) check-scan-ports \
 	  CHECK_SCAN_PORTS_ODB=$(CHECK_CASES)/scan_ports_wired.odb \
 	  CHECK_SCAN_PORTS_REPORT=$(CHECK_CASES)/scan_ports_wired.txt,tests/cases/check_scan_ports_wired.txt)
+
+.PHONY: test-own-header_latency
+
+HEADER_LATENCY_CASE = tests/cases/check_header_latency_noop.txt
+
+test-own-header_latency:
+	@mkdir -p $(CHECK_CASES)
+	@$(call CHECK_EXPECT,header_latency,$(CHECK_MAKE) check-header-latency CHECK_HEADER_PLANT=$(HEADER_LATENCY_CASE) \
+	  CHECK_HEADER_BUILD=$(CHECK_CASES)/header_latency,$(HEADER_LATENCY_CASE))
 
 .PHONY: test-own-clock_figures_targets test-own-hold_pairs
 
