@@ -35,9 +35,9 @@ CHECK_HEADER_PERIOD      ?= 9.523
 CHECK_HEADER_BUILD       ?= $(CHECK_BUILD)/header_latency
 
 CHECK_TARGETS = check-scan-shift check-four-state check-bist-netlist check-layout-figures check-current-density check-top-layer \
-                check-scan-ports check-grades check-current-density-120
+                check-scan-ports check-grades check-current-density-120 check-header-latency
 
-.PHONY: check-own test-own-checks check-header-latency $(CHECK_TARGETS)
+.PHONY: check-own test-own-checks $(CHECK_TARGETS)
 
 # ============================================================================
 # Checks
