@@ -302,6 +302,29 @@ pause could be set again after a video soft reset had ended, in the same
 time step as its release, and in registers the first words against the pause
 were offered before the pause could have risen after input was disabled.
 
+``make check-header-latency``, one of the own checks of ``make check-own``,
+must show that the workload and rate runs hold the header latency of eight
+cycles from word 0 to the first sample (Gadolinite-RSC ingress, projection and
+distribution, section 2.2). It builds the bench on ``rtl/`` and on a copy in
+which a seventh stage register of ``gad_projection_header`` sits between stage
+6 and ``ready``, which delays the first sample of every sweep by one cycle,
+and runs workload and rate at ``+period_ns=9.523`` on both. It passes only
+when both runs pass on ``rtl/`` and both fail on the copy. On the RTL of
+commit ``1020d8e`` it fails, because the planted runs pass as well, as given
+in the following table of accepted_pct. By the derivation of that document
+(section 2.3), back-to-back sweeps of 40 data words leave room for a latency
+of up to 10 cycles, so neither run can see a ninth. The failing case
+(``make test-own-header_latency``) adds the same register but keeps ``ready``
+on stage 6.
+
+==========  ===========================  ===========================
+Run         ``rtl/``                     Ninth cycle planted
+==========  ===========================  ===========================
+workload    BENCH PASS, 100.000          BENCH PASS, 100.000
+rate        BENCH PASS, 100.000 in each  BENCH PASS, 100.000 in each
+            of the 8 groups              of the 8 groups
+==========  ===========================  ===========================
+
 5 Protocol models
 =================
 
@@ -652,6 +675,9 @@ The following are not verified by the bench at present.
 * The bench samples ``spi_miso_o`` 1 ns before each rising edge of
   ``spi_sclk_i`` and the readout pins half a core cycle before each rising
   edge of ``rd_clk_o``. Pin timing is left to the timing sign-off.
+* No run holds the header latency to eight cycles. A ninth cycle passes the
+  workload and rate runs at accepted_pct 100, so ``make check-header-latency``
+  fails (section 4).
 * BIST is run only on fault-free SRAM models, also the second of two BISTs
   after one reset. Fail bits, and a stuck cell in the second BIST only, are
   covered by the own netlist checks with stuck SRAM cells.
