@@ -30,9 +30,12 @@ CHECK_SCAN_PORTS_ODB     ?= $(CHECK_RESULTS)/6_final.odb
 CHECK_SCAN_PORTS_CHAINS  ?= $(CHECK_RESULTS)/4_scan_chains.txt
 CHECK_SCAN_PORTS_MODES   ?= flow/gadolinite/func_mode.sdc flow/gadolinite/bist_mode.sdc
 CHECK_SCAN_PORTS_REPORT  ?= $(CHECK_BUILD)/scan_ports.txt
+CHECK_HEADER_PLANT       ?= signoff/checks/header_latency_plant.txt
+CHECK_HEADER_PERIOD      ?= 9.523
+CHECK_HEADER_BUILD       ?= $(CHECK_BUILD)/header_latency
 
 CHECK_TARGETS = check-scan-shift check-four-state check-bist-netlist check-layout-figures check-current-density check-top-layer \
-                check-scan-ports check-grades check-current-density-120
+                check-scan-ports check-grades check-current-density-120 check-header-latency
 
 .PHONY: check-own test-own-checks $(CHECK_TARGETS)
 
@@ -78,6 +81,12 @@ check-scan-ports:
 
 check-grades:
 	$(CHECK_PYTHON) $(CHECK_DIR)/grades.py $(CHECK_GRADES_ARGS)
+
+# The workload and rate runs of the locked bench on rtl/, which must pass,
+# and on a copy with one more header cycle, in which both must fail
+check-header-latency:
+	cd $(CHECK_DIR) && $(CHECK_PYTHON) header_latency.py --plant $(abspath $(CHECK_HEADER_PLANT)) \
+	  --period-ns $(CHECK_HEADER_PERIOD) --build $(abspath $(CHECK_HEADER_BUILD)) --threads $(CHECK_THREADS)
 
 # Every check runs even when an earlier one fails.
 check-own:
@@ -169,7 +178,7 @@ CHECK_CASES = $(CHECK_BUILD)/cases
 CHECK_CASE_TARGETS = $(addprefix test-own-,scan_shift four_state bist_netlist bist_netlist_runs layout_bare \
                        layout_pads current_density current_density_unjudged top_layer clock_figures \
                        clock_figures_targets hold_pairs clock_gating clock_gating_open scan_ports rtl_lint \
-                       rtl_lint_same_clock grades grades_bound) \
+                       rtl_lint_same_clock grades grades_bound header_latency) \
                      test-handoff-read
 
 define CHECK_EXPECT
@@ -276,6 +285,15 @@ test-own-scan_ports:
 	@$(call CHECK_EXPECT,scan_ports,$(CHECK_MAKE) check-scan-ports \
 	  CHECK_SCAN_PORTS_ODB=$(CHECK_CASES)/scan_ports_wired.odb \
 	  CHECK_SCAN_PORTS_REPORT=$(CHECK_CASES)/scan_ports_wired.txt,tests/cases/check_scan_ports_wired.txt)
+
+.PHONY: test-own-header_latency
+
+HEADER_LATENCY_CASE = tests/cases/check_header_latency_noop.txt
+
+test-own-header_latency:
+	@mkdir -p $(CHECK_CASES)
+	@$(call CHECK_EXPECT,header_latency,$(CHECK_MAKE) check-header-latency CHECK_HEADER_PLANT=$(HEADER_LATENCY_CASE) \
+	  CHECK_HEADER_BUILD=$(CHECK_CASES)/header_latency,$(HEADER_LATENCY_CASE))
 
 .PHONY: test-own-clock_figures_targets test-own-hold_pairs
 
