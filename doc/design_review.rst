@@ -173,13 +173,25 @@ SG-02   serious   A fourth cycle from read to write collides with the         If
 SG-03   serious   Paths into the SRAM pins were left out of the budget, and   A budget row for them. Where one fails, the pin is driven   failing endpoints of the trial by group
                   the early SRAM clock costs them 0.6 to 1.3 ns.              from a register beside the macro, decided a cycle ahead.    (make grade-timing); placed timing of the
                                                                                                                                           SRAM input paths
-SG-04   serious   An extra header cycle breaks sweeps of 40 data words at     The header keeps eight cycles, and logic is moved between   make check-header-latency (bench
-                  105 MHz.                                                    its stages.                                                 ``workload`` and ``rate`` at 105 MHz fail
-                                                                                                                                          with a ninth header cycle planted in a
-                                                                                                                                          copy of the RTL); bench ``workload`` and
-                                                                                                                                          ``rate`` at both grades
+SG-04   serious   An extra header cycle breaks sweeps of 40 data words at     The header keeps eight cycles, and logic is moved between   make check-header-latency, which fails:
+                  105 MHz.                                                    its stages (the multiplier's operand selects are            with a ninth header cycle planted,
+                                                                              registered a stage earlier).                                ``workload`` and ``rate`` still pass at
+                                                                                                                                          105 MHz with accepted_pct 100, so the
+                                                                                                                                          eight-cycle bound has no cover (listed)
 SG-05   serious   The crossing bounds of 9.5 ns exceed the 8.333 ns period,   One bound of 8.0 ns in both grades, below the shorter core  make check-grades and its failing cases
                   so the bits of a Gray pointer can skew by more than a core  period.                                                     (test-own-grades, test-own-grades_bound);
                   period.                                                                                                                 sign-off crossings and exceptions checks
                                                                                                                                           of both grades
 ======  ========  ==========================================================  ==========================================================  ==========================================
+
+The cover of SG-04 is missing. A word waiting in the ingress FIFO lets the
+header of the next sweep start while the stepper still runs the previous
+one, so sweeps of 40 data words keep full rate up to ten header cycles at
+105 MHz (front-end notes, section 2.3). With a ninth cycle planted, the
+workload and rate runs pass. With a tenth, the rate run fails at
+accepted_pct 99.408 in its lowest group, and with an eleventh the workload
+run fails at 99.106. The framing run's sweeps of 8 data words fall from
+95.846 to 91.603 with a ninth cycle, but that run has no bar on them.
+Back-to-back sweeps of 18 to 27 data words would catch a ninth cycle, and
+no run of the bench has them. The same holds for DR-03, whose cover
+names the workload run.

@@ -16,7 +16,7 @@ import tomllib
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
-CONFIG = ROOT / "signoff" / "gadolinite.toml"
+CONFIG = ROOT / "signoff" / "chip.toml"
 
 # Interface, reference clock at the pins, ports, direction
 FUNC_INTERFACES = [

@@ -15,7 +15,7 @@ import gatesim
 
 ROOT = gatesim.ROOT
 COUNTER = gatesim.CHECKS / "clock_gate_count.sv"
-SETTINGS = ROOT / "signoff" / "gadolinite.toml"
+SETTINGS = ROOT / "signoff" / "chip.toml"
 CLOCK_PORT = "clk_i"
 CELL = "u_cell"
 
