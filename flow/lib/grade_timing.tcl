@@ -26,6 +26,14 @@ set_propagated_clock [all_clocks]
 set summary [open $::env(GAD_REPORT).summary w]
 puts $summary [format "setup_wns_ns %.3f" [sta::worst_slack -max]]
 puts $summary [format "setup_tns_ns %.3f" [sta::total_negative_slack -max]]
+
+# The memories' own pins: reads out of them and inputs into them, which the
+# early memory clock helps and costs
+set memories [get_cells *u_macro]
+foreach {figure direction} {sram_read_wns_ns -from sram_input_wns_ns -to} {
+  set path_end [lindex [find_timing_paths -path_delay max $direction $memories] 0]
+  puts $summary [format "%s %.3f" $figure [get_property $path_end slack]]
+}
 close $summary
 
 # Failing endpoints

@@ -46,7 +46,7 @@ def read_summary(prefix):
         for line in summary:
             key, value = line.split()
             figures[key] = float(value)
-    for key in ("setup_wns_ns", "setup_tns_ns"):
+    for key in ("setup_wns_ns", "setup_tns_ns", "sram_read_wns_ns", "sram_input_wns_ns"):
         if key not in figures:
             sys.exit(f"{prefix}.summary: no {key}")
     return figures
@@ -139,25 +139,27 @@ def main():
         mode, prefix = item.split("=", 1)
         figures = read_summary(prefix)
         ends = read_ends(prefix)
-        summary_rows.append((mode, f"{figures['setup_wns_ns']:.3f}", f"{figures['setup_tns_ns']:.3f}", len(ends)))
+        summary_rows.append((mode, f"{figures['setup_wns_ns']:.3f}", f"{figures['setup_tns_ns']:.3f}", len(ends),
+                             f"{figures['sram_read_wns_ns']:.3f}", f"{figures['sram_input_wns_ns']:.3f}"))
         for slack, start, end in ends:
             name = group_of(start, end)
             count, least = group_counts.get((mode, name), (0, 0.0))
             group_counts[(mode, name)] = (count + 1, min(least, slack))
         worst[mode] = read_paths(prefix, 10)
 
-    out += ["Setup at the slow corner, by mode.", "",
-            table(["Mode", "WNS (ns)", "TNS (ns)", "Failing endpoints"], summary_rows), ""]
+    out += ["Setup at the slow corner, by mode, with the worst slack out of and into the memories.", "",
+            table(["Mode", "WNS (ns)", "TNS (ns)", "Failing endpoints", "SRAM read (ns)", "SRAM inputs (ns)"],
+                  summary_rows), ""]
 
     modes = [item.split("=", 1)[0] for item in args.modes]
     names = [name for name, _, _ in GROUPS] + [OTHER]
     rows = []
     for name in names:
         cells = [group_counts.get((mode, name)) for mode in modes]
-        if any(cells):
+        if any(cells) or name != OTHER:
             rows.append([name] + [f"{c[0]} ({c[1]:.3f})" if c else "0" for c in cells])
     out += ["Failing endpoints by group, with the worst slack of each group in ns.", "",
-            table(["Group"] + modes, rows) if rows else "No endpoint fails.", ""]
+            table(["Group"] + modes, rows), ""]
 
     for mode in modes:
         rows = []
