@@ -286,6 +286,25 @@ tree, by the same script, is +0.493 ns, from ``u_bank3.m_source[3]`` to
 source select through the cell gather and the product of the cell, which
 did not move.
 
+1.9 Merge stage at 120 MHz
+--------------------------
+
+Timed at 120 MHz, the database of run r25 missed setup by 0.745 ns on 25 merge
+endpoints (runs/t27.rst). The loop from ``w_cell`` back to ``w_cell`` kept
++0.15 to +0.56 ns in every bank, so the loop itself fits a cycle of 8.333 ns
+and no stage is added to it. The failing paths started at ``m_source``, whose
+bits each selected a whole source word for W and, ANDed with the registered
+lane one-hot, the source's cell for the gather, a fanout of 72 loads behind
+four buffers.
+
+D now registers a one-hot lane select for each source (``select_write``,
+``select_recent``, ``select_older``, ``select_capture``), each bit driving
+the eight bits of one lane of the gather, and ``m_source`` serves only the
+word select into ``w_base``. The stage keeps its three cycles from read to
+write, so the reserved readout slot, the read-skip window and the history of
+section 1.2 do not move, and the protocol model stands as it is. The change
+adds 23 flip-flops a bank.
+
 2 Bank pipeline protocol model
 ==============================
 

@@ -177,6 +177,16 @@ product shifted by 16, which equals the arithmetic shift of the negative
 product. The start position needs this rounded step, so the start range is
 multiplied by the step and not by the scale.
 
+The multiplier's operand selects are registers of their own, loaded from
+the stages' next state, so that the decode of the stage bits lies a cycle
+ahead of the multiply-add. Taken from the stage bits directly, the selects
+fanned out through seven buffers to some fifty mux inputs, and the header
+missed the 120 MHz grade by 0.542 ns on the database of run r25
+(runs/t27.rst). The selects have no reset, so that synthesis keeps them apart
+from the stage bits. Nothing loads from the multiplier while they differ
+from the stages, and in reset they follow the cleared stages a cycle later.
+The latency stays 8 cycles.
+
 2.3 Minimum sweep length for full rate
 --------------------------------------
 
