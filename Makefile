@@ -64,6 +64,7 @@ FLOW_floorplan_INPUTS = $(FLOW_STAMPS)/synth.hash \
                         flow/gadolinite/pdn.tcl
 FLOW_global_INPUTS    = $(FLOW_STAMPS)/floorplan.hash \
                         flow/gadolinite/place_global.tcl \
+                        flow/gadolinite/captures.tcl \
                         flow/gadolinite/spares.tcl \
                         flow/gadolinite/scan_stitch.tcl
 FLOW_detailed_INPUTS  = $(FLOW_STAMPS)/global.hash \
@@ -241,6 +242,7 @@ grade-timing:
 	mkdir -p $(GRADE_TIMING_DIR)
 	for mode in $(GRADE_TIMING_MODES); do \
 	  GAD_LIBS="$(GRADE_TIMING_LIBS)" GAD_ODB=$(abspath $(GRADE_TIMING_ODB)) GAD_SPEF=$(abspath $(GRADE_TIMING_SPEF)) \
+	    GAD_RC=$(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl \
 	    GAD_SDC=$(abspath flow/gadolinite/$$mode.sdc) GAD_REPORT=$(abspath $(GRADE_TIMING_DIR))/$$mode \
 	    $(FLOW_OPENROAD) -no_init -no_splash -threads 2 -exit flow/lib/grade_timing.tcl \
 	    > $(GRADE_TIMING_DIR)/$$mode.log 2>&1 & \

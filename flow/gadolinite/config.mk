@@ -104,6 +104,7 @@ export DONT_BUFFER_PORTS    = 1
 export GPL_TIMING_DRIVEN    = 0
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(GAD_BLOCK_DIR)/place_global.tcl
+export GAD_CAPTURE_MACROS   = u_age_plane.u_sram.u_macro
 export GAD_SCAN_CHAINS      = 4
 export GAD_SPARE_PITCH_UM   = 150
 export POST_RESIZE_TCL      = $(GAD_BLOCK_DIR)/place.tcl

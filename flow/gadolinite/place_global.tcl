@@ -1,8 +1,9 @@
 # ============================================================================
 # place_global.tcl
-# Spare groups and scan chains after global placement
+# Memory outputs, spare groups and scan chains after global placement
 # ============================================================================
 
+source $::env(GAD_BLOCK_DIR)/captures.tcl
 source $::env(GAD_BLOCK_DIR)/spares.tcl
 source $::env(GAD_BLOCK_DIR)/scan_stitch.tcl
 
