@@ -224,33 +224,52 @@ flow-timing:
 	  GAD_TIMING_REPORT=$(abspath $(FLOW_REPORTS))/$(basename $(FLOW_TIMING_ODB))_timing.rpt > /dev/null
 	head -3 $(FLOW_REPORTS)/$(basename $(FLOW_TIMING_ODB))_timing.rpt
 
-# Setup of a final database at each speed grade, slow corner, with the
-# failing endpoints counted by group (flow/lib/timing_groups.py)
+# Setup (slow corner) and hold (fast corner) of a final database at each
+# speed grade, with the failing endpoints counted by group
+# (flow/lib/timing_groups.py)
 GRADE_TIMING_ODB   ?= $(FLOW_RESULTS)/6_final.odb
-GRADE_TIMING_SPEF  ?= $(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef
 GRADE_TIMING_DIR   ?= $(FLOW_REPORTS)/grade_timing
 GRADE_TIMING_TITLE ?= Setup by speed grade
+GRADE_TIMING_MODES ?= func bist func_120 bist_120
+GRADE_TIMING_SPEF  ?= $(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef
+GRADE_HOLD_SPEF    ?= $(SIGNOFF_OUT)/parasitics/fast_1p32V_m40C.spef
+GRADE_HOLD_TITLE   ?= Hold by speed grade
+GRADE_KIT           = $(PDK_ROOT)/ihp-sg13g2/libs.ref
 GRADE_TIMING_LIBS   = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
-                      $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib \
+                      $(GRADE_KIT)/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib \
                       $(FLOW_HOME)/platforms/ihp-sg13g2/lib/RM_IHPSG13_1P_1024x64_c2_bm_bist_slow_1p08V_125C.lib \
-                      $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_1024x32_c2_bm_bist_slow_1p08V_125C.lib \
-                      $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_1024x32_c2_bm_bist_slow_1p08V_125C.lib
-GRADE_TIMING_MODES  = func bist func_120 bist_120
+                      $(GRADE_KIT)/sg13g2_sram/lib/RM_IHPSG13_1P_1024x32_c2_bm_bist_slow_1p08V_125C.lib \
+                      $(GRADE_KIT)/sg13g2_sram/lib/RM_IHPSG13_2P_1024x32_c2_bm_bist_slow_1p08V_125C.lib
+# The memories have no fast corner at -40 C, so the -55 C one stands in.
+GRADE_HOLD_LIBS     = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+                      $(GRADE_KIT)/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib \
+                      $(GRADE_KIT)/sg13g2_sram/lib/RM_IHPSG13_1P_1024x64_c2_bm_bist_fast_1p32V_m55C.lib \
+                      $(GRADE_KIT)/sg13g2_sram/lib/RM_IHPSG13_1P_1024x32_c2_bm_bist_fast_1p32V_m55C.lib \
+                      $(GRADE_KIT)/sg13g2_sram/lib/RM_IHPSG13_2P_1024x32_c2_bm_bist_fast_1p32V_m55C.lib
 
-.PHONY: grade-timing
+# One run a mode, side by side: libraries, parasitics, delay side, paths,
+# output folder and title
+define GRADE_RUN
+mkdir -p $(6)
+for mode in $(GRADE_TIMING_MODES); do \
+  GAD_LIBS="$(1)" GAD_ODB=$(abspath $(GRADE_TIMING_ODB)) GAD_SPEF=$(abspath $(2)) \
+    GAD_RC=$(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl GAD_PATH_DELAY=$(3) GAD_PATH_COUNT=$(4) \
+    GAD_SDC=$(abspath flow/gadolinite/$$mode.sdc) GAD_REPORT=$(abspath $(6))/$$mode \
+    $(FLOW_OPENROAD) -no_init -no_splash -threads 2 -exit flow/lib/grade_timing.tcl \
+    > $(6)/$$mode.log 2>&1 & \
+done; \
+status=0; for job in $$(jobs -p); do wait $$job || status=1; done; test $$status -eq 0
+$(PYTHON) flow/lib/timing_groups.py --title "$(5)" --paths $(4) \
+  $(foreach mode,$(GRADE_TIMING_MODES),$(mode)=$(6)/$(mode)) --out $(6)/groups.rst
+head -12 $(6)/groups.rst
+endef
+
+.PHONY: grade-timing grade-hold
 grade-timing:
-	mkdir -p $(GRADE_TIMING_DIR)
-	for mode in $(GRADE_TIMING_MODES); do \
-	  GAD_LIBS="$(GRADE_TIMING_LIBS)" GAD_ODB=$(abspath $(GRADE_TIMING_ODB)) GAD_SPEF=$(abspath $(GRADE_TIMING_SPEF)) \
-	    GAD_RC=$(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl \
-	    GAD_SDC=$(abspath flow/gadolinite/$$mode.sdc) GAD_REPORT=$(abspath $(GRADE_TIMING_DIR))/$$mode \
-	    $(FLOW_OPENROAD) -no_init -no_splash -threads 2 -exit flow/lib/grade_timing.tcl \
-	    > $(GRADE_TIMING_DIR)/$$mode.log 2>&1 & \
-	done; \
-	status=0; for job in $$(jobs -p); do wait $$job || status=1; done; test $$status -eq 0
-	$(PYTHON) flow/lib/timing_groups.py --title "$(GRADE_TIMING_TITLE)" \
-	  $(foreach mode,$(GRADE_TIMING_MODES),$(mode)=$(GRADE_TIMING_DIR)/$(mode)) --out $(GRADE_TIMING_DIR)/groups.rst
-	head -12 $(GRADE_TIMING_DIR)/groups.rst
+	$(call GRADE_RUN,$(GRADE_TIMING_LIBS),$(GRADE_TIMING_SPEF),max,10,$(GRADE_TIMING_TITLE),$(GRADE_TIMING_DIR))
+
+grade-hold:
+	$(call GRADE_RUN,$(GRADE_HOLD_LIBS),$(GRADE_HOLD_SPEF),min,5,$(GRADE_HOLD_TITLE),$(GRADE_TIMING_DIR)/hold)
 
 FLOW_IMAGE_ODB ?= 3_place.odb
 flow-images:

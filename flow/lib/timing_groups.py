@@ -19,8 +19,8 @@ import sys
 # SRAM read whatever it ends on, and a path into a memory pin is an SRAM
 # input whatever it starts from.
 GROUPS = [
-    ("SRAM read into the D registers", "start", r"\.u_macro/"),
-    ("SRAM inputs", "end", r"\.u_macro/"),
+    ("SRAM read into the D registers", "start", r"\.u_macro(/|$)"),
+    ("SRAM inputs", "end", r"\.u_macro(/|$)"),
     ("BIST collars and sequencer", "end", r"^u_bist\.|bist_collar"),
     ("age plane", "end", r"^u_age_plane\."),
     ("bank merge", "end", r"^u_bank\d\.(w_|m_|d_|u_merge|recent_|older_|capture)"),
@@ -46,9 +46,12 @@ def read_summary(prefix):
         for line in summary:
             key, value = line.split()
             figures[key] = float(value)
-    for key in ("setup_wns_ns", "setup_tns_ns", "sram_read_wns_ns", "sram_input_wns_ns"):
+    check = "hold" if "hold_wns_ns" in figures else "setup"
+    for key in (f"{check}_wns_ns", f"{check}_tns_ns", "sram_read_wns_ns", "sram_input_wns_ns"):
         if key not in figures:
             sys.exit(f"{prefix}.summary: no {key}")
+    figures["check"] = check
+    figures["wns"], figures["tns"] = figures[f"{check}_wns_ns"], figures[f"{check}_tns_ns"]
     return figures
 
 
@@ -69,7 +72,7 @@ def read_ends(prefix):
 POINT = re.compile(r"^\s*(?:\d+\s+)?(?:[-\d.]+\s+)*?(-?\d+\.\d+)\s+(-?\d+\.\d+)\s+([\^v])\s+(\S+)")
 EDGE = re.compile(r"^\s*(-?\d+\.\d+)\s+(-?\d+\.\d+)\s+clock (\S+) \((rise|fall) edge\)")
 VALUE = re.compile(r"^\s*(-?\d+\.\d+)\s+(-?\d+\.\d+)\s+(clock uncertainty|clock reconvergence pessimism|"
-                   r"library setup time|output external delay|input external delay)")
+                   r"library setup time|library hold time|output external delay|input external delay)")
 
 
 def read_paths(prefix, count):
@@ -130,6 +133,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--title", required=True)
     parser.add_argument("--out")
+    parser.add_argument("--paths", type=int, default=10, help="worst paths listed for each mode")
     parser.add_argument("modes", nargs="+", help="MODE=PREFIX")
     args = parser.parse_args()
 
@@ -139,15 +143,16 @@ def main():
         mode, prefix = item.split("=", 1)
         figures = read_summary(prefix)
         ends = read_ends(prefix)
-        summary_rows.append((mode, f"{figures['setup_wns_ns']:.3f}", f"{figures['setup_tns_ns']:.3f}", len(ends),
+        check = figures["check"]
+        summary_rows.append((mode, f"{figures['wns']:.3f}", f"{figures['tns']:.3f}", len(ends),
                              f"{figures['sram_read_wns_ns']:.3f}", f"{figures['sram_input_wns_ns']:.3f}"))
         for slack, start, end in ends:
             name = group_of(start, end)
             count, least = group_counts.get((mode, name), (0, 0.0))
             group_counts[(mode, name)] = (count + 1, min(least, slack))
-        worst[mode] = read_paths(prefix, 10)
+        worst[mode] = read_paths(prefix, args.paths)
 
-    out += ["Setup at the slow corner, by mode, with the worst slack out of and into the memories.", "",
+    out += [f"{check.capitalize()} by mode, with the worst slack out of and into the memories.", "",
             table(["Mode", "WNS (ns)", "TNS (ns)", "Failing endpoints", "SRAM read (ns)", "SRAM inputs (ns)"],
                   summary_rows), ""]
 
@@ -158,7 +163,7 @@ def main():
         cells = [group_counts.get((mode, name)) for mode in modes]
         if any(cells) or name != OTHER:
             rows.append([name] + [f"{c[0]} ({c[1]:.3f})" if c else "0" for c in cells])
-    out += ["Failing endpoints by group, with the worst slack of each group in ns.", "",
+    out += [f"Endpoints failing {check} by group, with the worst slack of each group in ns.", "",
             table(["Group"] + modes, rows), ""]
 
     for mode in modes:
@@ -166,10 +171,11 @@ def main():
         for number, path in enumerate(worst[mode], 1):
             rows.append([number, path["end"], group_of(path["start"], path["end"]), fmt(path["slack"]),
                          fmt(path["launch_latency"]), fmt(path["clock_to_output"]), fmt(path["data"]),
-                         fmt(path["capture_latency"]), fmt(path.get("library setup time"))])
-        out += [f"Ten worst setup paths of {mode}: launch and capture clock latency, clock to output, "
-                "data path (logic and wire) and setup, in ns.", "",
-                table(["#", "Endpoint", "Group", "Slack", "Launch", "Clk-Q", "Data", "Capture", "Setup"], rows),
+                         fmt(path["capture_latency"]), fmt(path.get(f"library {check} time"))])
+        out += [f"The {len(rows)} worst {check} paths of {mode}: launch and capture clock latency, clock to "
+                f"output, data path (logic and wire) and the register's {check} time, in ns.", "",
+                table(["#", "Endpoint", "Group", "Slack", "Launch", "Clk-Q", "Data", "Capture", check.capitalize()],
+                      rows),
                 ""]
         out += ["Startpoints of these paths: " + ", ".join(
             f"{number} {path['start']}" for number, path in enumerate(worst[mode], 1)) + ".", ""]
