@@ -329,9 +329,9 @@ SIGNOFF_OUT_120 = build/signoff/gadolinite_120
 # A deciding run renews runs/signoff.csv with SIGNOFF_ARGS=--record.
 SIGNOFF_ARGS  ?=
 HANDOFF        = build/handoff
-SIGNOFF_STEPS  = signoff-run check-own clock-figures hold-pairs clock-gating cell-area pads-doc handoff test-own-checks
+SIGNOFF_STEPS  = signoff-run grade-timing grade-hold check-own clock-figures clock-figures-120 hold-pairs clock-gating cell-area pads-doc handoff test-own-checks
 
-.PHONY: signoff signoff-run signoff-run-base signoff-run-120 handoff $(SIGNOFF_STEPS)
+.PHONY: signoff signoff-run signoff-run-base signoff-run-120 clock-figures-120 handoff $(SIGNOFF_STEPS)
 
 signoff: $(FLOW_STAMPS)/final.done
 	@passed=0; failed=0; \

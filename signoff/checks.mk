@@ -131,6 +131,11 @@ clock-figures:
 	done; \
 	if [ -n "$$failed" ]; then echo "clock-figures: failed:$$failed"; exit 1; fi
 
+# The same tree timed with the 120 MHz grade's constraints
+clock-figures-120:
+	$(CHECK_MAKE) clock-figures CLOCK_FIGURES_SDC=flow/gadolinite/func_120.sdc \
+	  CLOCK_FIGURES_BUILD=$(CHECK_BUILD)/clock_figures_120
+
 # Where the hold cells sit and why the deepest clk_core branch is deep, at
 # the fast corner. Fails when the hold cells are over their target.
 HOLD_PAIRS_ODB    ?= $(CHECK_RESULTS)/6_final.odb
