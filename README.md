@@ -9,6 +9,10 @@ stale flag per tile. SPI loads the site and sine tables and starts memory
 BIST. The chip is IHP SG13G2, 40,479 logic cells, ten SRAM macros and 76 pads,
 with a 105 MHz core clock, signed off flat as one level, `gadolinite`, in the
 modes `func`, `shift` and `bist` (`doc/specification.rst`, sections 1 and 2).
+The same die is also signed off as a 120 MHz speed grade, `gadolinite_120`
+(`signoff/gadolinite_120.toml`), which differs from the base grade only in
+the clk_core period of `func` and `bist` (8.333 ns) and the forwarded readout
+clock at half of it (`doc/specification.rst`, section 2.1).
 
 <img src="runs/r24_layout.png" width="400" alt="Routed layout, run r24">
 
@@ -24,7 +28,11 @@ insertion spread doubled in r24 to 0.997 ns, for a cause that commit
 `8343970` removes in the flow. Run r25 (`make signoff` from a clean checkout
 of `559f3fe`, with that fix) also ended SIGNOFF OPEN with only the `tool:`
 row open, its own checks all passing and a spread of 0.498 ns
-(`runs/r25.rst`). The history of
+(`runs/r25.rst`). The 120 MHz grade is in progress: r25 timed at 120 MHz
+missed by 0.745 ns on 105 endpoints, and the flow is now closed against the
+120 MHz constraints with two RTL changes that add no cycle (`runs/t27.rst`).
+No run of both grades has ended yet, so every figure below is the base
+grade's from r24. The history of
 the RTL freeze, runs r13 to r22 and releases 1.0 to 1.2 is in
 `runs/history.rst`, and r23's and r24's records are `runs/r23.rst` and
 `runs/r24.rst`.
@@ -113,15 +121,17 @@ Known weaknesses and misses:
   commit `5771bb1`, which turns that optimization off. Inside r25's `make
   signoff` it passed.
 - The enables of the register file, the site table and the BIST sequencer
-  keep a reset term that the bench no longer needs.
-- `gad_ingress.sv` uses `pause` before its declaration, which the flow's
-  front end accepts only in its compatibility mode.
+  keep a reset term: without it, 46 of 3,000 random starts of the RTL gave
+  the core reset no falling edge in simulation and five seeds failed bench
+  runs (clocking notes, section 8.1; design review, RR-02).
+- The header's eight cycles have no cover: `make check-header-latency`
+  fails, because the workload and rate runs still pass at 105 MHz with a
+  ninth header cycle planted (design review, SG-04). It is part of `make
+  check-own`, which therefore fails.
 - Clock slew at typical rose from 88 ps (r20) to 133.3 ps (r24, limit 150),
   and decap is spread evenly, not placed by the drop map.
 - The queue depth is 8, not the 4 nearest 32,000 cells, because depth 4
   paused the port (40,479 logic cells in r24).
-- The worst merge path spends 1.3 ns in the fanout buffers of select bits
-  that serve both source word and cell gather (bank notes, section 1.8).
 - The lock check reads N/A outside the development checkout (r8 to r24).
 - r19's rtl miss is untraced (the fix avoids the two-product cone), and the
   ECO stage's delay cells are not timed before placement.
@@ -146,12 +156,15 @@ power records (`power_r*.rst`), the clock gating reports and the hold cells.
 ## Running
 
 CI runs `.ci/run`, which calls `make ci`: the RTL lint (`make lint`) and
-its failing cases, the source checks (`signoff run
-signoff/gadolinite.toml --only lock,design,bench,coverage,mutants`), the flow
+its failing cases, `make check-grades` (the two grades' constraints differ
+only in the clk_core period) and its failing cases, the source checks
+(`signoff run signoff/gadolinite.toml --only
+lock,design,bench,coverage,mutants`, and `--only lock,design,bench` of
+`signoff/gadolinite_120.toml`), the flow
 through global placement, the floorplan and scan check and `signoff run
 --early`, ending with `ci: N passed, N failed`. The closure is `make signoff
 SIGNOFF_ARGS=--record` from a clean checkout, which builds the GDS, runs the
-sign-off command, the own checks and reports, reads back the hand-off views
+sign-off command of both grades side by side, the own checks and reports, reads back the hand-off views
 in `build/handoff` and renews `runs/signoff.csv`. Its flow takes 45 to 55
 minutes on 8 threads and its sign-off one and a half to two hours and 13 GB,
 so the release run goes after it. `make clock-gate-plan` renews `signoff/clock_gates.csv`, the
