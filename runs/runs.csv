@@ -43,3 +43,7 @@ t25,2026-12-25,7492b82,final,0.460,0.000,0.024,0,,1061168,"flow trial of the RTL
 r24,2026-12-25,4801fa6,signoff,0.460,0.000,0.024,0,0,1061168,"make signoff SIGNOFF_ARGS=--record from a clean clone: SIGNOFF OPEN, 27 checks pass, open only the tool: routing row; bench alone 26 of 30 and 16 of 20 mutants, bench 31.3 s of CPU; clk_core network and registers 18.33 mW, power 56.06 mW, drop 0.47/0.43%, current density 25.7%; 80 hold cells; spread 0.997 ns (projection header gate left 463 um from its group after cloning), 1577 tree buffers; own BIST netlist check stopped on a Verilator internal error, passed from 5771bb1"
 t26,2026-12-25,8343970,cts,,,,,,,"flow trial of the cloned-gate placement fix: clk_core arrivals after the tree 2.561 to 2.997 ns (spread 0.436 ns, r24 0.764 ns, r23 0.451 ns at the same stage), 1567 tree buffers, 53 hold cells; stopped after the tree"
 r25,2026-12-25,559f3fe,signoff,0.445,0.000,0.027,0,0,,"make signoff SIGNOFF_ARGS=--record from a clean clone with the cloned-gate placement fix: SIGNOFF OPEN, 27 checks pass, open only the tool: routing row; make signoff 8 passed, 1 failed (spread 0.498 ns); power 55.92 mW, clk_core network and registers 18.18 mW, 79 hold cells, 1570 tree buffers, mutants 26 of 30 and 16 of 20; no release run"
+r25_120,2026-12-25,cbf728a,signoff,-0.745,-22.504,0.027,0,0,,"r25's routed database timed at 120 MHz (func_120, make grade-timing on its sign-off parasitics): 105 failing endpoints, merge 25 (-0.745 ns, from m_source), header 32 (-0.542), memory reads 18 (-0.242, age plane), register file 15, age plane 8, readout 5, hops 2; memory inputs +0.017 ns"
+t27,2026-12-25,cde6785,cts,-0.375,-7.065,,,,,"flow closed against 120 MHz, no RTL change; after the tree (wires estimated, func_120): 40 failing endpoints, header 19 (-0.375 ns), memory reads 21 (-0.174); merge met (+0.059 ns); placed WNS -0.430 ns with ideal clocks"
+t28,2026-12-25,39c0a26,cts,-0.360,-5.920,,,,,"t27 with the merge's lane selects registered in D: merge +0.167 ns after the tree; header 22 (-0.360), memory reads 19 (-0.151)"
+t29,2026-12-25,1088aa5,cts,-0.160,-1.277,,,,,"t28 with the header's operand selects registered: header met; only the age plane's memory reads fail (20 endpoints, -0.160 ns)"
