@@ -4,14 +4,15 @@
 # ============================================================================
 
 # A register loaded straight from a memory output of the macros named in
-# GAD_CAPTURE_MACROS goes just outside the halo, across from its pin. The
+# GAD_CAPTURE_MACROS goes GAD_CAPTURE_OFFSET_UM out from its pin, just
+# outside the halo. The
 # global placer had left the age plane's stamps about 200 um from the pins,
 # behind two wire buffers (0.40 ns), where the read from the macro missed the
 # 120 MHz grade by 0.24 ns, while the paths out of those registers had
 # 1.6 ns to spare (runs/t27.rst).
 
 set block  [ord::get_db_block]
-set offset [ord::microns_to_dbu [expr {[lindex $::env(MACRO_PLACE_HALO) 1] + 4.0}]]
+set offset [ord::microns_to_dbu $::env(GAD_CAPTURE_OFFSET_UM)]
 set moved  0
 
 foreach name $::env(GAD_CAPTURE_MACROS) {

@@ -104,7 +104,10 @@ export DONT_BUFFER_PORTS    = 1
 export GPL_TIMING_DRIVEN    = 0
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(GAD_BLOCK_DIR)/place_global.tcl
+# The global placement step has no MACRO_PLACE_HALO, so the offset beyond
+# the 40 um halo is given on its own.
 export GAD_CAPTURE_MACROS   = u_age_plane.u_sram.u_macro
+export GAD_CAPTURE_OFFSET_UM = 44
 export GAD_SCAN_CHAINS      = 4
 export GAD_SPARE_PITCH_UM   = 150
 export POST_RESIZE_TCL      = $(GAD_BLOCK_DIR)/place.tcl
