@@ -119,7 +119,7 @@ A visit needs three cycles of its own, at most one cycle lost to a readout
 read, and for a word with an expired stamp one free port A cycle. The chip
 accepts at most 100 million samples a second into a 105 MHz core, and each
 stamp comes from a sample, so over any long interval at least one core cycle
-in 21 has no stamp. The slowest pass, with every word needing a write and
+in 21 has no stamp (one in 6 at 120 MHz). The slowest pass, with every word needing a write and
 stamps at the full port rate, is therefore about 1024 x (4 + 21) = 25,600
 cycles, which is 6.3 epochs at the smallest AGE_TICK. Two visits of one word
 are at most two passes apart, about 12.5 epochs, against a window of 126

@@ -30,7 +30,7 @@ The 58 signal pins are listed in the following table.
 ==================  =====  =====  =============  ==================================================
 Pin                 Dir    Edge   Clock          Function
 ==================  =====  =====  =============  ==================================================
-clk_i               in     N      clk_core       core clock, 105 MHz (40 ns in scan shift)
+clk_i               in     N      clk_core       core clock, 105 or 120 MHz (40 ns in scan shift)
 rst_n_i             in     S      async          chip reset, active low
 vid_clk_i           in     W      clk_video      video clock, 50 MHz, from the front-end FPGA
 vid_data_i[15:0]    in     W      clk_video      video word

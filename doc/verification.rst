@@ -31,7 +31,8 @@ gad_tb_spi.sv          SPI master, mode 0, 48-clock frames at 10 MHz, 200 ns bet
 gad_tb_readout.sv      readout receiver, rd_ready_i patterns, transfer rule and frame scoreboard
 =====================  ===============================================================================
 
-``clk_i`` runs at the period given by ``+period_ns`` (9.523 ns) and
+``clk_i`` runs at the period given by ``+period_ns`` (9.523 ns in the base
+grade, 8.333 ns in the 120 MHz grade) and
 ``vid_clk_i`` at 20 ns with a phase of 3.217 ns against it, so that the two
 clocks drift through every relative phase. ``spi_sclk_i`` runs only inside a
 frame. Every run holds ``rst_n_i`` high for 300 ns with the clocks running
