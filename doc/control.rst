@@ -312,9 +312,9 @@ With the datapath idle, ``clear_start`` comes 72 cycles after the release of a
 core reset and 73 cycles after a COMMAND write of clear. With a clear of 1024
 cycles and a bank that registers ``clear_start`` once, ``hold`` falls 1027
 cycles after ``clear_start``, so a clear takes about 1,100 core cycles (10.5 us
-at 105 MHz)
-from its start. A BIST sequence takes about 73 + 13,328 + 1,027 = 14,428 core
-cycles (137 us) from the COMMAND write to the release of ``hold``.
+at 105 MHz) from its start. A BIST sequence takes about 73 + 13,328 + 1,027 =
+14,428 core cycles (137 us at 105 MHz) from the COMMAND write to the release of
+``hold``.
 
 4 Memory BIST
 =============
