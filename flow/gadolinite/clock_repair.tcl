@@ -21,6 +21,7 @@ source $::env(GAD_BLOCK_DIR)/scan_order.tcl
 # only test modes time as a same-clock path (clock_fix.tcl gives the
 # reasons).
 gad_move_clock_drivers 100
+gad_buffer_far_clock_sinks 150 sg13g2_buf_4
 
 # The scan-enable pad drove the four roots of its tree across the die
 # (r8: 2.10 ns of slew on the pad's core pin, limit 1.2), and the

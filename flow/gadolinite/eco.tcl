@@ -105,6 +105,7 @@ proc gad_eco_delay_cells {misses nets_before target round} {
 set report [open $::env(REPORTS_DIR)/5_eco.rpt a]
 gad_read_corner_spef $::env(RESULTS_DIR)/$::env(GAD_ECO_IN).spef
 set hold_slack [sta::worst_slack -min]
+set setup_slack [sta::worst_slack -max]
 set hold_misses [gad_eco_hold_misses 0.0]
 set slew_count [sta::max_slew_violation_count]
 set antenna_count [check_antennas -report_file $::env(REPORTS_DIR)/5_eco_antennas_$::env(GAD_ECO_IN).log]
@@ -127,7 +128,7 @@ set hold_target 0.02
 # cost setup (r14: 140 nets rerouted for slew and antennas took the slow
 # corner from -0.442 to -0.714 ns). The antenna miss of r19 was one net at
 # a gate in the south strip, which the router's own repair could not reach.
-if {$hold_slack < $hold_target || $antenna_count > 0} {
+if {$hold_slack < $hold_target || $setup_slack < 0.0 || $antenna_count > 0} {
   # Fill cells only: remove_fillers takes the decap cells too (r13 lost
   # all of them, 6% of the rows).
   set block [ord::get_db_block]
@@ -152,15 +153,23 @@ if {$hold_slack < $hold_target || $antenna_count > 0} {
     set before([$inst getName]) [gad_eco_signature $inst]
   }
 
-  # Setup is left to the stages before routing. Repaired here, it read
-  # +0.003 ns on the old routes, and the 644 rerouted nets took it from
-  # -0.375 to -0.530 ns (r10); in r13 from -0.442 to -0.667 ns.
-  # Hold only. Slew is repaired after global routing, and the resizer's
-  # design repair here found 11 fanout misses that sign-off does not see
-  # (its limit of 8 is met): in r17 its 20 buffers rebuilt the core reset
-  # fanout with buf_1 cells, and the path from the reset synchronizer to
-  # u_registers.rsp_data went to -0.704 ns at the slow corner.
+  # Setup misses are mended by sizing and pin swaps only. A full setup
+  # repair here read +0.003 ns on the old routes, and the 644 nets that its
+  # buffers rerouted took it from -0.375 to -0.530 ns (r10); in r13 from
+  # -0.442 to -0.667 ns. Sizing keeps every net, and only the nets of the
+  # resized cells are routed again. In r26, 8 endpoints missed the 120 MHz
+  # grade by up to 0.134 ns after extraction (runs/r26.rst).
   global_route -start_incremental
+  if {$setup_slack < 0.0} {
+    repair_timing -setup -verbose -sequence sizeup,swap -setup_margin 0.05 -repair_tns 100
+    puts $report [format "round %d setup %.3f ns repaired by sizing" $eco_round $setup_slack]
+  }
+
+  # Slew is repaired after global routing, and the resizer's design repair
+  # here found 11 fanout misses that sign-off does not see (its limit of 8
+  # is met): in r17 its 20 buffers rebuilt the core reset fanout with buf_1
+  # cells, and the path from the reset synchronizer to u_registers.rsp_data
+  # went to -0.704 ns at the slow corner.
   set delay_cells {}
   if {$hold_slack < $hold_target} {
     set nets_before [gad_eco_endpoint_nets $hold_misses]

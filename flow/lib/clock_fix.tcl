@@ -209,3 +209,65 @@ proc gad_buffer_pad_input {port cell_name name} {
   global_connect
   utl::info FLW 894 "$name in front of the $port pad drives [expr {[llength [$output getITerms]] - 1}] loads."
 }
+
+# A lone register hung on a clock net of buffers, farther than limit_um
+# from the net's driver, gets a buffer of its own beside it. The video tree
+# left an input capture register 343 um from a level-3 buffer (r26), and its
+# clock pin saw 151 ps of slew at the typical corner, over the 150 ps limit.
+# Groups of registers on such a net are left alone: five SPI registers
+# 500 um from theirs met the limit, and a buffer would make them later in
+# shift, where the SPI tree already sets the port skew.
+proc gad_buffer_far_clock_sinks {limit_um cell_name} {
+  set block [ord::get_db_block]
+  set cell [[ord::get_db] findMaster $cell_name]
+  set site [[lindex [$block getRows] 0] getSite]
+  set limit [ord::microns_to_dbu $limit_um]
+  set buffered 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] != "CLOCK"} {
+      continue
+    }
+    set driver ""
+    set registers {}
+    set branches 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      } elseif {[$iterm isInputSignal]} {
+        set master [[$iterm getInst] getMaster]
+        if {[regexp {^sg13g2_(buf|inv)_} [$master getName]]} {
+          incr branches
+        } elseif {[regexp {^sg13g2_s?df} [$master getName]]} {
+          lappend registers $iterm
+        }
+      }
+    }
+    if {$driver == "" || $branches == 0 || [llength $registers] != 1 ||
+        ![regexp {^sg13g2_(buf|inv)_} [[$driver getMaster] getName]]} {
+      continue
+    }
+    lassign [gad_inst_center $driver] driver_x driver_y
+    foreach iterm $registers {
+      lassign [$iterm getAvgXY] found x y
+      if {abs($x - $driver_x) + abs($y - $driver_y) <= $limit} {
+        continue
+      }
+      set name "clock_sink_$buffered"
+      set buffer [odb::dbInst_create $block $cell $name]
+      $buffer setLocation [expr {$x - $x % [$site getWidth]}] [expr {$y - $y % [$site getHeight]}]
+      $buffer setPlacementStatus PLACED
+      set output [odb::dbNet_create $block "${name}_net"]
+      $output setSigType CLOCK
+      $iterm disconnect
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm X] connect $output
+      $iterm connect $output
+      utl::info FLW 887 [format "%s beside %s, %.0f um from its clock driver %s." $name \
+        [[$iterm getInst] getName] [ord::dbu_to_microns [expr {abs($x - $driver_x) + abs($y - $driver_y)}]] \
+        [$driver getName]]
+      incr buffered
+    }
+  }
+  global_connect
+  utl::info FLW 888 "$buffered far clock sinks buffered."
+}
