@@ -47,3 +47,5 @@ r25_120,2026-12-25,cbf728a,signoff,-0.745,-22.504,0.027,0,0,,"r25's routed datab
 t27,2026-12-25,cde6785,cts,-0.375,-7.065,,,,,"flow closed against 120 MHz, no RTL change; after the tree (wires estimated, func_120): 40 failing endpoints, header 19 (-0.375 ns), memory reads 21 (-0.174); merge met (+0.059 ns); placed WNS -0.430 ns with ideal clocks"
 t28,2026-12-25,39c0a26,cts,-0.360,-5.920,,,,,"t27 with the merge's lane selects registered in D: merge +0.167 ns after the tree; header 22 (-0.360), memory reads 19 (-0.151)"
 t29,2026-12-25,1088aa5,cts,-0.160,-1.277,,,,,"t28 with the header's operand selects registered: header met; only the age plane's memory reads fail (20 endpoints, -0.160 ns)"
+r26,2026-12-26,716b44f,signoff,1.056,0.000,0.022,0,0,,"make signoff SIGNOFF_ARGS=--record from a clean clone, both grades on one build: base SIGNOFF FAIL on one clock pin at 151.14 ps (video capture register hung on a level-3 net); 120 MHz sign-off killed by the out-of-memory killer after slack failed at -0.134 ns (8 endpoints: merge 3, header 5; launch late against capture below clones of one gate); spread 0.520 ns; utilization 53.47%, 42521 logic cells"
+t31,2026-12-26,c7d3325,eco,-0.113,-0.223,0.149,,,,"ECO sizing rounds on a copy of r26's routed database: 120 MHz setup -0.134 to -0.111 (round 1) and -0.113 ns (round 2); stopped in round 3"
