@@ -32,10 +32,10 @@ net 343 um from its buffer. Commit c7d3325 gives such a register a buffer
 of its own after the tree.
 
 The 120 MHz grade's sign-off was stopped by the kernel's out-of-memory
-killer at about 02:50, after its slack, clocks and power checks, while a
-second build's two sign-off runs had started beside it (four runs of about
-13 GB each on 47 GB). Its slack check had failed on setup, in func and bist
-alike:
+killer at about 01:20, after its slack, clocks and power checks, when trial
+t31 (section 3) and the next build's flow had started beside the two
+sign-off runs, whose main processes hold about 13 GB each on 47 GB. Its
+slack check had failed on setup, in func and bist alike:
 
 .. code-block:: text
 
