@@ -34,10 +34,15 @@ missed by 0.745 ns on 105 endpoints, and the flow is now closed against the
 Run r26, the first of both grades on one build (`716b44f`), missed the
 120 MHz grade by 0.134 ns on 8 endpoints and failed the base grade's clock
 slew on one pin by 1.14 ps, and its 120 MHz sign-off was stopped by the
-out-of-memory killer (`runs/r26.rst`). Run r27 (`c7d3325`, with the clock
-pin's fix and setup sizing in the ECO rounds) was under way when this was
-written. No run of both grades has ended clean, so every figure below is
-the base grade's from r24. The history of
+out-of-memory killer (`runs/r26.rst`). Run r27 (`make signoff` from a
+clean checkout of `c7d3325`, with the clock pin's fix and setup sizing in
+the ECO rounds) passes the clock slew in both grades and misses the 120 MHz
+grade's setup by 0.114 ns on 5 endpoints (merge and header paths launched
+below a later clone of their clock gate than their capture); that setup is
+listed as pending after four attempts. Its base grade sign-off was stopped
+by the out-of-memory killer while four sign-off processes shared the
+machine and was run again alone. Until r27's record is written, every
+figure below is the base grade's from r24. The history of
 the RTL freeze, runs r13 to r22 and releases 1.0 to 1.2 is in
 `runs/history.rst`, and r23's and r24's records are `runs/r23.rst` and
 `runs/r24.rst`.
