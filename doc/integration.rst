@@ -279,6 +279,12 @@ its margins are the recovery and removal of that reset.
 
 .. include:: interface_margins.rst
 
+The 120 MHz grade's margins on the same layout are given below. The readout
+outputs and ``rd_ready_i`` are timed against the faster ``rd_clk_o`` and
+lose setup margin, while the other interfaces keep theirs.
+
+.. include:: interface_margins_120.rst
+
 The smallest margins are the setup of ``spi_miso_o`` and ``rd_ready_i`` at
 the slow corner and the hold of ``vid_pause_o`` at the fast corner. An
 output load above 10 pF takes from the setup margins of the outputs.
