@@ -99,5 +99,5 @@ grade's sign-off) reads SIGNOFF FAIL with 27 checks passing, failed on
 routing (the ``tool:`` row, which a release does not accept as open) and on
 slack (setup -0.114 ns, the same five endpoints); its record check passed
 20 of 20 and its mutant check passed with the bench alone. The base grade's
-``--release`` started at 05:34, alone on the machine, and was running when
-this record was written.
+(05:34 to 06:07, alone on the machine) reads SIGNOFF FAIL with 28 checks
+passing and only routing failed, on the ``tool:`` row.

@@ -26,7 +26,8 @@ reads SIGNOFF OPEN with 27 checks passing and only the routing check's
 killer had stopped it twice. The 120 MHz grade reads SIGNOFF FAIL with 26
 checks passing, failed only on setup (-0.114 ns on 5 merge endpoints, listed
 as pending after four attempts) and open on the same `tool:` row. Release
-1.5 was taken from r27's build (see Releases). The 120 MHz grade was brought
+1.5 was taken from r27's build: the base grade's `--release` fails on the
+`tool:` row alone, the 120 MHz grade's on that row and on setup. The 120 MHz grade was brought
 from -0.745 ns (r25) to -0.114 ns by closing the flow against its
 constraints, registering the merge's lane selects and the header's operand
 selects a stage earlier (no cycle added), placing the age plane's output
@@ -158,7 +159,7 @@ No release is signed off, as the verdicts of `--release` in this table show.
 | 1.3 | `28f8127` | r23 | SIGNOFF FAIL, 27 passed, failed routing (`tool:` row) and mutants (25 of 30 by the locked bench alone) | `runs/r23.rst` |
 | 1.4 | `4801fa6` | r24 | SIGNOFF FAIL, 28 passed, failed routing (`tool:` row only); mutants 26 of 30 by the bench alone | `runs/r24.rst` |
 | 1.5, 120 MHz grade | `c7d3325` | r27 | SIGNOFF FAIL, 27 passed, failed routing (`tool:` row) and slack (setup -0.114 ns, pending) | `runs/r27.rst` |
-| 1.5, base grade | `c7d3325` | r27 | running when this was written | `runs/r27.rst` |
+| 1.5, base grade | `c7d3325` | r27 | SIGNOFF FAIL, 28 passed, failed routing (`tool:` row only) | `runs/r27.rst` |
 
 Other records in `runs/` are the trials (`t21.rst`, `t22.rst`, `t24.rst`, `t27.rst`), run r26 (`r26.rst`), the
 power records (`power_r*.rst`), the clock gating reports and the hold cells.
