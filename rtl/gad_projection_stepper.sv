@@ -143,7 +143,9 @@ module gad_projection_stepper (
   // ==========================================================================
 
   // A dropped sample leaves at once. A sample in range waits for a credit of
-  // its bank and for hold to fall.
+  // its bank and for hold to fall. Tile tracking restarts under hold, because
+  // the clear or BIST behind it sets every stamp to 0, so the first sample
+  // issued after it stamps its tile even inside an open sweep.
   logic        tile_valid;
   logic [11:0] tile;
   logic [11:0] last_tile;
@@ -161,7 +163,7 @@ module gad_projection_stepper (
       tile_valid <= 1'b0;
     end else if (issue) begin
       tile_valid <= 1'b1;
-    end else if (sample_advance && sample_first) begin
+    end else if (hold || (sample_advance && sample_first)) begin
       tile_valid <= 1'b0;
     end
   end

@@ -135,6 +135,7 @@ module gad_readout #(
   gad_readout_output u_output (
     .clk         (clk),
     .rst_n       (rst_n),
+    .rst_por_n   (rst_por_n),
     .scan_enable (scan_enable),
     .launch      (launch),
     .head_ready  (head_ready),

@@ -6,6 +6,7 @@
 module gad_readout_output (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        rst_por_n,
   input  logic        scan_enable,
   input  logic        launch,
 
@@ -25,7 +26,9 @@ module gad_readout_output (
 );
 
   // Every register here changes only on the core edge that raises rd_clk_o,
-  // so all of them run from a clock gated by launch.
+  // so all of them run from a clock gated by launch. A core reset therefore
+  // clears them synchronously on that edge, and only the chip reset, which
+  // also stops rd_clk_o, clears them at once.
   // rd_ready_i is sampled on that edge and decides the transfer at the next
   // one, so the input has the whole rd_clk_o cycle.
   logic ready;
@@ -49,14 +52,11 @@ module gad_readout_output (
     .gated_clk   (output_clk)
   );
 
-  always_ff @(posedge output_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      ready    <= 1'b0;
-      second   <= 1'b0;
-      rd_data  <= '0;
-      rd_valid <= 1'b0;
-      rd_sof   <= 1'b0;
-      rd_stale <= 1'b0;
+  always_ff @(posedge output_clk or negedge rst_por_n) begin
+    if (!rst_por_n) begin
+      {ready, second, rd_data, rd_valid, rd_sof, rd_stale} <= '0;
+    end else if (!rst_n) begin
+      {ready, second, rd_data, rd_valid, rd_sof, rd_stale} <= '0;
     end else begin
       ready <= rd_ready;
       if (advance) begin

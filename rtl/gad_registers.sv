@@ -12,6 +12,7 @@ module gad_registers (
   // SPI requests and replies
   input  logic        req_toggle,
   input  logic        req_write,
+  input  logic        req_commit,
   input  logic [6:0]  req_address,
   input  logic [31:0] req_data,
   output logic        rsp_toggle,
@@ -102,6 +103,7 @@ module gad_registers (
   logic        request_seen;
   logic        request_new;
   logic        command_write;
+  logic        command_commit;
   logic [6:0]  command_address;
   logic [31:0] command_data;
   logic        dropped_pending;
@@ -131,18 +133,27 @@ module gad_registers (
   assign table_refused    = table_access & ~table_open;
 
   // Execution step
+  // A read frame fetches its data with the first request and acts only on
+  // its commit at clock 48: a SINE_DATA read steps SINE_ADDR and a refused
+  // table read sets table_error then, as recorded at the first request.
   logic executing;
+  logic fetch;
+  logic read_commit;
   logic start_sine;
   logic start_site_read;
   logic register_write;
+  logic write_refused;
   logic reply_now;
   logic [31:0] read_value;
   logic [31:0] reply_value;
 
   assign executing       = (handler_state == HANDLER_EXECUTE) & rst_core_n;
-  assign start_sine      = executing & sine_data_access & table_open;
-  assign start_site_read = executing & site_access & table_open & ~command_write;
+  assign fetch           = executing & ~command_commit;
+  assign read_commit     = executing & command_commit & ~command_write;
+  assign start_sine      = executing & sine_data_access & table_open & ~read_commit;
+  assign start_site_read = fetch & site_access & table_open;
   assign register_write  = executing & command_write & ~table_refused;
+  assign write_refused   = executing & command_write & table_refused;
 
   always_comb begin
     reply_now   = 1'b0;
@@ -188,11 +199,13 @@ module gad_registers (
     if (!rst_por_n) begin
       request_seen    <= 1'b0;
       command_write   <= 1'b0;
+      command_commit  <= 1'b0;
       command_address <= '0;
       command_data    <= '0;
     end else if (command_load) begin
       request_seen    <= request_sync;
       command_write   <= req_write;
+      command_commit  <= req_commit;
       command_address <= req_address;
       command_data    <= req_data;
     end
@@ -227,6 +240,9 @@ module gad_registers (
   end
 
   // Reply and dropped-write flag
+  // The first request reports the flag and the commit clears it, so a frame
+  // cut before clock 48 leaves it for the next status. A write commit then
+  // sets it again when the core is in reset.
   always_ff @(posedge register_clk or negedge rst_por_n) begin
     if (!rst_por_n) begin
       rsp_toggle        <= 1'b0;
@@ -238,13 +254,12 @@ module gad_registers (
       rsp_toggle   <= ~rsp_toggle;
       rsp_data     <= reply_value;
       rsp_in_reset <= ~rst_core_n;
-      if (command_write) begin
-        if (!rst_core_n) begin
-          dropped_pending <= 1'b1;
-        end
-      end else begin
+      if (!command_commit) begin
         rsp_write_dropped <= dropped_pending;
-        dropped_pending   <= 1'b0;
+      end else if (command_write) begin
+        dropped_pending <= ~rst_core_n;
+      end else begin
+        dropped_pending <= 1'b0;
       end
     end
   end
@@ -287,19 +302,24 @@ module gad_registers (
 
   logic [1:0] control;
   logic [9:0] sine_address;
+  logic       sine_read_pending;
+  logic       sine_step;
   logic       settings_load;
+
+  assign sine_step = (sine_done & command_write) | (read_commit & sine_read_pending);
 
   // The reset terms clock the group while a power-up reset is held
   assign settings_load = write_control | write_age_tick | write_stale_limit |
-                         write_sine_addr | sine_done;
+                         write_sine_addr | sine_done | fetch | read_commit;
   assign register_load = command_load | reply_now | settings_load | !rst_por_n | !rst_core_n;
 
   always_ff @(posedge register_clk or negedge rst_core_n) begin
     if (!rst_core_n) begin
-      control      <= '0;
-      age_tick     <= AGE_TICK_RESET;
-      stale_limit  <= STALE_LIMIT_RESET;
-      sine_address <= '0;
+      control           <= '0;
+      age_tick          <= AGE_TICK_RESET;
+      stale_limit       <= STALE_LIMIT_RESET;
+      sine_address      <= '0;
+      sine_read_pending <= 1'b0;
     end else begin
       if (write_control) begin
         control <= command_data[1:0];
@@ -312,8 +332,13 @@ module gad_registers (
       end
       if (write_sine_addr) begin
         sine_address <= command_data[9:0];
-      end else if (sine_done) begin
+      end else if (sine_step) begin
         sine_address <= sine_address + 10'd1;
+      end
+      if (sine_done && !command_write) begin
+        sine_read_pending <= 1'b1;
+      end else if (fetch || read_commit) begin
+        sine_read_pending <= 1'b0;
       end
     end
   end
@@ -323,6 +348,7 @@ module gad_registers (
 
   // Status flags, set wins over write-1-to-clear
   logic table_error;
+  logic refused_pending;
   logic framing_error_flag;
   logic overflow_flag;
   logic status_idle;
@@ -330,12 +356,18 @@ module gad_registers (
   always_ff @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n) begin
       table_error        <= 1'b0;
+      refused_pending    <= 1'b0;
       framing_error_flag <= 1'b0;
       overflow_flag      <= 1'b0;
       status_idle        <= 1'b0;
     end else begin
-      table_error        <= (executing & table_refused) |
+      table_error        <= write_refused | (read_commit & refused_pending) |
                             (table_error & ~(write_status & command_data[8]));
+      if (fetch) begin
+        refused_pending <= table_refused;
+      end else if (read_commit) begin
+        refused_pending <= 1'b0;
+      end
       framing_error_flag <= framing_error |
                             (framing_error_flag & ~(write_status & command_data[9]));
       overflow_flag      <= overflow |

@@ -17,6 +17,7 @@ module gad_spi (
 
   output logic        req_toggle,
   output logic        req_write,
+  output logic        req_commit,
   output logic [6:0]  req_address,
   output logic [31:0] req_data,
 
@@ -83,8 +84,11 @@ module gad_spi (
 
   // The toggle and its held fields are reset by rst_spi_n only. A reset by
   // chip select would flip the toggle back at frame end and repeat a request.
-  // The first request of a write frame carries the RESET_CTRL address, which
-  // the core answers with its status alone.
+  // The request at clock 8 fetches the read data or, for a write frame, the
+  // status (as a read of the RESET_CTRL address) and changes nothing in the
+  // core. Every frame that reaches clock 48 sends a second request, the
+  // commit, which carries the write and every other effect of the frame, so
+  // that a frame cut short has none.
   logic write_request;
   logic reset_ctrl_write;
   logic [35:0] shift;
@@ -96,17 +100,26 @@ module gad_spi (
     if (!rst_spi_n) begin
       req_toggle  <= 1'b0;
       req_write   <= 1'b0;
+      req_commit  <= 1'b0;
       req_address <= '0;
-      req_data    <= '0;
     end else if (clock_8) begin
       req_toggle  <= ~req_toggle;
       req_write   <= 1'b0;
+      req_commit  <= 1'b0;
       req_address <= header[6] ? first_address : RESET_CTRL_ADDRESS;
-    end else if (write_request) begin
+    end else if (clock_48) begin
       req_toggle  <= ~req_toggle;
-      req_write   <= 1'b1;
+      req_write   <= write_request;
+      req_commit  <= 1'b1;
       req_address <= header[6:0];
-      req_data    <= {shift[30:0], spi_mosi};
+    end
+  end
+
+  always_ff @(posedge clk_spi or negedge rst_spi_n) begin
+    if (!rst_spi_n) begin
+      req_data <= '0;
+    end else if (write_request) begin
+      req_data <= {shift[30:0], spi_mosi};
     end
   end
 

@@ -682,6 +682,7 @@ module gadolinite (
 
   logic        req_toggle;
   logic        req_write;
+  logic        req_commit;
   logic [6:0]  req_address;
   logic [31:0] req_data;
   logic        rsp_toggle;
@@ -700,6 +701,7 @@ module gadolinite (
     .soft_video_reset  (soft_video_reset),
     .req_toggle        (req_toggle),
     .req_write         (req_write),
+    .req_commit        (req_commit),
     .req_address       (req_address),
     .req_data          (req_data),
     .rsp_toggle        (rsp_toggle),
@@ -719,6 +721,7 @@ module gadolinite (
     .scan_enable       (scan_en),
     .req_toggle        (req_toggle),
     .req_write         (req_write),
+    .req_commit        (req_commit),
     .req_address       (req_address),
     .req_data          (req_data),
     .rsp_toggle        (rsp_toggle),

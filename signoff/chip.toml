@@ -80,7 +80,7 @@ reason = "scan flops and chains are inserted in the physical flow; the RTL ties 
 [[crossing]]
 scheme = "other"
 from   = ["rst_n_i"]
-to     = ["u_spi.*", "req_toggle", "req_write", "req_address", "req_data", "soft_core_reset", "soft_video_reset", "spi_miso"]
+to     = ["u_spi.*", "req_toggle", "req_write", "req_commit", "req_address", "req_data", "soft_core_reset", "soft_video_reset", "spi_miso"]
 modes  = ["func", "bist"]
 reason = "spi_sclk_i runs only inside a frame, and no frame is sent while rst_n_i is low or rising, so the release meets no clock edge"
 
@@ -107,7 +107,7 @@ reason = "request and reply toggles between the SPI and core domains"
 
 [[crossing]]
 scheme = "qualified"
-from   = ["req_write", "req_address", "req_data"]
+from   = ["req_write", "req_commit", "req_address", "req_data"]
 reason = "request bundle, held from one request toggle to the next and captured in the core when the synchronized toggle changes"
 
 [[crossing]]
