@@ -16,16 +16,6 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL         = $(GAD_BLOCK_DIR)/clock_repair.tcl
 export GAD_READOUT_DELAY_CELLS = 6
 
-# Margins of the repair after the tree. Placement parasitics read the bank
-# merge paths about 0.4 ns better than sign-off's extraction (r6: -0.43 ns
-# at the slow corner where the flow read none), so setup is repaired to
-# 0.3 ns. Hold keeps the platform's 0.05 ns: at 0.12 ns the repair put 1,048
-# delay cells on 2,901 endpoints, many on the bank merge registers' data
-# pins, and took setup after the tree from +0.05 to -1.17 ns (r7); 0.05 ns
-# left -0.005 ns on two scan pins at sign-off (r6).
-export SETUP_SLACK_MARGIN   = 0.3
-export HOLD_SLACK_MARGIN    = 0.05
-
 # ============================================================================
 # Global routing
 # ============================================================================
