@@ -77,8 +77,11 @@ set_false_path -from [get_ports {scan_in_i[*]}] -to [get_clocks clk_core]
 
 # The readout output registers load only on the clk_core edge that raises
 # rd_clk_o, so their data is captured at the next rising edge of rd_clk_o,
-# two core cycles later. The bench asserts that rd_data_o, rd_valid_o,
-# rd_sof_o and rd_stale_o never change on a core edge where rd_clk_o falls.
+# two core cycles later. The core reset reaches them as a synchronous clear
+# on that same edge, so the exception holds for it too. Only the chip reset
+# clears them asynchronously, and it also stops rd_clk_o. The bench asserts
+# that rd_data_o, rd_valid_o, rd_sof_o and rd_stale_o never change on a core
+# edge where rd_clk_o falls, through core soft resets as well.
 set_multicycle_path -setup 2 -start -from [get_clocks clk_core] -to $readout_outputs
 # Hold stays on the launch edge itself.
 set_multicycle_path -hold 1 -start -from [get_clocks clk_core] -to $readout_outputs
