@@ -184,7 +184,7 @@ The STATUS bits are derived as given in the following table.
 =====  ==============  ===================================================================
 Bit    Name            Source
 =====  ==============  ===================================================================
-0      clear_busy      a clear sequence is between its start and the release of hold
+0      clear_busy      a clear sequence is between its start and the release of hold, also the clear that follows BIST, and 0 while bist_busy is 1
 1      bist_busy       a BIST sequence is between the COMMAND write and the latching of BIST_RESULT, or ``bist_busy``
 2      bist_done       set when BIST_RESULT is latched, cleared only by a core reset
 3      idle            ``fifo_empty``, ``projection_idle``, every ``bank_idle`` and ``age_idle``, registered

@@ -408,9 +408,10 @@ table must be loaded after every core reset.
 =============
 
 BIST runs March C- on all ten memories at once. The video port is paused
-and readout reads stop while it runs, and a clear follows it, so no
-preparation is needed beyond a chip that has left reset. It is run as
-follows:
+and readout reads stop while it runs, and a clear follows it. BIST is
+started once the clear after reset has ended (section 7, step 3: idle 1 and
+clear_busy 0), because a COMMAND write during a clear is ignored. It is run
+as follows:
 
 1. Write COMMAND (0x02) with bist_start (bit 1) set.
 2. Read STATUS until bist_busy (bit 1) is 0 and bist_done (bit 2) is 1.

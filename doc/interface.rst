@@ -80,9 +80,11 @@ RESET_CTRL.core_reset    the core domain, the ingress FIFO (both ends)          
 RESET_CTRL.video_reset   the video domain, the ingress FIFO (both ends)             200 ns
 =======================  =========================================================  =================
 
-``rst_n_i`` is asserted asynchronously. Its release is synchronized in each
-clock domain. ``clk_i`` must run during the 100 ns, and ``vid_clk_i`` must run
-for the video side to leave reset. 100 ns covers ten core cycles and five video
+``rst_n_i`` is asserted asynchronously. Its release is synchronized in the core
+and video domains. The SPI logic takes ``rst_n_i`` directly, because
+``spi_sclk_i`` runs only inside a frame, so no SPI frame may be sent while
+``rst_n_i`` is low or rising. ``clk_i`` must run during the 100 ns, and
+``vid_clk_i`` must run for the video side to leave reset. 100 ns covers ten core cycles and five video
 cycles, which clears every two-stage synchronizer and every pipeline.
 
 The two soft resets are bits of RESET_CTRL, a register held in the SPI domain and
@@ -115,7 +117,10 @@ that clears RESET_CTRL.video_reset ends.
 
 Words in the ingress FIFO at a reset of either domain are discarded. After any
 reset the projection discards words up to the first valid header (section 4.2),
-so no word sent before the reset reaches the mosaic.
+so no word sent before a core reset reaches the mosaic. A video soft reset
+takes effect within four video cycles after clock 48 of the frame that sets it.
+Of the words accepted before then, a prefix in port order reaches the mosaic
+and the rest are discarded.
 
 ``rd_clk_o`` is not affected by a core soft reset. Its divider is reset only by
 ``rst_n_i``, so no short pulse appears on it.
@@ -168,7 +173,7 @@ and that sweep is discarded.
 
 The chip sustains one sample per core cycle, which is 5% above the port rate of
 two samples per video cycle. A sweep needs time for its header, so the port runs
-at full rate without pause only when every sweep has at least 40 data words.
+at full rate without pause when every sweep has at least 40 data words.
 Shorter sweeps are accepted without loss, with pauses.
 
 5 Projection and merge
@@ -319,7 +324,8 @@ with ack = 1 and core_in_reset as seen by the SPI logic.
 ----------------
 
 The registers are listed in the following table. Unlisted addresses read 0 and
-ignore writes.
+ignore writes. Bits outside the fields of a register read 0 and are ignored on
+write.
 
 =======  ============  ====  ===========  ======================================================
 Addr     Name          Type  Reset        Fields
@@ -344,12 +350,14 @@ Addr     Name          Type  Reset        Fields
 The STATUS fields are given in the following table. W1C fields are cleared by
 writing 1. The reset value of STATUS applies to its stored fields (clear_busy,
 bist_busy, bist_done and the W1C flags). STATUS.idle follows the state of the
-core, so it reads 1 once the clear after a reset has ended.
+core. It reads 1 during every clear once the datapath has drained, the clear
+after a reset included, so a table access is allowed while a clear runs with
+input disabled.
 
 =====  ==============  =====  ==================================================================
 Bit    Name            Type   Meaning
 =====  ==============  =====  ==================================================================
-0      clear_busy      RO     a clear runs
+0      clear_busy      RO     a clear runs, also the clear that follows BIST. It is 0 while bist_busy is 1
 1      bist_busy       RO     BIST runs
 2      bist_done       RO     BIST has finished since the last core reset
 3      idle            RO     ingress FIFO empty and no update queued or in a bank pipeline
@@ -361,10 +369,11 @@ Bit    Name            Type   Meaning
 6.5 Table access
 ----------------
 
-The site table and the sine table can be accessed only while input is disabled
-and STATUS.idle is 1. An access at any other time has no effect, does not
-increment SINE_ADDR, reads 0 and sets STATUS.table_error. Table accesses are
-therefore never mixed with sweeps in progress.
+The site table and the sine table can be accessed only while input is
+disabled, STATUS.idle is 1 and no BIST runs. An access at any other time has no
+effect, does not increment SINE_ADDR, reads 0 and sets STATUS.table_error. A
+sweep keeps the site fields and sine entry taken with its header word 0, even
+if the tables change before its last data word.
 
 A sine table access takes a few core cycles, well inside the SPI turnaround, so
 consecutive SINE_DATA reads return consecutive entries.
@@ -383,7 +392,10 @@ which takes 1024 core cycles, and resumes. Readout continues from where it
 stopped, so a frame read across a clear shows the cleared cells from that point
 on. An update never restores a cell that a clear has set to 0.
 
-A write of COMMAND while a clear or BIST runs is ignored.
+A write of COMMAND while a clear or BIST runs is ignored. A COMMAND write that
+meets the end of a clear or BIST is either ignored or starts a new sequence,
+and STATUS in the next frame shows which. A sweep open when a clear or BIST
+starts goes on after it.
 
 7.2 Memory BIST
 ---------------
@@ -418,8 +430,10 @@ When CONTROL.readout_enable is set, readout starts a frame at line 0. A frame is
 ``(x + 1, y)`` in ``rd_data_o[15:8]``. ``rd_sof_o`` is high on transfer 0.
 ``rd_stale_o`` is the stale flag of the tile that holds both cells. Frames follow
 one another while readout is enabled. When readout_enable is cleared, reads stop
-and the transfers already read are still delivered. The next enable starts a new
-frame at line 0.
+and the transfers already read are still delivered. At most 16 transfers follow
+clock 48 of the write that clears readout_enable, and the last of them ends a
+read, so the frame stops after an even number of transfers. The next enable
+starts a new frame at line 0.
 
 Readout reads the memory without waiting for updates in flight. A cell that is
 updated while it is read out may show its value before or after that update: the
