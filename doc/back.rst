@@ -197,7 +197,7 @@ Port             Dir    Bits   Function
 ===============  =====  =====  ==============================================================
 clk              in     1      clk_core
 rst_n            in     1      core reset (rst_core_n)
-rst_por_n        in     1      chip reset only, for the rd_clk_o divider
+rst_por_n        in     1      chip reset only, for the rd_clk_o divider and the output stage
 readout_enable   in     1      CONTROL.readout_enable
 hold             in     1      stop new reads for a clear or BIST
 stale_limit      in     7      STALE_LIMIT register
@@ -282,8 +282,11 @@ output registers then load the next transfer from the FIFO, or drop
 ``rd_valid`` when the FIFO has none. Otherwise they hold. ``rd_ready`` thus
 gates only the output registers and the FIFO read pointer.
 
-``rd_valid`` is 0 while the core is in reset, and goes to 0 when the FIFO runs
-empty, which happens when readout is disabled or held and every announced read
+The output stage is reset by ``rst_por_n``. A core reset clears it
+synchronously at the next core edge that raises rd_clk_o, so the readout pins
+change only after a rising edge of rd_clk_o, at a core reset as well.
+``rd_valid`` is 0 from that edge while the core is in reset, and goes to 0 when
+the FIFO runs empty, which happens when readout is disabled or held and every announced read
 has been delivered. ``rd_sof`` is 1 on the first transfer of read 0 of a frame.
 
 2.6 Timing of the readout pins

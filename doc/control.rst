@@ -21,8 +21,8 @@ logic. All three, and the MISO flip-flop, are reset asynchronously while
 (``test_mode`` = 1) the chip select term is removed and these flip-flops take
 ``rst_spi_n`` alone.
 
-The request registers (``req_toggle``, ``req_write``, ``req_address``,
-``req_data``), RESET_CTRL and the reply synchronizer are reset by ``rst_spi_n``
+The request registers (``req_toggle``, ``req_write``, ``req_commit``,
+``req_address``, ``req_data``), RESET_CTRL and the reply synchronizer are reset by ``rst_spi_n``
 only. A toggle reset by chip select would return to 0 at the end of every frame
 that left it at 1, and the core would then act on the same request twice.
 
@@ -34,13 +34,16 @@ can never count as a dropped write.
 1.2 Requests and replies
 ------------------------
 
-Every frame sends one request at rising edge 8. For a read frame it is a read of
-the frame's address. For a write frame it is a status request, sent as a read of
-address 0x7F, which the core answers with its status flags and data 0 and no
-other effect. A write frame to any address other than 0x7F sends a second
-request, the write, at rising edge 48. A frame cut short after clock 8 has
-therefore already sent its read, so a cut SINE_DATA read still advances
-SINE_ADDR.
+Every frame sends a fetch request at rising edge 8 and a commit request at
+rising edge 48. The fetch of a read frame reads the frame's address. The fetch
+of a write frame is a status request, sent as a read of address 0x7F, which the
+core answers with its status flags and data 0. A fetch changes nothing in the
+core, so a frame cut short before clock 48 has no effect. The commit
+(``req_commit`` = 1) carries the write of a write frame to any address other
+than 0x7F. For a read frame, and for a write of RESET_CTRL, it is a read of
+the frame's address that returns nothing to MISO. The core then steps SINE_ADDR
+after a SINE_DATA read, sets table_error after a refused table read, and clears
+the dropped-write flag that the fetch reported (section 2.1).
 
 The core answers every request, the status request and the write included, by
 toggling ``rsp_toggle``. The SPI unit synchronizes ``rsp_toggle`` with a
@@ -85,7 +88,7 @@ rising 12           shift register loaded with marker, status and data
 falling 12 to 15    MISO: marker, ack, core_in_reset, write_dropped
 falling 16 to 47    MISO: data bits 31 to 0
 rising 17 to 48     MOSI data bits 31 to 0 shifted in
-rising 48           write request, or RESET_CTRL written
+rising 48           commit request, with the write, or RESET_CTRL written
 ==================  ===========================================================
 
 The value loaded at rising edge 12 is the synchronizer output, which holds the
@@ -109,8 +112,8 @@ L is the number of cycles from ``sine_request`` to ``sine_ack``. With L at most
 The testbench measured 11 cycles (104.6 ns) with L = 6.
 
 Requests are at least 1 us apart (the 200 ns between frames and the first eight
-clocks of the next frame), so the core always finishes one request before the
-next toggle. ``spi_cs_n_i`` must fall at least half an sclk period before the
+clocks of the next frame, or the 40 clocks from fetch to commit), so the core
+always finishes one request before the next toggle. ``spi_cs_n_i`` must fall at least half an sclk period before the
 first rising edge, which is the recovery time of the frame reset.
 
 1.4 Ports
@@ -131,6 +134,7 @@ soft_core_reset      out    SPI       RESET_CTRL bit 0
 soft_video_reset     out    SPI       RESET_CTRL bit 1
 req_toggle           out    SPI       flips once for each request
 req_write            out    SPI       1 for a write request
+req_commit           out    SPI       1 for the commit request at clock 48
 req_address[6:0]     out    SPI       register address, 0x7F for a status request
 req_data[31:0]       out    SPI       write data
 rsp_toggle           in     core      reply toggle
@@ -152,17 +156,24 @@ on within the same clock and adds no stage to the chain.
 ``gad_registers`` receives requests through a ``gad_sync`` on ``clk_core`` and an
 edge detector that compares the synchronized toggle with the last one served.
 The synchronizer, the edge detector, the handler's state, the captured request
-(``req_write``, ``req_address`` and ``req_data``, loaded when a new toggle is
-seen) and the reply registers are reset by ``rst_por_n`` only. A core soft reset
+(``req_write``, ``req_commit``, ``req_address`` and ``req_data``, loaded when
+a new toggle is seen) and the reply registers are reset by ``rst_por_n`` only. A core soft reset
 therefore leaves the edge detector in step with the SPI unit, and no request is
 served twice.
 
 While ``rst_core_n`` is low the handler answers every request with
 ``rsp_in_reset`` = 1 and data 0, and the request has no effect. A write request
-answered this way sets a dropped-write flag. The next read or status request
-copies the flag to ``rsp_write_dropped`` and clears it, so a dropped write is
-reported once, in the status of the following frame. Replies to write requests
-leave ``rsp_write_dropped`` as it was, because the SPI unit does not report them.
+answered this way sets a dropped-write flag. Every fetch copies the flag to
+``rsp_write_dropped``, and the commit of the same frame clears it, or sets it
+again for a dropped write. A dropped write is thus reported in the status of
+each later frame up to the first one that reaches clock 48. Replies to commits
+leave ``rsp_write_dropped`` as it was, because the SPI unit does not report
+them.
+
+A SINE_DATA read fetches its entry with the fetch and records that it did. The
+commit steps SINE_ADDR only on that record, and a refused table read sets
+table_error only at its commit, on the same kind of record, so both follow what
+the fetch returned even if the table opened in between.
 
 A request that is waiting for ``sine_ack`` when ``rst_core_n`` falls is answered
 at once with ``rsp_in_reset`` = 1. The handler can therefore always be freed by
@@ -238,6 +249,7 @@ rst_core_n             in     core reset, rst_n_i or soft reset
 rst_por_n              in     rst_n_i synchronized, for the request handler
 req_toggle             in     request toggle from the SPI unit
 req_write              in     request is a write
+req_commit             in     request is the commit at clock 48
 req_address[6:0]       in     register address
 req_data[31:0]         in     write data
 rsp_toggle             out    reply toggle

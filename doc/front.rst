@@ -218,7 +218,9 @@ and the header engine stall, the FIFO fills and pause rises. The update is
 registered on ``upd_valid``, ``upd_bank`` and ``upd_entry``. A stamp of the
 sample's tile is issued with the update when the sample is the first of its
 sweep in range, or when its tile differs from the tile of the previous sample
-in range of the same sweep.
+in range of the same sweep. The tile tracking restarts while ``hold`` is 1,
+because the clear or BIST behind it sets every stamp to 0, so the first sample
+issued after it stamps its tile even inside an open sweep.
 
 2.5 Credits, hold and idle
 --------------------------

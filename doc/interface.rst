@@ -102,7 +102,10 @@ sine table contents are undefined and must be loaded again.
 While a domain is in reset its port accepts nothing:
 
 * ``vid_pause_o`` is high while the video or the core domain is in reset.
-* ``rd_valid_o`` is low while the core domain is in reset.
+* ``rd_valid_o`` falls at the first rising edge of ``rd_clk_o`` after the core
+  domain enters reset, and is low while it is in reset. The readout outputs
+  change only after a rising edge of ``rd_clk_o`` (section 8.1), at a core
+  reset as well.
 * An SPI access to a core register while the core domain is in reset has no
   effect, and is answered with the status flag ``core_in_reset`` (section 6.3).
   RESET_CTRL stays accessible.
@@ -258,7 +261,9 @@ and steps from 255 to 1, never taking the value 0.
 
 Within a sweep, the first sample that is not dropped stamps its tile with the
 current epoch, and so does every later one whose tile differs from that of the
-previous sample that was not dropped. A clear sets every stamp to 0.
+previous sample that was not dropped. A clear sets every stamp to 0, and the
+first sample that is not dropped after a clear or BIST stamps its tile, also
+inside a sweep that was open when the clear or BIST started.
 
 The age of a stamp ``t`` at epoch ``e`` is ``e - t`` when ``e >= t``, and
 ``e - t + 255`` otherwise. A tile is stale when its stamp is 0 or its age
@@ -295,9 +300,13 @@ takes effect after clock 48. The SPI logic is held in reset while
 6.2 Ordering of accesses
 ------------------------
 
-Every frame sends a request to the core after clock 8 (the register value for a
-read, or the status for a write) and, for a write, a second request after clock
-48. Requests are handled in the order sent. A read in a frame returns the
+Every frame sends a request to the core after clock 8, which fetches the
+register value for a read, or the status for a write, and changes nothing. A
+frame that reaches clock 48 sends a second request then, which carries every
+effect of the frame: the write, the increment of SINE_ADDR after a SINE_DATA
+read, STATUS.table_error after a refused table read, and the clearing of the
+write_dropped flag that the frame reported. Requests are handled in the order
+sent. A read in a frame returns the
 register value after every write of earlier frames. The core reply crosses back
 within the turnaround, so a read always returns data in the same frame.
 
@@ -313,7 +322,7 @@ Clock    Name            Meaning
 13       marker          always 1
 14       ack             the core answered this frame's first request
 15       core_in_reset   the core domain was in reset at the request, so it had no effect
-16       write_dropped   a write since the last reported status was dropped, because the core was in reset
+16       write_dropped   a write since the status of the last complete frame was dropped, because the core was in reset
 =======  ==============  =========================================================
 
 A read of a core register while the core is in reset returns ack = 1,
