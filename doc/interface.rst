@@ -103,9 +103,10 @@ While a domain is in reset its port accepts nothing:
 
 * ``vid_pause_o`` is high while the video or the core domain is in reset.
 * ``rd_valid_o`` falls at the first rising edge of ``rd_clk_o`` after the core
-  domain enters reset, and is low while it is in reset. The readout outputs
-  change only after a rising edge of ``rd_clk_o`` (section 8.1), at a core
-  reset as well.
+  domain enters reset, and is low while it is in reset. ``rd_data_o``,
+  ``rd_sof_o`` and ``rd_stale_o`` are 0 from the same edge. The readout
+  outputs change only after a rising edge of ``rd_clk_o`` (section 8.1), at a
+  core reset as well.
 * An SPI access to a core register while the core domain is in reset has no
   effect, and is answered with the status flag ``core_in_reset`` (section 6.3).
   RESET_CTRL stays accessible.
