@@ -247,6 +247,9 @@ class Chip:
     def clear(self):
         self.cells = bytearray(SIZE * SIZE)
         self.stamps = [0] * (TILES * TILES)
+        # an open sweep stamps again with its next sample that is not dropped
+        if self.projection.sweep is not None:
+            self.projection.sweep.previous_tile = None
 
     def set_epoch(self, epoch):
         while self.epoch != epoch:
@@ -510,6 +513,41 @@ def ray_cells(case, words):
     for hdr, data in words:
         samples.extend(projection.feed(hdr, data))
     return samples
+
+
+# A sweep of 2,000 data words from a site of scale 0, so every sample falls
+# in one cell of the first tile row, with a marker after 100 words where the
+# bench starts a clear or BIST. The first half holds samples up to 200 and
+# the second half a pair of 255, so the cell reads 255 wherever the clear
+# cuts the first half.
+OPEN_SWEEP_WORDS = 2000
+OPEN_SWEEP_MARKER = 100
+OPEN_SWEEP_SITE = Site(100.5, 2.5, 0)
+
+
+def open_sweep(case, block, segment, seed):
+    rng = random.Random(seed)
+    sites = [OPEN_SWEEP_SITE] + case.sites[1:]
+    case.block(block, OPEN_SWEEP_SITE.registers(0))
+    half = OPEN_SWEEP_WORDS // 2
+    samples = nonzero_samples(rng, 2 * half, 1, 200) + nonzero_samples(rng, 2 * half, 1, 254)
+    samples[2 * (half + half // 2)] = 255
+    samples[2 * (half + half // 2) + 1] = 255
+    words = sweep_words(0, AZ_NORTH, 0, samples)
+    case.segment(segment)
+    case.words(words[:2 + OPEN_SWEEP_MARKER])
+    case.marker()
+    case.words(words[2 + OPEN_SWEEP_MARKER:])
+
+    frames = []
+    for cut in (OPEN_SWEEP_MARKER, half):
+        chip = Chip(sites, case.table)
+        chip.feed(words[:2 + cut])
+        chip.clear()
+        chip.feed(words[2 + cut:])
+        frames.append(chip.frame(64))
+    assert frames[0] == frames[1], "open sweep depends on the point of the clear"
+    return frames[0]
 
 
 class LineAllocator:
@@ -1017,6 +1055,9 @@ def case_bist():
         case.words(words)
         chip.feed(words)
     case.frame(3, chip.frame(64))
+
+    # sweep open across BIST
+    case.frame(4, open_sweep(case, 2, 5, 607))
     return case
 
 
@@ -1298,6 +1339,9 @@ def case_clear():
         chip.clear()
         cells, tiles = case.order_list(number - 2, stream)
         case.frame(number - 1, chip.frame(64, cells, tiles))
+
+    # sweep open across a clear
+    case.frame(3, open_sweep(case, 2, 4, 1112))
     return case
 
 

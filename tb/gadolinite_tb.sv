@@ -652,6 +652,32 @@ module gadolinite_tb;
   endtask
 
   // ==========================================================================
+  // Sweep open across a clear or BIST
+  // ==========================================================================
+
+  // The clear or BIST starts while the sweep of one cell streams, and the
+  // sweep goes on after it without a header. Its first sample after the
+  // clear must stamp the tile again.
+  task automatic sweep_across_command(input int segment, input logic [31:0] command);
+    logic [31:0] status;
+    int          markers;
+
+    u_readout.ready_pattern = READY_HIGH;
+    set_control(32'h3);
+    markers = u_video.marker_count;
+    start(segment);
+    wait_marker(markers + 1);
+    spi_write(ADDR_COMMAND, command);
+    read_status(status);
+    if (status[1:0] === 2'b00) fail($sformatf("STATUS after COMMAND %0d in a sweep reads %08h", command, status));
+    wait_clear_done();
+    if (!u_video.busy) fail("bench timing: the sweep ended before the command had run");
+    wait_idle();
+    set_control(32'h0);
+    wait_chip_idle();
+  endtask
+
+  // ==========================================================================
   // Resets
   // ==========================================================================
 
@@ -1434,6 +1460,12 @@ module gadolinite_tb;
     check_idle_in_sweep(2);
     run_second_bist();
 
+    // sweep open across BIST, which keeps the sine entry of its header
+    run_block(2);
+    sweep_across_command(5, 32'h2);
+    spi_check(ADDR_BIST_RESULT, 32'h0, "after BIST in a sweep");
+    check_frame(4, 512);
+
     // a core reset clears bist_done
     core_soft_reset();
     first_access_after_core_reset();
@@ -1757,6 +1789,12 @@ module gadolinite_tb;
       wait_idle();
       check_frame(1 + i, i == 0 ? 4096 : FULL_FRAME, i, i, 1'b1);
     end
+
+    // sweep open across a clear
+    set_control(32'h0);
+    run_block(2);
+    sweep_across_command(4, 32'h1);
+    check_frame(3, 512);
     final_status(32'h8);
   endtask
 
