@@ -303,6 +303,7 @@ module gadolinite_tb;
   logic [31:0] spi_request_mask;
   string       spi_request_what;
   logic [31:0] spi_reply;
+  logic [7:0]  spi_status;
   int          spi_requested = 0;
   int          spi_served    = 0;
 
@@ -310,7 +311,8 @@ module gadolinite_tb;
     logic [47:0] received;
     wait (spi_requested != spi_served);
     u_spi.frame(spi_request_read, spi_request_address, spi_request_data, spi_request_clocks, received);
-    spi_reply = received[31:0];
+    spi_reply  = received[31:0];
+    spi_status = received[39:32];
     if (spi_request_checked && spi_request_clocks >= 16) check_spi_status(received[39:32], spi_request_address);
     if (spi_request_compare && (spi_reply & spi_request_mask) !== (spi_request_expected & spi_request_mask))
       fail($sformatf("register %02h %s reads %08h, expected %08h (mask %08h)", spi_request_address,
@@ -1242,6 +1244,47 @@ module gadolinite_tb;
     spi_write(address, restore);
   endtask
 
+  // Frames cut short have no effect
+  localparam int CUT_CLOCKS [10] = '{8, 9, 12, 15, 16, 17, 24, 32, 40, 47};
+  localparam int REFUSED_CUT_CLOCKS [3] = '{9, 16, 47};
+
+  task automatic sine_reads_cut();
+    logic [31:0] data;
+    check_status(32'h8, 32'hFFFF_FFFF, "before SINE_DATA reads cut short");
+    foreach (CUT_CLOCKS[i]) begin
+      spi_write(ADDR_SINE_ADDR, 32'd1000 + i % 6);
+      spi_frame(1'b1, ADDR_SINE_DATA, 32'h0, data, CUT_CLOCKS[i]);
+      spi_check(ADDR_SINE_ADDR, 32'd1000 + i % 6, $sformatf("after a SINE_DATA read cut at clock %0d", CUT_CLOCKS[i]));
+    end
+  endtask
+
+  task automatic refused_reads_cut(input logic [6:0] address);
+    logic [31:0] data;
+    foreach (REFUSED_CUT_CLOCKS[i]) begin
+      spi_frame(1'b1, address, 32'h0, data, REFUSED_CUT_CLOCKS[i]);
+      check_status(32'h8, 32'hFFFF_FFFF, $sformatf("after a refused read of %02h cut at clock %0d",
+                                                  address, REFUSED_CUT_CLOCKS[i]));
+    end
+  endtask
+
+  // Core in reset. Each write of CONTROL is dropped, and a read cut before
+  // clock 16 must leave the flag for the next full frame. The write of the
+  // next step reports the flag cleared again.
+  task automatic dropped_after_read_cut();
+    logic [31:0] data;
+    for (int clocks = 9; clocks < 16; clocks++) begin
+      spi_write(ADDR_CONTROL, 32'h1);
+      spi_frame(1'b1, ADDR_ID, 32'h0, data, clocks);
+      spi_expect_dropped = EITHER;
+      spi_check(ADDR_ID, 32'h0, "in core reset");
+      if (spi_status[0] !== 1'b1)
+        fail($sformatf("SPI write_dropped is %b in the first full frame after a read cut at clock %0d, expected 1",
+                       spi_status[0], clocks));
+      spi_expect_dropped = 0;
+    end
+    spi_check(ADDR_ID, 32'h0, "in core reset");
+  endtask
+
   task automatic run_registers();
     logic [31:0] data;
     logic [31:0] site_masks [4] = '{32'h0000_FFFF, 32'h0000_FFFF, 32'h0000_FFFF, 32'h00FF_1FFF};
@@ -1305,12 +1348,14 @@ module gadolinite_tb;
     check_status(32'h108, 32'hFFFF_FFFF, "after writing zero to table_error");
     spi_write(ADDR_STATUS, 32'h100);
     check_status(32'h8, 32'hFFFF_FFFF, "after clearing table_error");
+    refused_reads_cut(7'(ADDR_SITE_BASE + 4));
     spi_check(7'(ADDR_SITE_BASE + 4), 32'h0, "read while input is enabled");
     check_status(32'h108, 32'hFFFF_FFFF, "after a refused site read");
     spi_write(ADDR_STATUS, 32'h100);
     spi_write(ADDR_SINE_DATA, 32'hDEAD_BEEF);
     check_status(32'h108, 32'hFFFF_FFFF, "after a refused sine write");
     spi_write(ADDR_STATUS, 32'h100);
+    refused_reads_cut(ADDR_SINE_DATA);
     spi_check(ADDR_SINE_DATA, 32'h0, "read while input is enabled");
     check_status(32'h108, 32'hFFFF_FFFF, "after a refused sine read");
     spi_write(ADDR_STATUS, 32'h100);
@@ -1324,6 +1369,7 @@ module gadolinite_tb;
     run_block(1);
     run_block(2);
     run_block(3);
+    sine_reads_cut();
     u_readout.ready_pattern = READY_RANDOM;
     set_control(32'h3);
     send(0);
@@ -1376,6 +1422,7 @@ module gadolinite_tb;
     spi_expect_dropped = 1;
     spi_check(ADDR_EPOCH, 32'h0, "in core reset");
     spi_expect_dropped = 0;
+    dropped_after_read_cut();
     soft_reset_release(2'b01);
     first_access_after_core_reset();
     wait_clear_done();
