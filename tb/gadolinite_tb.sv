@@ -197,10 +197,12 @@ module gadolinite_tb;
   // ==========================================================================
 
   // The readout pins are timed as two-cycle paths from the core edge that
-  // raises rd_clk_o, so they must hold across every core edge that lowers it.
+  // raises rd_clk_o, so they must hold across every core edge that lowers it,
+  // whatever rd_valid_o shows and through core soft resets as well. The check
+  // pauses with the divider check, while rst_n_i stops the divider.
   logic [18:0] readout_pins;
   always @(negedge clk_i) begin
-    if (check_outputs && rd_valid_o === 1'b1 && rd_clk_o === 1'b0
+    if (check_outputs && check_divider && rd_clk_o === 1'b0
         && readout_pins !== {rd_data_o, rd_valid_o, rd_sof_o, rd_stale_o})
       fail($sformatf("readout pins changed on a falling edge of rd_clk_o (%05h to %05h)",
                      readout_pins, {rd_data_o, rd_valid_o, rd_sof_o, rd_stale_o}));
@@ -1228,7 +1230,36 @@ module gadolinite_tb;
     wait_idle();
     u_readout.ready_pattern = READY_RANDOM;
     check_frame(2, FULL_FRAME);
+    reset_while_streaming();
     final_status(32'h8);
+  endtask
+
+  // Core soft reset with transfers streaming. SPI is asynchronous to clk_i,
+  // so the frame is moved over one period of rd_clk_o in steps of a quarter
+  // core cycle, which brings the reset into the core at both phases of rd_clk_o.
+  task automatic reset_while_streaming();
+    realtime frame_time;
+
+    u_readout.ready_pattern = READY_HIGH;
+    u_readout.mode          = MODE_STRUCTURE;
+    for (int step = 0; step < 8; step++) begin
+      set_control(32'h2);
+      wait_until(u_spi.next_start() + 1000.0);
+      do @(negedge clk_i); while (rd_clk_o !== 1'b1);
+      frame_time = $realtime + step * period_ns / 4.0;
+      fork
+        begin
+          wait_until(frame_time + FRAME_CLOCK_48);
+          if (rd_valid_o !== 1'b1) fail("bench timing: no transfer offered at the core soft reset");
+        end
+      join_none
+      wait_until(frame_time);
+      soft_reset_set(2'b01);
+      check_frame_time(frame_time);
+      soft_reset_release(2'b01);
+      first_access_after_core_reset();
+      wait_clear_done();
+    end
   endtask
 
   // ==========================================================================
