@@ -99,8 +99,9 @@ the end of every run.
 Interface  Check
 =========  =====================================================================================
 6.1, 6.3   SPI turnaround low, marker and ack set, core_in_reset and write_dropped as expected
-8.1        ``rd_data_o``, ``rd_valid_o``, ``rd_sof_o`` and ``rd_stale_o`` hold across every core
-           edge that lowers ``rd_clk_o``
+3.2, 8.1   ``rd_data_o``, ``rd_valid_o``, ``rd_sof_o`` and ``rd_stale_o`` hold across every core
+           edge that lowers ``rd_clk_o``, whatever ``rd_valid_o`` shows, also through core soft
+           resets
 3.2, 8.1   ``rd_clk_o`` toggles at every core cycle, also through core soft resets
 3.2        ``rd_valid_o`` low while the core domain is in reset
 3.2, 4.1   ``vid_pause_o`` high while either domain is in reset, and during a clear or BIST
@@ -111,7 +112,12 @@ Interface  Check
 
 The checks of ``vid_clk_o``, ``scan_out_o`` and the readout pins are
 suspended while the resets run holds ``test_mode_i`` high, because the
-interface states them only for functional use.
+interface states them only for functional use. The checks of ``rd_clk_o``
+and of the readout pins also pause while ``rst_n_i`` is low and for ten core
+cycles after it, because ``rst_n_i`` resets the divider. Until commit
+``f3e6ef0`` the readout pins were compared only when ``rd_valid_o`` was high
+after the edge, so a ``rd_valid_o`` that fell at a core soft reset between a
+falling and a rising edge of ``rd_clk_o`` passed (section 4).
 
 ``vid_clk_o`` is compared with ``vid_clk_i`` on every falling edge of
 ``clk_i`` except those within 0.1 ns of a ``vid_clk_i`` edge, where the two
@@ -129,9 +135,10 @@ sine and site tables as loaded, frames the video words by header runs,
 projects each sample with the exact integer arithmetic of the interface
 specification (section 5.3), merges it into a 256 x 256 mosaic in video order
 (section 5.4), and keeps one stamp per tile with the epoch, the age rule and
-the background scrub (section 5.5). It does not model timing. Where the
-outcome depends on timing, the case marks cells don't-care or writes an order
-list.
+the background scrub (section 5.5). A clear also restarts the tile of an open
+sweep, so its next sample that is not dropped stamps. It does not model
+timing. Where the outcome depends on timing, the case marks cells don't-care
+or writes an order list.
 
 An order list is a sequence of samples on fresh cells in video order. After a
 video reset the merged samples must be a prefix of the list, and after a
@@ -188,20 +195,27 @@ reset_min       3.1, 3.2         SR-2, DR-04          Resets at their minimum le
                                                       cycle by core cycle from before the capture of one word to after
                                                       its read in the core, and rst_n_i swept over the SPI request of a
                                                       write and of a read.
-readout_ready   8.1, 8.2         DR-09, DR-11, SR-4   ``rd_ready_i`` toggling, random and bursty, and same-word runs of
-                                                      32 samples into every bank with readout running.
+readout_ready   3.2, 8.1, 8.2    DR-09, DR-11, SR-4   ``rd_ready_i`` toggling, random and bursty, and same-word runs of
+                                                      32 samples into every bank with readout running. Core soft
+                                                      resets with transfers streaming, their frame moved over one
+                                                      period of ``rd_clk_o`` in eight steps of a quarter core cycle.
 registers       3.1, 4.1, 4.2,   DR-07                Reset values, read-write fields, read-only and unlisted addresses,
-                6.1, 6.4, 6.5                         frames of 50 and 52 clocks, W1C flags, refused table accesses,
-                                                      sine table contents and address increment, every sine address bit
+                6.1, 6.3, 6.4,                        frames of 50 and 52 clocks, W1C flags, refused table accesses,
+                6.5                                   sine table contents and address increment, every sine address bit
                                                       walked, a loaded sine entry in use, words against the pause
                                                       dropped, a header run of three, core registers after a core soft
-                                                      reset and the sine table kept through it.
-bist            6.4, 7.1, 7.2,   DR-07, CG-01, CG-02  BIST with input enabled and STATUS polled as it ends, pause held
-                8.2                                   while STATUS shows BIST or clear and released after it, COMMAND
+                                                      reset and the sine table kept through it. SINE_DATA reads cut at
+                                                      ten clocks from 8 to 47, after which SINE_ADDR is unchanged,
+                                                      refused table reads cut at clocks 9, 16 and 47, which set no
+                                                      table_error, and in core reset reads cut at clocks 9 to 15,
+                                                      after which the next full frame still reports write_dropped.
+bist            5.5, 6.4, 7.1,   DR-07, CG-01, CG-02  BIST with input enabled and STATUS polled as it ends, pause held
+                7.2, 8.2                              while STATUS shows BIST or clear and released after it, COMMAND
                                                       ignored during BIST and during a clear, sine table loaded again.
                                                       STATUS.idle read during a sweep of dropped samples. A second BIST
                                                       after the same reset on a written raster, and the traffic after
-                                                      it read out with input disabled and ``rd_ready_i`` in bursts.
+                                                      it read out with input disabled and ``rd_ready_i`` in bursts. A
+                                                      sweep of one cell open across BIST, whose tile must read fresh.
                                                       bist_done cleared by a core reset.
 forwarding      5.4              DR-01, SR-1          Same-word pairs at distances of 1 to 5 samples in both merge
                                                       modes, isolated and back to back. Words X, A, B, C, D of one bank
@@ -219,10 +233,11 @@ age             5.5              DR-12, DR-13, SR-6   Rays that enter a new tile
                                                       at epochs 248 to 252 and read at epoch 4 with STALE_LIMIT 8, 9 and
                                                       10. A sweep that starts outside the mosaic stamps the tile it
                                                       enters first. The epoch holds with AGE_TICK at its maximum.
-clear           7.1              SR-5                 A clear while the forwarding history holds the words just merged,
+clear           5.5, 7.1         SR-5                 A clear while the forwarding history holds the words just merged,
                                                       and two clears in traffic, on rays along x and on rays along y that
                                                       change word inside one bank every two samples, with the merged
-                                                      samples a suffix of the order list.
+                                                      samples a suffix of the order list. A sweep of one cell open
+                                                      across a clear, whose tile must read fresh.
 ==============  ===============  ===================  =====================================================================
 
 DR-06, DR-08, DR-10 and DR-14 concern scan, cell count, floorplan and timing,
@@ -232,40 +247,51 @@ and are covered by the flow and by sign-off, not by the bench.
 ------------
 
 The core cycles and CPU times of the runs are given in the following table,
-for the bench of commit ``5993e4d`` (release 1.3) and for the present bench.
-Each run was repeated three times with the two benches alternating, one run
-at a time, on a machine shared with a flow run, and the least CPU time of
-each is given. The CPU times were taken from Verilator 5.046's report at the
-end of each run, with the sign-off's build of each bench.
+for the bench of commit ``f3e6ef0`` and for the present bench, both on the
+RTL of commit ``a950797`` at ``+period_ns=9.523``. Each run was repeated five
+times with the two benches alternating, one run at a time on one CPU of a
+machine shared with a flow run, and the least CPU time of each is given. The
+CPU times were taken from Verilator 5.046's report at the end of each run,
+with the sign-off's build command for each bench.
 
 ==============  =============  =============  =============  =============
 Run             Core cycles    Core cycles    CPU time       CPU time
-                ``5993e4d``    present        ``5993e4d``    present
+                ``f3e6ef0``    present        ``f3e6ef0``    present
 ==============  =============  =============  =============  =============
-workload        172,711        172,744        1.68 s         1.37 s
-resets          293,367        293,292        2.90 s         2.33 s
-reset_min       543,351        543,720        5.14 s         4.61 s
-readout_ready   290,279        290,380        2.93 s         2.27 s
-registers       423,349        423,406        4.05 s         3.31 s
-bist            139,319        190,482        1.31 s         1.46 s
-forwarding      137,071        136,712        1.26 s         1.12 s
-rate            100,781        100,812        0.97 s         0.77 s
-framing         174,317        174,345        1.78 s         1.40 s
-age             1,204,649      1,204,812      11.46 s        8.94 s
-clear           151,989        152,156        1.48 s         1.15 s
-total                                         34.95 s        28.73 s
+workload        172,744        172,744        1.35 s         1.38 s
+resets          293,292        293,292        2.21 s         2.25 s
+reset_min       543,720        543,720        4.19 s         4.23 s
+readout_ready   290,380        316,685        2.14 s         2.41 s
+registers       423,406        451,658        3.15 s         3.47 s
+bist            190,482        216,038        1.42 s         1.67 s
+forwarding      136,712        136,712        1.00 s         1.01 s
+rate            100,812        100,812        0.75 s         0.76 s
+framing         174,345        174,345        1.31 s         1.30 s
+age             1,204,812      1,204,812      8.64 s         8.72 s
+clear           152,156        164,346        1.14 s         1.22 s
+total           3,682,861      3,775,164      27.30 s        28.39 s
 ==============  =============  =============  =============  =============
 
 The age run is the longest because the epoch must pass its wrap with
 AGE_TICK at its minimum of 4096 core cycles. Each gated clock adds a clock
 domain to the simulation, and most of the CPU time goes to evaluating the
-clock triggers at every time step, whatever happens in it. The present bench
+clock triggers at every time step, whatever happens in it. The bench
 therefore makes no time step of its own where a check can sample at an
-existing one (the ``vid_clk_o`` check, section 1.4), which saved 18% in all.
-No run was shortened, and no check was dropped.
-The bist run grew by 51,163 core cycles with the checks of section 6. The
-sign-off command's own figure (``rtl_simulation_s``) is the sum over a check
-that runs beside others, so it reads higher on a loaded machine.
+existing one (the ``vid_clk_o`` check, section 1.4), which saved 18% against
+the bench of commit ``5993e4d`` (release 1.3), with no run shortened and no
+check dropped. Every event control of the bench adds a trigger as well. One
+on ``rd_clk_o``, tried for the core soft resets of the readout_ready run,
+cost every run about 11%, so those resets are placed from a falling edge of
+``clk_i`` instead.
+
+The sweeps open across a clear and across BIST, the frames cut short and the
+core soft resets with transfers streaming added 92,303 core cycles and 1.1 s.
+The cell of each open sweep lies in the first tile row, so 512 transfers are
+read after it instead of a whole frame, which saves about 65,000 core cycles
+each. At ``+period_ns=8.333`` the eleven runs took 27.96 s before and 29.48 s
+with the present bench, as the least of three. The sign-off command's own
+figure (``rtl_simulation_s``) is the sum over a check that runs beside
+others, so it reads higher on a loaded machine.
 
 4 Results on the RTL
 ====================
@@ -297,6 +323,33 @@ rate, workload  93.9 (rate, y at 1/8), 84.6 (rate,          At depth 4 a bank co
                 diagonal at 1/2), 99.4 (workload)           for a pending write before it reads another word, nor a
                                                             reserved readout slot.
 ==============  ==========================================  ===============================================================
+
+The RTL of commit ``44931e2`` breaks three rules that commit ``a950797``
+meets, and the checks of each fail on it at both clock periods. They are
+given in the following table with the lines seen at ``+period_ns=9.523``.
+
+=====================  ==============  ====================================================================
+Rule                   Runs failed     Seen on ``44931e2``
+=====================  ==============  ====================================================================
+5.5, the first         clear, bist     Frame 3, transfer 306 (x 100, y 2), where data 00ff and stale 0 are
+sample after a clear                   expected: ``seen data 00ff stale 1``. Stale 1 also on the other
+or BIST stamps                         seven transfers of the tile, and the same in frame 4 of bist.
+6.1, a frame cut       registers       SINE_ADDR after a SINE_DATA read cut at clock 8:
+short has no effect                    ``reads 000003e9, expected 000003e8``, and one too high after each
+                                       of the ten cut reads. STATUS 00000108 after each refused read cut
+                                       short. ``SPI write_dropped is 0`` in the full frame after each of
+                                       the reads cut at clocks 9 to 15.
+8.1, the readout       readout_ready,  ``readout pins changed on a falling edge of rd_clk_o`` (00005 to
+pins change only       resets,         00000) at 4 of the 8 offsets in readout_ready, and at core soft
+after a rising edge    reset_min,      resets of the other three runs.
+of ``rd_clk_o``        bist
+=====================  ==============  ====================================================================
+
+The registers run stops at its tenth failure on that RTL, before the check
+of write_dropped, which was therefore seen to fail in a copy of the bench
+with a higher limit. On ``a950797`` the core soft reset lowers
+``rd_valid_o`` at a rising edge of ``rd_clk_o`` 34 to 55 ns after clock 48
+of its frame, at every offset and at both clock periods.
 
 Two errors of the bench were corrected on the way. A forked check of the
 pause could be set again after a video soft reset had ended, in the same
@@ -682,6 +735,9 @@ The following are not verified by the bench at present.
 * No run holds the header latency to eight cycles. A ninth cycle passes the
   workload and rate runs at accepted_pct 100, so ``make check-header-latency``
   fails (section 4).
+* The order lists of the clear run accept a tile whose samples after the
+  clear stamped nothing. The stamp after a clear is checked by the sweeps of
+  one cell open across a clear and across BIST.
 * BIST is run only on fault-free SRAM models, also the second of two BISTs
   after one reset. Fail bits, and a stuck cell in the second BIST only, are
   covered by the own netlist checks with stuck SRAM cells.
