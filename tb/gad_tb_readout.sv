@@ -22,6 +22,7 @@ module gad_tb_readout (
   localparam int READY_TOGGLE = 1;
   localparam int READY_RANDOM = 2;
   localparam int READY_BURSTY = 3;
+  localparam int READY_LOW    = 4;
 
   localparam int MODE_STRUCTURE = 0;
   localparam int MODE_STATIC    = 1;
@@ -119,6 +120,7 @@ module gad_tb_readout (
         READY_HIGH:   rd_ready <= 1'b1;
         READY_TOGGLE: rd_ready <= !rd_ready;
         READY_RANDOM: rd_ready <= ($urandom % 100) < 65;
+        READY_LOW:    rd_ready <= 1'b0;
         default: begin
           if (burst_left == 0) begin
             burst_left = 1 + ($urandom % 40);

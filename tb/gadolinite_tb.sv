@@ -42,6 +42,7 @@ module gadolinite_tb;
   localparam int READY_TOGGLE = 1;
   localparam int READY_RANDOM = 2;
   localparam int READY_BURSTY = 3;
+  localparam int READY_LOW    = 4;
 
   localparam int MODE_STRUCTURE = 0;
   localparam int MODE_STATIC    = 1;
@@ -143,6 +144,7 @@ module gadolinite_tb;
   bit          check_pause_high  = 1'b0;
   bit          check_pause_low   = 1'b0;
   bit          check_valid_low   = 1'b0;
+  bit          check_cleared     = 1'b0;
   bit          check_divider     = 1'b0;
   bit          check_outputs     = 1'b0;
   logic        divider_before;
@@ -214,6 +216,9 @@ module gadolinite_tb;
     if (u_readout.errors >= 10) finish_run();
     if (check_valid_low && rd_valid_o !== 1'b0)
       fail($sformatf("rd_valid_o is %b while the core domain is in reset or readout is off", rd_valid_o));
+    if (check_cleared && {rd_data_o, rd_sof_o, rd_stale_o} !== 18'h0)
+      fail($sformatf("rd_data_o %04h, rd_sof_o %b, rd_stale_o %b while the core domain is in reset",
+                     rd_data_o, rd_sof_o, rd_stale_o));
     if (check_outputs && scan_out_o !== 4'b0000)
       fail($sformatf("scan_out_o is %b in functional use", scan_out_o));
     if (check_divider && (rd_clk_o === divider_before || $isunknown(rd_clk_o)))
@@ -693,7 +698,10 @@ module gadolinite_tb;
     fork
       begin
         #(period_ns);
-        if (!rst_n_i) check_valid_low = 1'b1;
+        if (!rst_n_i) begin
+          check_valid_low = 1'b1;
+          check_cleared   = 1'b1;
+        end
       end
       begin
         #20.0;
@@ -701,6 +709,7 @@ module gadolinite_tb;
       end
     join_none
     #(low_ns);
+    check_cleared  = 1'b0;
     rst_n_i        = 1'b1;
     control_shadow = '0;
     check_valid_low  = 1'b1;
@@ -751,12 +760,27 @@ module gadolinite_tb;
     asserted = clock_48_time();
     wait_until(asserted + 300.0);
     check_pause_high = 1'b1;
-    if (bits[0]) check_valid_low = 1'b1;
+    if (bits[0]) begin
+      check_valid_low = 1'b1;
+      check_cleared   = 1'b1;
+    end
   endtask
 
   task automatic soft_reset_release(input logic [1:0] bits);
     realtime released;
+    realtime release_clock_48;
     if (bits == 2'b10) check_pause_high = 1'b0;
+    // The core may leave reset before the releasing frame ends, so the
+    // cleared outputs are checked only up to its clock 48.
+    if (bits[0]) begin
+      release_clock_48 = (u_spi.next_start() > $realtime ? u_spi.next_start() : $realtime) + FRAME_CLOCK_48;
+      fork
+        begin
+          wait_until(release_clock_48);
+          check_cleared = 1'b0;
+        end
+      join_none
+    end
     spi_expect_in_reset = bits[0] ? EITHER : 0;
     spi_write(ADDR_RESET_CTRL, 32'h0);
     spi_expect_in_reset = 0;
@@ -826,8 +850,10 @@ module gadolinite_tb;
     rst_n_i          = 1'b0;
     #(period_ns);
     check_valid_low  = 1'b1;
+    check_cleared    = 1'b1;
     #(200.0 - period_ns);
     if (vid_pause_o !== 1'b1) fail($sformatf("vid_pause_o is %b during rst_n_i in test mode", vid_pause_o));
+    check_cleared  = 1'b0;
     rst_n_i        = 1'b1;
     control_shadow = '0;
     wait_core_cycles(60);
@@ -1231,6 +1257,8 @@ module gadolinite_tb;
     u_readout.ready_pattern = READY_RANDOM;
     check_frame(2, FULL_FRAME);
     reset_while_streaming();
+    reset_at_frame_start(1'b0);
+    reset_at_frame_start(1'b1);
     final_status(32'h8);
   endtask
 
@@ -1260,6 +1288,25 @@ module gadolinite_tb;
       first_access_after_core_reset();
       wait_clear_done();
     end
+  endtask
+
+  // Core reset while transfer 0 of a frame is held, with rd_ready_i low from
+  // before readout is enabled, so rd_sof_o is 1 when the reset arrives. The
+  // frame starts on a cleared mosaic, so rd_stale_o is 1 as well.
+  task automatic reset_at_frame_start(input bit pin);
+    int guard;
+
+    u_readout.ready_pattern = READY_LOW;
+    set_control(32'h2);
+    for (guard = 0; guard < 2000; guard++) begin
+      if (rd_valid_o === 1'b1 && rd_sof_o === 1'b1) break;
+      @(negedge clk_i);
+    end
+    if (guard == 2000) fail("bench timing: transfer 0 not presented after readout was enabled");
+    if (pin) pin_reset(100.0);
+    else core_soft_reset();
+    first_access_after_core_reset();
+    wait_clear_done();
   endtask
 
   // ==========================================================================
@@ -1928,6 +1975,8 @@ module gadolinite_tb;
     #199.0;
     if (vid_pause_o !== 1'b1) fail($sformatf("vid_pause_o is %b in reset", vid_pause_o));
     if (rd_valid_o !== 1'b0) fail($sformatf("rd_valid_o is %b in reset", rd_valid_o));
+    if ({rd_data_o, rd_sof_o, rd_stale_o} !== 18'h0)
+      fail($sformatf("rd_data_o %04h, rd_sof_o %b, rd_stale_o %b in reset", rd_data_o, rd_sof_o, rd_stale_o));
     rst_n_i = 1'b1;
     check_valid_low  = 1'b1;
     check_pause_high = 1'b1;
