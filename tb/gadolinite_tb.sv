@@ -696,6 +696,14 @@ module gadolinite_tb;
     check_divider    = 1'b0;
     rst_n_i          = 1'b0;
     fork
+      // The readout outputs are cleared asynchronously, so they are compared
+      // 0.1 ns after the fall, before a clock edge can clear them as well.
+      begin
+        #0.1;
+        if (!rst_n_i && {rd_data_o, rd_valid_o, rd_sof_o, rd_stale_o} !== 19'h0)
+          fail($sformatf("rd_data_o %04h, rd_valid_o %b, rd_sof_o %b, rd_stale_o %b just after rst_n_i fell",
+                         rd_data_o, rd_valid_o, rd_sof_o, rd_stale_o));
+      end
       begin
         #(period_ns);
         if (!rst_n_i) begin
@@ -1292,7 +1300,8 @@ module gadolinite_tb;
 
   // Core reset while transfer 0 of a frame is held, with rd_ready_i low from
   // before readout is enabled, so rd_sof_o is 1 when the reset arrives. The
-  // frame starts on a cleared mosaic, so rd_stale_o is 1 as well.
+  // frame starts on a cleared mosaic, so rd_stale_o is 1 as well. rst_n_i
+  // falls at a falling edge of clk_i, half a period from the next rising one.
   task automatic reset_at_frame_start(input bit pin);
     int guard;
 
@@ -1303,8 +1312,12 @@ module gadolinite_tb;
       @(negedge clk_i);
     end
     if (guard == 2000) fail("bench timing: transfer 0 not presented after readout was enabled");
-    if (pin) pin_reset(100.0);
-    else core_soft_reset();
+    if (pin) begin
+      @(negedge clk_i);
+      pin_reset(100.0);
+    end else begin
+      core_soft_reset();
+    end
     first_access_after_core_reset();
     wait_clear_done();
   endtask
