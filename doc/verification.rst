@@ -81,6 +81,7 @@ high        high at every edge
 toggle      inverted at every rising edge of ``rd_clk_o``
 random      high with a probability of 65% at each edge
 bursty      held for 1 to 40 edges, then inverted
+low         low at every edge
 ==========  =============================================================
 
 In static mode every transfer during traffic is compared with an expected
@@ -103,7 +104,8 @@ Interface  Check
            edge that lowers ``rd_clk_o``, whatever ``rd_valid_o`` shows, also through core soft
            resets
 3.2, 8.1   ``rd_clk_o`` toggles at every core cycle, also through core soft resets
-3.2        ``rd_valid_o`` low while the core domain is in reset
+3.1, 3.2   ``rd_valid_o`` low, and ``rd_data_o``, ``rd_sof_o`` and ``rd_stale_o`` 0, while the
+           core domain is in reset
 3.2, 4.1   ``vid_pause_o`` high while either domain is in reset, and during a clear or BIST
 2.1        ``vid_clk_o`` follows ``vid_clk_i``, ``scan_out_o`` low, ``spi_miso_o`` known inside
            a frame
@@ -112,12 +114,24 @@ Interface  Check
 
 The checks of ``vid_clk_o``, ``scan_out_o`` and the readout pins are
 suspended while the resets run holds ``test_mode_i`` high, because the
-interface states them only for functional use. The checks of ``rd_clk_o``
-and of the readout pins also pause while ``rst_n_i`` is low and for ten core
-cycles after it, because ``rst_n_i`` resets the divider. Until commit
+interface states them only for functional use. The check of ``rd_clk_o``
+and the hold of the readout pins also pause while ``rst_n_i`` is low and for
+ten core cycles after it, because ``rst_n_i`` resets the divider. Until commit
 ``f3e6ef0`` the readout pins were compared only when ``rd_valid_o`` was high
 after the edge, so a ``rd_valid_o`` that fell at a core soft reset between a
 falling and a rising edge of ``rd_clk_o`` passed (section 4).
+
+``rd_data_o``, ``rd_sof_o`` and ``rd_stale_o`` are compared with 0 at the
+end of the power-on reset, from one core period after every later fall of
+``rst_n_i`` until it rises, and at a core soft reset from 300 ns after clock
+48 of the frame that sets RESET_CTRL.core_reset to clock 48 of the frame that
+clears it. The core can leave reset before that frame ends, so the check
+stops at its clock 48. ``rst_n_i`` clears the readout outputs asynchronously,
+and the core reset that it asserts as well can clear them again at a clock
+edge within the first core period. All four are therefore also compared
+0.1 ns after every later fall of ``rst_n_i``. In the readout_ready run
+``rst_n_i`` falls half a core period before a rising edge of ``clk_i``, so an
+output register without its asynchronous reset is seen there.
 
 ``vid_clk_o`` is compared with ``vid_clk_i`` on every falling edge of
 ``clk_i`` except those within 0.1 ns of a ``vid_clk_i`` edge, where the two
@@ -199,6 +213,9 @@ readout_ready   3.2, 8.1, 8.2    DR-09, DR-11, SR-4   ``rd_ready_i`` toggling, r
                                                       32 samples into every bank with readout running. Core soft
                                                       resets with transfers streaming, their frame moved over one
                                                       period of ``rd_clk_o`` in eight steps of a quarter core cycle.
+                                                      A core soft reset and an rst_n_i pulse, each while transfer 0
+                                                      of a frame on a cleared mosaic is held with ``rd_ready_i``
+                                                      low, so that ``rd_sof_o`` and ``rd_stale_o`` are 1.
 registers       3.1, 4.1, 4.2,   DR-07                Reset values, read-write fields, read-only and unlisted addresses,
                 6.1, 6.3, 6.4,                        frames of 50 and 52 clocks, W1C flags, refused table accesses,
                 6.5                                   sine table contents and address increment, every sine address bit
@@ -247,29 +264,31 @@ and are covered by the flow and by sign-off, not by the bench.
 ------------
 
 The core cycles and CPU times of the runs are given in the following table,
-for the bench of commit ``f3e6ef0`` and for the present bench, both on the
-RTL of commit ``a950797`` at ``+period_ns=9.523``. Each run was repeated five
-times with the two benches alternating, one run at a time on one CPU of a
-machine shared with a flow run, and the least CPU time of each is given. The
-CPU times were taken from Verilator 5.046's report at the end of each run,
-with the sign-off's build command for each bench.
+for the benches of commits ``408ab98`` and ``1cb41a5``, both on the RTL of
+commit ``a950797`` at ``+period_ns=9.523``. Each run was repeated nine times,
+in three sets with the two benches alternating, one run at a time on one CPU
+of a shared machine, and the least CPU time of each is given. The CPU times
+were taken from Verilator 5.046's report at the end of each run, with the
+sign-off's build command for each bench. The present bench runs the same
+core cycles as ``1cb41a5`` and adds one time step 0.1 ns after each fall of
+``rst_n_i``.
 
 ==============  =============  =============  =============  =============
 Run             Core cycles    Core cycles    CPU time       CPU time
-                ``f3e6ef0``    present        ``f3e6ef0``    present
+                ``408ab98``    ``1cb41a5``    ``408ab98``    ``1cb41a5``
 ==============  =============  =============  =============  =============
-workload        172,744        172,744        1.35 s         1.38 s
-resets          293,292        293,292        2.21 s         2.25 s
-reset_min       543,720        543,720        4.19 s         4.23 s
-readout_ready   290,380        316,685        2.14 s         2.41 s
-registers       423,406        451,658        3.15 s         3.47 s
-bist            190,482        216,038        1.42 s         1.67 s
-forwarding      136,712        136,712        1.00 s         1.01 s
-rate            100,812        100,812        0.75 s         0.76 s
-framing         174,345        174,345        1.31 s         1.30 s
-age             1,204,812      1,204,812      8.64 s         8.72 s
-clear           152,156        164,346        1.14 s         1.22 s
-total           3,682,861      3,775,164      27.30 s        28.39 s
+workload        172,744        172,744        1.57 s         1.42 s
+resets          293,292        293,292        2.34 s         2.37 s
+reset_min       543,720        543,720        4.65 s         4.67 s
+readout_ready   316,685        321,988        2.92 s         2.56 s
+registers       451,658        451,658        3.64 s         3.69 s
+bist            216,038        216,038        1.72 s         1.71 s
+forwarding      136,712        136,712        1.03 s         1.03 s
+rate            100,812        100,812        0.78 s         0.78 s
+framing         174,345        174,345        1.38 s         1.40 s
+age             1,204,812      1,204,812      8.99 s         9.00 s
+clear           164,346        164,346        1.28 s         1.37 s
+total           3,775,164      3,780,467      30.30 s        30.00 s
 ==============  =============  =============  =============  =============
 
 The age run is the longest because the epoch must pass its wrap with
@@ -284,14 +303,21 @@ on ``rd_clk_o``, tried for the core soft resets of the readout_ready run,
 cost every run about 11%, so those resets are placed from a falling edge of
 ``clk_i`` instead.
 
+The two core resets at transfer 0 of a frame add 5,303 core cycles, 0.14% of
+the total. That is far below the spread of the shared machine, on which the
+least times of the two benches differ by 10% in the workload run, whose
+cycles are the same. At ``+period_ns=8.333`` the eleven runs took 30.78 s
+with the bench of ``408ab98`` and 30.88 s with that of ``1cb41a5``, as the
+least of six.
+
 The sweeps open across a clear and across BIST, the frames cut short and the
-core soft resets with transfers streaming added 92,303 core cycles and 1.1 s.
-The cell of each open sweep lies in the first tile row, so 512 transfers are
-read after it instead of a whole frame, which saves about 65,000 core cycles
-each. At ``+period_ns=8.333`` the eleven runs took 27.96 s before and 29.48 s
-with the present bench, as the least of three. The sign-off command's own
-figure (``rtl_simulation_s``) is the sum over a check that runs beside
-others, so it reads higher on a loaded machine.
+core soft resets with transfers streaming added 92,303 core cycles and 1.1 s
+to the bench of commit ``f3e6ef0`` (27.30 s before and 28.39 s after, as the
+least of five). The cell of each open sweep lies in the first tile row, so 512
+transfers are read after it instead of a whole frame, which saves about 65,000
+core cycles each. The sign-off command's own figure (``rtl_simulation_s``) is
+the sum over a check that runs beside others, so it reads higher on a loaded
+machine.
 
 4 Results on the RTL
 ====================
@@ -350,6 +376,31 @@ of write_dropped, which was therefore seen to fail in a copy of the bench
 with a higher limit. On ``a950797`` the core soft reset lowers
 ``rd_valid_o`` at a rising edge of ``rd_clk_o`` 34 to 55 ns after clock 48
 of its frame, at every offset and at both clock periods.
+
+The compare of the readout outputs with 0 in reset was seen to fail on
+copies of the RTL of ``a950797`` in which one register of
+``gad_readout_output`` is kept through both the chip reset and the core
+reset, and on the sign-off's mutant of ``rd_sof``, which drops only the
+asynchronous reset in the netlist form that Yosys reads. The bench of
+``408ab98`` passes all three in every run. The faults are given in the
+following table with the first failing line of each at ``+period_ns=9.523``.
+
+=================  ===================  ==========================================================================================
+Fault              Runs failed          First failing line
+=================  ===================  ==========================================================================================
+``rd_sof`` kept    readout_ready        ``rd_data_o 0000, rd_sof_o 1, rd_stale_o 0 while the core domain is in reset``, at the core
+                                        soft reset of transfer 0
+``rd_stale`` kept  resets, reset_min,   ``rd_data_o 0000, rd_valid_o 0, rd_sof_o 0, rd_stale_o 1 just after rst_n_i fell``, at
+                   readout_ready,       ``rst_n_i`` in mid-traffic of resets
+                   registers, bist,
+                   framing
+``rd_sof`` mutant  readout_ready        ``rd_data_o 0000, rd_valid_o 0, rd_sof_o 1, rd_stale_o 0 just after rst_n_i fell``, at
+                                        the ``rst_n_i`` pulse of transfer 0
+=================  ===================  ==========================================================================================
+
+The first two fail the same runs at ``+period_ns=8.333``. In the mutant the
+core reset still clears ``rd_sof`` at a clock edge less than one core period
+after ``rst_n_i`` falls, so the compare from one core period on passes it.
 
 Two errors of the bench were corrected on the way. A forked check of the
 pause could be set again after a video soft reset had ended, in the same
@@ -421,8 +472,10 @@ with the same draw, and the third on that commit with another draw. The last
 two were taken on commit 48231b8 in both draws, with no extra bench, so their
 figures are those that a release counts. The fixed draw was taken again by
 the sign-off of run r24 (commit 4801fa6, beside the other checks), and the
-draw of seed 2 on commit d33cecd, whose RTL and bench are those of 4801fa6. They were run with the following
-commands, the draws of seed 2 with the second::
+draw of seed 2 on commit d33cecd, whose RTL and bench are those of 4801fa6.
+The fixed draw was last taken on commits 1cb41a5 and 6cdc8eb, whose RTL is
+that of a950797, with ``--only bench,mutants``. They were run with the
+following commands, the draws of seed 2 with the second::
 
     signoff run signoff/gadolinite.toml -j 4 --only mutants
     signoff run signoff/gadolinite.toml -j 4 --only mutants --seed 2
@@ -444,10 +497,24 @@ all modules        4801fa6  26      4         1           26 of 30  32 min 31 s 
 control            4801fa6  16      4         3           14 of 20               yes
 all, seed 2        d33cecd  27      3         0           26 of 30  6 min 58 s   yes
 control, seed 2    d33cecd  17      3         3           14 of 20               yes
+all modules        1cb41a5  25      5         1           26 of 30  12 min 10 s  no
+control            1cb41a5  16      4         2           14 of 20               yes
+all modules        6cdc8eb  26      4         1           26 of 30  10 min 52 s  yes
+control            6cdc8eb  16      4         2           14 of 20               yes
 =================  =======  ======  ========  ==========  ========  ===========  ====
 
 The bar over all modules is met with no margin in the fixed draw. Most of the
 time goes to the survivors, which run every run and a proof.
+
+On the RTL of a950797 the fixed draw holds a mutant in which ``rd_sof`` of
+``gad_readout_output`` is never reset. It survived the bench of 408ab98,
+which read no readout output but ``rd_valid_o`` in reset. In the netlist
+form the mutant loses only the asynchronous reset and keeps the synchronous
+clear by the core reset, which clears the register less than one core period
+after ``rst_n_i`` falls. The bench of 1cb41a5, whose compare of the outputs
+began one core period after the fall, therefore still passed it. It is
+caught in readout_ready by the compare 0.1 ns after the fall at transfer 0
+(section 1.4).
 
 Four survivors of the first run are now caught. They are given in the
 following table with the test that catches each.
@@ -727,6 +794,9 @@ The following are not verified by the bench at present.
   the fixed draw survive (section 6). Two of them need a fault forced inside
   an SRAM model, which the sign-off design check refuses in a bench, and one
   changes no output.
+* ``rd_data_o`` is compared with 0 in reset, but every reset of the runs
+  meets data 0 on the pins. A copy of the RTL whose ``rd_data`` register
+  keeps its value through both resets passes all eleven runs.
 * The bench enters test mode only with ``scan_en_i`` low. Scan shift is
   verified only by the own scan simulation.
 * The bench samples ``spi_miso_o`` 1 ns before each rising edge of
