@@ -110,3 +110,86 @@ caught in readout_ready by the compare 0.1 ns after the fall at transfer 0
 4 Results
 =========
 
+The verdicts and main figures of both grades are given in the following
+table, with run r27's for comparison. The 120 MHz grade's timing is against
+8.333 ns, the rest of its figures at its own workload.
+
+========================================  ==================  ==================  ==================
+Figure                                    Base grade          120 MHz grade       r27, base / 120
+========================================  ==================  ==================  ==================
+verdict                                   SIGNOFF OPEN        no verdict (killed) OPEN / FAIL
+checks passed                             27                  25, drc and lvs     27 / 26
+                                                              not run
+failed or open                            routing open        slack and routing   routing / slack
+                                                              open
+setup, slow corner, func and bist (ns)    +1.180              -0.010 (2)          +1.076 / -0.114 (5)
+setup, typical and fast corners (ns)      +4.19, +5.53        met                 +4.16, +5.55
+hold, fast corner (ns)                    +0.024              +0.024              +0.022
+clock slew at typical (ps)                141.4               met                 143.4
+shift port skew (ns)                      1.007               -                   0.974
+power of the workload window (mW)         56.40               61.39               56.08 / 61.03
+static drop, VDD and VSS (%)              0.48, 0.44          0.53, 0.49          0.48, 0.44 / 0.52, 0.48
+current density, worst (%)                21.9 (Metal1)       24.3 (Metal1)       30.2 / 33.3
+bench in the sign-off (s)                 35.4                pass                29.0 / 28.1
+coverage, lines and branches (%)          99.6, 99.4          pass                99.6, 99.4
+mutants, all and control                  26 of 30, 16 of 20  26 of 30, 16 of 20  26 of 30, 16 of 20
+gatesim, rtl, equiv                       22 of 22, 6, 6      22 of 22, 6, 6      22 of 22, 6, 6
+logic cells, utilization                  42,904, 53.53%      -                   42,521, 53.47%
+hold cells                                91                  -                   81
+clk_core spread, mean insertion (ns)      0.679, 2.757        -                   0.559, 2.746
+clk_core network and registers (mW)       18.55               -                   18.22
+========================================  ==================  ==================  ==================
+
+The base grade's sign-off (7 threads) ended at 18:04, its drc check having
+taken 8,345 s. The 120 MHz grade's was stopped by the kernel's
+out-of-memory killer at 16:14 (its main process held 13 GB) while bench
+timing runs of the testbench ran beside the two sign-offs. By then it had
+passed design, size, structure, bench, antenna, equiv, placement,
+crossings, parasitics, electrical, corners, coverage, constrained, clocks,
+exceptions, sdc and grid, and read slack and routing open on their pending
+rows. Its remaining checks but drc and lvs were run again alone on the same
+build, ``signoff run signoff/gadolinite_120.toml --only
+macros,power,ir,rtl,gatesim,mutants`` from 18:08 to 18:44, which
+read ``SIGNOFF PARTIAL gadolinite_120 (not signed off): 6 passed``. drc and lvs judge the GDS,
+which is the base grade's and passed there. That run gives no verdict of its
+own and no ``--record``, so ``runs/signoff.csv`` holds r28's rows for the
+base grade and r27's for the 120 MHz grade.
+
+The 120 MHz grade misses setup on two endpoints of bank 5 by 0.010 ns,
+0.013 ns in all, against 0.114 ns on five in r27. The worst path runs from
+the memory capture register ``u_bank5.capture[43]`` through the merge to
+``u_bank5.w_cell[6]``, 7.59 ns of data. The capture register hangs below the
+bank's capture gate and is clocked at 2.935 ns, 0.37 ns after the
+``w_cell`` register below the pipeline gate (2.562 ns). The path therefore
+has 7.58 ns for its 7.59 ns of data: 8.333 ns less 0.37 ns of skew, 0.30 ns
+of uncertainty and 0.35 ns of setup, with 0.27 ns of common-path pessimism
+given back. The
+ECO rounds read -0.026 ns on the routed database and -0.010, -0.015 and
+-0.010 ns after rounds 1 to 3. The row stays in ``signoff/pending`` with
+this figure.
+
+The worst timing paths of both grades by endpoint group (``make
+grade-timing`` and ``make grade-hold``) read the same slack as the sign-off:
+the base grade +1.180 ns, the 120 MHz grade -0.010 ns on 2 bank merge
+endpoints, hold +0.024 ns in all four modes. The clk_core spread grew from
+0.559 to 0.679 ns: its earliest registers arrive at 2.379 ns and its latest
+at 3.058 ns, a placement of the new layout that the tree did not even out.
+The spread target stays missed.
+
+``make signoff`` ended at 18:40 with ``signoff: 8 passed, 4 failed``:
+signoff-run (the stopped grade), check-own (check-current-density-120 for
+want of that grade's IR results, and check-header-latency, the listed SG-04
+miss), clock-figures and clock-figures-120 (the spread). check-current-density-120
+was run again on the rerun's IR results (``make check-current-density-120
+CHECK_SIGNOFF_120=build/signoff/gadolinite_120_rest``) and passed, 24.3% at
+worst on Metal1.
+
+5 Not run or not checked
+========================
+
+* The 120 MHz grade's drc and lvs were not run in r28: both judge the one
+  GDS, which the base grade's run passed.
+* No release was taken from r28.
+* The interface margins of the 120 MHz grade come from a run of its slack
+  check alone (``--only slack``, same figures as the stopped run: -0.010 ns
+  setup, +0.024 ns hold), since the stopped run wrote no report.
