@@ -423,7 +423,8 @@ figures are those that a release counts. The fixed draw was taken again by
 the sign-off of run r24 (commit 4801fa6, beside the other checks), and the
 draw of seed 2 on commit d33cecd, whose RTL and bench are those of 4801fa6.
 The fixed draw was last taken on commit 6cdc8eb with ``--only
-bench,mutants``. They were run with the
+bench,mutants``, and by the sign-off of run r28 on the same commit in both
+grades, with the same result. They were run with the
 following commands, the draws of seed 2 with the second::
 
     signoff run signoff/gadolinite.toml -j 4 --only mutants
