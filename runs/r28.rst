@@ -118,8 +118,8 @@ table, with run r27's for comparison. The 120 MHz grade's timing is against
 Figure                                    Base grade          120 MHz grade       r27, base / 120
 ========================================  ==================  ==================  ==================
 verdict                                   SIGNOFF OPEN        no verdict (killed) OPEN / FAIL
-checks passed                             27                  25, drc and lvs     27 / 26
-                                                              not run
+checks passed                             27                  23, with drc, lvs   27 / 26
+                                                              and goals not run
 failed or open                            routing open        slack and routing   routing / slack
                                                               open
 setup, slow corner, func and bist (ns)    +1.180              -0.010 (2)          +1.076 / -0.114 (5)
@@ -188,7 +188,9 @@ worst on Metal1.
 ========================
 
 * The 120 MHz grade's drc and lvs were not run in r28: both judge the one
-  GDS, which the base grade's run passed.
+  GDS, which the base grade's run passed. Its goals check (die area and
+  bench_accepted_pct) was not run either. Its bench passed before the run
+  was stopped.
 * No release was taken from r28.
 * The interface margins of the 120 MHz grade come from a run of its slack
   check alone (``--only slack``, same figures as the stopped run: -0.010 ns
