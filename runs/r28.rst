@@ -118,8 +118,8 @@ table, with run r27's for comparison. The 120 MHz grade's timing is against
 Figure                                    Base grade          120 MHz grade       r27, base / 120
 ========================================  ==================  ==================  ==================
 verdict                                   SIGNOFF OPEN        no verdict (killed) OPEN / FAIL
-checks passed                             27                  23, with drc, lvs   27 / 26
-                                                              and goals not run
+checks passed                             27                  24, with drc and    27 / 26
+                                                              lvs not run
 failed or open                            routing open        slack and routing   routing / slack
                                                               open
 setup, slow corner, func and bist (ns)    +1.180              -0.010 (2)          +1.076 / -0.114 (5)
@@ -150,7 +150,10 @@ exceptions, sdc and grid, and read slack and routing open on their pending
 rows. Its remaining checks but drc and lvs were run again alone on the same
 build, ``signoff run signoff/gadolinite_120.toml --only
 macros,power,ir,rtl,gatesim,mutants`` from 18:08 to 18:44, which
-read ``SIGNOFF PARTIAL gadolinite_120 (not signed off): 6 passed``. drc and lvs judge the GDS,
+read ``SIGNOFF PARTIAL gadolinite_120 (not signed off): 6 passed``. The
+goals check, which needs the bench and placement figures, passed in a run
+of ``--only bench,placement,goals`` at 18:47 (die area and accepted_pct
+100). drc and lvs judge the GDS,
 which is the base grade's and passed there. That run gives no verdict of its
 own and no ``--record``, so ``runs/signoff.csv`` holds r28's rows for the
 base grade and r27's for the 120 MHz grade.
@@ -188,9 +191,7 @@ worst on Metal1.
 ========================
 
 * The 120 MHz grade's drc and lvs were not run in r28: both judge the one
-  GDS, which the base grade's run passed. Its goals check (die area and
-  bench_accepted_pct) was not run either. Its bench passed before the run
-  was stopped.
+  GDS, which the base grade's run passed.
 * No release was taken from r28.
 * The interface margins of the 120 MHz grade come from a run of its slack
   check alone (``--only slack``, same figures as the stopped run: -0.010 ns

@@ -31,9 +31,9 @@ grade reads SIGNOFF OPEN with 27 checks passing and only the routing
 check's `tool:` row open. The 120 MHz grade's sign-off was stopped by the
 out-of-memory killer after 19 checks, all passing but setup (-0.010 ns on 2
 endpoints, listed as pending) and the same `tool:` row. Its remaining
-checks were run again alone and passed (macros, power, ir, rtl, gatesim and
-mutants), but for drc and lvs, which judge the same GDS as the base grade's,
-and the goals (die area and accepted_pct), which were not run again.
+checks were run again alone and passed (macros, power, ir, rtl, gatesim,
+mutants and goals), but for drc and lvs, which judge the same GDS as the
+base grade's and were not run again.
 No release was taken from r28: release 1.5 (r27) still carries the three
 pin faults. No ECO patch or metal change applies to r28. The history of the
 RTL freeze, runs r13 to r22 and releases 1.0 to 1.2 is in
