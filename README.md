@@ -33,12 +33,11 @@ out-of-memory killer after 19 checks, all passing but setup (-0.010 ns on 2
 endpoints, listed as pending) and the same `tool:` row. Its remaining
 checks were run again alone and passed (macros, power, ir, rtl, gatesim,
 mutants and goals), but for drc and lvs, which judge the same GDS as the
-base grade's and were not run again.
-No release was taken from r28: release 1.5 (r27) still carries the three
-pin faults. No ECO patch or metal change applies to r28. The history of the
-RTL freeze, runs r13 to r22 and releases 1.0 to 1.2 is in
-`runs/history.rst`, and the records of r23 to r27 are `runs/r23.rst` to
-`runs/r27.rst`.
+base grade's and were not run again. No release was taken from r28:
+release 1.5 (r27) still carries the three pin faults. No ECO patch or metal
+change applies to r28. The history of the RTL freeze, runs r13 to r22 and
+releases 1.0 to 1.2 is in `runs/history.rst`, and the records of r23 to r27
+are `runs/r23.rst` to `runs/r27.rst`.
 
 ## Targets against measured results
 
@@ -56,7 +55,7 @@ from `make clock-gating`.
 | Bench time | all runs under 40 s | 35.4 s in the sign-off, beside the other checks (30.0 s of CPU alone, verification plan, section 3.2) | pass | r28 | `6cdc8eb` |
 | Throughput, bench_accepted_pct | 100 | 100.0 | 100.0 | r28 | `6cdc8eb` |
 | Pin rules of the interface specification (sections 3.2, 5.5, 6.1, 8.1) | the bench's checks fail on the RTL before the mends and pass after | met (`runs/r28.rst`, section 3) | met | r28 | `6cdc8eb` |
-| Merge arithmetic against the interface specification | every case | 33,554,432 of 33,554,432 (`make check-merge`) | - | CI | `ea1e05b` |
+| Merge arithmetic against the interface specification | every case | 33,554,432 of 33,554,432 (`make check-merge`) | - | CI | `89335c0` |
 | RTL lint | no fault warning, every other warning listed | pass, 154 warnings as listed (`make lint`) | - | CI | `89335c0` |
 | Constraints of the two grades | differ only in the clk_core period | pass (`make check-grades`, crossing bounds 8.0 ns) | - | CI | `89335c0` |
 | Coverage | 90% of lines and branches | lines 99.6%, branches 99.4% | pass | r28 | `6cdc8eb` |
