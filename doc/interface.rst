@@ -102,11 +102,12 @@ sine table contents are undefined and must be loaded again.
 While a domain is in reset its port accepts nothing:
 
 * ``vid_pause_o`` is high while the video or the core domain is in reset.
-* ``rd_valid_o`` falls at the first rising edge of ``rd_clk_o`` after the core
-  domain enters reset, and is low while it is in reset. ``rd_data_o``,
-  ``rd_sof_o`` and ``rd_stale_o`` are 0 from the same edge. The readout
-  outputs change only after a rising edge of ``rd_clk_o`` (section 8.1), at a
-  core reset as well.
+* ``rd_valid_o`` is low while the core domain is in reset. At a core soft
+  reset it falls at the first rising edge of ``rd_clk_o`` after the core domain
+  enters reset, and ``rd_data_o``, ``rd_sof_o`` and ``rd_stale_o`` are 0 from
+  the same edge, so the readout outputs change only after a rising edge of
+  ``rd_clk_o`` (section 8.1). ``rst_n_i`` clears them at once, without waiting
+  for an edge of ``clk_i``, and stops ``rd_clk_o`` at 0 (section 3.1).
 * An SPI access to a core register while the core domain is in reset has no
   effect, and is answered with the status flag ``core_in_reset`` (section 6.3).
   RESET_CTRL stays accessible.
