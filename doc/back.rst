@@ -282,9 +282,10 @@ output registers then load the next transfer from the FIFO, or drop
 ``rd_valid`` when the FIFO has none. Otherwise they hold. ``rd_ready`` thus
 gates only the output registers and the FIFO read pointer.
 
-The output stage is reset by ``rst_por_n``. A core reset clears it
-synchronously at the next core edge that raises rd_clk_o, so the readout pins
-change only after a rising edge of rd_clk_o, at a core reset as well.
+The output stage is reset by ``rst_por_n``, so ``rst_n_i`` clears it at once.
+A core soft reset clears it synchronously at the next core edge that raises
+rd_clk_o, so the readout pins change only after a rising edge of rd_clk_o, at
+a core soft reset as well.
 ``rd_valid`` is 0 from that edge while the core is in reset, and goes to 0 when
 the FIFO runs empty, which happens when readout is disabled or held and every announced read
 has been delivered. ``rd_sof`` is 1 on the first transfer of read 0 of a frame.

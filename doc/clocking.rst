@@ -180,8 +180,8 @@ max delay 8.0 ns, clk_core and clk_video, hold cut  func, bist  Gray pointers, s
 max delay 8.0 ns, clk_core and clk_spi, hold cut    func, bist  toggles with held bundles, soft-reset levels    sign-off crossings, bench
 max delay 8.0 ns, clk_spi to clk_video, hold cut    func, bist  synchronized video soft-reset level             sign-off crossings
 multicycle 2, clk_core to the readout outputs       func, bist  output registers load only on the rd_clk_o      bench assertion on the
-                                                                rising edge, and the core reset clears them     readout pins, also at
-                                                                synchronously on that edge                      core soft resets
+                                                                rising edge, and a core soft reset clears       readout pins, also at
+                                                                them synchronously on that edge                 core soft resets
 multicycle 2, rd_ready_i to clk_core                func, bist  ready register loads only on the rd_clk_o       bench ``readout_ready``
                                                                 rising edge
 false path from scan_in_i to clk_core               func, bist  reaches only SCD pins of flops whose SCE        ``make check-scan-ports``

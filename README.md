@@ -24,7 +24,7 @@ south strip.
 clean checkout, with three mends at the pins: an open sweep stamps its tile
 again after a clear or BIST, an SPI frame cut before clock 48 has no effect,
 and the readout pins change only after a rising edge of `rd_clk_o`, also at
-a core reset (`runs/r28.rst`). Its flow ran from commit `2fc1c22` and its
+a core soft reset (`runs/r28.rst`). Its flow ran from commit `2fc1c22` and its
 `make signoff` from commit `6cdc8eb`, which changes only the bench, the
 reference model, the cases and documents, on that flow's build. The base
 grade reads SIGNOFF OPEN with 27 checks passing and only the routing
