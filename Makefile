@@ -86,7 +86,9 @@ FLOW_cts_INPUTS       = $(FLOW_STAMPS)/detailed.hash \
 FLOW_grt_INPUTS       = $(FLOW_STAMPS)/cts.hash \
                         flow/gadolinite/route_global.tcl \
                         flow/gadolinite/route_repair.tcl \
-                        flow/lib/strip_antenna.tcl
+                        flow/lib/strip_antenna.tcl \
+                        flow/lib/macro_antenna.tcl \
+                        flow/lib/pin_antenna.tcl
 FLOW_route_INPUTS     = $(FLOW_STAMPS)/grt.hash \
                         flow/gadolinite/decap.tcl
 FLOW_eco_INPUTS       = $(FLOW_STAMPS)/route.hash \

@@ -16,6 +16,7 @@
 source $::env(GAD_LIB_DIR)/util.tcl
 source $::env(GAD_LIB_DIR)/strip.tcl
 source $::env(GAD_LIB_DIR)/strip_antenna.tcl
+source $::env(GAD_LIB_DIR)/macro_antenna.tcl
 source $::env(GAD_LIB_DIR)/corner_rc.tcl
 
 proc gad_route_repair_report {label} {
@@ -65,9 +66,12 @@ gad_route_repair_report "slew and capacitance repaired again"
 
 # Antennas last, on the final global routes: first a diode beside each
 # gate in the south strip that a long net reaches (strip_antenna.tcl gives the
-# reason), then the router's own repair.
+# reason) and a diode at each input of a memory or pad cell and beside each
+# gate that one drives (macro_antenna.tcl gives the reason), then the
+# router's own repair.
 global_route -start_incremental
 gad_strip_antenna_diodes 200 sg13g2_antennanp
+gad_macro_antenna_diodes sg13g2_antennanp [tcl::mathfunc::max {*}$::env(MACRO_PLACE_HALO)]
 detailed_placement
 global_route -end_incremental
 repair_antennas -iterations $::env(GAD_ANTENNA_ITER_GRT)

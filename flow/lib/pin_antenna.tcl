@@ -52,6 +52,40 @@ proc gad_antenna_report_pins {report_file} {
   return $found
 }
 
+# One diode on net beside the cell of iterm, at the cell's edge that is
+# nearer the pin, in the cell's group. The caller legalizes it and
+# reroutes its net.
+proc gad_diode_beside_pin {block master iterm net prefix} {
+  set inst [$iterm getInst]
+  set cell [$inst getBBox]
+  set pin_box [$iterm getBBox]
+  set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  if {$pin_x - [$cell xMin] <= [$cell xMax] - $pin_x} {
+    set x [expr {[$cell xMin] - [$master getWidth]}]
+  } else {
+    set x [$cell xMax]
+  }
+  return [gad_new_diode $block $master $net $prefix $x [$cell yMin] [$inst getOrient] [$inst getGroup]]
+}
+
+# A new diode on net at x y, placed, in group unless that is NULL, named
+# prefix_N with the first free N.
+proc gad_new_diode {block master net prefix x y orient group} {
+  set index 0
+  while {[$block findInst "${prefix}_$index"] != "NULL"} {
+    incr index
+  }
+  set diode [odb::dbInst_create $block $master "${prefix}_$index"]
+  [$diode findITerm A] connect $net
+  $diode setOrient $orient
+  $diode setLocation $x $y
+  $diode setPlacementStatus PLACED
+  if {$group != "NULL"} {
+    $group addInst $diode
+  }
+  return $diode
+}
+
 # One diode for each violating pin, at the edge of the pin's cell that is
 # nearer the pin, in the cell's group. Returns the new diodes. The caller
 # legalizes them and reroutes their nets.
@@ -80,26 +114,7 @@ proc gad_pin_antenna_diodes {pins cell_name} {
     if {$iterm == "NULL" || $net == "NULL" || [$iterm getNet] != $net} {
       utl::error FLW 914 "Antenna report names $inst_name/$pin_name on $net_name, which the database does not connect."
     }
-    set cell [$inst getBBox]
-    set pin_box [$iterm getBBox]
-    set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
-    if {$pin_x - [$cell xMin] <= [$cell xMax] - $pin_x} {
-      set x [expr {[$cell xMin] - [$master getWidth]}]
-    } else {
-      set x [$cell xMax]
-    }
-    set index 0
-    while {[$block findInst "pin_antenna_$index"] != "NULL"} {
-      incr index
-    }
-    set diode [odb::dbInst_create $block $master "pin_antenna_$index"]
-    [$diode findITerm A] connect $net
-    $diode setOrient [$inst getOrient]
-    $diode setLocation $x [$cell yMin]
-    $diode setPlacementStatus PLACED
-    if {[$inst getGroup] != "NULL"} {
-      [$inst getGroup] addInst $diode
-    }
+    set diode [gad_diode_beside_pin $block $master $iterm $net pin_antenna]
     lappend diodes $diode
     utl::info FLW 915 "Antenna diode [$diode getName] beside $inst_name/$pin_name on $net_name."
   }
