@@ -496,7 +496,7 @@ model-clean-ingress:
 CI_CORES         ?= 8
 CI_SIGNOFF_CORES ?= 6
 CI_PLACED         = $(FLOW_RESULTS)/3_place.odb
-CI_FLOW_STEPS     = ci-lint ci-grades ci-merge ci-flow ci-floorplan ci-floorplan-test ci-early
+CI_FLOW_STEPS     = ci-lint ci-grades ci-antenna ci-merge ci-flow ci-floorplan ci-floorplan-test ci-early
 CI_LOG            = build/ci
 
 .PHONY: ci ci-signoff $(CI_FLOW_STEPS)
@@ -536,6 +536,11 @@ ci-lint:
 
 ci-grades:
 	$(MAKE) --no-print-directory check-grades test-own-grades test-own-grades_bound
+
+# The GDS antenna check on its failing case; the chip's GDS is judged by
+# make signoff
+ci-antenna:
+	$(MAKE) --no-print-directory test-own-antenna_gds
 
 ci-merge:
 	$(MAKE) --no-print-directory check-merge test-check-merge

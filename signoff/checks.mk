@@ -33,9 +33,12 @@ CHECK_SCAN_PORTS_REPORT  ?= $(CHECK_BUILD)/scan_ports.txt
 CHECK_HEADER_PLANT       ?= signoff/checks/header_latency_plant.txt
 CHECK_HEADER_PERIOD      ?= 9.523
 CHECK_HEADER_BUILD       ?= $(CHECK_BUILD)/header_latency
+CHECK_ANTENNA_GDS        ?= $(CHECK_RESULTS)/gadolinite.gds
+CHECK_ANTENNA_BUILD      ?= $(CHECK_BUILD)/antenna_gds
+CHECK_ANTENNA_TIMEOUT    ?= 7200
 
 CHECK_TARGETS = check-scan-shift check-four-state check-bist-netlist check-layout-figures check-current-density check-top-layer \
-                check-scan-ports check-grades check-current-density-120 check-header-latency
+                check-scan-ports check-grades check-current-density-120 check-header-latency check-antenna-gds
 
 .PHONY: check-own test-own-checks $(CHECK_TARGETS)
 
@@ -87,6 +90,12 @@ check-grades:
 check-header-latency:
 	cd $(CHECK_DIR) && $(CHECK_PYTHON) header_latency.py --plant $(abspath $(CHECK_HEADER_PLANT)) \
 	  --period-ns $(CHECK_HEADER_PERIOD) --build $(abspath $(CHECK_HEADER_BUILD)) --threads $(CHECK_THREADS)
+
+# Antenna ratios on the GDS with the metal and gates inside the memories and
+# pad cells, counting a diode only from the metal that joins it
+check-antenna-gds:
+	$(CHECK_PYTHON) $(CHECK_DIR)/antenna_gds.py $(CHECK_ANTENNA_GDS) --build $(CHECK_ANTENNA_BUILD) \
+	  --threads $(CHECK_THREADS) --timeout $(CHECK_ANTENNA_TIMEOUT)
 
 # Every check runs even when an earlier one fails.
 check-own:
@@ -183,7 +192,7 @@ CHECK_CASES = $(CHECK_BUILD)/cases
 CHECK_CASE_TARGETS = $(addprefix test-own-,scan_shift four_state bist_netlist bist_netlist_runs layout_bare \
                        layout_pads current_density current_density_unjudged top_layer clock_figures \
                        clock_figures_targets hold_pairs clock_gating clock_gating_open scan_ports rtl_lint \
-                       rtl_lint_same_clock grades grades_bound header_latency) \
+                       rtl_lint_same_clock grades grades_bound header_latency antenna_gds) \
                      test-handoff-read
 
 define CHECK_EXPECT
@@ -290,6 +299,16 @@ test-own-scan_ports:
 	@$(call CHECK_EXPECT,scan_ports,$(CHECK_MAKE) check-scan-ports \
 	  CHECK_SCAN_PORTS_ODB=$(CHECK_CASES)/scan_ports_wired.odb \
 	  CHECK_SCAN_PORTS_REPORT=$(CHECK_CASES)/scan_ports_wired.txt,tests/cases/check_scan_ports_wired.txt)
+
+.PHONY: test-own-antenna_gds
+
+ANTENNA_GDS_CASE = tests/cases/check_antenna_gds_metal2_diode.txt
+
+test-own-antenna_gds:
+	@mkdir -p $(CHECK_CASES)
+	@$(CHECK_PYTHON) $(CHECK_DIR)/antenna_gds.py --write-case $(CHECK_CASES)/antenna_gds_case.gds
+	@$(call CHECK_EXPECT,antenna_gds,$(CHECK_MAKE) check-antenna-gds CHECK_ANTENNA_GDS=$(CHECK_CASES)/antenna_gds_case.gds \
+	  CHECK_ANTENNA_BUILD=$(CHECK_CASES)/antenna_gds,$(ANTENNA_GDS_CASE))
 
 .PHONY: test-own-header_latency
 
