@@ -32,6 +32,9 @@ export POST_GLOBAL_ROUTE_TCL = $(GAD_BLOCK_DIR)/route_repair.tcl
 # on the global-route parasitics (EST-0104).
 export MAX_REPAIR_ANTENNAS_ITER_GRT =
 export GAD_ANTENNA_ITER_GRT = 5
+# The macros' halo, for the diodes at their pins (macro_antenna.tcl): the
+# flow does not pass MACRO_PLACE_HALO to the routing stages.
+export GAD_MACRO_HALO       = $(MACRO_PLACE_HALO)
 
 # ============================================================================
 # Detailed routing

@@ -71,7 +71,7 @@ gad_route_repair_report "slew and capacitance repaired again"
 # router's own repair.
 global_route -start_incremental
 gad_strip_antenna_diodes 200 sg13g2_antennanp
-gad_macro_antenna_diodes sg13g2_antennanp [tcl::mathfunc::max {*}$::env(MACRO_PLACE_HALO)]
+gad_macro_antenna_diodes sg13g2_antennanp [tcl::mathfunc::max {*}$::env(GAD_MACRO_HALO)]
 detailed_placement
 global_route -end_incremental
 repair_antennas -iterations $::env(GAD_ANTENNA_ITER_GRT)
