@@ -71,8 +71,10 @@ gad_route_repair_report "slew and capacitance repaired again"
 # router's own repair.
 global_route -start_incremental
 gad_strip_antenna_diodes 200 sg13g2_antennanp
-gad_macro_antenna_diodes sg13g2_antennanp [tcl::mathfunc::max {*}$::env(GAD_MACRO_HALO)]
+set halo_um [tcl::mathfunc::max {*}$::env(GAD_MACRO_HALO)]
+set pin_diodes [gad_macro_antenna_diodes sg13g2_antennanp $halo_um]
 detailed_placement
+gad_macro_antenna_far $pin_diodes [expr {3 * $halo_um}]
 global_route -end_incremental
 repair_antennas -iterations $::env(GAD_ANTENNA_ITER_GRT)
 check_placement -verbose

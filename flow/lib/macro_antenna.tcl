@@ -83,14 +83,14 @@ proc gad_diode_out_of_block {block master iterm net halo_um prefix} {
 
 # Diodes for every hard block: one out from each signal input pin, one
 # beside each standard cell input that a block's output drives. The caller
-# legalizes them. Returns the two counts.
+# legalizes them. Returns the diodes at the input pins, each with its pin.
 proc gad_macro_antenna_diodes {cell_name halo_um} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $cell_name]
   if {$master == "NULL"} {
     utl::error FLW 921 "Cell $cell_name not found."
   }
-  set at_pins 0
+  set at_pins {}
   set at_gates 0
   foreach inst [$block getInsts] {
     if {![gad_hard_block $inst]} {
@@ -103,8 +103,7 @@ proc gad_macro_antenna_diodes {cell_name halo_um} {
       }
       set io [$iterm getIoType]
       if {$io eq "INPUT"} {
-        gad_diode_out_of_block $block $master $iterm $net $halo_um macro_antenna
-        incr at_pins
+        lappend at_pins [list [gad_diode_out_of_block $block $master $iterm $net $halo_um macro_antenna] $iterm]
       } elseif {$io eq "OUTPUT"} {
         foreach sink [$net getITerms] {
           set sink_master [[$sink getInst] getMaster]
@@ -119,6 +118,34 @@ proc gad_macro_antenna_diodes {cell_name halo_um} {
     }
   }
   global_connect
-  utl::info FLW 922 "$at_pins antenna diodes at hard block input pins, $at_gates beside gates that hard blocks drive."
-  return [list $at_pins $at_gates]
+  utl::info FLW 922 "[llength $at_pins] antenna diodes at hard block input pins, $at_gates beside gates that hard blocks drive."
+  return $at_pins
+}
+
+# After legalization: a pin's diode that the legalizer put more than
+# limit_um from the pin is removed. It went past a block or the edge of the
+# rows, and would lengthen the net far from the pin instead of joining it
+# there (in a trial, the diodes of five pad outputs on the east edge, level
+# with a memory row that reaches the core's edge, landed 180 to 400 um
+# away). Returns the pins left without a diode.
+proc gad_macro_antenna_far {pairs limit_um} {
+  set limit [ord::microns_to_dbu $limit_um]
+  set removed {}
+  foreach pair $pairs {
+    lassign $pair diode iterm
+    lassign [gad_inst_center $diode] x y
+    set pin_box [$iterm getBBox]
+    set distance [expr {abs($x - ([$pin_box xMin] + [$pin_box xMax]) / 2) +
+                        abs($y - ([$pin_box yMin] + [$pin_box yMax]) / 2)}]
+    if {$distance <= $limit} {
+      continue
+    }
+    set pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    utl::info FLW 923 [format "Diode %s removed: %.1f um from %s, over %g um." \
+      [$diode getName] [ord::dbu_to_microns $distance] $pin $limit_um]
+    odb::dbInst_destroy $diode
+    lappend removed $pin
+  }
+  utl::info FLW 924 "[llength $removed] hard block input pins left without a diode."
+  return $removed
 }
