@@ -96,11 +96,16 @@ FLOW_eco_INPUTS       = $(FLOW_STAMPS)/route.hash \
                         flow/gadolinite/eco_extract.tcl \
                         flow/lib/pin_antenna.tcl \
                         flow/lib/strip.tcl
-FLOW_final_INPUTS     = $(FLOW_STAMPS)/eco.hash \
+FLOW_antenna_INPUTS   = $(FLOW_STAMPS)/eco.hash \
+                        flow/gadolinite/antenna_eco.tcl \
+                        flow/lib/pin_antenna.tcl \
+                        flow/lib/strip.tcl \
+                        signoff/checks/antenna_gds.py
+FLOW_final_INPUTS     = $(FLOW_STAMPS)/antenna.hash \
                         flow/lib/seal_ring.py \
                         flow/lib/density_fill.py
 
-.PHONY: synth floorplan place-global place cts grt route eco final flow-ci flow-check flow-images \
+.PHONY: synth floorplan place-global place cts grt route eco antenna final flow-ci flow-check flow-images \
         flow-timing flow-clean check-floorplan test-check-floorplan clock-image
 
 synth:        $(FLOW_STAMPS)/synth.done
@@ -114,6 +119,7 @@ cts:          $(FLOW_STAMPS)/cts.done
 grt:          $(FLOW_STAMPS)/grt.done
 route:        $(FLOW_STAMPS)/route.done
 eco:          $(FLOW_STAMPS)/eco.done
+antenna:      $(FLOW_STAMPS)/antenna.done
 final:        $(FLOW_STAMPS)/final.done
 	$(MAKE) --no-print-directory flow-images FLOW_IMAGE_ODB=6_final.odb
 
@@ -133,7 +139,8 @@ $(FLOW_STAMPS)/cts.hash:       $(FLOW_STAMPS)/detailed.hash
 $(FLOW_STAMPS)/grt.hash:       $(FLOW_STAMPS)/cts.hash
 $(FLOW_STAMPS)/route.hash:     $(FLOW_STAMPS)/grt.hash
 $(FLOW_STAMPS)/eco.hash:       $(FLOW_STAMPS)/route.hash
-$(FLOW_STAMPS)/final.hash:     $(FLOW_STAMPS)/eco.hash
+$(FLOW_STAMPS)/antenna.hash:   $(FLOW_STAMPS)/eco.hash
+$(FLOW_STAMPS)/final.hash:     $(FLOW_STAMPS)/antenna.hash
 
 $(FLOW_STAMPS)/synth.done: $(FLOW_STAMPS)/synth.hash
 	@test -f $(FLOW_SDC) || { echo "constraints $(FLOW_SDC) are missing"; exit 1; }
@@ -194,15 +201,46 @@ $(FLOW_STAMPS)/eco.done: $(FLOW_STAMPS)/eco.hash $(FLOW_STAMPS)/route.done
 	    GAD_ECO_ODB=5_eco_$$round.odb GAD_ECO_LABEL=eco_$$round || exit 1; \
 	  db=5_eco_$$round; \
 	done; \
+	cp $(FLOW_RESULTS)/$$db.odb $(FLOW_RESULTS)/5_eco.odb
 	cp $(FLOW_RESULTS)/$$db.odb $(FLOW_RESULTS)/5_route.odb
 	cat $(FLOW_ORFS_REPORTS)/5_eco.rpt
+	touch $@
+
+# Antenna rounds on the GDS: the GDS of the routed database is judged by
+# the GDS antenna check (make check-antenna-gds), and the standard cells
+# that hold a gate over the ratio get diodes (antenna_eco.tcl). A round
+# without a gate over the ratio ends the stage; the final stage's GDS is
+# judged again by make check-own.
+FLOW_ANTENNA_ROUNDS = 2
+FLOW_ANTENNA_BUILD  = $(FLOW_BUILD)/antenna
+$(FLOW_STAMPS)/antenna.done: $(FLOW_STAMPS)/antenna.hash $(FLOW_STAMPS)/eco.done
+	test -f $(FLOW_RESULTS)/5_eco.odb || { echo "5_eco.odb is missing: run the eco stage again"; exit 1; }
+	rm -rf $(FLOW_ANTENNA_BUILD) $(FLOW_RESULTS)/5_antenna_*.odb $(FLOW_ORFS_REPORTS)/5_antenna.rpt
+	mkdir -p $(FLOW_ANTENNA_BUILD) $(FLOW_ORFS_REPORTS)
+	cp $(FLOW_RESULTS)/5_eco.odb $(FLOW_RESULTS)/5_route.odb
+	db=5_eco; \
+	for round in $$(seq 1 $(FLOW_ANTENNA_ROUNDS)); do \
+	  $(FLOW_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds || exit 1; \
+	  gates=$(abspath $(FLOW_ANTENNA_BUILD))/gates_$$round.txt; \
+	  if $(PYTHON) signoff/checks/antenna_gds.py $(FLOW_RESULTS)/6_final.gds --build $(FLOW_ANTENNA_BUILD)/round_$$round \
+	       --gates $$gates --threads 3 > $(FLOW_ANTENNA_BUILD)/check_$$round.log; then \
+	    echo "round $$round: $$db passes the GDS antenna check" | tee -a $(FLOW_ORFS_REPORTS)/5_antenna.rpt; break; \
+	  fi; \
+	  grep '^FAIL' $(FLOW_ANTENNA_BUILD)/check_$$round.log | tee -a $(FLOW_ORFS_REPORTS)/5_antenna.rpt; \
+	  test -s $$gates || { echo "GDS antenna check failed with no gate listed"; exit 1; }; \
+	  $(FLOW_ORFS) run RUN_SCRIPT=$(abspath flow/gadolinite/antenna_eco.tcl) RUN_LOG_NAME_STEM=5_7_antenna_$$round \
+	    GAD_ECO_IN=$$db GAD_ECO_OUT=5_antenna_$$round GAD_ANTENNA_GATES=$$gates || exit 1; \
+	  db=5_antenna_$$round; \
+	  cp $(FLOW_RESULTS)/$$db.odb $(FLOW_RESULTS)/5_route.odb; \
+	done
+	cat $(FLOW_ORFS_REPORTS)/5_antenna.rpt
 	touch $@
 
 # The GDS from the database, then the seal ring and density fill, which
 # exist only in the GDS.
 FLOW_GDS = $(FLOW_RESULTS)/gadolinite.gds
 FLOW_KLAYOUT_KIT = PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
-$(FLOW_STAMPS)/final.done: $(FLOW_STAMPS)/final.hash $(FLOW_STAMPS)/eco.done
+$(FLOW_STAMPS)/final.done: $(FLOW_STAMPS)/final.hash $(FLOW_STAMPS)/antenna.done
 	$(FLOW_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 	$(FLOW_KLAYOUT_KIT) klayout -n sg13g2 -zz -r flow/lib/seal_ring.py \
 	  -rd in_gds=$(FLOW_RESULTS)/6_final.gds -rd out_gds=$(FLOW_RESULTS)/6_sealed.gds -rd top_cell=gadolinite

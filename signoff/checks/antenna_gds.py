@@ -4,7 +4,7 @@
 # that joins it
 # ============================================================================
 
-# Run as: python3 antenna_gds.py GDS --build DIR [--threads N] [--timeout S]
+# Run as: python3 antenna_gds.py GDS --build DIR [--threads N] [--timeout S] [--gates FILE]
 # The failing case's layout: python3 antenna_gds.py --write-case COPY.gds
 #
 # The kit's antenna deck (rule decks of the kit's KLayout set-up, antenna
@@ -178,6 +178,20 @@ def limits(name):
     return "gates over the limit with a diode (the diode flag is 0 on every net here)"
 
 
+def write_gates(items, path):
+    """Each gate over a ratio, once, as 'x y ratio category' (um), with the
+    first layer at which it is over: the antenna stage of the flow puts
+    diodes at the cells that hold them."""
+    seen = {}
+    for name in CATEGORIES:
+        for x, y, ratio in items.get(name, []):
+            if (x, y) not in seen:
+                seen[(x, y)] = (ratio, name)
+    with open(path, "w") as out:
+        for (x, y), (ratio, name) in sorted(seen.items()):
+            out.write(f"{x:.3f} {y:.3f} {ratio if ratio is not None else 0:.1f} {name}\n")
+
+
 # ============================================================================
 # Failing case
 # ============================================================================
@@ -217,6 +231,7 @@ def main():
     parser.add_argument("--threads", type=int, default=3)
     parser.add_argument("--timeout", type=int, default=7200)
     parser.add_argument("--write-case")
+    parser.add_argument("--gates", help="write each gate over a ratio to this file")
     args = parser.parse_args()
     if args.write_case:
         write_case(Path(args.write_case))
@@ -229,7 +244,10 @@ def main():
     report = build / "antenna_strict.lyrdb"
     log = build / "antenna_strict.log"
     run_deck(deck, Path(args.gds).resolve(), args.top, report, log, args.threads, args.timeout)
-    failed = verdicts(read_report(report), limits)
+    items = read_report(report)
+    failed = verdicts(items, limits)
+    if args.gates:
+        write_gates(items, Path(args.gates))
     print(f"antenna_gds: {args.gds}, deck {deck}, report {report}")
     sys.exit(1 if failed else 0)
 
