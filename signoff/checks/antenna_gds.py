@@ -239,7 +239,8 @@ def main():
     if not args.gds or not Path(args.gds).is_file():
         print(f"FAIL  antenna_gds  missing {args.gds}")
         sys.exit(1)
-    build = Path(args.build)
+    # KLayout reads a relative report path from the layout's folder.
+    build = Path(args.build).resolve()
     deck = strict_deck(build)
     report = build / "antenna_strict.lyrdb"
     log = build / "antenna_strict.log"
