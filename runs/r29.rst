@@ -175,8 +175,7 @@ for up to two rounds. Run r30 is r29's routed database through that stage,
 from a clean clone of b4e96c6 on a copy of r29's build (every earlier
 stage's input hash unchanged). Round 1 read r29's 202.8 on the flop's six
 gates and put 5 diodes at its inputs (5 nets routed again); round 2 read no
-gate over the ratio. r30's sign-off had not ended when this record was
-written.
+gate over the ratio. Its sign-off is recorded in ``runs/r30.rst``.
 
 6 Not run or not checked
 ========================

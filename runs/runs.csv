@@ -52,3 +52,4 @@ t31,2026-12-26,c7d3325,eco,-0.113,-0.223,0.149,,,,"ECO sizing rounds on a copy o
 r27,2026-12-26,c7d3325,signoff,1.076,0.000,0.022,0,0,,"make signoff SIGNOFF_ARGS=--record from a clean clone, both grades on one build: base SIGNOFF OPEN, 27 passed, only the tool: routing row (its sign-off stopped twice by the out-of-memory killer and run again alone); 120 MHz SIGNOFF FAIL on setup -0.114 ns (5 merge endpoints, pending after four attempts); clock slew 143.4 ps, hold +0.022 ns, power 56.08 / 61.03 mW, clk_core network and registers 18.22 mW, current density 30.2% / 33.3%, spread 0.559 ns, mean insertion 2.746 ns, 81 hold cells; release 1.5: base SIGNOFF FAIL on the tool: routing row alone (28 passed), 120 MHz SIGNOFF FAIL on routing and slack"
 r28,2026-12-26,2fc1c22,signoff,1.180,0.000,0.024,0,0,1100278,"new layout with the three pin mends (open sweep stamps after a clear or BIST, SPI effects at clock 48, readout output stage cleared on the launch edge); flow from a clean clone of 2fc1c22, make signoff from a clean clone of 6cdc8eb on that build: base SIGNOFF OPEN, 27 passed, only the tool: routing row; 120 MHz run stopped by the out-of-memory killer after 19 checks (setup -0.010 ns on 2 endpoints, pending), its other checks but drc and lvs run again alone and passed; clock slew 141.4 ps, hold +0.024 ns, power 56.40 / 61.39 mW, drop 0.48/0.44 and 0.53/0.49%, current density 21.9% / 24.3%, spread 0.679 ns, 91 hold cells, 42904 logic cells, utilization 53.53%"
 r29,2026-12-27,a538668,signoff,1.154,0.000,0.024,0,0,1118761,"antenna diodes at every signal input of a memory or pad cell and beside every gate they drive (3,663 diodes; 5 pad inputs left without, nearest free sites 183 to 402 um away); flow from a clean clone of a538668 on a rebuild of d36a4d8 to the placement; base SIGNOFF OPEN, 27 passed, only the tool: routing row (run again alone after the out-of-memory killer stopped it beside the 120 MHz run); 120 MHz --only all but drc, lvs: setup -0.036 ns on 2 endpoints (pending); GDS antenna check: 6 gates of one net at 202.8 on Metal4 (the rebuild of r28: 225.1 and 214.9 inside two memories); clock slew 140.6 ps, hold +0.024 ns, power 56.41 / 61.41 mW, drop 0.48/0.44 and 0.53/0.49%, current density 21.6% / 24.3%, spread 0.668 ns, 89 hold cells, utilization 53.80%"
+r30,2026-12-27,b4e96c6,signoff,1.154,0.000,0.024,0,0,1118788,"r29 routed database through the new antenna stage (flow from a clean clone of b4e96c6 on r29's build): round 1 found r29's 202.8 on one flop's net and put 5 diodes at its inputs, round 2 and the final GDS no gate over the ratio; base SIGNOFF OPEN, 27 passed, only the tool: routing row; 120 MHz --only all but drc, lvs: setup -0.036 ns on 2 endpoints (pending); other figures as r29"
