@@ -113,7 +113,8 @@ check.
 Figure                                    Base grade          120 MHz grade       r28, base / 120
 ========================================  ==================  ==================  ==================
 verdict                                   SIGNOFF OPEN        PARTIAL (drc, lvs   OPEN / killed
-                                                              and record not run)
+                                                              and record not
+                                                              run)
 checks passed                             27                  24                  27 / 24
 failed or open                            routing open        slack and routing   routing / slack
                                                               open

@@ -3,9 +3,9 @@
 .. Run r29's routed database through the antenna stage
 .. ============================================================================
 
-=====================================================
+========================================================
 Run r30: r29's routed database through the antenna stage
-=====================================================
+========================================================
 
 1 Run
 =====
@@ -14,8 +14,14 @@ Run r30 is the layout of run r29 after the flow's new antenna stage
 (``make antenna``, between the ECO rounds and the final GDS). The flow ran
 from a clean clone of commit b4e96c6 on a copy of r29's build folder: the
 input hashes of every stage to the ECO rounds were unchanged, so only the
-antenna stage and the final stage ran, from 11:21 to 12:19 and from 12:29
-to 12:36. A second make that started in the same build folder at 12:27,
+antenna stage and the final stage ran. The stage starts from
+``5_eco.odb``, which the eco stage of b4e96c6 writes beside
+``5_route.odb`` and that of r29's commit did not; it was copied by hand
+from r29's ``5_route.odb``, the eco stage's result. The two stages ran
+from 11:21 to 12:19 and from 12:29 to 12:36. A first run of the stage at
+commit 0deb787 had stopped in its first round, because the GDS check gave
+KLayout a relative report path and KLayout wrote no report; b4e96c6 mends
+the check. A second make that started in the same build folder at 12:27,
 while the first was still writing the final GDS, was stopped a minute in,
 and the final stage was then run again alone from its start. The base
 grade's sign-off (``make signoff-run-base SIGNOFF_ARGS=--record``) ran from
