@@ -16,7 +16,7 @@ from a clean clone of commit b4e96c6 on a copy of r29's build folder: the
 input hashes of every stage to the ECO rounds were unchanged, so only the
 antenna stage and the final stage ran. The stage starts from
 ``5_eco.odb``, which the eco stage of b4e96c6 writes beside
-``5_route.odb`` and that of r29's commit did not; it was copied by hand
+``5_route.odb`` and that of r29's commit did not; it was copied outside the flow
 from r29's ``5_route.odb``, the eco stage's result. The two stages ran
 from 11:21 to 12:19 and from 12:29 to 12:36. A first run of the stage at
 commit 0deb787 had stopped in its first round, because the GDS check gave
